@@ -1,0 +1,192 @@
+GPM search array specification
+==============================
+
+The GPM search array is the part of the VVC encoder core that chooses geometric-partition (GPM) hypotheses. For one coding unit (CU) of 8x8 to 64x64 luma samples it takes up to six uni-prediction merge candidates, the source block and a shortlist of candidate pairs and partition modes. It blends each hypothesis exactly as a decoder would, scores it as the 8x8 Hadamard SATD of its residual plus lambda times the bins of its indices, and returns the three cheapest hypotheses.
+
+The block is one flat level, ``gpm_array``, on ASAP7 at 709 ps (1.41 GHz) at the slow corner. It sits between motion compensation, which feeds it from the west, and the mode-decision controller, which sends jobs and takes results on the north side. What is seen at the ports and registers is described in the GPM search array interface document, which is part of this specification.
+
+Scoring
+-------
+
+The scoring below is normative. The reference model (``model/gpm_model.py``) implements it and every test compares against it.
+
+Weights
+~~~~~~~
+
+The weight of each sample follows ITU-T H.266, section 8.5.7 (decoding process for geometric partitioning mode inter blocks), for luma at a bit depth of 10. For partition mode ``m``, ``angleIdx`` and ``distanceIdx`` come from the standard's table of ``merge_gpm_partition_idx``. For a CU of W x H and the sample at column ``x`` and row ``y`` of the CU:
+
+.. code-block:: text
+
+   displacementX = angleIdx
+   displacementY = (angleIdx + 8) % 32
+   partFlip      = (angleIdx >= 13 && angleIdx <= 27) ? 0 : 1
+   shiftHor      = (angleIdx % 16 == 8 || (angleIdx % 16 != 0 && H >= W)) ? 0 : 1
+   if shiftHor == 0:
+       offsetX = (-W) >> 1
+       offsetY = ((-H) >> 1) + (angleIdx < 16 ? (distanceIdx * H) >> 3 : -((distanceIdx * H) >> 3))
+   else:
+       offsetX = ((-W) >> 1) + (angleIdx < 16 ? (distanceIdx * W) >> 3 : -((distanceIdx * W) >> 3))
+       offsetY = (-H) >> 1
+   weightIdx  = (((x + offsetX) << 1) + 1) * disLut[displacementX] + (((y + offsetY) << 1) + 1) * disLut[displacementY]
+   weightIdxL = partFlip ? 32 + weightIdx : 32 - weightIdx
+   w          = Clip3(0, 8, (weightIdxL + 4) >> 3)
+
+``disLut`` is the standard's 32-entry table (8, 8, 8, 8, 4, 4, 2, 1, 0, -1, -2, -4, -4, -8, -8, -8, -8, -8, -8, -8, -4, -4, -2, -1, 0, 1, 2, 4, 4, 8, 8, 8).
+
+Blend, residual and SATD
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``A`` the sample of candidate ``cand_a`` and ``B`` that of ``cand_b``:
+
+.. code-block:: text
+
+   P = Clip3(0, 1023, (A * w + B * (8 - w) + 64) >> 7)
+   D = S - P                                  (11 bits, signed)
+
+For each 8x8 block, ``D`` is transformed by the unnormalized 8-point Hadamard matrix in natural (Sylvester) order, ``H[u][k] = (-1) ^ popcount(u & k)``, first along rows and then along columns: ``C = H * D * H``. The row transform grows the residual to 14 bits and the column transform to 17. The block's SATD is
+
+.. code-block:: text
+
+   SATD8 = (sum of |C[u][v]| over the 64 coefficients + 2) >> 2
+
+Rate and cost
+~~~~~~~~~~~~~
+
+The index rate counts the bins of merge_gpm_partition_idx (six, fixed length), merge_gpm_idx0 and merge_gpm_idx1 at one bit a bin. With ``N`` the job's candidate count, ``tr(v, c) = v < c ? v + 1 : c`` the truncated-rice bin count, and ``b = cand_b > cand_a ? cand_b - 1 : cand_b``:
+
+.. code-block:: text
+
+   bins = 6 + tr(cand_a, N - 1) + tr(b, N - 2)
+   rate = (lambda * bins + 8) >> 4              (lambda has four fraction bits)
+   cost = rate + sum of SATD8 over the CU's blocks
+
+The cost fits 27 bits and is carried in 32.
+
+Ranking and early termination
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hypotheses are ordered by ``(cost, job order)``. The three first in that order are returned, rank 0 first.
+
+With early termination enabled in the header, each hypothesis's partial cost (``rate`` plus the SATD8 of the blocks so far) is compared after each of its blocks but the last with the third-best final cost among the job's hypotheses scored so far. Once three hypotheses have final costs, a hypothesis whose partial cost is equal to or greater than that figure stops and is dropped. Costs only grow and a tie goes to the earlier hypothesis, so a dropped hypothesis could never have ranked, and the three results are exactly those with early termination off. The third-best figure seen by a lane may lag the rank by the lane latency, which only makes termination later.
+
+Architecture
+------------
+
+A CU passes through three phases, load, evaluation and result.
+
+Load
+   ``gpm_buffers`` writes the source rows into two source banks and each prediction row into its candidate's bank. ``pred_ready`` and ``src_ready`` stay low until the sequencer has taken the CU's header and the banks are free. This is what keeps rows of two CUs apart, since source rows carry no tag.
+
+Evaluation
+   The sequencer splits each group into passes of up to ``LANES`` modes. In a pass every lane sees the same rows ``A``, ``B`` and source, and differs only in its weight mask. Row ``r`` of the pass is read in one cycle from three banks and each lane's current mask, and reaches every lane's input register at the end of the following cycle. A pass of a 64x64 CU takes 512 cycles.
+
+Result
+   A hypothesis's final cost reaches ``gpm_rank`` at most 13 cycles after its last row is read. After the last pass drains, ``gpm_rank`` moves the CU's best three into a three-beat result buffer and clears its running set.
+
+The banks take the next CU's rows as soon as the last pass has read its last row, so loading overlaps the drain and the result beats. The sequencer starts the next CU's first pass only after the result buffer has taken the previous CU's results, so a stalled ``res_ready`` holds evaluation and never mixes two CUs.
+
+Because the 12 candidate banks hold exactly one CU, loading cannot overlap evaluation. A 64x64 CU with six candidates occupies the array for about 3,072 load cycles plus its evaluation, about 11,300 cycles at four lanes. The 8,192 cycles of the evaluation time are ``ceil(64 / LANES) * 512``.
+
+Units
+~~~~~
+
+==================  =================================================================================
+Module              Function
+==================  =================================================================================
+``gpm_array``       Top: unit instances, reset synchronizers, test clock mux
+``gpm_buffers``     14 banks, load control and write path from ``pred_`` and ``src_``, read mux and broadcast of rows A, B and source
+``gpm_weight_gen``  One slice a lane with its current and next mask memories: builds the next mask while the lane reads the current one
+``gpm_lane``        Input registers, blend, residual, 8x8 Hadamard, absolute sum, running cost and early termination
+``gpm_rank``        Best three by (cost, job order), running third-best cost, three-beat result buffer and the result port
+``gpm_sequencer``   Job port and queue, header and group checks, load start, passes, mask builds and swaps, rate of each pair
+``gpm_regs``        AXI4-Lite port and registers in the AXI domain, event counters and error bits in the core domain
+``gpm_sram_256x128``, ``gpm_sram_256x64``  SRAM wrappers
+``gpm_clock_gate``, ``gpm_clock_mux``, ``gpm_reset_sync``  Wrappers of the kit's clock-gate cell, the test clock mux and the reset synchronizer
+==================  =================================================================================
+
+Memories
+~~~~~~~~
+
+All SRAMs are the kit's single-port fakeram macros behind wrappers, so a bank is never read and written in one cycle.
+
+==============  =====================  ===================================================================
+Store           Macros                 Mapping
+==============  =====================  ===================================================================
+Candidates      12 x ``fakeram_256x128``  candidate ``c``, row ``r`` in bank ``2c + r[0]``, address ``r[8:1]``, bits 111 to 0
+Source          2 x ``fakeram_256x128``   row ``r`` in bank ``r[0]``, address ``r[8:1]``, bits 79 to 0
+Masks           2 x ``fakeram_256x64`` a lane  word ``r[8:1]`` holds the 16 weights of rows ``r`` and ``r ^ 1``, weight ``i`` of the even row in bits ``[4*i+3 : 4*i]`` and of the odd row in bits ``[4*i+35 : 4*i+32]``
+==============  =====================  ===================================================================
+
+A pair always names two different candidates, so rows A and B come from different banks in every cycle. The SRAM count is ``14 + 2 * LANES``.
+
+Pass protocol
+~~~~~~~~~~~~~
+
+The sequencer drives the reads from registers in cycle ``c``: ``rd_en``, ``rd_row``, ``rd_cand_a`` and ``rd_cand_b`` go to the bank decoders of ``gpm_buffers`` and to every weight slice. The macros sample them at the edge that ends cycle ``c`` and read during cycle ``c + 1``. ``gpm_buffers`` selects rows A, B and source from the banks' outputs with selects registered at that edge, and each weight slice selects the half word of the row. The lanes capture these at the edge that ends cycle ``c + 1``, together with the row's control, which the sequencer drives in cycle ``c + 1`` from a second register stage:
+
+================  ======  ============================================================================
+Signal            Width   Meaning
+================  ======  ============================================================================
+``row_valid``     1       A row of a pass is on the broadcast
+``row_first``     1       First row of the pass: the lane starts a new hypothesis
+``row_last``      1       Last row of the pass
+``row_in_block``  3       ``r % 8``
+``row_pass``      2       Pass number modulo 4, returned with a lane's stop event
+``lane_active``   LANES   The lane has a hypothesis in this pass
+``rate``          32      The pass's rate term
+``et_enable``     1       Early termination enabled for this job
+``hyp_info``      20 a lane  Mode ``[5:0]``, ``cand_a`` ``[8:6]``, ``cand_b`` ``[11:9]``, job order modulo 256 ``[19:12]``
+================  ======  ============================================================================
+
+A lane takes ``lane_active``, ``rate``, ``et_enable`` and ``hyp_info`` with ``row_first``. When its hypothesis ends, a lane raises ``cost_valid`` for one cycle with the final cost and its ``hyp_info``, or raises ``stopped`` for one cycle with the ``row_pass`` of the stopped pass. ``busy`` is high while any row of an active hypothesis is in the lane's pipeline.
+
+The sequencer ends a pass after its last row, or earlier once every active lane has stopped (it counts only stop events whose ``row_pass`` matches the pass). It starts the next pass, swapping every lane's masks, only when every lane that is active in the next pass has its next mask complete. Weight slices build the next pass's masks from the start of the current pass, one 16-weight word a cycle, so a full pass leaves half a pass to spare. A pass cut short by early termination waits for its successor's masks.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The lane has at most 12 register stages from its input registers to its ``cost_valid`` register, and ``gpm_rank`` registers the cost in the 13th cycle after the last row's read. The planned stages are:
+
+=====  ==========================================================================
+Edge   Work
+=====  ==========================================================================
+1      Input registers: rows A, B, source, weights and control
+2      Blend: ``B * 8 + (A - B) * w + 64`` reduced to two vectors
+3      Blend: carry-propagate add, shift and clip to ``P``
+4      Residual ``S - P`` and the first butterfly of the row transform
+5      Second and third butterflies of the row transform
+6      Column transform: 64 accumulators add or subtract each row's coefficients by ``H[u][r % 8]``; the eighth row's sums are captured
+7      Absolute values and the first adder level
+8      Adder levels
+9      Adder levels to the block's absolute sum
+10     ``SATD8`` added to the running cost
+11     Compare with the third-best cost, final cost and stop decision
+=====  ==========================================================================
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The core clock ``clk`` is 709 ps. The AXI clock ``s_axi_aclk`` (SDC clock ``axi_clk``) is 1418 ps, divided by two from the core clock at the chip top, with each of its rising edges aligned with every other ``clk`` rising edge. The two clocks are synchronous, so paths between them are timed as ordinary paths and carry no synchronizers. A core-domain path into the AXI domain has one core period, and an AXI-domain path into the core domain has one core period.
+
+Event counters and error bits run in the core domain, because a one-cycle core event can fall between two AXI edges. ``gpm_regs`` reads them over the synchronous paths. The AXI-domain ``CTRL`` clear and ``ERR_STATUS`` clear are held for one AXI cycle, so the core domain sees each in two consecutive core cycles.
+
+Each domain has a reset synchronizer of two flip-flops (``gpm_reset_sync``). Both assertion and release are synchronized, so every output to a running neighbor changes only from a clock edge. The second flip-flop's output is the domain's reset. It gates every ready and valid output of the domain low from the edge at which it rises, and every register of the domain takes it as a synchronous reset at the next edge, one cycle after the ports have closed. It also forces every clock gate of its domain open, so that registers behind stopped clocks are cleared too. The interface document gives the outcome at the ports and the minimum reset length.
+
+In test mode ``gpm_clock_mux`` clocks the AXI domain from ``clk``, so that shift has one clock and the chains need no lockup latches, and the synchronizers are bypassed. The reset synchronizer flip-flops are the only flip-flops left out of the scan chains, because they must not change while a reset is being captured.
+
+Clock gates (the kit's ``ICGx`` cells behind ``gpm_clock_gate``, test enable on ``test_mode``) stop idle lanes and idle weight-generator slices.
+
+Port timing
+~~~~~~~~~~~
+
+Both neighbors build their clock trees to the same insertion delay as this block and trade full-rate registered data. The block's port registers are placed on its tree at a target arrival, and port budgets count from the mean arrival at those registers.
+
+==============  =======================================================================
+Interface       Budget outside the block, each way
+==============  =======================================================================
+``pred_``, ``src_``   320 ps on ``clk``
+``job_``        285 ps on ``clk``
+``res_``        355 ps on ``clk``
+``s_axi_``      710 ps on ``axi_clk``
+test and reset  355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk`` in ``shift``
+==============  =======================================================================

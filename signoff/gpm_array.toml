@@ -1,0 +1,51 @@
+# Sign-off configuration of gpm_array
+
+include = "signoff/gpm_array.limits.toml"
+design = "design.json"
+patience = 3
+
+# The AXI clock is the core clock divided by two at the chip top
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/gpm_array.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# Functional mode and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/gpm_array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gpm_array_shift.sdc"]
+
+# Typical-only copies of the kit views without their power groups, so that macro power is the estimate alone
+[[macro]]
+name = "fakeram_256x128"
+lib = { typical = "build/views/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/views/fakeram_256x64.lib" }
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized by two flip-flops on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset inputs bypass the synchronizers and are driven by the tester"
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
