@@ -156,7 +156,7 @@ After the last pass of a CU has drained, its best three hypotheses are moved int
 Throughput
 ~~~~~~~~~~
 
-A 64x64 CU whose 64 hypotheses are grouped ``LANES`` modes to a pair takes ``ceil(64 / LANES)`` passes of 512 cycles. With four lanes this is 8,192 cycles of evaluation, plus about 100 cycles from the last row read until the third result beat can be taken. Because the candidate banks hold exactly one CU, the next CU's 3,072 prediction rows (six candidates) enter only after the last row read, so back-to-back 64x64 CUs follow each other at about 11,300 cycles.
+A 64x64 CU whose 64 hypotheses are grouped ``LANES`` modes to a pair takes ``ceil(64 / LANES)`` passes of 512 cycles. With four lanes this is 8,192 cycles of evaluation, plus at most about 100 cycles from the last row read until the third result beat can be taken. Because the candidate banks hold exactly one CU, the next CU's 3,072 prediction rows (six candidates) enter only after the last row read, so back-to-back 64x64 CUs follow each other at about 11,300 cycles.
 
 Errors
 ------
@@ -174,15 +174,17 @@ more than 4:1 apart (8x64 or 64x8)           ``min(N, 6) - 1``. Its groups are t
 A group of type other than ``10``, with      The group is taken and none of its hypotheses is evaluated. The         bit 2
 ``cand_a`` equal to ``cand_b``, or with a    other groups of the job are evaluated as usual.
 candidate not below N
-A prediction row whose candidate is not      The row is accepted and discarded.                                      bit 3
-below the loaded candidate count, whose row
-is not below ``R``, or whose candidate has
-already sent its last row in this CU
+A prediction row whose candidate is not      The row is accepted and discarded, and its ``last`` mark is ignored.    bit 3
+below the loaded candidate count, or whose
+candidate has already sent its last row in
+this CU
+A prediction row whose row is not below      The row is accepted and discarded. It does not count toward ``R``,      bit 3
+``R``                                        but its ``last`` mark still ends its candidate's load.
 A last-marked row after which its            The candidate's load ends as usual. Rows that were not sent hold        bit 4
 candidate has not sent exactly ``R`` rows    stale data.
 ===========================================  ======================================================================  ============
 
-A job's beats are counted by its header: the block always takes ``groups + 1`` group beats after an accepted header, whatever their type.
+A job's beats are counted by its header: the block always takes ``groups + 1`` group beats after an accepted header, whatever their type. The groups of a job whose header is invalid are taken without being checked. A discarded beat where a header is expected belongs to no job, so it sets only ``ERR_STATUS`` bit 0 and no result beat's error bit.
 
 Registers
 ---------

@@ -78,7 +78,7 @@ Load
    ``gpm_buffers`` writes the source rows into two source banks and each prediction row into its candidate's bank. ``pred_ready`` and ``src_ready`` stay low until the sequencer has taken the CU's header and the banks are free. This is what keeps rows of two CUs apart, since source rows carry no tag.
 
 Evaluation
-   The sequencer splits each group into passes of up to ``LANES`` modes. In a pass every lane sees the same rows ``A``, ``B`` and source, and differs only in its weight mask. Row ``r`` of the pass is read in one cycle from three banks and each lane's current mask, and reaches every lane's input register at the end of the following cycle. A pass of a 64x64 CU takes 512 cycles.
+   The sequencer splits each group into passes of up to ``LANES`` modes. In a pass every lane sees the same rows ``A``, ``B`` and source, and differs only in its weight mask. Row ``r`` of the pass is read in one cycle from three banks and each lane's current mask, and reaches every lane's input register at the end of that read cycle. A pass of a 64x64 CU takes 512 cycles.
 
 Result
    A hypothesis's final cost reaches ``gpm_rank`` at most 13 cycles after its last row is read. After the last pass drains, ``gpm_rank`` moves the CU's best three into a three-beat result buffer and clears its running set.
@@ -122,7 +122,7 @@ A pair always names two different candidates, so rows A and B come from differen
 Pass protocol
 ~~~~~~~~~~~~~
 
-The sequencer drives the reads from registers in cycle ``c``: ``rd_en``, ``rd_row``, ``rd_cand_a`` and ``rd_cand_b`` go to the bank decoders of ``gpm_buffers`` and to every weight slice. The macros sample them at the edge that ends cycle ``c`` and read during cycle ``c + 1``. ``gpm_buffers`` selects rows A, B and source from the banks' outputs with selects registered at that edge, and each weight slice selects the half word of the row. The lanes capture these at the edge that ends cycle ``c + 1``, together with the row's control, which the sequencer drives in cycle ``c + 1`` from a second register stage:
+The sequencer drives the reads from registers in cycle ``c``: ``rd_en``, ``rd_row``, ``rd_cand_a`` and ``rd_cand_b`` go to the bank decoders of ``gpm_buffers`` and to every weight slice. The macros sample them at the edge that ends cycle ``c`` and read during cycle ``c + 1``, the row's read cycle. ``gpm_buffers`` selects rows A, B and source from the banks' outputs with selects registered at that edge, and each weight slice selects the half word of the row. The lanes capture these at the edge that ends cycle ``c + 1``, together with the row's control, which the sequencer drives in cycle ``c + 1`` from a second register stage:
 
 ================  ======  ============================================================================
 Signal            Width   Meaning
@@ -190,3 +190,42 @@ Interface       Budget outside the block, each way
 ``s_axi_``      710 ps on ``axi_clk``
 test and reset  355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk`` in ``shift``
 ==============  =======================================================================
+
+The neighbors launch and capture at their own tree's latency, which they build to the 380 ps cap. A port budget that counts from this block's mean arrival is therefore right only if the block's port registers are clocked at that latency too. The port registers of ``clk`` have a target arrival of 365 ps at the slow corner, with a tolerance of +15 ps and -25 ps, and those of ``axi_clk`` a target of 380 ps with the same tolerance against a 450 ps cap. Both neighbors use the same kit and corners, so the arrival scales alike at the typical and fast corners. The target is published to the chip integrator with the block's timing views, and a project script measures the mean arrival at the port registers on the routed database at every corner and fails outside the tolerance.
+
+Derived sizes and margins
+-------------------------
+
+Read path
+~~~~~~~~~
+
+The row read is the plan's binding path: from the bank's clock pin through the macro, the bank mux and the broadcast wire to every lane's input register, in one cycle.
+
+=================================================  ===========
+Item                                               ps at SS
+=================================================  ===========
+Period                                             709
+Setup uncertainty                                  -21
+Macro access, 218 ps with the 10% typical-only derate  -240
+Input register setup and clock skew allowance      -30
+Left for mux, buffering and wire                   418
+Six gates of mux and buffering at about 25 ps, 5% OCV  -158
+Left for the broadcast wire                        260
+=================================================  ===========
+
+The wire must cross the bank array's east edge to the farthest lane column, so the lanes stand directly east of the array with lane 0 nearest, and the broadcast crosses the columns on horizontal layers at mid-height.
+
+Lane latency
+~~~~~~~~~~~~
+
+The 13 cycles from the read of a hypothesis's last row to its cost at the comparator are one cycle to the lane's input registers, ten lane stages (table "Lane pipeline") and one cycle to ``gpm_rank``'s input register, 12 in all. That leaves one cycle for a stage split that timing closure may need.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay is at most 380 ps on ``clk`` and 450 ps on ``axi_clk``, and the skew at most 60 ps on each, SRAM clock pins included. With a tree of about 8 levels at 30 to 40 ps a level from the clock port in the north middle, the insertion of the core tree is about 300 ps before the port registers are brought to their 365 ps target. The skew budget of 60 ps leaves the read path its 30 ps allowance between a bank and a lane register.
+
+IR drop
+~~~~~~~
+
+The requirement allows 3% static drop a rail at 1.2 times the power-virus power. Drop is linear in current, so the limit at the virus power itself is 3% / 1.2 = 2.5%, 15.75 mV of the 0.63 V supply. The SRAMs are taken at their estimated 2.0 mW (256x128) and 1.2 mW (256x64) each at full rate, 37.6 mW at four lanes, and sign-off reads views of the macros without power groups, so that no other macro power is added. The bumps stand at a 50 um pitch a rail, each rail's array offset by 25 um from the other's, and feed the M9 straps.

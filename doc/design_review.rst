@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and again later with cases worked through the plan. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 64x64 pass whose four lanes all stop about 30 cycles in ends while the next pass's masks are only 30 of 256 words written, so the next pass blends with stale weights and the results differ from a run with early termination off.
+     - high
+     - Each weight slice flags a complete next mask. The sequencer swaps masks and starts a pass only when every lane active in it has its flag set.
+     - ``early_term`` (results equal with early termination on and off, later groups stopping within two blocks) and the sequencer's assertion that no swap happens on an incomplete mask.
+   * - R2
+     - An 8x8 CU finishes while ``res_ready`` is low for 100 cycles. The next CU's costs merge into the unsent best three, or its lanes terminate against the old CU's third-best cost.
+     - high
+     - ``gpm_rank`` moves each CU's best three into a three-beat result buffer and clears its running set. The next CU's first pass starts only after the buffer has taken the previous results.
+     - ``stalls`` (three back-to-back small CUs, ``res_ready`` low for thousands of cycles, early termination on and off).
+   * - R3
+     - Source rows of two 8x8 CUs arrive before the first header. Untagged, they are all taken as the first CU's.
+     - high
+     - ``pred_ready`` and ``src_ready`` stay low until the CU's header is taken and the banks are free. A load ends after ``R`` source rows and each counted candidate's last row.
+     - ``rows_first`` (headers trailing their rows over back-to-back small CUs).
+   * - R4
+     - The fakeram Liberty views carry about 3.9 mW a macro of their own, which sign-off adds to the estimates, so the IR run sees about 124 mW of SRAM power instead of 37.6 mW.
+     - high
+     - The flow makes run-time copies of both views with the power groups removed and the timing unchanged, named in the sign-off configuration as each macro's only (typical) view, so the 10% typical-only derate still applies.
+     - ``tests/test_sram_views.py`` (timing arcs equal to the kit's, no power group left) and ``signoff run --only power,ir`` (``macro_power_mw`` 37.6 at four lanes), not yet run.
+   * - R5
+     - ``rst_n`` falls 300 ps after edge k while a row is offered. The neighbor counts the row as taken at edge k+1 while the write path resets and drops it.
+     - medium
+     - Every ready and valid output is gated by its domain's synchronized reset. The second review (S3 below) made assertion synchronous too: ports close at the second edge after the reset input falls, one cycle before the registers reset, so a transfer at or before that edge is taken by live logic and then discarded with the rest of the CU.
+     - ``reset_core``, ``reset_axi`` and ``reset_min`` (resets asserted between edges, a check every cycle that no handshake completes after the edge at which the reset takes effect).
+   * - R6
+     - A one-cycle core event falls between two AXI edges and a counter in the AXI domain misses it.
+     - medium
+     - Counters and error bits run in the core domain and are read over the synchronous paths.
+     - ``axi`` (counters read over AXI against the bench's own counts, ``res_ready`` released on odd and even core cycles).
+   * - R7
+     - With eight groups of eight modes, three lanes take 24 passes (12,288 cycles) and fail a goal of 8,300 that the lane range allows.
+     - medium
+     - The throughput workload groups its 64 hypotheses ``LANES`` modes to a pair, so it takes ``ceil(64 / LANES)`` passes. The goal is re-set at RTL freeze as ``ceil(64 / LANES) * 512 + 108``.
+     - ``workload`` (``FIGURE cu64_cycles``) against the goal on ``bench_cu64_cycles`` and the reference model's count.
+   * - R8
+     - Two 64x64 CUs with six candidates back to back: the second CU's 3,072 rows enter only after the first CU's last row read, so each CU occupies about 11,300 cycles, not 8,192.
+     - medium
+     - None to the design, since the requirements fix 12 candidate banks. The specification states that ``ceil(64 / LANES) * 512`` cycles is the evaluation time, and the workload prints the CU-to-CU interval.
+     - ``workload`` (``FIGURE cu64_interval_cycles``) against the reference model's count.
+   * - R9
+     - Sign-off allows 1.5 times the locked ``cells = 160000``, so a netlist of 240,000 cells passes the size check, which one level of this machine's sign-off cannot hold.
+     - medium
+     - None to the locked limit, which is a ceiling at twice the estimate. ``LANES`` holds the design near 80,000 placed cells, and one level fits about 110,000 synthesized cells.
+     - Cell counts at trial synthesis and placement for each ``LANES`` tried, in the run records.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The tree reaches the port registers at 250 to 300 ps, within the 380 ps cap. The neighbors launch at 380 ps, so west data arrives 105 ps later than sign-off assumed, and results captured at 380 ps can break hold.
+     - high
+     - The port registers of each clock get a target arrival just under the cap (specification, "Port timing"), which is published to the neighbors, and a project script checks the achieved mean arrival at every corner.
+     - Not built yet: the clock tree comes with the first full pass, and the arrival check with it.
+   * - S2
+     - A weight slice finishes its mask, its clock gate closes, and ``rst_n`` is asserted. The slice sees no edge, keeps its complete flag, and the next job starts on a stale mask.
+     - high
+     - Every clock gate's enable includes its domain's synchronized reset, and the minimum reset length counts the gate's latch and the clearing edge.
+     - ``reset_core`` and ``reset_min`` (a reset during and after mask builds, then a job checked against the model).
+   * - S3
+     - ``rst_n`` falls within the neighbor's setup window, and a ready gated by an asynchronously cleared synchronizer changes at the neighbor's sampling edge, so its registers disagree or go metastable.
+     - high
+     - Reset assertion is synchronized as well as release. Ready and valid are gated by the second synchronizer flop, a timed path, so they fall in a timed cycle before the logic resets.
+     - ``reset_core``, ``reset_axi`` and ``reset_min`` (outputs change only just after clock edges), and sign-off's timing of the gated outputs.
