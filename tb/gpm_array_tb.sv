@@ -1,0 +1,2033 @@
+// GPM array testbench
+
+`timescale 1ns/1ps
+
+`include "gpm_tb_pkg.sv"
+
+module gpm_array_tb;
+
+  import gpm_tb_pkg::*;
+
+  parameter int LANES = 4;
+
+  localparam int CU64_GOAL = ((64 + LANES - 1) / LANES) * 512 + 108;
+  localparam int RES_HIGH = 0;
+  localparam int RES_LOW = 1;
+  localparam int RES_RANDOM = 2;
+  localparam int ERROR_LIMIT = 20;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         s_axi_aclk;
+  logic         s_axi_aresetn;
+  logic         pred_valid;
+  logic         pred_ready;
+  logic [127:0] pred_data;
+  logic         src_valid;
+  logic         src_ready;
+  logic [79:0]  src_data;
+  logic         job_valid;
+  logic         job_ready;
+  logic [63:0]  job_data;
+  logic         res_valid;
+  logic         res_ready;
+  logic [63:0]  res_data;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  gpm_array dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .pred_valid    (pred_valid),
+    .pred_ready    (pred_ready),
+    .pred_data     (pred_data),
+    .src_valid     (src_valid),
+    .src_ready     (src_ready),
+    .src_data      (src_data),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_data      (job_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Bench state
+  string test_name;
+  int seed;
+  real period_ns;
+  real high_ns;
+  real drive_ns;
+  longint cycle;
+  bit axi_edge;
+  real last_clk_edge_ns;
+  real last_axi_edge_ns;
+  int error_count;
+  int check_count;
+  longint watchdog_limit;
+  gpm_random rng;
+  gpm_model model;
+  event edge_done;
+  event core_left;
+  event axi_left;
+
+  // Report a failed check; stop after ERROR_LIMIT of them
+  function automatic void fail(string text);
+    error_count++;
+    $display("ERROR [cycle %0d, %0.3f ns] %s", cycle, $realtime, text);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    check_count++;
+    if (!condition) fail(text);
+  endfunction
+
+  task automatic finish_bench();
+    $display("SUMMARY test=%s seed=%0d cycles=%0d checks=%0d errors=%0d", test_name, seed, cycle, check_count,
+             error_count);
+    if (error_count == 0 && check_count > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Clocks: s_axi_aclk rises on every other rising edge of clk
+  initial begin
+    period_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    drive_ns = $floor(period_ns * 200.0) / 1000.0;
+    cycle = 0;
+    axi_edge = 0;
+    last_clk_edge_ns = 0.0;
+    last_axi_edge_ns = 0.0;
+    clk = 0;
+    s_axi_aclk = 0;
+    forever begin
+      #(period_ns - high_ns);
+      cycle++;
+      axi_edge = !axi_edge;
+      last_clk_edge_ns = $realtime;
+      if (axi_edge) last_axi_edge_ns = $realtime;
+      clk = 1;
+      s_axi_aclk = axi_edge;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  // Handshake state, sampled once an edge and used by every other process
+  bit job_taken;
+  bit pred_taken;
+  bit src_taken;
+  bit res_taken;
+  logic smp_awready;
+  logic smp_wready;
+  logic smp_bvalid;
+  logic [1:0] smp_bresp;
+  logic smp_arready;
+  logic smp_rvalid;
+  logic [31:0] smp_rdata;
+  logic [1:0] smp_rresp;
+
+  // Driver queues, each entry with its job and beat index
+  logic [63:0] job_q[$];
+  gpm_cu job_owner_q[$];
+  int job_index_q[$];
+  logic [127:0] pred_q[$];
+  gpm_cu pred_owner_q[$];
+  logic [79:0] src_q[$];
+  gpm_cu src_owner_q[$];
+  logic [63:0] exp_q[$];
+  gpm_cu exp_owner_q[$];
+  gpm_cu done_q[$];
+  int job_gap;
+  int pred_gap;
+  int src_gap;
+  int res_mode;
+  int res_percent;
+  bit job_flush;
+  bit pred_flush;
+  bit src_flush;
+
+  // Counts since the last counter clear or core reset
+  int count_cu;
+  int count_hyp;
+  int count_stopped_min;
+  int count_stopped_max;
+  int count_busy_max;
+  int count_busy_min;
+  int count_beats;
+  int count_job_errors;
+  int beats_odd;
+  int beats_even;
+
+  function automatic void clear_counts();
+    count_cu = 0;
+    count_hyp = 0;
+    count_stopped_min = 0;
+    count_stopped_max = 0;
+    count_busy_max = 0;
+    count_busy_min = 0;
+    count_beats = 0;
+    count_job_errors = 0;
+  endfunction
+
+  // Reset tracking: edges seen with the reset low, and after its release
+  int core_low_edges;
+  int core_high_edges;
+  int axi_low_edges;
+  int axi_high_edges;
+  bit core_closed;
+  bit axi_closed;
+  bit core_up;
+  bit axi_up;
+  bit monitor_on;
+  longint core_edge_e;
+  longint core_edge_l;
+  longint axi_edge_e;
+  longint axi_edge_l;
+  int closed_core_edges;
+  int closed_axi_edges;
+  bit axi_abort;
+
+  function automatic void check_transfer_order(gpm_cu owner, string port);
+    if (owner.header_cycle < 0 || owner.header_cycle >= cycle)
+      fail($sformatf("%s row of %s accepted before its header (header at %0d)", port, owner.title,
+                     owner.header_cycle));
+    if (owner.first_row_cycle < 0) begin
+      owner.first_row_cycle = cycle;
+      owner.first_row_ns = $realtime;
+    end
+  endfunction
+
+  function automatic void check_load_done(gpm_cu owner);
+    if (owner.pred_taken == owner.pred_words.size() && owner.src_taken == owner.src_words.size()) begin
+      owner.load_done_cycle = cycle;
+      owner.load_done_ns = $realtime;
+    end
+  endfunction
+
+  function automatic void take_result();
+    gpm_cu owner;
+    logic [63:0] expected;
+    if (cycle % 2 == 1) beats_odd++;
+    else beats_even++;
+    count_beats++;
+    if (exp_q.size() == 0) begin
+      fail($sformatf("unexpected result beat: %s", result_text(res_data)));
+      return;
+    end
+    expected = exp_q.pop_front();
+    owner = exp_owner_q.pop_front();
+    check_count++;
+    if (res_data !== expected)
+      fail($sformatf("%s result beat %0d:\n    expected %s\n    observed %s", owner.title, owner.beats_taken,
+                     result_text(expected), result_text(res_data)));
+    owner.result_cycle[owner.beats_taken] = cycle;
+    owner.observed[owner.beats_taken] = res_data;
+    owner.beats_taken++;
+    if (owner.beats_taken == 3) done_q.push_back(owner);
+  endfunction
+
+  // Discard what the core domain held at its reset
+  function automatic void core_discard();
+    job_q.delete();
+    job_owner_q.delete();
+    job_index_q.delete();
+    pred_q.delete();
+    pred_owner_q.delete();
+    src_q.delete();
+    src_owner_q.delete();
+    exp_q.delete();
+    exp_owner_q.delete();
+    job_flush = 1;
+    pred_flush = 1;
+    src_flush = 1;
+    model.forget();
+    model.err_status = 0;
+    model.err_dontcare = 0;
+    clear_counts();
+  endfunction
+
+  // Sample every port at the rising edge of clk
+  always @(posedge clk) begin
+    job_taken = job_valid && job_ready;
+    pred_taken = pred_valid && pred_ready;
+    src_taken = src_valid && src_ready;
+    res_taken = res_valid && res_ready;
+
+    // Track the core reset
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 2) core_edge_e = cycle;
+    end else if (core_low_edges > 0) begin
+      core_high_edges++;
+      if (core_high_edges == 2) core_edge_l = cycle;
+    end
+    core_closed = (!rst_n && core_low_edges >= 3) || (rst_n && core_low_edges >= 2 && core_high_edges <= 2);
+
+    // Check that the core ports are closed during the reset
+    if (core_closed) begin
+      closed_core_edges++;
+      check(pred_ready === 1'b0 && src_ready === 1'b0 && job_ready === 1'b0 && res_valid === 1'b0,
+            $sformatf("core ready/valid not low in reset: pred_ready %b src_ready %b job_ready %b res_valid %b",
+                      pred_ready, src_ready, job_ready, res_valid));
+      job_taken = 0;
+      pred_taken = 0;
+      src_taken = 0;
+      res_taken = 0;
+    end else if (monitor_on && core_up) begin
+      if ($isunknown({pred_ready, src_ready, job_ready, res_valid}))
+        fail("core ready/valid unknown");
+      if (res_valid === 1'b1 && $isunknown(res_data))
+        fail("result beat unknown");
+    end
+
+    // Complete the transfers of this edge
+    if (job_taken) begin
+      void'(job_q.pop_front());
+      if (job_index_q.pop_front() == 0) job_owner_q[0].header_cycle = cycle;
+      void'(job_owner_q.pop_front());
+    end
+    if (pred_taken) begin
+      void'(pred_q.pop_front());
+      check_transfer_order(pred_owner_q[0], "prediction");
+      pred_owner_q[0].pred_taken++;
+      check_load_done(pred_owner_q[0]);
+      void'(pred_owner_q.pop_front());
+    end
+    if (src_taken) begin
+      void'(src_q.pop_front());
+      check_transfer_order(src_owner_q[0], "source");
+      src_owner_q[0].src_taken++;
+      check_load_done(src_owner_q[0]);
+      void'(src_owner_q.pop_front());
+    end
+    if (res_taken) take_result();
+
+    // Leave or discard on the core reset edges
+    if (!rst_n && core_low_edges == 2) begin
+      core_up = 0;
+      core_discard();
+    end
+    if (rst_n && core_low_edges >= 2 && core_high_edges == 2) begin
+      core_low_edges = 0;
+      core_high_edges = 0;
+      core_up = 1;
+      -> core_left;
+    end else if (rst_n && core_low_edges == 1) begin
+      core_low_edges = 0;
+      core_high_edges = 0;
+    end
+
+    // AXI domain, on the edges that s_axi_aclk shares
+    if (axi_edge) begin
+      smp_awready = s_axi_awready;
+      smp_wready = s_axi_wready;
+      smp_bvalid = s_axi_bvalid;
+      smp_bresp = s_axi_bresp;
+      smp_arready = s_axi_arready;
+      smp_rvalid = s_axi_rvalid;
+      smp_rdata = s_axi_rdata;
+      smp_rresp = s_axi_rresp;
+      if (!s_axi_aresetn) begin
+        axi_low_edges++;
+        axi_high_edges = 0;
+        if (axi_low_edges == 2) axi_edge_e = cycle;
+      end else if (axi_low_edges > 0) begin
+        axi_high_edges++;
+        if (axi_high_edges == 2) axi_edge_l = cycle;
+      end
+      axi_closed = (!s_axi_aresetn && axi_low_edges >= 3)
+                || (s_axi_aresetn && axi_low_edges >= 2 && axi_high_edges <= 2);
+      if (axi_closed) begin
+        closed_axi_edges++;
+        check({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} === 5'b0,
+              $sformatf("AXI ready/valid not low in reset: aw %b w %b b %b ar %b r %b", s_axi_awready,
+                        s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+        smp_awready = 0;
+        smp_wready = 0;
+        smp_bvalid = 0;
+        smp_arready = 0;
+        smp_rvalid = 0;
+      end else if (monitor_on && axi_up) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+          fail("AXI ready/valid unknown");
+      end
+      if (!s_axi_aresetn && axi_low_edges == 2) begin
+        axi_up = 0;
+        axi_abort = 1;
+      end
+      if (s_axi_aresetn && axi_low_edges >= 2 && axi_high_edges == 2) begin
+        axi_low_edges = 0;
+        axi_high_edges = 0;
+        axi_up = 1;
+        axi_abort = 0;
+        -> axi_left;
+      end else if (s_axi_aresetn && axi_low_edges == 1) begin
+        axi_low_edges = 0;
+        axi_high_edges = 0;
+      end
+    end
+
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
+      finish_bench();
+    end
+    -> edge_done;
+  end
+
+  // Check that ready and valid change only at their clock edges
+  always @(pred_ready or src_ready or job_ready or res_valid) begin
+    if (monitor_on && $realtime != last_clk_edge_ns)
+      fail($sformatf("core ready/valid changed at %0.3f ns, away from the clk edge at %0.3f ns", $realtime,
+                     last_clk_edge_ns));
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
+    if (monitor_on && $realtime != last_axi_edge_ns)
+      fail($sformatf("AXI ready/valid changed at %0.3f ns, away from the s_axi_aclk edge at %0.3f ns",
+                     $realtime, last_axi_edge_ns));
+  end
+
+  // Job, row and result drivers, changing their outputs a little after each edge
+  always begin
+    @(edge_done);
+    #(drive_ns);
+    if (job_flush || !job_valid || job_taken) begin
+      job_flush = 0;
+      if (job_q.size() > 0 && !rng.chance(job_gap)) begin
+        job_valid = 1;
+        job_data = job_q[0];
+      end else begin
+        job_valid = 0;
+      end
+    end
+  end
+
+  always begin
+    @(edge_done);
+    #(drive_ns);
+    if (pred_flush || !pred_valid || pred_taken) begin
+      pred_flush = 0;
+      if (pred_q.size() > 0 && !rng.chance(pred_gap)) begin
+        pred_valid = 1;
+        pred_data = pred_q[0];
+      end else begin
+        pred_valid = 0;
+      end
+    end
+  end
+
+  always begin
+    @(edge_done);
+    #(drive_ns);
+    if (src_flush || !src_valid || src_taken) begin
+      src_flush = 0;
+      if (src_q.size() > 0 && !rng.chance(src_gap)) begin
+        src_valid = 1;
+        src_data = src_q[0];
+      end else begin
+        src_valid = 0;
+      end
+    end
+  end
+
+  always begin
+    @(edge_done);
+    #(drive_ns);
+    case (res_mode)
+      RES_HIGH: res_ready = 1;
+      RES_LOW:  res_ready = 0;
+      default:  res_ready = rng.chance(res_percent);
+    endcase
+  end
+
+  // Wait for edges
+  task automatic tick(int count = 1);
+    repeat (count) @(edge_done);
+  endtask
+
+  task automatic axi_tick();
+    do @(edge_done); while (!axi_edge);
+  endtask
+
+  // AXI4-Lite manager: a write, a read, or both offered at the same edge
+  int axi_bready_stall;
+  int axi_rready_stall;
+  int axi_stall_min;
+  longint axi_write_edge;
+  longint axi_read_edge;
+  int axi_accesses;
+
+  // Requests to the AXI4-Lite manager, which runs as one process
+  bit axi_req_write;
+  bit axi_req_read;
+  bit axi_req_now;
+  logic [11:0] axi_req_waddr;
+  logic [11:0] axi_req_raddr;
+  logic [31:0] axi_req_wdata;
+  logic [1:0] axi_res_bresp;
+  logic [1:0] axi_res_rresp;
+  logic [31:0] axi_res_rdata;
+  bit axi_res_completed;
+  bit axi_busy;
+  event axi_go;
+
+  always begin
+    int write_state;
+    int read_state;
+    int write_wait;
+    int read_wait;
+    longint write_edge;
+    longint read_edge;
+    bit write_seen;
+    bit read_seen;
+    logic [31:0] read_first;
+    int spin;
+    bit leave;
+    @(axi_go);
+    axi_res_bresp = 2'b11;
+    axi_res_rresp = 2'b11;
+    axi_res_rdata = '0;
+    axi_res_completed = 0;
+    write_seen = 0;
+    read_seen = 0;
+    read_first = '0;
+    write_edge = 0;
+    read_edge = 0;
+    if (!axi_req_now) axi_tick();
+    #(drive_ns);
+    if (!axi_abort) begin
+      // Offer the requests
+      write_state = axi_req_write ? 1 : 0;
+      read_state = axi_req_read ? 1 : 0;
+      write_wait = rng.range(axi_stall_min, axi_bready_stall);
+      read_wait = rng.range(axi_stall_min, axi_rready_stall);
+      if (axi_req_write) begin
+        s_axi_awaddr = axi_req_waddr;
+        s_axi_wdata = axi_req_wdata;
+        s_axi_wstrb = 4'(rng.next());
+        s_axi_awvalid = 1;
+        s_axi_wvalid = 1;
+      end
+      if (axi_req_read) begin
+        s_axi_araddr = axi_req_raddr;
+        s_axi_arvalid = 1;
+      end
+      spin = 0;
+      leave = 0;
+      axi_res_completed = 1;
+      while ((write_state != 0 || read_state != 0) && !leave) begin
+        axi_tick();
+
+        // Write address and data, then response
+        if (write_state == 1) begin
+          if (smp_awready !== smp_wready)
+            fail($sformatf("write to %03h: address and data ready differ (awready %b wready %b)", axi_req_waddr,
+                           smp_awready, smp_wready));
+          if (smp_awready === 1'b1 && smp_wready === 1'b1) begin
+            write_state = 2;
+            write_edge = cycle;
+            axi_write_edge = cycle;
+          end
+        end else if (write_state == 2) begin
+          if (cycle == write_edge + 2)
+            check(smp_bvalid === 1'b1, $sformatf("write to %03h: no response one AXI cycle after acceptance",
+                                                 axi_req_waddr));
+          if (write_seen && smp_bvalid !== 1'b1)
+            fail($sformatf("write to %03h: bvalid withdrawn before bready", axi_req_waddr));
+          if (smp_bvalid === 1'b1) write_seen = 1;
+          if (smp_bvalid === 1'b1 && s_axi_bready) begin
+            axi_res_bresp = smp_bresp;
+            write_state = 0;
+          end
+        end
+
+        // Read address, then data
+        if (read_state == 1) begin
+          if (smp_arready === 1'b1) begin
+            read_state = 2;
+            read_edge = cycle;
+            axi_read_edge = cycle;
+          end
+        end else if (read_state == 2) begin
+          if (cycle == read_edge + 2)
+            check(smp_rvalid === 1'b1, $sformatf("read of %03h: no data one AXI cycle after acceptance",
+                                                 axi_req_raddr));
+          if (read_seen && (smp_rvalid !== 1'b1 || smp_rdata !== read_first))
+            fail($sformatf("read of %03h: rvalid or rdata changed before rready", axi_req_raddr));
+          if (smp_rvalid === 1'b1 && !read_seen) begin
+            read_seen = 1;
+            read_first = smp_rdata;
+          end
+          if (smp_rvalid === 1'b1 && s_axi_rready) begin
+            axi_res_rdata = smp_rdata;
+            axi_res_rresp = smp_rresp;
+            read_state = 0;
+          end
+        end
+
+        // Abandon the access at the AXI reset, or drive the next cycle
+        if (axi_abort) begin
+          axi_res_completed = 0;
+          leave = 1;
+        end else if (++spin > 200) begin
+          fail($sformatf("AXI access timed out (write %0d at %03h, read %0d at %03h)", axi_req_write,
+                         axi_req_waddr, axi_req_read, axi_req_raddr));
+          axi_res_completed = 0;
+          leave = 1;
+        end else begin
+          #(drive_ns);
+          if (write_state != 1) begin
+            s_axi_awvalid = 0;
+            s_axi_wvalid = 0;
+          end
+          if (read_state != 1) s_axi_arvalid = 0;
+          s_axi_bready = (write_state == 2) && (write_wait == 0);
+          s_axi_rready = (read_state == 2) && (read_wait == 0);
+          if (write_state == 2 && write_wait > 0) write_wait--;
+          if (read_state == 2 && read_wait > 0) read_wait--;
+        end
+      end
+      #(drive_ns);
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      s_axi_bready = 0;
+      s_axi_rready = 0;
+      axi_accesses++;
+    end
+    axi_busy = 0;
+  end
+
+  // Job building
+  localparam int ORDER_CANDIDATE = 0;
+  localparam int ORDER_INTERLEAVED = 1;
+  localparam int ORDER_SHUFFLED = 2;
+
+  int next_tag;
+  int cu_serial;
+
+  // Cases written by the reference model's generator
+  logic [127:0] case_words [0:16383];
+
+  // Bench procedures and tests, kept in a class so that the simulator compiles each as its own function
+  class gpm_bench;
+
+    // Move to a random time between two edges of clk
+    task between_edges();
+      @(edge_done);
+      #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0));
+    endtask
+
+    // Offer a write, a read, or both at the same edge, and wait for the outcome
+    task axi_access(input bit do_write, input logic [11:0] write_addr, input logic [31:0] write_data,
+                    input bit do_read, input logic [11:0] read_addr, output logic [1:0] write_resp,
+                    output logic [31:0] read_data, output logic [1:0] read_resp, output bit completed,
+                    input bit start_now = 0);
+      while (axi_busy) tick();
+      axi_req_write = do_write;
+      axi_req_read = do_read;
+      axi_req_now = start_now;
+      axi_req_waddr = write_addr;
+      axi_req_raddr = read_addr;
+      axi_req_wdata = write_data;
+      axi_busy = 1;
+      -> axi_go;
+      wait (!axi_busy);
+      write_resp = axi_res_bresp;
+      read_data = axi_res_rdata;
+      read_resp = axi_res_rresp;
+      completed = axi_res_completed;
+    endtask
+
+    task axi_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp);
+      logic [31:0] unused_data;
+      logic [1:0] unused_resp;
+      bit completed;
+      axi_access(1, addr, data, 0, 12'h0, resp, unused_data, unused_resp, completed);
+      if (!completed) fail($sformatf("write to %03h did not complete", addr));
+    endtask
+
+    task axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+      logic [1:0] unused_resp;
+      bit completed;
+      axi_access(0, 12'h0, 32'h0, 1, addr, unused_resp, data, resp, completed);
+      if (!completed) fail($sformatf("read of %03h did not complete", addr));
+    endtask
+
+    task write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expect_resp = RESP_OKAY);
+      logic [1:0] resp;
+      axi_write(addr, data, resp);
+      check(resp === expect_resp, $sformatf("write to %03h: response %b, expected %b", addr, resp, expect_resp));
+    endtask
+
+    task read_reg(input logic [11:0] addr, output logic [31:0] data);
+      logic [1:0] resp;
+      axi_read(addr, data, resp);
+      check(resp === RESP_OKAY, $sformatf("read of %03h: response %b", addr, resp));
+    endtask
+
+    task expect_reg(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                    input string text);
+      logic [31:0] data;
+      read_reg(addr, data);
+      check((data & mask) === (expected & mask),
+            $sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", text, addr, data, expected, mask));
+    endtask
+
+    // Counters against the bench's own counts
+    task check_counters(input string where);
+      logic [31:0] values[6];
+      logic [31:0] cus;
+      logic [31:0] done;
+      logic [31:0] stopped;
+      logic [31:0] beats;
+      logic [31:0] busy;
+      logic [31:0] job_errors;
+      for (int k = 0; k < 6; k++) read_reg(12'(REG_CNT_CU + 4 * k), values[k]);
+      cus = values[0];
+      done = values[1];
+      stopped = values[2];
+      beats = values[3];
+      busy = values[4];
+      job_errors = values[5];
+      $display("COUNTERS %s: cu %0d hyp_done %0d hyp_stopped %0d res_beats %0d busy %0d job_errors %0d", where, cus,
+               done, stopped, beats, busy, job_errors);
+      check(cus == count_cu, $sformatf("%s: CNT_CU %0d, expected %0d", where, cus, count_cu));
+      check(done + stopped == count_hyp,
+            $sformatf("%s: CNT_HYP_DONE %0d + CNT_HYP_STOPPED %0d, expected %0d hypotheses", where, done, stopped,
+                      count_hyp));
+      check(int'(stopped) >= count_stopped_min && int'(stopped) <= count_stopped_max,
+            $sformatf("%s: CNT_HYP_STOPPED %0d outside %0d to %0d", where, stopped, count_stopped_min,
+                      count_stopped_max));
+      check(beats == count_beats, $sformatf("%s: CNT_RES_BEATS %0d, bench took %0d", where, beats, count_beats));
+      check(int'(busy) >= count_busy_min && int'(busy) <= count_busy_max,
+            $sformatf("%s: CNT_BUSY %0d outside %0d to %0d", where, busy, count_busy_min, count_busy_max));
+      check(job_errors == count_job_errors,
+            $sformatf("%s: CNT_JOB_ERRORS %0d, expected %0d", where, job_errors, count_job_errors));
+    endtask
+
+    task check_err_status(input string where);
+      logic [31:0] data;
+      int care;
+      read_reg(REG_ERR_STATUS, data);
+      care = 32'h1F & ~model.err_dontcare;
+      check((int'(data) & care) == (model.err_status & care),
+            $sformatf("%s: ERR_STATUS %02h, expected %02h (don't care %02h)", where, data[4:0], model.err_status,
+                      model.err_dontcare));
+    endtask
+
+    task clear_err_status();
+      write_reg(REG_ERR_STATUS, 32'h1F);
+      model.err_status = 0;
+      model.err_dontcare = 0;
+      expect_reg(REG_ERR_STATUS, 32'h0, 32'h1F, "ERR_STATUS after clearing");
+    endtask
+
+    // Clear the counters while the core is quiet
+    task clear_counters();
+      write_reg(REG_CTRL, 32'h1);
+      tick(4);
+      clear_counts();
+      expect_reg(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after a clear");
+    endtask
+
+    function void set_header(gpm_cu cu, int width, int height, int candidates, bit et, int lambda);
+      logic [63:0] header;
+      header = header_word(width, height, candidates, et, cu.job_beats.size(), lambda, next_tag);
+      next_tag = (next_tag + 1) % 65536;
+      cu.job_beats.push_front(header);
+    endfunction
+
+    function void add_group(gpm_cu cu, int cand_a, int cand_b, int modes[$], logic [1:0] beat_type = 2'b10);
+      logic [47:0] packed_modes;
+      packed_modes = 48'(rng.next()) ^ (48'(rng.next()) << 32);
+      foreach (modes[k]) packed_modes[6 * k +: 6] = 6'(modes[k]);
+      cu.job_beats.push_back(group_word(cand_a, cand_b, modes.size(), packed_modes, beat_type));
+    endfunction
+
+    // Distinct random modes
+    function void random_modes(int count, ref int modes[$]);
+      int mode;
+      bit used[64];
+      modes.delete();
+      foreach (used[k]) used[k] = 0;
+      while (modes.size() < count) begin
+        mode = rng.range(0, 63);
+        if (!used[mode]) begin
+          used[mode] = 1;
+          modes.push_back(mode);
+        end
+      end
+    endfunction
+
+    function void random_pair(int candidates, output int cand_a, output int cand_b);
+      cand_a = rng.range(0, candidates - 1);
+      do cand_b = rng.range(0, candidates - 1); while (cand_b == cand_a);
+    endfunction
+
+    function void random_groups(gpm_cu cu, int candidates, int groups, int min_modes, int max_modes);
+      int modes[$];
+      int cand_a;
+      int cand_b;
+      repeat (groups) begin
+        random_pair(candidates, cand_a, cand_b);
+        random_modes(rng.range(min_modes, max_modes), modes);
+        add_group(cu, cand_a, cand_b, modes);
+      end
+    endfunction
+
+    // Rows of candidates 0 to count - 1 and the source, last marked on each candidate's final row
+    function void add_rows(gpm_cu cu, gpm_content content, int count, int order);
+      int rows;
+      int pending[$];
+      int pick;
+      int entry;
+      int remaining[6];
+      rows = content.width * content.height / 8;
+      for (int c = 0; c < count; c++) remaining[c] = rows;
+      case (order)
+        ORDER_CANDIDATE:
+          for (int c = 0; c < count; c++)
+            for (int r = 0; r < rows; r++) pending.push_back(c * 1024 + r);
+        ORDER_INTERLEAVED:
+          for (int r = 0; r < rows; r++)
+            for (int c = 0; c < count; c++) pending.push_back(c * 1024 + r);
+        default: begin
+          for (int c = 0; c < count; c++)
+            for (int r = 0; r < rows; r++) pending.push_back(c * 1024 + r);
+          for (int k = pending.size() - 1; k > 0; k--) begin
+            pick = rng.range(0, k);
+            entry = pending[k];
+            pending[k] = pending[pick];
+            pending[pick] = entry;
+          end
+        end
+      endcase
+      foreach (pending[k]) begin
+        remaining[pending[k] / 1024]--;
+        cu.pred_words.push_back(pred_word(content.pred_row(pending[k] / 1024, pending[k] % 1024), pending[k] / 1024,
+                                          pending[k] % 1024, remaining[pending[k] / 1024] == 0));
+      end
+      for (int r = 0; r < rows; r++) cu.src_words.push_back(content.src_row(r));
+    endfunction
+
+    function gpm_content make_content(int kind, int width, int height);
+      gpm_content content;
+      content = new(kind, rng.next(), width, height);
+      return content;
+    endfunction
+
+    // A valid job with random groups
+    function gpm_cu random_cu(string title, int width, int height, int candidates, bit et, int groups,
+                              int min_modes, int max_modes, int kind, int order);
+      gpm_cu cu;
+      gpm_content content;
+      cu = new(title);
+      content = new(kind, rng.next(), width, height);
+      random_groups(cu, candidates, groups, min_modes, max_modes);
+      set_header(cu, width, height, candidates, et, rng.range(0, 3000));
+      add_rows(cu, content, candidates, order);
+      return cu;
+    endfunction
+
+    // Same job with early termination flipped and the same tag
+    function gpm_cu copy_cu(gpm_cu source, string title, bit et);
+      gpm_cu cu;
+      cu = new(title);
+      cu.job_beats = source.job_beats;
+      cu.job_beats[0][7] = et;
+      cu.pred_words = source.pred_words;
+      cu.src_words = source.src_words;
+      return cu;
+    endfunction
+
+    // Score a job in submission order and expect its results
+    function void prepare(gpm_cu cu);
+      cu.serial = cu_serial++;
+      model.run(cu);
+      if (cu.junk) return;
+      for (int k = 0; k < 3; k++) begin
+        exp_q.push_back(cu.expected[k]);
+        exp_owner_q.push_back(cu);
+      end
+      count_cu++;
+      count_hyp += cu.evaluated;
+      count_stopped_min += cu.stopped_min;
+      count_stopped_max += cu.stopped_max;
+      count_busy_min += cu.busy_min;
+      count_busy_max += cu.busy_full;
+      if (cu.job_error) count_job_errors++;
+    endfunction
+
+    function void push_job(gpm_cu cu);
+      foreach (cu.job_beats[k]) begin
+        job_q.push_back(cu.job_beats[k]);
+        job_owner_q.push_back(cu);
+        job_index_q.push_back(cu.junk ? -1 : k);
+      end
+    endfunction
+
+    function void push_rows(gpm_cu cu);
+      foreach (cu.pred_words[k]) begin
+        pred_q.push_back(cu.pred_words[k]);
+        pred_owner_q.push_back(cu);
+      end
+      foreach (cu.src_words[k]) begin
+        src_q.push_back(cu.src_words[k]);
+        src_owner_q.push_back(cu);
+      end
+    endfunction
+
+    function void submit(gpm_cu cu);
+      prepare(cu);
+      push_job(cu);
+      push_rows(cu);
+    endfunction
+
+    function bit traffic_done();
+      return job_q.size() == 0 && pred_q.size() == 0 && src_q.size() == 0 && exp_q.size() == 0;
+    endfunction
+
+    // Wait until every queued beat and row is taken and every expected result has arrived
+    task wait_quiet(input int limit, input string where);
+      int waited;
+      waited = 0;
+      while (!traffic_done() && waited < limit) begin
+        tick();
+        waited++;
+      end
+      if (!traffic_done())
+        fail($sformatf("%s: not done after %0d cycles (%0d job beats, %0d prediction rows, %0d source rows, %0d results left)",
+                       where, limit, job_q.size(), pred_q.size(), src_q.size(), exp_q.size()));
+      tick(4);
+    endtask
+
+    function void check_same_results(gpm_cu first, gpm_cu second);
+      for (int k = 0; k < 3; k++)
+        check(first.observed[k] === second.observed[k],
+              $sformatf("%s and %s differ at rank %0d:\n    %s\n    %s", first.title, second.title, k,
+                        result_text(first.observed[k]), result_text(second.observed[k])));
+    endfunction
+
+    function void report_cu(gpm_cu cu);
+      $display("  %-34s %0dx%0d N=%0d et=%0d hyp=%0d passes=%0d load %0d..%0d results %0d..%0d best %s", cu.title,
+               cu.width, cu.height, cu.candidates, cu.et, cu.evaluated, cu.passes, cu.first_row_cycle,
+               cu.load_done_cycle, cu.result_cycle[0], cu.result_cycle[2],
+               cu.observed[0][46] ? "empty" : $sformatf("%0d,%0d mode %0d cost %0d", cu.observed[0][40:38],
+                                                        cu.observed[0][43:41], cu.observed[0][37:32],
+                                                        cu.observed[0][31:0]));
+    endfunction
+
+    // Resets, asserted at a random time between edges
+    task core_reset_assert();
+      between_edges();
+      rst_n = 0;
+      $display("RESET core asserted at %0.3f ns (cycle %0d)", $realtime, cycle);
+    endtask
+
+    task core_reset_release();
+      between_edges();
+      rst_n = 1;
+      $display("RESET core released at %0.3f ns (cycle %0d)", $realtime, cycle);
+    endtask
+
+    task axi_reset_assert();
+      between_edges();
+      s_axi_aresetn = 0;
+      $display("RESET AXI asserted at %0.3f ns (cycle %0d)", $realtime, cycle);
+    endtask
+
+    task axi_reset_release();
+      between_edges();
+      s_axi_aresetn = 1;
+      $display("RESET AXI released at %0.3f ns (cycle %0d)", $realtime, cycle);
+    endtask
+
+    // Start from both resets, held for the given core periods
+    task start_bench(input int core_periods, input int axi_periods);
+      real core_ns;
+      real axi_ns;
+      core_ns = period_ns * core_periods;
+      axi_ns = 2.0 * period_ns * axi_periods;
+      fork
+        begin
+          #(core_ns);
+          rst_n = 1;
+        end
+        begin
+          #(axi_ns);
+          s_axi_aresetn = 1;
+        end
+      join
+      while (!(core_up && axi_up)) tick();
+      monitor_on = 1;
+      $display("START both domains out of reset at cycle %0d (core %0d, AXI %0d)", cycle, core_edge_l, axi_edge_l);
+    endtask
+
+    // Rows whose source is one hypothesis of the given group plus noise
+    function void near_rows(gpm_cu cu, int width, int height, int candidates, int noise, int order,
+                            int group);
+      gpm_content content;
+      content = new(CONTENT_NEAR, rng.next(), width, height);
+      content.near_a = int'(cu.job_beats[group + 1][50:48]);
+      content.near_b = int'(cu.job_beats[group + 1][53:51]);
+      content.near_mode = int'(cu.job_beats[group + 1][5:0]);
+      content.noise = noise;
+      add_rows(cu, content, candidates, order);
+    endfunction
+
+    // Sustained workload: back-to-back 64x64 CUs, six candidates, 64 hypotheses in groups of LANES modes
+    task test_workload();
+      gpm_cu cus[2];
+      gpm_content content;
+      int modes[$];
+      int order[64];
+      int pick;
+      int entry;
+      int cand_a;
+      int cand_b;
+      int cu64[2];
+      int worst;
+      watchdog_limit = 40000;
+      start_bench(10, 5);
+      res_mode = RES_HIGH;
+      for (int n = 0; n < 2; n++) begin
+        cus[n] = new($sformatf("workload CU %0d", n));
+        content = new(CONTENT_NATURAL, rng.next(), 64, 64);
+        for (int k = 0; k < 64; k++) order[k] = k;
+        for (int k = 63; k > 0; k--) begin
+          pick = rng.range(0, k);
+          entry = order[k];
+          order[k] = order[pick];
+          order[pick] = entry;
+        end
+        for (int g = 0; g < (64 + LANES - 1) / LANES; g++) begin
+          modes.delete();
+          for (int k = g * LANES; k < (g + 1) * LANES && k < 64; k++) modes.push_back(order[k]);
+          random_pair(6, cand_a, cand_b);
+          add_group(cus[n], cand_a, cand_b, modes);
+        end
+        set_header(cus[n], 64, 64, 6, 0, rng.range(100, 400));
+        add_rows(cus[n], content, 6, ORDER_CANDIDATE);
+        submit(cus[n]);
+        $display("WORKLOAD submitted %s: %0d hypotheses in %0d passes", cus[n].title, cus[n].evaluated,
+                 cus[n].passes);
+      end
+      wait_quiet(36000, "workload");
+
+      // cu64_cycles at the ports: from the edge at which the last row of the CU's load is accepted to the edge
+      // at which its third result beat is accepted. The banks take the next CU's first row only after the last
+      // row read, so CU 1's first accepted row marks the end of CU 0's evaluation.
+      for (int n = 0; n < 2; n++) begin
+        report_cu(cus[n]);
+        cu64[n] = int'(cus[n].result_cycle[2] - cus[n].load_done_cycle);
+        $display("WORKLOAD %s: first row %0d, load done %0d, result beats %0d %0d %0d, cu64_cycles %0d",
+                 cus[n].title, cus[n].first_row_cycle, cus[n].load_done_cycle, cus[n].result_cycle[0],
+                 cus[n].result_cycle[1], cus[n].result_cycle[2], cu64[n]);
+        check(cus[n].beats_taken == 3 && cu64[n] <= CU64_GOAL,
+              $sformatf("%s: cu64_cycles %0d above the goal of %0d", cus[n].title, cu64[n], CU64_GOAL));
+      end
+      $display("WORKLOAD CU 0 load done to CU 1 first row: %0d cycles (%0d passes of 512 rows)",
+               cus[1].first_row_cycle - cus[0].load_done_cycle, cus[0].passes);
+      worst = (cu64[0] > cu64[1]) ? cu64[0] : cu64[1];
+      $display("FIGURE cu64_cycles %0d", worst);
+      $display("FIGURE cu64_interval_cycles %0d", cus[1].first_row_cycle - cus[0].first_row_cycle);
+      $display("WORKLOAD goal %0d cycles, run length %0d cycles", CU64_GOAL, cycle);
+      check_counters("workload");
+    endtask
+
+    // Power virus: every lane busy, samples flipping every row, masks built while the lanes read
+    task test_virus();
+      gpm_cu busy_cu;
+      gpm_cu tail_cu;
+      gpm_content content;
+      int modes[$];
+      watchdog_limit = 24000;
+      start_bench(10, 5);
+      res_mode = RES_HIGH;
+      busy_cu = new("virus CU");
+      content = new(CONTENT_FLIP, rng.next(), 64, 64);
+      for (int g = 0; g < 32; g++) begin
+        modes.delete();
+        for (int k = 0; k < LANES; k++) modes.push_back((g * LANES + k * 17) % 64);
+        add_group(busy_cu, g % 2, 1 - g % 2, modes);
+      end
+      set_header(busy_cu, 64, 64, 2, 0, 1000);
+      add_rows(busy_cu, content, 2, ORDER_INTERLEAVED);
+      submit(busy_cu);
+      tail_cu = random_cu("virus tail CU", 8, 8, 2, 0, 1, 1, 1, CONTENT_FLIP, ORDER_INTERLEAVED);
+      submit(tail_cu);
+      wait_quiet(22000, "virus");
+      report_cu(busy_cu);
+      report_cu(tail_cu);
+
+      // Busy window at the ports: from the edge that completes the load, just before the first pass, to the
+      // edge that takes the tail CU's first row, which the banks allow only after the last row read
+      $display("FIGURE virus_start_ns %0.3f", busy_cu.load_done_ns);
+      $display("FIGURE virus_end_ns %0.3f", tail_cu.first_row_ns);
+      $display("VIRUS window %0d cycles for %0d passes of 512 rows", tail_cu.first_row_cycle - busy_cu.load_done_cycle,
+               busy_cu.passes);
+      check(tail_cu.first_row_cycle - busy_cu.load_done_cycle >= busy_cu.passes * 512,
+            "virus window shorter than its passes");
+      check(cycle < 20000, $sformatf("virus run took %0d cycles, over 20000", cycle));
+      check_counters("virus");
+    endtask
+
+    // Every valid CU size, early termination on and then off
+    task test_sizes();
+      gpm_cu on_cu;
+      gpm_cu off_cu;
+      gpm_cu pairs[$];
+      int width;
+      int height;
+      int rows;
+      int candidates;
+      int groups;
+      int max_modes;
+      int index;
+      watchdog_limit = 60000;
+      start_bench(10, 5);
+      res_mode = RES_RANDOM;
+      res_percent = 80;
+      job_gap = 10;
+      pred_gap = 10;
+      src_gap = 10;
+      index = 0;
+      for (int log2h = 0; log2h < 4; log2h++) begin
+        for (int log2w = 0; log2w < 4; log2w++) begin
+          width = 8 << log2w;
+          height = 8 << log2h;
+          if (size_valid(width, height)) begin
+            rows = width * height / 8;
+            candidates = 2 + index % 5;
+            if (rows >= 256) begin
+              candidates = 2;
+              groups = 1;
+              max_modes = LANES + 1;
+            end else if (rows >= 128) begin
+              candidates = 2 + index % 3;
+              groups = 2;
+              max_modes = 5;
+            end else begin
+              groups = rng.range(1, 3);
+              max_modes = 8;
+            end
+            on_cu = new($sformatf("size %0dx%0d et on", width, height));
+            random_groups(on_cu, candidates, groups, 1, max_modes);
+            set_header(on_cu, width, height, candidates, 1, rng.range(0, 4000));
+            if (index % 2 == 0) near_rows(on_cu, width, height, candidates, 6, index % 3, 0);
+            else add_rows(on_cu, make_content(CONTENT_RANDOM, width, height), candidates, index % 3);
+            off_cu = copy_cu(on_cu, $sformatf("size %0dx%0d et off", width, height), 0);
+            submit(on_cu);
+            submit(off_cu);
+            pairs.push_back(on_cu);
+            pairs.push_back(off_cu);
+            index++;
+          end
+        end
+      end
+      $display("SIZES submitted %0d jobs", pairs.size());
+      wait_quiet(50000, "sizes");
+      for (int k = 0; k < pairs.size(); k += 2) begin
+        report_cu(pairs[k]);
+        check_same_results(pairs[k], pairs[k + 1]);
+      end
+      check_counters("sizes");
+    endtask
+
+    // Later groups far above the first three, so that early termination cuts their passes short
+    task test_early_term();
+      gpm_cu on_cu;
+      gpm_cu off_cu;
+      int modes[$];
+      int width;
+      int height;
+      int candidates;
+      int groups;
+      int cand_a;
+      int cand_b;
+      logic [31:0] busy;
+      watchdog_limit = 40000;
+      start_bench(10, 5);
+      res_mode = RES_HIGH;
+      for (int job = 0; job < 4; job++) begin
+        width = (job == 0) ? 64 : (job == 1) ? 16 : 32;
+        height = (job == 0) ? 64 : (job == 3) ? 16 : 32;
+        candidates = (job == 0) ? 2 : 3 + job;
+        groups = (job == 0) ? 4 : 6;
+        on_cu = new($sformatf("early %0dx%0d et on", width, height));
+        random_modes(LANES, modes);
+        add_group(on_cu, 1, 0, modes);
+        for (int g = 1; g < groups; g++) begin
+          random_modes(rng.range(LANES, 8), modes);
+          if (candidates == 2) begin
+            cand_a = 0;
+            cand_b = 1;
+          end else begin
+            do random_pair(candidates, cand_a, cand_b); while (cand_a < 2 && cand_b < 2);
+          end
+          add_group(on_cu, cand_a, cand_b, modes);
+        end
+        set_header(on_cu, width, height, candidates, 1, 64);
+        near_rows(on_cu, width, height, candidates, 2, ORDER_INTERLEAVED, 0);
+        off_cu = copy_cu(on_cu, $sformatf("early %0dx%0d et off", width, height), 0);
+
+        clear_counters();
+        submit(on_cu);
+        wait_quiet(12000, on_cu.title);
+        report_cu(on_cu);
+        $display("EARLY %s: model stops %0d to %0d of %0d, passes cut at the first block %0d, rows read %0d to %0d",
+                 on_cu.title, on_cu.stopped_min, on_cu.stopped_max, on_cu.evaluated, on_cu.cut_passes,
+                 on_cu.busy_min, on_cu.busy_full);
+        check_counters(on_cu.title);
+        read_reg(REG_CNT_BUSY, busy);
+        if (on_cu.cut_passes > 0)
+          check(int'(busy) < on_cu.busy_full,
+                $sformatf("%s: %0d passes stop at their first block but CNT_BUSY is %0d of %0d", on_cu.title,
+                          on_cu.cut_passes, busy, on_cu.busy_full));
+
+        clear_counters();
+        submit(off_cu);
+        wait_quiet(12000, off_cu.title);
+        check_counters(off_cu.title);
+        check_same_results(on_cu, off_cu);
+      end
+    endtask
+
+    // Result port held low, random gaps on every port
+    task test_stalls();
+      gpm_cu cus[3];
+      logic [31:0] status;
+      logic [31:0] value;
+      int hold;
+      watchdog_limit = 30000;
+      start_bench(10, 5);
+      for (int round = 0; round < 2; round++) begin
+        job_gap = 30;
+        pred_gap = 30;
+        src_gap = 30;
+        axi_bready_stall = 4;
+        axi_rready_stall = 4;
+        res_mode = RES_LOW;
+        clear_counters();
+        cus[0] = random_cu($sformatf("stall round %0d CU 0", round), 16, 8, 3, round == 0, 2, 1, 8, CONTENT_RANDOM,
+                           ORDER_SHUFFLED);
+        cus[1] = random_cu($sformatf("stall round %0d CU 1", round), 8, 16, 4, round == 0, 2, 1, 8, CONTENT_RANDOM,
+                           ORDER_INTERLEAVED);
+        cus[2] = random_cu($sformatf("stall round %0d CU 2", round), 16, 16, 2, round == 0, 1, 2, 8, CONTENT_RANDOM,
+                           ORDER_CANDIDATE);
+        foreach (cus[n]) submit(cus[n]);
+
+        // Hold res_ready low for thousands of cycles
+        hold = rng.range(2000, 3000);
+        for (int waited = 0; waited < hold; waited += 40) begin
+          read_reg(REG_STATUS, status);
+          tick(30);
+        end
+        read_reg(REG_STATUS, status);
+        check(status[2] === 1'b1 && status[1] === 1'b0,
+              $sformatf("round %0d: STATUS %04b while results wait, expected results waiting and not evaluating",
+                        round, status[3:0]));
+        check(cus[0].beats_taken == 0 && cus[1].load_done_cycle >= 0,
+              $sformatf("round %0d: CU 1 not loaded while CU 0's results wait", round));
+        check(cus[2].pred_taken == 0 && cus[2].src_taken == 0,
+              $sformatf("round %0d: CU 2 rows taken while CU 1 is not evaluated (%0d, %0d)", round,
+                        cus[2].pred_taken, cus[2].src_taken));
+        read_reg(REG_CNT_CU, value);
+        check(value == 1, $sformatf("round %0d: CNT_CU %0d while results wait, expected 1", round, value));
+        read_reg(REG_CNT_BUSY, value);
+        check(int'(value) >= cus[0].busy_min && int'(value) <= cus[0].busy_full,
+              $sformatf("round %0d: CNT_BUSY %0d while results wait, expected CU 0's %0d to %0d", round, value,
+                        cus[0].busy_min, cus[0].busy_full));
+        $display("STALLS round %0d: held res_ready low %0d cycles, CU 1 loaded at %0d", round, hold,
+                 cus[1].load_done_cycle);
+
+        // Release with random ready
+        res_mode = RES_RANDOM;
+        res_percent = 40;
+        wait_quiet(8000, $sformatf("stall round %0d", round));
+        foreach (cus[n]) report_cu(cus[n]);
+        check_counters($sformatf("stall round %0d", round));
+      end
+    endtask
+
+    // Rows offered long before their CU's header
+    task test_rows_first();
+      gpm_cu cus[5];
+      watchdog_limit = 20000;
+      start_bench(10, 5);
+      res_mode = RES_HIGH;
+      for (int n = 0; n < 5; n++) begin
+        cus[n] = random_cu($sformatf("rows first CU %0d", n), (n % 2) ? 16 : 8, (n == 4) ? 16 : 8, 2 + n, rng.chance(50),
+                           rng.range(1, 2), 1, 8, CONTENT_RANDOM, n % 3);
+        prepare(cus[n]);
+        push_rows(cus[n]);
+      end
+      for (int n = 0; n < 5; n++) begin
+        if (n > 0)
+          while (cus[n - 1].load_done_cycle < 0) tick();
+        tick(rng.range(100, 300));
+        check(cus[n].pred_taken == 0 && cus[n].src_taken == 0,
+              $sformatf("%s: rows taken before its header was sent", cus[n].title));
+        push_job(cus[n]);
+      end
+      wait_quiet(4000, "rows first");
+      foreach (cus[n]) begin
+        report_cu(cus[n]);
+        check(cus[n].first_row_cycle > cus[n].header_cycle,
+              $sformatf("%s: first row at %0d, header at %0d", cus[n].title, cus[n].first_row_cycle,
+                        cus[n].header_cycle));
+      end
+      check_counters("rows first");
+    endtask
+
+    // Registers of the core domain as seen over AXI while it is in reset
+    task check_core_in_reset(input string where);
+      logic [11:0] addresses[8];
+      logic [31:0] expected[8];
+      logic [31:0] masks[8];
+      addresses = '{REG_STATUS, REG_ERR_STATUS, REG_CNT_CU, REG_CNT_HYP_DONE, REG_CNT_HYP_STOPPED, REG_CNT_RES_BEATS,
+                    REG_CNT_BUSY, REG_CNT_JOB_ERRORS};
+      expected = '{32'h8, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      masks = '{32'h8, 32'h1F, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF};
+      for (int k = 0; k < 8; k++)
+        expect_reg(addresses[k], expected[k], masks[k], {where, ": core domain register in reset"});
+    endtask
+
+    // A job offered in the first cycle after the core reset ends
+    task job_after_core_reset(input string where);
+      gpm_cu cu;
+      @(core_left);
+      cu = random_cu({where, " first job"}, 16, 8, 3, rng.chance(50), 2, 1, 8, CONTENT_RANDOM, ORDER_INTERLEAVED);
+      submit(cu);
+      res_mode = RES_HIGH;
+      wait_quiet(3000, cu.title);
+      report_cu(cu);
+      $display("RESET %s: reset left at edge %0d, header offered after it was taken at edge %0d", where, core_edge_l,
+               cu.header_cycle);
+      check(cu.header_cycle > core_edge_l && cu.header_cycle <= core_edge_l + 16,
+            $sformatf("%s: header offered after the reset taken at edge %0d, reset left at %0d", where,
+                      cu.header_cycle, core_edge_l));
+      expect_reg(REG_STATUS, 32'h0, 32'h8, {where, ": STATUS bit 3 after the core reset"});
+      check_counters(where);
+      check_err_status(where);
+    endtask
+
+    // Core reset alone in the middle of a load, an evaluation and a result beat
+    task test_reset_core();
+      gpm_cu victim;
+      gpm_cu queued;
+      string where;
+      watchdog_limit = 20000;
+      start_bench(10, 5);
+      for (int scenario = 0; scenario < 3; scenario++) begin
+        where = (scenario == 0) ? "core reset in a load" : (scenario == 1) ? "core reset in an evaluation"
+              : "core reset in a result beat";
+        job_gap = 20;
+        pred_gap = 20;
+        src_gap = 20;
+        res_mode = (scenario == 2) ? RES_RANDOM : RES_HIGH;
+        res_percent = 30;
+        victim = random_cu({where, " victim"}, 16, 16, 4, rng.chance(50), 3, 1, 8, CONTENT_RANDOM, ORDER_INTERLEAVED);
+        queued = random_cu({where, " queued"}, 8, 8, 2, 0, 1, 1, 4, CONTENT_RANDOM, ORDER_CANDIDATE);
+        submit(victim);
+        submit(queued);
+        case (scenario)
+          0: while (victim.pred_taken < 20) tick();
+          1: begin
+            while (victim.load_done_cycle < 0) tick();
+            tick(rng.range(5, 40));
+          end
+          default: begin
+            while (victim.beats_taken < 1) tick();
+            res_mode = RES_LOW;
+            tick(2);
+          end
+        endcase
+        core_reset_assert();
+        while (core_low_edges < 3) tick();
+        tick(2);
+        check_core_in_reset(where);
+        tick(rng.range(0, 20));
+        core_reset_release();
+        job_after_core_reset(where);
+      end
+      $display("RESET checked %0d core edges in reset", closed_core_edges);
+    endtask
+
+    // AXI reset alone in each cycle of a write and of a read, with core traffic running
+    task test_reset_axi();
+      gpm_cu cus[$];
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      logic [31:0] read_data;
+      bit completed;
+      bit first_done;
+      bit background_done;
+      bit do_write;
+      int delay;
+      watchdog_limit = 30000;
+      start_bench(10, 5);
+      res_mode = RES_RANDOM;
+      res_percent = 70;
+      job_gap = 20;
+      pred_gap = 20;
+      src_gap = 20;
+      for (int n = 0; n < 8; n++) begin
+        cus.push_back(random_cu($sformatf("axi reset traffic CU %0d", n), 16, 16, 3, rng.chance(50), 2, 1, 8,
+                                CONTENT_RANDOM, n % 3));
+        submit(cus[n]);
+      end
+      for (int scenario = 0; scenario < 6; scenario++) begin
+        do_write = scenario < 3;
+        axi_bready_stall = 6;
+        axi_rready_stall = 6;
+        axi_stall_min = (scenario % 3 == 0) ? 0 : 6;
+        background_done = 0;
+        fork
+          begin
+            if (do_write)
+              axi_access(1, REG_SCRATCH, rng.next(), 0, 12'h0, write_resp, read_data, read_resp, completed);
+            else
+              axi_access(0, 12'h0, 32'h0, 1, REG_ID, write_resp, read_data, read_resp, completed);
+            background_done = 1;
+          end
+        join_none
+
+        // Request cycle, response cycle, or a cycle of a stalled response
+        delay = (scenario % 3 == 0) ? 0 : (scenario % 3 == 1) ? 2 : 5;
+        axi_tick();
+        tick(delay);
+        axi_reset_assert();
+        while (!background_done) tick();
+        $display("RESET AXI %s interrupted, completed %0d", do_write ? "write" : "read", completed);
+        tick(rng.range(6, 14));
+        axi_reset_release();
+        @(axi_left);
+        axi_access(0, 12'h0, 32'h0, 1, REG_ID, write_resp, read_data, read_resp, first_done, 1);
+        check(first_done && read_resp === RESP_OKAY && read_data === ID_VALUE,
+              $sformatf("first read after the AXI reset: done %0d resp %b data %08h", first_done, read_resp,
+                        read_data));
+        write_reg(REG_SCRATCH, 32'h5A00_0000 + scenario);
+        expect_reg(REG_SCRATCH, 32'h5A00_0000 + scenario, 32'hFFFFFFFF, "SCRATCH after the AXI reset");
+      end
+      axi_bready_stall = 0;
+      axi_rready_stall = 0;
+      axi_stall_min = 0;
+      wait_quiet(10000, "axi reset traffic");
+      foreach (cus[n]) report_cu(cus[n]);
+      check_counters("axi reset");
+      $display("RESET checked %0d AXI edges in reset", closed_axi_edges);
+    endtask
+
+    // Move to a random time in a core cycle that starts at an AXI edge (phase 0) or between two (phase 1)
+    task align_phase(input int phase);
+      do @(edge_done); while (axi_edge != (phase == 0));
+      #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0));
+    endtask
+
+    task small_job(input string title);
+      gpm_cu cu;
+      cu = random_cu(title, 8, 16, 3, rng.chance(50), 2, 1, 8, CONTENT_RANDOM, ORDER_SHUFFLED);
+      submit(cu);
+      wait_quiet(3000, title);
+      report_cu(cu);
+    endtask
+
+    // Resets at their minimum length, alone and together, in both phases of an AXI cycle
+    task test_reset_min();
+      gpm_cu victim;
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      logic [31:0] read_data;
+      bit completed;
+      bit background_done;
+      longint write_edge;
+      string where;
+      watchdog_limit = 30000;
+      start_bench(3, 3);
+      res_mode = RES_HIGH;
+      small_job("minimum reset at start");
+      check_counters("minimum reset at start");
+      for (int phase = 0; phase < 2; phase++) begin
+        // Core alone during a load
+        where = $sformatf("minimum core reset, phase %0d", phase);
+        victim = random_cu({where, " victim"}, 16, 16, 4, 0, 2, 1, 8, CONTENT_RANDOM, ORDER_INTERLEAVED);
+        submit(victim);
+        while (victim.pred_taken < 8) tick();
+        align_phase(phase);
+        rst_n = 0;
+        #(3.0 * period_ns);
+        rst_n = 1;
+        job_after_core_reset(where);
+
+        // AXI alone during a read
+        where = $sformatf("minimum AXI reset, phase %0d", phase);
+        background_done = 0;
+        fork
+          begin
+            axi_access(0, 12'h0, 32'h0, 1, REG_CNT_CU, write_resp, read_data, read_resp, completed);
+            background_done = 1;
+          end
+        join_none
+        align_phase(phase);
+        s_axi_aresetn = 0;
+        #(6.0 * period_ns);
+        s_axi_aresetn = 1;
+        @(axi_left);
+        axi_access(0, 12'h0, 32'h0, 1, REG_ID, write_resp, read_data, read_resp, completed, 1);
+        check(completed && read_resp === RESP_OKAY && read_data === ID_VALUE,
+              $sformatf("%s: first read after reset gives %08h", where, read_data));
+        while (!background_done) tick();
+        small_job({where, " job"});
+        check_counters(where);
+
+        // Both together in mid-traffic
+        where = $sformatf("minimum resets together, phase %0d", phase);
+        victim = random_cu({where, " victim"}, 16, 16, 4, 1, 2, 1, 8, CONTENT_RANDOM, ORDER_SHUFFLED);
+        submit(victim);
+        while (victim.load_done_cycle < 0) tick();
+        tick(rng.range(1, 30));
+        align_phase(phase);
+        rst_n = 0;
+        s_axi_aresetn = 0;
+        fork
+          begin
+            #(3.0 * period_ns);
+            rst_n = 1;
+          end
+          begin
+            #(6.0 * period_ns);
+            s_axi_aresetn = 1;
+          end
+        join
+        while (!(core_up && axi_up)) tick();
+        small_job({where, " job"});
+        check_counters(where);
+        check_err_status(where);
+
+        // AXI reset during a counter clear: the clear still acts
+        where = $sformatf("minimum AXI reset in a counter clear, phase %0d", phase);
+        write_edge = axi_write_edge;
+        background_done = 0;
+        fork
+          begin
+            axi_access(1, REG_CTRL, 32'h1, 0, 12'h0, write_resp, read_data, read_resp, completed);
+            background_done = 1;
+          end
+        join_none
+        while (axi_write_edge == write_edge) tick();
+        align_phase(phase);
+        s_axi_aresetn = 0;
+        #(6.0 * period_ns);
+        s_axi_aresetn = 1;
+        @(axi_left);
+        while (!background_done) tick();
+        clear_counts();
+        check_counters(where);
+        small_job({where, " job"});
+        check_counters({where, " after a job"});
+
+        // Core reset during a counter clear
+        where = $sformatf("minimum core reset in a counter clear, phase %0d", phase);
+        write_edge = axi_write_edge;
+        background_done = 0;
+        fork
+          begin
+            axi_access(1, REG_CTRL, 32'h1, 0, 12'h0, write_resp, read_data, read_resp, completed);
+            background_done = 1;
+          end
+        join_none
+        while (axi_write_edge == write_edge) tick();
+        align_phase(phase);
+        rst_n = 0;
+        #(3.0 * period_ns);
+        rst_n = 1;
+        while (!background_done) tick();
+        check(completed && write_resp === RESP_OKAY, {where, ": CTRL write did not complete"});
+        job_after_core_reset(where);
+      end
+    endtask
+
+    // Register map, same-edge accesses, W1C, counters against the bench's counts
+    task test_axi();
+      logic [31:0] patterns[$];
+      logic [11:0] unmapped[$];
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      logic [31:0] read_data;
+      logic [31:0] scratch;
+      bit completed;
+      gpm_cu cu;
+      gpm_cu junk;
+      longint write_edge;
+      int beats_after;
+      watchdog_limit = 30000;
+      start_bench(10, 5);
+      res_mode = RES_HIGH;
+
+      // Identity and idle state
+      expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+      expect_reg(REG_CONFIG, LANES, 32'hF, "CONFIG lanes");
+      expect_reg(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after reset");
+      expect_reg(REG_STATUS, 32'h0, 32'hF, "STATUS idle");
+      expect_reg(REG_ERR_STATUS, 32'h0, 32'h1F, "ERR_STATUS after reset");
+      check_counters("after reset");
+
+      // SCRATCH, written with random strobes that are ignored
+      patterns = '{32'h0, 32'hFFFFFFFF, 32'hA5A55A5A, 32'h5A5AA5A5, 32'h0, 32'h0};
+      patterns[4] = rng.next();
+      patterns[5] = rng.next();
+      foreach (patterns[k]) begin
+        write_reg(REG_SCRATCH, patterns[k]);
+        expect_reg(REG_SCRATCH, patterns[k], 32'hFFFFFFFF, "SCRATCH read back");
+      end
+      scratch = patterns[5];
+
+      // Unmapped addresses
+      unmapped = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+      foreach (unmapped[k]) begin
+        axi_read(unmapped[k], read_data, read_resp);
+        check(read_resp === RESP_SLVERR && read_data === 32'h0,
+              $sformatf("read of unmapped %03h: response %b data %08h", unmapped[k], read_resp, read_data));
+        write_reg(unmapped[k], 32'hFFFFFFFF, RESP_SLVERR);
+      end
+      expect_reg(REG_SCRATCH, scratch, 32'hFFFFFFFF, "SCRATCH after unmapped writes");
+      expect_reg(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after unmapped writes");
+      check_counters("after unmapped writes");
+
+      // Same-edge read and write of SCRATCH: the read returns the old value
+      axi_access(1, REG_SCRATCH, ~scratch, 1, REG_SCRATCH, write_resp, read_data, read_resp, completed);
+      check(completed && write_resp === RESP_OKAY && read_resp === RESP_OKAY && axi_write_edge == axi_read_edge,
+            $sformatf("same-edge SCRATCH access: done %0d, write at %0d, read at %0d", completed, axi_write_edge,
+                      axi_read_edge));
+      check(read_data === scratch, $sformatf("same-edge SCRATCH read gives %08h, expected the old %08h", read_data,
+                                             scratch));
+      expect_reg(REG_SCRATCH, ~scratch, 32'hFFFFFFFF, "SCRATCH after the same-edge write");
+
+      // Errors: a beat where a header is expected, then a job with an invalid group
+      junk = new("axi junk beat");
+      junk.job_beats.push_back(group_word(0, 1, 1, 48'h0));
+      prepare(junk);
+      push_job(junk);
+      cu = new("axi group error");
+      add_group(cu, 0, 1, '{5, 9});
+      add_group(cu, 1, 1, '{3});
+      set_header(cu, 16, 8, 2, 0, 100);
+      add_rows(cu, make_content(CONTENT_RANDOM, 16, 8), 2, ORDER_CANDIDATE);
+      submit(cu);
+      wait_quiet(2000, "axi errors");
+      report_cu(cu);
+      check_err_status("junk beat and group error");
+
+      // Read-only registers ignore writes
+      write_reg(REG_ID, 32'h0);
+      write_reg(REG_CONFIG, 32'hFFFFFFFF);
+      write_reg(REG_STATUS, 32'hFFFFFFFF);
+      for (int k = 0; k < 6; k++) write_reg(12'(REG_CNT_CU + 4 * k), 32'h0);
+      expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+      expect_reg(REG_CONFIG, LANES, 32'hF, "CONFIG after a write");
+      check_counters("after writes to counters");
+
+      // ERR_STATUS write one to clear, and a read at the same edge
+      write_reg(REG_ERR_STATUS, 32'h0);
+      check_err_status("after writing zero");
+      write_reg(REG_ERR_STATUS, 32'h1);
+      model.err_status &= ~1;
+      check_err_status("after clearing bit 0");
+      axi_access(1, REG_ERR_STATUS, 32'h1F, 1, REG_ERR_STATUS, write_resp, read_data, read_resp, completed);
+      check(completed && read_data[4:0] === 5'(model.err_status) && axi_write_edge == axi_read_edge,
+            $sformatf("same-edge ERR_STATUS clear and read gives %02h, expected %02h", read_data[4:0],
+                      model.err_status));
+      model.err_status = 0;
+      check_err_status("after clearing every bit");
+
+      // Counters against the bench's counts, results taken on odd and even cycles
+      clear_counters();
+      check_counters("after a clear");
+      res_mode = RES_RANDOM;
+      res_percent = 50;
+      job_gap = 20;
+      pred_gap = 20;
+      src_gap = 20;
+      beats_odd = 0;
+      beats_even = 0;
+      for (int n = 0; n < 8; n++)
+        submit(random_cu($sformatf("axi counters CU %0d", n), (n % 2) ? 16 : 8, (n % 4 < 2) ? 8 : 16, 2 + n % 5,
+                         n % 2, rng.range(1, 3), 1, 8, CONTENT_RANDOM, n % 3));
+      cu = new("axi counters bad group");
+      add_group(cu, 0, 2, '{1, 2, 3});
+      add_group(cu, 0, 1, '{7, 8, 9, 10, 11});
+      set_header(cu, 8, 8, 2, 1, 10);
+      add_rows(cu, make_content(CONTENT_RANDOM, 8, 8), 2, ORDER_SHUFFLED);
+      submit(cu);
+      wait_quiet(8000, "axi counters");
+      $display("AXI result beats taken on %0d odd and %0d even core cycles", beats_odd, beats_even);
+      check(beats_odd > 0 && beats_even > 0, "result beats not taken on both odd and even core cycles");
+      check_counters("counters against the bench");
+      check_err_status("counters");
+
+      // Counter clear in the cycles of result beats: beats up to two core edges after the write are not counted
+      clear_counters();
+      res_mode = RES_LOW;
+      cu = random_cu("axi clear with beats", 8, 8, 2, 0, 1, 1, 4, CONTENT_RANDOM, ORDER_CANDIDATE);
+      submit(cu);
+      do read_reg(REG_STATUS, read_data); while (read_data[2] !== 1'b1 && cycle < watchdog_limit);
+      write_edge = axi_write_edge;
+      fork
+        write_reg(REG_CTRL, 32'h1);
+        begin
+          while (axi_write_edge == write_edge) tick();
+          res_mode = RES_HIGH;
+        end
+      join
+      wait_quiet(1000, "axi clear with beats");
+      beats_after = 0;
+      for (int k = 0; k < 3; k++)
+        if (cu.result_cycle[k] >= axi_write_edge + 3) beats_after++;
+      $display("AXI clear accepted at edge %0d, result beats at %0d %0d %0d", axi_write_edge, cu.result_cycle[0],
+               cu.result_cycle[1], cu.result_cycle[2]);
+      clear_counts();
+      count_beats = beats_after;
+      check_counters("clear with result beats");
+    endtask
+
+    // Malformed jobs, each followed by the error bits, counters and results
+    task test_errors();
+      gpm_cu cu;
+      gpm_cu junk;
+      gpm_content content;
+      int insert_at;
+      logic [1:0] junk_types[3];
+      watchdog_limit = 30000;
+      start_bench(10, 5);
+      res_mode = RES_HIGH;
+      job_gap = 10;
+      pred_gap = 10;
+
+      // Fill every bank row that a later job reads stale
+      cu = random_cu("errors prime", 16, 16, 6, 0, 2, 1, 8, CONTENT_RANDOM, ORDER_CANDIDATE);
+      submit(cu);
+      wait_quiet(4000, cu.title);
+      check_err_status("prime");
+
+      // Beats of the wrong type where a header is expected
+      junk_types = '{2'b10, 2'b00, 2'b11};
+      foreach (junk_types[k]) begin
+        junk = new($sformatf("junk beat type %b", junk_types[k]));
+        junk.job_beats.push_back({junk_types[k], 62'(rng.next()) ^ (62'(rng.next()) << 30)});
+        prepare(junk);
+        push_job(junk);
+      end
+      submit(random_cu("after junk beats", 8, 8, 2, 0, 1, 1, 8, CONTENT_RANDOM, ORDER_CANDIDATE));
+      error_step("junk beats");
+
+      // Candidate counts out of range and CUs more than 4:1
+      cu = new("header N=7");
+      random_groups(cu, 6, 2, 1, 8);
+      set_header(cu, 16, 16, 7, 0, 100);
+      add_rows(cu, make_content(CONTENT_RANDOM, 16, 16), 6, ORDER_INTERLEAVED);
+      submit(cu);
+      error_step("header N=7");
+      cu = new("header N=1");
+      add_group(cu, 0, 1, '{4, 5});
+      set_header(cu, 8, 8, 1, 0, 100);
+      add_rows(cu, make_content(CONTENT_RANDOM, 8, 8), 1, ORDER_CANDIDATE);
+      submit(cu);
+      error_step("header N=1");
+      cu = new("header 8x64");
+      random_groups(cu, 2, 1, 1, 4);
+      set_header(cu, 8, 64, 2, 0, 100);
+      add_rows(cu, make_content(CONTENT_RANDOM, 8, 64), 2, ORDER_INTERLEAVED);
+      submit(cu);
+      cu = new("header 64x8");
+      random_groups(cu, 3, 1, 1, 4);
+      set_header(cu, 64, 8, 3, 1, 100);
+      add_rows(cu, make_content(CONTENT_RANDOM, 64, 8), 3, ORDER_SHUFFLED);
+      submit(cu);
+      error_step("headers 8x64 and 64x8");
+
+      // Invalid groups among valid ones
+      cu = new("invalid groups");
+      add_group(cu, 0, 1, '{1, 2, 3});
+      add_group(cu, 2, 2, '{4, 5});
+      add_group(cu, 0, 5, '{6});
+      add_group(cu, 1, 0, '{7, 8}, 2'b00);
+      add_group(cu, 1, 2, '{9}, 2'b01);
+      add_group(cu, 2, 3, '{10, 11}, 2'b11);
+      add_group(cu, 3, 1, '{12, 13, 14, 15, 16});
+      set_header(cu, 16, 8, 4, 1, 200);
+      add_rows(cu, make_content(CONTENT_RANDOM, 16, 8), 4, ORDER_INTERLEAVED);
+      submit(cu);
+      error_step("invalid groups");
+
+      // Rows with a bad candidate, a bad row, and a row after its candidate's last
+      cu = new("bad prediction rows");
+      random_groups(cu, 3, 2, 1, 8);
+      set_header(cu, 16, 8, 3, 0, 50);
+      content = new(CONTENT_RANDOM, rng.next(), 16, 8);
+      add_rows(cu, content, 3, ORDER_CANDIDATE);
+      insert_at = 20;
+      cu.pred_words.insert(insert_at, pred_word(content.pred_row(0, 3), 0, 3, 0));
+      cu.pred_words.insert(insert_at, pred_word(content.pred_row(2, 0), 1, 16, 0));
+      cu.pred_words.insert(insert_at, pred_word(content.pred_row(1, 2), 7, 2, 0));
+      cu.pred_words.insert(insert_at, pred_word(content.pred_row(1, 1), 3, 0, 1));
+      submit(cu);
+      error_step("bad prediction rows");
+
+      // Wrong row counts: a missing row keeps stale data, a repeated row keeps the later data
+      cu = new("wrong row counts");
+      add_group(cu, 1, 2, '{0, 12, 33});
+      add_group(cu, 2, 0, '{20, 50});
+      add_group(cu, 0, 1, '{63});
+      set_header(cu, 16, 16, 3, 0, 300);
+      content = new(CONTENT_RANDOM, rng.next(), 16, 16);
+      add_rows(cu, content, 3, ORDER_CANDIDATE);
+      cu.pred_words.delete(32 + 5);
+      cu.pred_words.insert(63 + 4, pred_word(~content.pred_row(2, 7), 2, 7, 0));
+      submit(cu);
+      error_step("wrong row counts");
+
+      // No candidates at all
+      cu = new("header N=0");
+      add_group(cu, 0, 1, '{4});
+      set_header(cu, 8, 8, 0, 0, 100);
+      add_rows(cu, make_content(CONTENT_RANDOM, 8, 8), 0, ORDER_CANDIDATE);
+      submit(cu);
+      error_step("header N=0");
+
+      // A valid job after the errors
+      submit(random_cu("valid after errors", 16, 16, 5, 1, 3, 1, 8, CONTENT_RANDOM, ORDER_SHUFFLED));
+      error_step("valid after errors");
+    endtask
+
+    task error_step(input string where);
+      wait_quiet(5000, where);
+      $display("ERRORS %s: ERR_STATUS expected %02h (don't care %02h)", where, model.err_status, model.err_dontcare);
+      check_err_status(where);
+      check_counters(where);
+      clear_err_status();
+    endtask
+
+    task test_cases();
+      string path;
+      gpm_cu cus[$];
+      gpm_cu cu;
+      logic [63:0] header;
+      int position;
+      int groups;
+      int rows;
+      int candidates;
+      logic [31:0] value;
+      watchdog_limit = 60000;
+      path = "tests/cases/cases.memh";
+      void'($value$plusargs("cases=%s", path));
+      for (int k = 0; k < 16384; k++) case_words[k] = '0;
+      $readmemh(path, case_words);
+      if (case_words[0][63:62] !== 2'b01) begin
+        fail($sformatf("cases file %s is missing or does not start with a header", path));
+        return;
+      end
+      start_bench(10, 5);
+      res_mode = RES_HIGH;
+
+      // Split the file into jobs and queue them back to back
+      position = 0;
+      while (case_words[position] !== {128{1'b1}}) begin
+        header = case_words[position][63:0];
+        groups = int'(header[12:8]) + 1;
+        candidates = int'(header[6:4]);
+        rows = (8 << header[1:0]) * (8 << header[3:2]) / 8;
+        if (header[63:62] !== 2'b01 || position + groups + 1 + (candidates + 1) * rows + 3 >= 16384) begin
+          fail($sformatf("cases file %s: no header at word %0d", path, position));
+          return;
+        end
+        cu = new($sformatf("case %0d", cus.size()));
+        cu.width = 8 << header[1:0];
+        cu.height = 8 << header[3:2];
+        cu.candidates = candidates;
+        cu.et = header[7];
+        for (int k = 0; k <= groups; k++) cu.job_beats.push_back(case_words[position + k][63:0]);
+        position += groups + 1;
+        for (int k = 0; k < candidates * rows; k++) cu.pred_words.push_back(case_words[position + k]);
+        position += candidates * rows;
+        for (int k = 0; k < rows; k++) cu.src_words.push_back(case_words[position + k][79:0]);
+        position += rows;
+        for (int k = 0; k < 3; k++) begin
+          cu.expected[k] = case_words[position + k][63:0];
+          exp_q.push_back(cu.expected[k]);
+          exp_owner_q.push_back(cu);
+        end
+        position += 3;
+        push_job(cu);
+        push_rows(cu);
+        cus.push_back(cu);
+        if (cu.expected[0][47]) count_job_errors++;
+      end
+      $display("CASES read %0d cases, %0d words from %s", cus.size(), position + 1, path);
+      check(cus.size() > 0, "no cases in the file");
+      wait_quiet(55000, "cases");
+      foreach (cus[n]) report_cu(cus[n]);
+      read_reg(REG_CNT_CU, value);
+      check(value == cus.size(), $sformatf("CNT_CU %0d after %0d cases", value, cus.size()));
+      read_reg(REG_CNT_RES_BEATS, value);
+      check(value == 3 * cus.size(), $sformatf("CNT_RES_BEATS %0d after %0d cases", value, cus.size()));
+      read_reg(REG_CNT_JOB_ERRORS, value);
+      check(value == count_job_errors, $sformatf("CNT_JOB_ERRORS %0d, expected %0d", value, count_job_errors));
+    endtask
+
+  endclass
+
+  // Test selection
+  gpm_bench bench;
+
+  initial begin
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    job_valid = 0;
+    job_data = '0;
+    pred_valid = 0;
+    pred_data = '0;
+    src_valid = 0;
+    src_data = '0;
+    res_ready = 0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    error_count = 0;
+    check_count = 0;
+    job_gap = 0;
+    pred_gap = 0;
+    src_gap = 0;
+    res_mode = RES_HIGH;
+    res_percent = 100;
+    job_flush = 0;
+    pred_flush = 0;
+    src_flush = 0;
+    job_taken = 0;
+    pred_taken = 0;
+    src_taken = 0;
+    res_taken = 0;
+    smp_awready = 0;
+    smp_wready = 0;
+    smp_bvalid = 0;
+    smp_bresp = '0;
+    smp_arready = 0;
+    smp_rvalid = 0;
+    smp_rdata = '0;
+    smp_rresp = '0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    axi_low_edges = 0;
+    axi_high_edges = 0;
+    core_closed = 0;
+    axi_closed = 0;
+    core_up = 0;
+    axi_up = 0;
+    monitor_on = 0;
+    core_edge_e = 0;
+    core_edge_l = 0;
+    axi_edge_e = 0;
+    axi_edge_l = 0;
+    closed_core_edges = 0;
+    closed_axi_edges = 0;
+    axi_abort = 0;
+    axi_bready_stall = 0;
+    axi_rready_stall = 0;
+    axi_stall_min = 0;
+    axi_write_edge = 0;
+    axi_read_edge = 0;
+    axi_accesses = 0;
+    beats_odd = 0;
+    beats_even = 0;
+    cu_serial = 0;
+    watchdog_limit = 100000;
+    clear_counts();
+
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    model = new(LANES);
+    next_tag = rng.range(0, 65535);
+    $display("TEST %s seed %0d period %0.3f ns LANES %0d", test_name, seed, period_ns, LANES);
+
+    bench = new();
+    case (test_name)
+      "workload":   bench.test_workload();
+      "virus":      bench.test_virus();
+      "sizes":      bench.test_sizes();
+      "early_term": bench.test_early_term();
+      "stalls":     bench.test_stalls();
+      "rows_first": bench.test_rows_first();
+      "reset_core": bench.test_reset_core();
+      "reset_axi":  bench.test_reset_axi();
+      "reset_min":  bench.test_reset_min();
+      "axi":        bench.test_axi();
+      "errors":     bench.test_errors();
+      "cases":      bench.test_cases();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
