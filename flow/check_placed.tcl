@@ -1,0 +1,296 @@
+# Placed design against the floorplan and scan targets
+
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+  set source $::env(CHECK_DEF)
+} else {
+  read_db $::env(PLACED_DB)
+  set source $::env(PLACED_DB)
+}
+puts "check_placed: $source"
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc report {name passed text} {
+  global failures
+  if {$passed} {
+    puts "check_placed: $name PASS ($text)"
+  } else {
+    puts "check_placed: $name FAIL ($text)"
+    incr failures
+  }
+}
+
+proc area {box} {
+  global dbu
+  expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}
+}
+
+# Utilization: cells, taps and macros over the core
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area [$inst getBBox]]}]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * $used / [area $core]}]
+set target $::env(OUTLINE_UTILIZATION)
+set tolerance $::env(OUTLINE_TOLERANCE)
+report utilization [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "%.2f%%, target %s +- %s" $utilization $target $tolerance]
+
+# Outline
+set width [expr {([$die xMax] - [$die xMin]) / $dbu}]
+set height [expr {([$die yMax] - [$die yMin]) / $dbu}]
+set aspect [expr {$width / $height}]
+report aspect [expr {abs($aspect - $::env(OUTLINE_ASPECT_RATIO)) <= 0.01}] \
+  [format "%.3f x %.3f um, %.4f, target %s +- 0.01" $width $height $aspect $::env(OUTLINE_ASPECT_RATIO)]
+
+# Bank pairs: banks 2c and 2c + 1 of each candidate and the two source banks
+# face each other, the west one mirrored (MY) and the east one as drawn (R0)
+set pairs [dict create]
+foreach inst $macros {
+  if {[regexp {u_buffers\W+g_(cand|src)\W+(\d+)\W} [$inst getName] -> kind index]} {
+    dict lappend pairs "$kind [expr {$index / 2}]" $inst
+  }
+}
+set wrong {}
+dict for {pair banks} $pairs {
+  if {[llength $banks] != 2} {
+    lappend wrong "$pair has [llength $banks] banks"
+    continue
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks] west east
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+    lappend wrong "$pair is [$west getOrient] and [$east getOrient] from west to east"
+  } elseif {[[$west getBBox] yMin] != [[$east getBBox] yMin] || [[$west getBBox] xMax] >= [[$east getBBox] xMin]} {
+    lappend wrong "$pair does not face across a channel"
+  }
+}
+report orientation [expr {[dict size $pairs] == 7 && ![llength $wrong]}] \
+  "[dict size $pairs] pairs[expr {[llength $wrong] ? ": [join $wrong {, }]" : ""}]"
+
+# Keep-outs: no standard cell inside a macro's halo
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set zones {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend zones [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}] [$inst getName]]
+}
+set intruders {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  set right [$box xMax]
+  set top [$box yMax]
+  foreach zone $zones {
+    lassign $zone x0 y0 x1 y1 name
+    if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+      lappend intruders "[$inst getName] at $name"
+    }
+  }
+}
+report keepout [expr {![llength $intruders]}] \
+  "[llength $intruders] cells in halos of $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
+
+# Pins on their sides: write path west at mid-height, jobs north-west,
+# AXI4-Lite, clocks and resets north middle, results north-east, test south
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set west [expr {[$box xMin] == [$die xMin]}]
+  set north [expr {[$box yMax] == [$die yMax]}]
+  set south [expr {[$box yMin] == [$die yMin]}]
+  switch -glob $name {
+    pred_* - src_* {
+      set good [expr {$west && $y > $height / 4.0 && $y < 3.0 * $height / 4.0}]
+    }
+    job_* {
+      set good [expr {$north && $x < $width / 3.0}]
+    }
+    res_* {
+      set good [expr {$north && $x > 2.0 * $width / 3.0}]
+    }
+    s_axi_* - clk - rst_n {
+      set good [expr {$north && $x > $width / 3.0 && $x < 2.0 * $width / 3.0}]
+    }
+    scan_* - test_mode {
+      set good $south
+    }
+    default {
+      set good 0
+    }
+  }
+  if {!$good} {
+    lappend misplaced [format "%s at (%.2f, %.2f)" $name $x $y]
+  }
+}
+report pins [expr {![llength $misplaced]}] \
+  "[llength [$block getBTerms]] ports, [llength $misplaced] off their side[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+
+# Routing layers: the flow's top signal layer is the specification's, and
+# no port has a shape above it
+set limits [open $::env(LIMITS_FILE)]
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+close $limits
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+report layers [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer && ![llength $high]}] \
+  "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), top signal layer $top_layer, [llength $high] signal ports above it"
+
+# Scan chains: trace each from scan_out back to scan_in through buffers and
+# inverters, and compare with the order that the stitching recorded
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set recorded [dict create]
+set file [open $::env(SCAN_CHAIN_FILE)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^chain (\d+) (\d+) (\d+)$} $line -> chain length parity]} {
+    dict set recorded $chain [list $length $parity {}]
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    set entry [dict get $recorded $chain]
+    lset entry 2 [concat [lindex $entry 2] [list $name]]
+    dict set recorded $chain $entry
+  }
+}
+close $file
+
+set chains $::env(SCAN_CHAINS)
+set scan_flops 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set faults {}
+set seen [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set order {}
+  set inversions 0
+  while {[$block findBTerm "scan_in\[$chain\]"] ni [$net getBTerms]} {
+    set source [driver $net]
+    if {$source eq "NULL" || [llength $order] > $scan_flops} {
+      lappend faults "chain $chain is broken at [$net getName]"
+      break
+    }
+    set inst [$source getInst]
+    switch -glob [[$inst getMaster] getName] {
+      BUF* {
+        set net [[$inst findITerm A] getNet]
+      }
+      INV* {
+        incr inversions
+        set net [[$inst findITerm A] getNet]
+      }
+      SDFH* {
+        set order [linsert $order 0 [string map {\\ {}} [$inst getName]]]
+        dict incr seen [$inst getName]
+        incr inversions
+        set net [[$inst findITerm SI] getNet]
+      }
+      default {
+        lappend faults "chain $chain passes [$inst getName]"
+        break
+      }
+    }
+  }
+  lappend lengths [llength $order]
+  if {![dict exists $recorded $chain]} {
+    lappend faults "chain $chain is not recorded"
+  } else {
+    lassign [dict get $recorded $chain] length parity names
+    if {$names ne $order || $parity != $inversions % 2} {
+      lappend faults "chain $chain differs from its record"
+    }
+  }
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set total [tcl::mathop::+ {*}$lengths]
+if {$longest - $shortest > 1} {
+  lappend faults "lengths $shortest to $longest"
+}
+if {$total != $scan_flops || [dict size $seen] != $total} {
+  lappend faults "$total flip-flops on chains, [dict size $seen] different, $scan_flops in the design"
+}
+
+# Every scan enable pin is reached from scan_en through buffers alone
+set enable_net [[$block findBTerm scan_en] getNet]
+set good [dict create [$enable_net getName] 1]
+set stray 0
+foreach inst $cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  set path {}
+  while {![dict exists $good [$net getName]]} {
+    lappend path [$net getName]
+    set source [driver $net]
+    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      incr stray
+      set path {}
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  foreach name $path {
+    dict set good $name 1
+  }
+}
+if {$stray} {
+  lappend faults "$stray scan enable pins not driven from scan_en"
+}
+report scan [expr {[llength $lengths] == $chains && ![llength $faults]}] \
+  "[llength $lengths] chains of $shortest to $longest, $total flip-flops[expr {[llength $faults] ? ": [join [lrange $faults 0 3] {; }]" : ""}]"
+
+if {$failures} {
+  puts "check_placed: $failures checks failed"
+  exit 1
+}
+puts "check_placed: all checks passed"

@@ -1,0 +1,69 @@
+# GPM search array layout
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = gpm_array
+export DESIGN_NICKNAME = gpm_array
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/gpm_array.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/gpm_array_flow.sdc
+
+# Kit libraries
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS      = slow fast
+
+# SRAM views (the Liberty copies carry no power groups)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/views/fakeram_256x128.lib \
+                         $(PROJECT_DIR)/build/views/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline targets of the specification
+export OUTLINE_UTILIZATION  = 62
+export OUTLINE_ASPECT_RATIO = 1.25
+export OUTLINE_TOLERANCE    = 1.5
+
+# Floorplan
+# Cells grow by 9 to 11% from the synthesized netlist to detailed placement, in
+# sizing at the floorplan and in placement, port buffers and the scan enable
+# tree (on the netlists of four lanes so far).
+export REPAIR_MARGIN = 10
+
+# The core margin is a whole number of rows, sites and M4 tracks, so that
+# macros placed on those grids from the core edge stay on them.
+export CORE_MARGIN   = 2.16
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros and taps
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# Power grid and bumps
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+export BUMP_PITCH   = 50
+export BUMP_OFFSET  = 25
+
+# Placement
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 16
+export SCAN_BUFFER           = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+export NUM_CORES = 8

@@ -1,0 +1,6 @@
+# Top layer resistance
+
+# The platform leaves M8 and M9 without resistance, and the power grid
+# analysis stops on that (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
