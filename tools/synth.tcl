@@ -1,0 +1,76 @@
+# Synthesis of gpm_array
+
+# Arguments: output folder, then LANES for a trial build
+set out_dir [lindex $argv 0]
+set lanes [lindex $argv 1]
+if {$out_dir eq ""} {
+  error "usage: gatesyn tools/synth.tcl OUT_DIR ?LANES?"
+}
+file mkdir $out_dir/reports
+puts "synthesizing gpm_array into $out_dir"
+
+set_thread_count 4
+
+# Slow-corner cells, then the SRAM views. LVT comes first and gives the flops, which gave 4% fewer cells
+# than RVT flops at about the same slack.
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set flavours {LVT RVT SLVT}
+foreach flavour $flavours {
+  foreach family {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $kit/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*]
+  }
+}
+read_liberty build/views/fakeram_256x128.lib
+read_liberty build/views/fakeram_256x64.lib
+
+# Keep out the platform's thin cells, flops without a scan twin, scan flops and latches
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL*}
+
+# Take every flop from the first flavour
+foreach flavour [lrange $flavours 1 end] {
+  set suffix [dict get {RVT R LVT L SLVT SL} $flavour]
+  set_dont_use [list DFF*_ASAP7_75t_$suffix]
+}
+
+# Registers keep their names and stored values, so that sign-off can pair them with the RTL
+set_register_policy keep
+
+# Lanes and weight slices stay whole, so that the floorplan can find and group their cells
+set_keep_hierarchy gpm_lane gpm_weight_gen
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+if {$lanes eq ""} {
+  read_rtl -top gpm_array [glob rtl/*.sv]
+} else {
+  puts "trial build with LANES = $lanes"
+  read_rtl -top gpm_array -parameter LANES=$lanes [glob rtl/*.sv]
+}
+read_sdc -read_dir /opt/signoff constraints/gpm_array_func.sdc
+
+# Synthesis does not follow case analysis through the test bypass of the reset synchronizers, so it would time
+# the reset inputs into every register. In functional mode they reach only the first synchronizer flop.
+set_false_path -from [get_ports {rst_n s_axi_aresetn}]
+
+# Port budgets count from the registers' clock arrival once the tree is built, so estimate with ideal clocks.
+# Without this the estimate charges every output path with the whole tree and credits every input with it.
+set_clock_latency 0 [all_clocks]
+
+# Hold the instantiated clock gates even where an enable folds to a constant
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize -effort high -stages $out_dir/stages
+
+# Netlist, reference and reports
+write_netlist $out_dir/gpm_array.v
+write_reference $out_dir/gpm_array.ref.v
+report_results > $out_dir/reports/results.rpt
+report_cell_usage -flat > $out_dir/reports/cells.rpt
+report_estimate -path_count 4 > $out_dir/reports/estimate.rpt
+report_checks -path_count 10 > $out_dir/reports/paths.rpt
+report_checks -path_count 100 -format end > $out_dir/reports/endpoints.rpt
+report_check_types > $out_dir/reports/electrical.rpt
+report_self_check > $out_dir/reports/self_check.rpt
+report_results
+puts "wrote $out_dir/gpm_array.v"
