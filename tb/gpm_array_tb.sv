@@ -2,7 +2,704 @@
 
 `timescale 1ns/1ps
 
-`include "gpm_tb_pkg.sv"
+package gpm_tb_pkg;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID              = 12'h000;
+  localparam logic [11:0] REG_CONFIG          = 12'h004;
+  localparam logic [11:0] REG_CTRL            = 12'h008;
+  localparam logic [11:0] REG_STATUS          = 12'h00C;
+  localparam logic [11:0] REG_ERR_STATUS      = 12'h010;
+  localparam logic [11:0] REG_SCRATCH         = 12'h014;
+  localparam logic [11:0] REG_CNT_CU          = 12'h020;
+  localparam logic [11:0] REG_CNT_HYP_DONE    = 12'h024;
+  localparam logic [11:0] REG_CNT_HYP_STOPPED = 12'h028;
+  localparam logic [11:0] REG_CNT_RES_BEATS   = 12'h02C;
+  localparam logic [11:0] REG_CNT_BUSY        = 12'h030;
+  localparam logic [11:0] REG_CNT_JOB_ERRORS  = 12'h034;
+
+  localparam logic [31:0] ID_VALUE    = 32'h47504D01;
+  localparam logic [1:0]  RESP_OKAY   = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR = 2'b10;
+
+  // ERR_STATUS bits
+  localparam int ERROR_BEAT_TYPE = 1;
+  localparam int ERROR_HEADER    = 2;
+  localparam int ERROR_GROUP     = 4;
+  localparam int ERROR_ROW       = 8;
+  localparam int ERROR_ROW_COUNT = 16;
+
+  // Sample content kinds
+  localparam int CONTENT_RANDOM  = 0;
+  localparam int CONTENT_NATURAL = 1;
+  localparam int CONTENT_NEAR    = 2;
+  localparam int CONTENT_FLIP    = 3;
+  localparam int CONTENT_SPLIT   = 4;
+
+  // merge_gpm_partition_idx to angleIdx and distanceIdx
+  localparam int ANGLE_IDX [64] = '{
+    0, 0, 2, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 5, 5,
+    5, 5, 8, 8, 11, 11, 11, 11, 12, 12, 12, 12, 13, 13, 13, 13,
+    14, 14, 14, 14, 16, 16, 18, 18, 18, 19, 19, 19, 20, 20, 20, 21,
+    21, 21, 24, 24, 27, 27, 27, 28, 28, 28, 29, 29, 29, 30, 30, 30};
+
+  localparam int DISTANCE_IDX [64] = '{
+    1, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1,
+    2, 3, 1, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3,
+    0, 1, 2, 3, 1, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1,
+    2, 3, 1, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3};
+
+  localparam int DIS_LUT [32] = '{
+    8, 8, 8, 8, 4, 4, 2, 1, 0, -1, -2, -4, -4, -8, -8, -8,
+    -8, -8, -8, -8, -4, -4, -2, -1, 0, 1, 2, 4, 4, 8, 8, 8};
+
+  function automatic int clip3(int low, int high, int value);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  // Weight of candidate A at column x, line y
+  function automatic int gpm_weight(int mode, int width, int height, int x, int y);
+    int angle;
+    int distance;
+    int part_flip;
+    int shift_hor;
+    int offset_x;
+    int offset_y;
+    int step;
+    int weight_idx;
+    int weight_l;
+    angle = ANGLE_IDX[mode];
+    distance = DISTANCE_IDX[mode];
+    part_flip = (angle >= 13 && angle <= 27) ? 0 : 1;
+    shift_hor = (angle % 16 == 8 || (angle % 16 != 0 && height >= width)) ? 0 : 1;
+    if (shift_hor == 0) begin
+      step = (distance * height) >>> 3;
+      offset_x = (-width) >>> 1;
+      offset_y = ((-height) >>> 1) + ((angle < 16) ? step : -step);
+    end else begin
+      step = (distance * width) >>> 3;
+      offset_x = ((-width) >>> 1) + ((angle < 16) ? step : -step);
+      offset_y = (-height) >>> 1;
+    end
+    weight_idx = (((x + offset_x) <<< 1) + 1) * DIS_LUT[angle]
+               + (((y + offset_y) <<< 1) + 1) * DIS_LUT[(angle + 8) % 32];
+    weight_l = (part_flip != 0) ? 32 + weight_idx : 32 - weight_idx;
+    return clip3(0, 8, (weight_l + 4) >>> 3);
+  endfunction
+
+  function automatic int gpm_blend(int a, int b, int w);
+    return clip3(0, 1023, (a * w + b * (8 - w) + 64) >>> 7);
+  endfunction
+
+  // SATD8 of one residual block, rows of eight
+  function automatic int satd8(int d[64]);
+    int v[64];
+    int sum;
+    int t0;
+    int t1;
+    v = d;
+    for (int line = 0; line < 8; line++) begin
+      for (int span = 1; span < 8; span = span * 2) begin
+        for (int k = 0; k < 8; k++) begin
+          if ((k & span) == 0) begin
+            t0 = v[line * 8 + k];
+            t1 = v[line * 8 + k + span];
+            v[line * 8 + k] = t0 + t1;
+            v[line * 8 + k + span] = t0 - t1;
+          end
+        end
+      end
+    end
+    for (int column = 0; column < 8; column++) begin
+      for (int span = 1; span < 8; span = span * 2) begin
+        for (int k = 0; k < 8; k++) begin
+          if ((k & span) == 0) begin
+            t0 = v[k * 8 + column];
+            t1 = v[(k + span) * 8 + column];
+            v[k * 8 + column] = t0 + t1;
+            v[(k + span) * 8 + column] = t0 - t1;
+          end
+        end
+      end
+    end
+    sum = 0;
+    for (int k = 0; k < 64; k++) sum += (v[k] < 0) ? -v[k] : v[k];
+    return (sum + 2) >>> 2;
+  endfunction
+
+  function automatic int truncated_rice_bins(int value, int limit);
+    return (value < limit) ? value + 1 : limit;
+  endfunction
+
+  function automatic int index_rate(int lambda, int candidates, int cand_a, int cand_b);
+    int coded_b;
+    int bin_count;
+    coded_b = (cand_b > cand_a) ? cand_b - 1 : cand_b;
+    bin_count = 6 + truncated_rice_bins(cand_a, candidates - 1) + truncated_rice_bins(coded_b, candidates - 2);
+    return (lambda * bin_count + 8) >>> 4;
+  endfunction
+
+  function automatic bit size_valid(int width, int height);
+    return (width <= 4 * height) && (height <= 4 * width);
+  endfunction
+
+  function automatic int log2_size(int size);
+    return (size == 8) ? 0 : (size == 16) ? 1 : (size == 32) ? 2 : 3;
+  endfunction
+
+  // Column and line of the first sample of a row in block order
+  function automatic int row_x(int width, int row);
+    return 8 * ((row / 8) % (width / 8));
+  endfunction
+
+  function automatic int row_y(int width, int row);
+    return 8 * ((row / 8) / (width / 8)) + row % 8;
+  endfunction
+
+  // Beat builders
+  function automatic logic [63:0] header_word(int width, int height, int candidates, bit et, int groups,
+                                              int lambda, int tag);
+    logic [63:0] word;
+    word = '0;
+    word[1:0] = 2'(log2_size(width));
+    word[3:2] = 2'(log2_size(height));
+    word[6:4] = 3'(candidates);
+    word[7] = et;
+    word[12:8] = 5'(groups - 1);
+    word[31:16] = 16'(lambda);
+    word[47:32] = 16'(tag);
+    word[63:62] = 2'b01;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] group_word(int cand_a, int cand_b, int count, logic [47:0] modes,
+                                             logic [1:0] beat_type = 2'b10);
+    logic [63:0] word;
+    word = '0;
+    word[47:0] = modes;
+    word[50:48] = 3'(cand_a);
+    word[53:51] = 3'(cand_b);
+    word[56:54] = 3'(count - 1);
+    word[63:62] = beat_type;
+    return word;
+  endfunction
+
+  function automatic logic [127:0] pred_word(logic [111:0] samples, int cand, int row, bit last);
+    logic [127:0] word;
+    word = '0;
+    word[111:0] = samples;
+    word[120:112] = 9'(row);
+    word[123:121] = 3'(cand);
+    word[124] = last;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] result_word(int tag, bit error, bit empty, int rank, int cand_a, int cand_b,
+                                              int mode, logic [31:0] cost);
+    logic [63:0] word;
+    word = '0;
+    word[31:0] = cost;
+    word[37:32] = 6'(mode);
+    word[40:38] = 3'(cand_a);
+    word[43:41] = 3'(cand_b);
+    word[45:44] = 2'(rank);
+    word[46] = empty;
+    word[47] = error;
+    word[63:48] = 16'(tag);
+    return word;
+  endfunction
+
+  function automatic string result_text(logic [63:0] word);
+    return $sformatf("tag %04h err %0d empty %0d rank %0d pair %0d,%0d mode %0d cost %0d",
+                     word[63:48], word[47], word[46], word[45:44], word[40:38], word[43:41],
+                     word[37:32], word[31:0]);
+  endfunction
+
+  // Position hash for sample content
+  function automatic int unsigned mix32(int unsigned value);
+    int unsigned v;
+    v = value;
+    v = v ^ (v >> 16);
+    v = v * 32'h7feb352d;
+    v = v ^ (v >> 15);
+    v = v * 32'h846ca68b;
+    v = v ^ (v >> 16);
+    return v;
+  endfunction
+
+  function automatic int unsigned hash4(int unsigned a, int unsigned b, int unsigned c, int unsigned d);
+    return mix32(a ^ mix32(b ^ mix32(c ^ mix32(d + 32'h9e3779b9))));
+  endfunction
+
+  // Bench random numbers, independent of the simulator's own
+  class gpm_random;
+    int unsigned state;
+
+    function new(int unsigned seed = 1);
+      state = mix32(seed ^ 32'h5bd1e995) | 1;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return mix32(state);
+    endfunction
+
+    // Uniform in low to high, both included
+    function int range(int low, int high);
+      return low + int'(next() % $unsigned(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // Sample content of one CU
+  class gpm_content;
+    int kind;
+    int unsigned seed;
+    int width;
+    int height;
+    int near_a;
+    int near_b;
+    int near_mode;
+    int noise;
+
+    function new(int kind, int unsigned seed, int width, int height);
+      this.kind = kind;
+      this.seed = seed;
+      this.width = width;
+      this.height = height;
+      near_a = 0;
+      near_b = 1;
+      near_mode = 0;
+      noise = 0;
+    endfunction
+
+    function int natural_base(int x, int y);
+      return 96 + ((x * 5 + y * 3 + int'(seed % 512)) % 640) + int'(hash4(seed, 9, x, y) % 48);
+    endfunction
+
+    function int pred_sample(int cand, int row, int i);
+      int x;
+      int y;
+      int unsigned value;
+      x = row_x(width, row) + i;
+      y = row_y(width, row);
+      case (kind)
+        CONTENT_NATURAL, CONTENT_NEAR:
+          return clip3(0, 16383, (natural_base(x + cand, y + cand / 2) << 4)
+                                 + int'(hash4(seed, cand + 16, x, y) % 96) - 48);
+        CONTENT_FLIP: begin
+          value = hash4(seed, cand, row & ~1, i) % 16384;
+          return (row % 2 == 1) ? int'(16383 - value) : int'(value);
+        end
+        CONTENT_SPLIT: begin
+          if (cand < 2)
+            return clip3(0, 16383, (natural_base(x, y) << 4) + int'(hash4(seed, cand, x, y) % 33) - 16);
+          return (natural_base(x, y) < 512) ? 16383 : 0;
+        end
+        default:
+          return int'(hash4(seed, cand, row, i) % 16384);
+      endcase
+    endfunction
+
+    function int src_sample(int row, int i);
+      int x;
+      int y;
+      int unsigned value;
+      int w;
+      x = row_x(width, row) + i;
+      y = row_y(width, row);
+      case (kind)
+        CONTENT_NATURAL, CONTENT_SPLIT:
+          return clip3(0, 1023, natural_base(x, y) + int'(hash4(seed, 99, x, y) % 9) - 4);
+        CONTENT_NEAR: begin
+          w = gpm_weight(near_mode, width, height, x, y);
+          return clip3(0, 1023, gpm_blend(pred_sample(near_a, row, i), pred_sample(near_b, row, i), w)
+                                + ((noise > 0) ? int'(hash4(seed, 77, row, i) % (2 * noise + 1)) - noise : 0));
+        end
+        CONTENT_FLIP: begin
+          value = hash4(seed, 15, row & ~1, i) % 1024;
+          return (row % 2 == 1) ? int'(1023 - value) : int'(value);
+        end
+        default:
+          return int'(hash4(seed, 15, row, i) % 1024);
+      endcase
+    endfunction
+
+    function logic [111:0] pred_row(int cand, int row);
+      logic [111:0] samples;
+      for (int i = 0; i < 8; i++) samples[14 * i +: 14] = 14'(pred_sample(cand, row, i));
+      return samples;
+    endfunction
+
+    function logic [79:0] src_row(int row);
+      logic [79:0] samples;
+      for (int i = 0; i < 8; i++) samples[10 * i +: 10] = 10'(src_sample(row, i));
+      return samples;
+    endfunction
+  endclass
+
+  // One hypothesis of a job
+  class gpm_hyp;
+    int order;
+    int pass_index;
+    int mode;
+    int cand_a;
+    int cand_b;
+    int rate;
+    int cost;
+    int blocks[$];
+  endclass
+
+  // One job as sent, with its expected outcome
+  class gpm_cu;
+    string title;
+    int serial;
+    bit junk;
+    logic [63:0] job_beats[$];
+    logic [127:0] pred_words[$];
+    logic [79:0] src_words[$];
+
+    // Decoded header
+    int width;
+    int height;
+    int rows;
+    int candidates;
+    int loaded;
+    bit et;
+    int lambda;
+    int tag;
+    bit header_ok;
+
+    // Expected outcome
+    logic [63:0] expected[3];
+    int errors;
+    bit job_error;
+    int evaluated;
+    int passes;
+    int busy_full;
+    int busy_min;
+    int busy_max;
+    int stopped_max;
+    int stopped_min;
+    int cut_passes;
+
+    // Port events, as core cycle numbers (-1 for not yet)
+    longint header_cycle;
+    longint first_row_cycle;
+    longint load_done_cycle;
+    longint result_cycle[3];
+    logic [63:0] observed[3];
+    real first_row_ns;
+    real load_done_ns;
+    int pred_taken;
+    int src_taken;
+    int beats_taken;
+
+    function new(string title);
+      this.title = title;
+      junk = 0;
+      header_cycle = -1;
+      first_row_cycle = -1;
+      load_done_cycle = -1;
+      result_cycle = '{-1, -1, -1};
+      pred_taken = 0;
+      src_taken = 0;
+      beats_taken = 0;
+      errors = 0;
+      job_error = 0;
+      evaluated = 0;
+      passes = 0;
+      busy_full = 0;
+      busy_min = 0;
+      busy_max = 0;
+      stopped_max = 0;
+      observed = '{'0, '0, '0};
+      first_row_ns = 0.0;
+      load_done_ns = 0.0;
+      stopped_min = 0;
+      cut_passes = 0;
+    endfunction
+  endclass
+
+  // Port-level model of the core domain, with bank contents kept from CU to CU
+  class gpm_model;
+    int lanes;
+    logic [111:0] bank [6][512];
+    bit written [6][512];
+    int err_status;
+    int err_dontcare;
+
+    function new(int lanes);
+      this.lanes = lanes;
+      err_status = 0;
+      err_dontcare = 0;
+      forget();
+    endfunction
+
+    // Mark every bank row unknown, as after a core reset
+    function void forget();
+      for (int c = 0; c < 6; c++)
+        for (int r = 0; r < 512; r++)
+          written[c][r] = 0;
+    endfunction
+
+    // Third smallest cost, or -1 below three
+    function int third_cost(int costs[$]);
+      int best[3];
+      int value;
+      if (costs.size() < 3) return -1;
+      best = '{32'h7fffffff, 32'h7fffffff, 32'h7fffffff};
+      foreach (costs[k]) begin
+        value = costs[k];
+        if (value < best[0]) begin
+          best[2] = best[1];
+          best[1] = best[0];
+          best[0] = value;
+        end else if (value < best[1]) begin
+          best[2] = best[1];
+          best[1] = value;
+        end else if (value < best[2]) begin
+          best[2] = value;
+        end
+      end
+      return best[2];
+    endfunction
+
+    function void score(gpm_cu cu, gpm_hyp hyp);
+      int d[64];
+      int row;
+      int x0;
+      int y;
+      int w;
+      int a;
+      int b;
+      int s;
+      hyp.rate = index_rate(cu.lambda, cu.candidates, hyp.cand_a, hyp.cand_b);
+      hyp.cost = hyp.rate;
+      for (int block = 0; block < cu.rows / 8; block++) begin
+        for (int line = 0; line < 8; line++) begin
+          row = 8 * block + line;
+          if (!written[hyp.cand_a][row] || !written[hyp.cand_b][row])
+            $fatal(1, "bench: %s reads unwritten row %0d of candidate %0d or %0d", cu.title, row,
+                   hyp.cand_a, hyp.cand_b);
+          x0 = row_x(cu.width, row);
+          y = row_y(cu.width, row);
+          for (int i = 0; i < 8; i++) begin
+            w = gpm_weight(hyp.mode, cu.width, cu.height, x0 + i, y);
+            a = int'(bank[hyp.cand_a][row][14 * i +: 14]);
+            b = int'(bank[hyp.cand_b][row][14 * i +: 14]);
+            s = int'(cu.src_words[row][10 * i +: 10]);
+            d[line * 8 + i] = s - gpm_blend(a, b, w);
+          end
+        end
+        hyp.blocks.push_back(satd8(d));
+        hyp.cost += hyp.blocks[block];
+      end
+    endfunction
+
+    // Stops with a third-best cost that sees the passes up to lag passes back. A pass counts as cut when
+    // all its hypotheses stop early enough that the lane latency still ends it before its last row.
+    function void stops(gpm_cu cu, gpm_hyp hyps[$], int lag, output int stopped, output int cut_passes,
+                        output int busy_min, output int busy_max);
+      bit final_cost[$];
+      int visible[$];
+      int threshold;
+      int partial;
+      int pass_stops;
+      int last_stop;
+      int pass_size;
+      bit stop_here;
+      stopped = 0;
+      cut_passes = 0;
+      busy_min = 0;
+      busy_max = 0;
+      foreach (hyps[k]) final_cost.push_back(0);
+      for (int p = 0; p < cu.passes; p++) begin
+        visible.delete();
+        foreach (hyps[k])
+          if (final_cost[k] && hyps[k].pass_index < p - lag)
+            visible.push_back(hyps[k].cost);
+        threshold = cu.et ? third_cost(visible) : -1;
+        pass_stops = 0;
+        pass_size = 0;
+        last_stop = 0;
+        foreach (hyps[k]) begin
+          if (hyps[k].pass_index == p) begin
+            pass_size++;
+            stop_here = 0;
+            partial = hyps[k].rate;
+            if (threshold >= 0) begin
+              for (int block = 0; block < hyps[k].blocks.size() - 1 && !stop_here; block++) begin
+                partial += hyps[k].blocks[block];
+                if (partial >= threshold) begin
+                  stop_here = 1;
+                  pass_stops++;
+                  if (block > last_stop) last_stop = block;
+                end
+              end
+            end
+            if (stop_here) stopped++;
+            else final_cost[k] = 1;
+          end
+        end
+        if (pass_size > 0 && pass_stops == pass_size && 8 * (last_stop + 1) + 24 < cu.rows) begin
+          cut_passes++;
+          busy_max += 8 * (last_stop + 1) + 24;
+        end else begin
+          busy_max += cu.rows;
+        end
+        busy_min += any_final(hyps, final_cost, p) ? cu.rows : 8;
+      end
+    endfunction
+
+    function bit any_final(gpm_hyp hyps[$], bit final_cost[$], int pass_index);
+      foreach (hyps[k])
+        if (hyps[k].pass_index == pass_index && final_cost[k]) return 1;
+      return 0;
+    endfunction
+
+    function void run(gpm_cu cu);
+      logic [63:0] header;
+      logic [63:0] beat;
+      logic [127:0] word;
+      bit finished[6];
+      int sent[6];
+      int groups;
+      int order;
+      int count;
+      int cand;
+      int row;
+      int cand_a;
+      int cand_b;
+      bit group_ok;
+      bit complete;
+      gpm_hyp hyps[$];
+      gpm_hyp hyp;
+      int best[3];
+      int found;
+      int cut_dummy;
+      int busy_dummy;
+
+      header = cu.job_beats[0];
+      if (header[63:62] != 2'b01) begin
+        cu.junk = 1;
+        cu.errors = ERROR_BEAT_TYPE;
+        err_status |= cu.errors;
+        return;
+      end
+
+      // Decode the header
+      cu.width = 8 << header[1:0];
+      cu.height = 8 << header[3:2];
+      cu.rows = cu.width * cu.height / 8;
+      cu.candidates = int'(header[6:4]);
+      cu.loaded = (cu.candidates > 6) ? 6 : cu.candidates;
+      cu.et = header[7];
+      groups = int'(header[12:8]) + 1;
+      cu.lambda = int'(header[31:16]);
+      cu.tag = int'(header[47:32]);
+      cu.header_ok = cu.candidates >= 2 && cu.candidates <= 6 && size_valid(cu.width, cu.height);
+      if (cu.job_beats.size() != groups + 1)
+        $fatal(1, "bench: %s has %0d group beats for %0d groups", cu.title, cu.job_beats.size() - 1, groups);
+      if (cu.src_words.size() != cu.rows)
+        $fatal(1, "bench: %s has %0d source rows for %0d", cu.title, cu.src_words.size(), cu.rows);
+      if (!cu.header_ok)
+        cu.errors |= ERROR_HEADER;
+
+      // Load the prediction rows as the write path takes them
+      for (int c = 0; c < 6; c++) begin
+        finished[c] = 0;
+        sent[c] = 0;
+      end
+      complete = (cu.loaded == 0);
+      foreach (cu.pred_words[k]) begin
+        if (complete)
+          $fatal(1, "bench: %s sends rows after its load is complete", cu.title);
+        word = cu.pred_words[k];
+        cand = int'(word[123:121]);
+        row = int'(word[120:112]);
+        if (cand >= cu.loaded || row >= cu.rows || finished[cand]) begin
+          cu.errors |= ERROR_ROW;
+        end else begin
+          bank[cand][row] = word[111:0];
+          written[cand][row] = 1;
+          sent[cand]++;
+          if (word[124]) begin
+            finished[cand] = 1;
+            if (sent[cand] != cu.rows) cu.errors |= ERROR_ROW_COUNT;
+          end
+        end
+        complete = 1;
+        for (int c = 0; c < cu.loaded; c++)
+          if (!finished[c]) complete = 0;
+      end
+      if (!complete)
+        $fatal(1, "bench: %s never completes its load", cu.title);
+
+      // Split the groups into passes
+      order = 0;
+      cu.passes = 0;
+      for (int g = 1; g <= groups; g++) begin
+        beat = cu.job_beats[g];
+        cand_a = int'(beat[50:48]);
+        cand_b = int'(beat[53:51]);
+        count = int'(beat[56:54]) + 1;
+        group_ok = beat[63:62] == 2'b10 && cand_a != cand_b && cand_a < cu.candidates && cand_b < cu.candidates;
+        if (!group_ok) begin
+          if (cu.header_ok) cu.errors |= ERROR_GROUP;
+          else err_dontcare |= ERROR_GROUP;
+        end else if (cu.header_ok) begin
+          for (int k = 0; k < count; k++) begin
+            if (k % lanes == 0) cu.passes++;
+            hyp = new();
+            hyp.order = order + k;
+            hyp.pass_index = cu.passes - 1;
+            hyp.mode = int'(beat[6 * k +: 6]);
+            hyp.cand_a = cand_a;
+            hyp.cand_b = cand_b;
+            score(cu, hyp);
+            hyps.push_back(hyp);
+          end
+        end
+        order += count;
+      end
+      cu.evaluated = hyps.size();
+      cu.busy_full = cu.passes * cu.rows;
+      cu.job_error = cu.errors != 0;
+      stops(cu, hyps, 0, cu.stopped_max, cut_dummy, cu.busy_min, busy_dummy);
+      stops(cu, hyps, 1, cu.stopped_min, cu.cut_passes, busy_dummy, cu.busy_max);
+
+      // Rank by cost, then job order
+      found = 0;
+      for (int rank = 0; rank < 3; rank++) begin
+        best[rank] = -1;
+        foreach (hyps[k]) begin
+          if ((rank == 0 || k != best[0]) && (rank < 2 || k != best[1])) begin
+            if (best[rank] < 0 || hyps[k].cost < hyps[best[rank]].cost
+                || (hyps[k].cost == hyps[best[rank]].cost && hyps[k].order < hyps[best[rank]].order))
+              best[rank] = k;
+          end
+        end
+        if (best[rank] >= 0) begin
+          hyp = hyps[best[rank]];
+          cu.expected[rank] = result_word(cu.tag, cu.job_error, 0, rank, hyp.cand_a, hyp.cand_b, hyp.mode,
+                                          32'(hyp.cost));
+        end else begin
+          cu.expected[rank] = result_word(cu.tag, cu.job_error, 1, rank, 0, 0, 0, 32'hFFFFFFFF);
+        end
+      end
+      err_status |= cu.errors;
+    endfunction
+  endclass
+
+endpackage
 
 module gpm_array_tb;
 
@@ -109,23 +806,17 @@ module gpm_array_tb;
   int check_count;
   longint watchdog_limit;
   gpm_random rng;
+  gpm_random rng_job;
+  gpm_random rng_pred;
+  gpm_random rng_src;
+  gpm_random rng_res;
+  gpm_random rng_axi;
   gpm_model model;
   event edge_done;
-  event core_left;
-  event axi_left;
+  int core_leaves;
+  int axi_leaves;
 
-  // Report a failed check; stop after ERROR_LIMIT of them
-  function automatic void fail(string text);
-    error_count++;
-    $display("ERROR [cycle %0d, %0.3f ns] %s", cycle, $realtime, text);
-  endfunction
-
-  function automatic void check(bit condition, string text);
-    check_count++;
-    if (!condition) fail(text);
-  endfunction
-
-  task automatic finish_bench();
+  function automatic void finish_bench();
     $display("SUMMARY test=%s seed=%0d cycles=%0d checks=%0d errors=%0d", test_name, seed, cycle, check_count,
              error_count);
     if (error_count == 0 && check_count > 0)
@@ -133,7 +824,19 @@ module gpm_array_tb;
     else
       $display("BENCH FAIL");
     $finish;
-  endtask
+  endfunction
+
+  // Report a failed check, and end the run after ERROR_LIMIT of them
+  function automatic void fail(string text);
+    error_count++;
+    $display("ERROR [cycle %0d, %0.3f ns] %s", cycle, $realtime, text);
+    if (error_count >= ERROR_LIMIT) finish_bench();
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    check_count++;
+    if (!condition) fail(text);
+  endfunction
 
   // Clocks: s_axi_aclk rises on every other rising edge of clk
   initial begin
@@ -184,7 +887,6 @@ module gpm_array_tb;
   gpm_cu src_owner_q[$];
   logic [63:0] exp_q[$];
   gpm_cu exp_owner_q[$];
-  gpm_cu done_q[$];
   int job_gap;
   int pred_gap;
   int src_gap;
@@ -226,10 +928,9 @@ module gpm_array_tb;
   bit axi_closed;
   bit core_up;
   bit axi_up;
+  bit core_started;
   bit monitor_on;
-  longint core_edge_e;
   longint core_edge_l;
-  longint axi_edge_e;
   longint axi_edge_l;
   int closed_core_edges;
   int closed_axi_edges;
@@ -271,7 +972,6 @@ module gpm_array_tb;
     owner.result_cycle[owner.beats_taken] = cycle;
     owner.observed[owner.beats_taken] = res_data;
     owner.beats_taken++;
-    if (owner.beats_taken == 3) done_q.push_back(owner);
   endfunction
 
   // Discard what the core domain held at its reset
@@ -305,12 +1005,19 @@ module gpm_array_tb;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges == 2) core_edge_e = cycle;
     end else if (core_low_edges > 0) begin
       core_high_edges++;
       if (core_high_edges == 2) core_edge_l = cycle;
     end
     core_closed = (!rst_n && core_low_edges >= 3) || (rst_n && core_low_edges >= 2 && core_high_edges <= 2);
+
+    // Judge no transfer before the first reset has acted, since the start state is random
+    if (!core_started) begin
+      job_taken = 0;
+      pred_taken = 0;
+      src_taken = 0;
+      res_taken = 0;
+    end
 
     // Check that the core ports are closed during the reset
     if (core_closed) begin
@@ -360,7 +1067,8 @@ module gpm_array_tb;
       core_low_edges = 0;
       core_high_edges = 0;
       core_up = 1;
-      -> core_left;
+      core_started = 1;
+      core_leaves++;
     end else if (rst_n && core_low_edges == 1) begin
       core_low_edges = 0;
       core_high_edges = 0;
@@ -379,7 +1087,6 @@ module gpm_array_tb;
       if (!s_axi_aresetn) begin
         axi_low_edges++;
         axi_high_edges = 0;
-        if (axi_low_edges == 2) axi_edge_e = cycle;
       end else if (axi_low_edges > 0) begin
         axi_high_edges++;
         if (axi_high_edges == 2) axi_edge_l = cycle;
@@ -409,7 +1116,7 @@ module gpm_array_tb;
         axi_high_edges = 0;
         axi_up = 1;
         axi_abort = 0;
-        -> axi_left;
+        axi_leaves++;
       end else if (s_axi_aresetn && axi_low_edges == 1) begin
         axi_low_edges = 0;
         axi_high_edges = 0;
@@ -442,7 +1149,7 @@ module gpm_array_tb;
     #(drive_ns);
     if (job_flush || !job_valid || job_taken) begin
       job_flush = 0;
-      if (job_q.size() > 0 && !rng.chance(job_gap)) begin
+      if (job_q.size() > 0 && !rng_job.chance(job_gap)) begin
         job_valid = 1;
         job_data = job_q[0];
       end else begin
@@ -456,7 +1163,7 @@ module gpm_array_tb;
     #(drive_ns);
     if (pred_flush || !pred_valid || pred_taken) begin
       pred_flush = 0;
-      if (pred_q.size() > 0 && !rng.chance(pred_gap)) begin
+      if (pred_q.size() > 0 && !rng_pred.chance(pred_gap)) begin
         pred_valid = 1;
         pred_data = pred_q[0];
       end else begin
@@ -470,7 +1177,7 @@ module gpm_array_tb;
     #(drive_ns);
     if (src_flush || !src_valid || src_taken) begin
       src_flush = 0;
-      if (src_q.size() > 0 && !rng.chance(src_gap)) begin
+      if (src_q.size() > 0 && !rng_src.chance(src_gap)) begin
         src_valid = 1;
         src_data = src_q[0];
       end else begin
@@ -482,10 +1189,11 @@ module gpm_array_tb;
   always begin
     @(edge_done);
     #(drive_ns);
-    case (res_mode)
+    if (!core_started) res_ready = 0;
+    else case (res_mode)
       RES_HIGH: res_ready = 1;
       RES_LOW:  res_ready = 0;
-      default:  res_ready = rng.chance(res_percent);
+      default:  res_ready = rng_res.chance(res_percent);
     endcase
   end
 
@@ -498,13 +1206,12 @@ module gpm_array_tb;
     do @(edge_done); while (!axi_edge);
   endtask
 
-  // AXI4-Lite manager: a write, a read, or both offered at the same edge
+  // AXI4-Lite manager settings and the edges of its last accepted write and read
   int axi_bready_stall;
   int axi_rready_stall;
   int axi_stall_min;
   longint axi_write_edge;
   longint axi_read_edge;
-  int axi_accesses;
 
   // Requests to the AXI4-Lite manager, which runs as one process
   bit axi_req_write;
@@ -548,12 +1255,12 @@ module gpm_array_tb;
       // Offer the requests
       write_state = axi_req_write ? 1 : 0;
       read_state = axi_req_read ? 1 : 0;
-      write_wait = rng.range(axi_stall_min, axi_bready_stall);
-      read_wait = rng.range(axi_stall_min, axi_rready_stall);
+      write_wait = rng_axi.range(axi_stall_min, axi_bready_stall);
+      read_wait = rng_axi.range(axi_stall_min, axi_rready_stall);
       if (axi_req_write) begin
         s_axi_awaddr = axi_req_waddr;
         s_axi_wdata = axi_req_wdata;
-        s_axi_wstrb = 4'(rng.next());
+        s_axi_wstrb = 4'(rng_axi.next());
         s_axi_awvalid = 1;
         s_axi_wvalid = 1;
       end
@@ -642,7 +1349,6 @@ module gpm_array_tb;
       s_axi_arvalid = 0;
       s_axi_bready = 0;
       s_axi_rready = 0;
-      axi_accesses++;
     end
     axi_busy = 0;
   end
@@ -658,7 +1364,8 @@ module gpm_array_tb;
   // Cases written by the reference model's generator
   logic [127:0] case_words [0:16383];
 
-  // Bench procedures and tests, kept in a class so that the simulator compiles each as its own function
+  // Keep the procedures and tests in a class. Verilator inlines every module task into its caller, which made
+  // the bench take minutes to compile, and compiles class methods as functions of their own.
   class gpm_bench;
 
     // Move to a random time between two edges of clk
@@ -904,7 +1611,7 @@ module gpm_array_tb;
       count_stopped_min += cu.stopped_min;
       count_stopped_max += cu.stopped_max;
       count_busy_min += cu.busy_min;
-      count_busy_max += cu.busy_full;
+      count_busy_max += cu.busy_max;
       if (cu.job_error) count_job_errors++;
     endfunction
 
@@ -946,8 +1653,8 @@ module gpm_array_tb;
         waited++;
       end
       if (!traffic_done())
-        fail($sformatf("%s: not done after %0d cycles (%0d job beats, %0d prediction rows, %0d source rows, %0d results left)",
-                       where, limit, job_q.size(), pred_q.size(), src_q.size(), exp_q.size()));
+        fail($sformatf("%s: not done after %0d cycles (%0d job beats, %0d prediction rows, %0d source rows, %0d %s)",
+                       where, limit, job_q.size(), pred_q.size(), src_q.size(), exp_q.size(), "results left"));
       tick(4);
     endtask
 
@@ -959,7 +1666,7 @@ module gpm_array_tb;
     endfunction
 
     function void report_cu(gpm_cu cu);
-      $display("  %-34s %0dx%0d N=%0d et=%0d hyp=%0d passes=%0d load %0d..%0d results %0d..%0d best %s", cu.title,
+      $display("  %s: %0dx%0d N=%0d et=%0d hyp=%0d passes=%0d load %0d..%0d results %0d..%0d best %s", cu.title,
                cu.width, cu.height, cu.candidates, cu.et, cu.evaluated, cu.passes, cu.first_row_cycle,
                cu.load_done_cycle, cu.result_cycle[0], cu.result_cycle[2],
                cu.observed[0][46] ? "empty" : $sformatf("%0d,%0d mode %0d cost %0d", cu.observed[0][40:38],
@@ -1202,37 +1909,37 @@ module gpm_array_tb;
       for (int job = 0; job < 4; job++) begin
         width = (job == 0) ? 64 : (job == 1) ? 16 : 32;
         height = (job == 0) ? 64 : (job == 3) ? 16 : 32;
-        candidates = (job == 0) ? 2 : 3 + job;
+        candidates = (job == 0) ? 4 : 3 + job;
         groups = (job == 0) ? 4 : 6;
         on_cu = new($sformatf("early %0dx%0d et on", width, height));
         random_modes(LANES, modes);
         add_group(on_cu, 1, 0, modes);
         for (int g = 1; g < groups; g++) begin
           random_modes(rng.range(LANES, 8), modes);
-          if (candidates == 2) begin
-            cand_a = 0;
-            cand_b = 1;
-          end else begin
-            do random_pair(candidates, cand_a, cand_b); while (cand_a < 2 && cand_b < 2);
-          end
+          do random_pair(candidates, cand_a, cand_b);
+          while ((job < 3) ? (cand_a < 2 || cand_b < 2) : (cand_a < 2 && cand_b < 2));
           add_group(on_cu, cand_a, cand_b, modes);
         end
         set_header(on_cu, width, height, candidates, 1, 64);
-        near_rows(on_cu, width, height, candidates, 2, ORDER_INTERLEAVED, 0);
+
+        // Candidates 0 and 1 follow the source and the others sit at the far end of the sample range,
+        // except in the last job, whose source is one blend of its first group
+        if (job == 3) near_rows(on_cu, width, height, candidates, 2, ORDER_INTERLEAVED, 0);
+        else add_rows(on_cu, make_content(CONTENT_SPLIT, width, height), candidates, ORDER_INTERLEAVED);
         off_cu = copy_cu(on_cu, $sformatf("early %0dx%0d et off", width, height), 0);
 
         clear_counters();
         submit(on_cu);
         wait_quiet(12000, on_cu.title);
         report_cu(on_cu);
-        $display("EARLY %s: model stops %0d to %0d of %0d, passes cut at the first block %0d, rows read %0d to %0d",
+        $display("EARLY %s: model stops %0d to %0d of %0d, passes that must end early %0d, rows read %0d to %0d of %0d",
                  on_cu.title, on_cu.stopped_min, on_cu.stopped_max, on_cu.evaluated, on_cu.cut_passes,
-                 on_cu.busy_min, on_cu.busy_full);
+                 on_cu.busy_min, on_cu.busy_max, on_cu.busy_full);
         check_counters(on_cu.title);
         read_reg(REG_CNT_BUSY, busy);
         if (on_cu.cut_passes > 0)
           check(int'(busy) < on_cu.busy_full,
-                $sformatf("%s: %0d passes stop at their first block but CNT_BUSY is %0d of %0d", on_cu.title,
+                $sformatf("%s: %0d passes must end early but CNT_BUSY is %0d of %0d", on_cu.title,
                           on_cu.cut_passes, busy, on_cu.busy_full));
 
         clear_counters();
@@ -1307,8 +2014,8 @@ module gpm_array_tb;
       start_bench(10, 5);
       res_mode = RES_HIGH;
       for (int n = 0; n < 5; n++) begin
-        cus[n] = random_cu($sformatf("rows first CU %0d", n), (n % 2) ? 16 : 8, (n == 4) ? 16 : 8, 2 + n, rng.chance(50),
-                           rng.range(1, 2), 1, 8, CONTENT_RANDOM, n % 3);
+        cus[n] = random_cu($sformatf("rows first CU %0d", n), (n % 2 == 1) ? 16 : 8, (n == 4) ? 16 : 8, 2 + n,
+                           rng.chance(50), rng.range(1, 2), 1, 8, CONTENT_RANDOM, n % 3);
         prepare(cus[n]);
         push_rows(cus[n]);
       end
@@ -1344,12 +2051,18 @@ module gpm_array_tb;
     endtask
 
     // A job offered in the first cycle after the core reset ends
-    task job_after_core_reset(input string where);
+    task job_after_core_reset(input string where, input int leaves_before);
       gpm_cu cu;
-      @(core_left);
+      while (core_leaves == leaves_before) tick();
+      job_gap = 0;
+      pred_gap = 0;
+      src_gap = 0;
+      res_mode = RES_HIGH;
       cu = random_cu({where, " first job"}, 16, 8, 3, rng.chance(50), 2, 1, 8, CONTENT_RANDOM, ORDER_INTERLEAVED);
       submit(cu);
-      res_mode = RES_HIGH;
+      tick();
+      check(job_valid === 1'b1 && pred_valid === 1'b1 && src_valid === 1'b1,
+            {where, ": header and rows not offered in the first cycle after the reset"});
       wait_quiet(3000, cu.title);
       report_cu(cu);
       $display("RESET %s: reset left at edge %0d, header offered after it was taken at edge %0d", where, core_edge_l,
@@ -1367,6 +2080,7 @@ module gpm_array_tb;
       gpm_cu victim;
       gpm_cu queued;
       string where;
+      int leaves;
       watchdog_limit = 20000;
       start_bench(10, 5);
       for (int scenario = 0; scenario < 3; scenario++) begin
@@ -1393,13 +2107,14 @@ module gpm_array_tb;
             tick(2);
           end
         endcase
+        leaves = core_leaves;
         core_reset_assert();
         while (core_low_edges < 3) tick();
         tick(2);
         check_core_in_reset(where);
         tick(rng.range(0, 20));
         core_reset_release();
-        job_after_core_reset(where);
+        job_after_core_reset(where, leaves);
       end
       $display("RESET checked %0d core edges in reset", closed_core_edges);
     endtask
@@ -1415,6 +2130,7 @@ module gpm_array_tb;
       bit background_done;
       bit do_write;
       int delay;
+      int leaves;
       watchdog_limit = 30000;
       start_bench(10, 5);
       res_mode = RES_RANDOM;
@@ -1447,12 +2163,13 @@ module gpm_array_tb;
         delay = (scenario % 3 == 0) ? 0 : (scenario % 3 == 1) ? 2 : 5;
         axi_tick();
         tick(delay);
+        leaves = axi_leaves;
         axi_reset_assert();
         while (!background_done) tick();
         $display("RESET AXI %s interrupted, completed %0d", do_write ? "write" : "read", completed);
         tick(rng.range(6, 14));
         axi_reset_release();
-        @(axi_left);
+        while (axi_leaves == leaves) tick();
         axi_access(0, 12'h0, 32'h0, 1, REG_ID, write_resp, read_data, read_resp, first_done, 1);
         check(first_done && read_resp === RESP_OKAY && read_data === ID_VALUE,
               $sformatf("first read after the AXI reset: done %0d resp %b data %08h", first_done, read_resp,
@@ -1493,6 +2210,7 @@ module gpm_array_tb;
       bit background_done;
       longint write_edge;
       string where;
+      int leaves;
       watchdog_limit = 30000;
       start_bench(3, 3);
       res_mode = RES_HIGH;
@@ -1504,11 +2222,12 @@ module gpm_array_tb;
         victim = random_cu({where, " victim"}, 16, 16, 4, 0, 2, 1, 8, CONTENT_RANDOM, ORDER_INTERLEAVED);
         submit(victim);
         while (victim.pred_taken < 8) tick();
+        leaves = core_leaves;
         align_phase(phase);
         rst_n = 0;
         #(3.0 * period_ns);
         rst_n = 1;
-        job_after_core_reset(where);
+        job_after_core_reset(where, leaves);
 
         // AXI alone during a read
         where = $sformatf("minimum AXI reset, phase %0d", phase);
@@ -1519,11 +2238,12 @@ module gpm_array_tb;
             background_done = 1;
           end
         join_none
+        leaves = axi_leaves;
         align_phase(phase);
         s_axi_aresetn = 0;
         #(6.0 * period_ns);
         s_axi_aresetn = 1;
-        @(axi_left);
+        while (axi_leaves == leaves) tick();
         axi_access(0, 12'h0, 32'h0, 1, REG_ID, write_resp, read_data, read_resp, completed, 1);
         check(completed && read_resp === RESP_OKAY && read_data === ID_VALUE,
               $sformatf("%s: first read after reset gives %08h", where, read_data));
@@ -1566,11 +2286,12 @@ module gpm_array_tb;
           end
         join_none
         while (axi_write_edge == write_edge) tick();
+        leaves = axi_leaves;
         align_phase(phase);
         s_axi_aresetn = 0;
         #(6.0 * period_ns);
         s_axi_aresetn = 1;
-        @(axi_left);
+        while (axi_leaves == leaves) tick();
         while (!background_done) tick();
         clear_counts();
         check_counters(where);
@@ -1588,13 +2309,14 @@ module gpm_array_tb;
           end
         join_none
         while (axi_write_edge == write_edge) tick();
+        leaves = core_leaves;
         align_phase(phase);
         rst_n = 0;
         #(3.0 * period_ns);
         rst_n = 1;
         while (!background_done) tick();
         check(completed && write_resp === RESP_OKAY, {where, ": CTRL write did not complete"});
-        job_after_core_reset(where);
+        job_after_core_reset(where, leaves);
       end
     endtask
 
@@ -1702,8 +2424,8 @@ module gpm_array_tb;
       beats_odd = 0;
       beats_even = 0;
       for (int n = 0; n < 8; n++)
-        submit(random_cu($sformatf("axi counters CU %0d", n), (n % 2) ? 16 : 8, (n % 4 < 2) ? 8 : 16, 2 + n % 5,
-                         n % 2, rng.range(1, 3), 1, 8, CONTENT_RANDOM, n % 3));
+        submit(random_cu($sformatf("axi counters CU %0d", n), (n % 2 == 1) ? 16 : 8, (n % 4 < 2) ? 8 : 16, 2 + n % 5,
+                         n % 2 == 1, rng.range(1, 3), 1, 8, CONTENT_RANDOM, n % 3));
       cu = new("axi counters bad group");
       add_group(cu, 0, 2, '{1, 2, 3});
       add_group(cu, 0, 1, '{7, 8, 9, 10, 11});
@@ -1852,7 +2574,7 @@ module gpm_array_tb;
 
     task error_step(input string where);
       wait_quiet(5000, where);
-      $display("ERRORS %s: ERR_STATUS expected %02h (don't care %02h)", where, model.err_status, model.err_dontcare);
+      $display("MALFORMED %s: ERR_STATUS expected %02h (don't care %02h)", where, model.err_status, model.err_dontcare);
       check_err_status(where);
       check_counters(where);
       clear_err_status();
@@ -1982,10 +2704,11 @@ module gpm_array_tb;
     axi_closed = 0;
     core_up = 0;
     axi_up = 0;
+    core_started = 0;
     monitor_on = 0;
-    core_edge_e = 0;
+    core_leaves = 0;
+    axi_leaves = 0;
     core_edge_l = 0;
-    axi_edge_e = 0;
     axi_edge_l = 0;
     closed_core_edges = 0;
     closed_axi_edges = 0;
@@ -1995,7 +2718,6 @@ module gpm_array_tb;
     axi_stall_min = 0;
     axi_write_edge = 0;
     axi_read_edge = 0;
-    axi_accesses = 0;
     beats_odd = 0;
     beats_even = 0;
     cu_serial = 0;
@@ -2007,6 +2729,11 @@ module gpm_array_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
+    rng_job = new(seed + 101);
+    rng_pred = new(seed + 202);
+    rng_src = new(seed + 303);
+    rng_res = new(seed + 404);
+    rng_axi = new(seed + 505);
     model = new(LANES);
     next_tag = rng.range(0, 65535);
     $display("TEST %s seed %0d period %0.3f ns LANES %0d", test_name, seed, period_ns, LANES);
