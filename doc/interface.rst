@@ -189,7 +189,7 @@ A job's beats are counted by its header: the block always takes ``groups + 1`` g
 Registers
 ---------
 
-The registers are 32 bits wide at word-aligned addresses. The AXI4-Lite port takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting, so the address and the data are always accepted at the same edge. It takes a read when no read response is waiting. Each response follows one AXI clock cycle after its request was accepted. An access to an address that is not listed gets ``SLVERR`` (``10``), a read returns 0, and a write changes nothing. Write strobes are ignored: every write writes all 32 bits. Writes to read-only registers are ignored and get ``OKAY``.
+The registers are 32 bits wide at word-aligned addresses. ``s_axi_awready`` and ``s_axi_wready`` are high while no write response is waiting. An address or a data beat that arrives alone is held until its partner arrives, and the write takes effect at the edge at which the second of the two is accepted. ``s_axi_arready`` is high while no read response is waiting. A ready never depends on a valid in the same cycle, because the AXI4-Lite budget of 710 ps outside each way leaves no time for a path from an input to an output. Each response follows one AXI clock cycle after its request was accepted. An access to an address that is not listed gets ``SLVERR`` (``10``), a read returns 0, and a write changes nothing. Write strobes are ignored: every write writes all 32 bits. Writes to read-only registers are ignored and get ``OKAY``.
 
 =========  ==================  ======  ===========================================================================
 Offset     Name                Access  Description
@@ -213,7 +213,7 @@ The counters count core-clock events, wrap at 2^32 and are cleared by their doma
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-* A read and a write of the same register accepted at the same AXI edge: the read returns the value from before the write.
+* A read accepted at the edge at which a write to the same register takes effect returns the value from before the write.
 * A counter clear and a counted event in the same core cycle: the clear wins and the event is not counted. A clear acts in both core cycles of the AXI cycle that follows the write, so events in those two core cycles are not counted.
 * A ``ERR_STATUS`` write that clears a bit and a new error of that bit in the same core cycle: the bit stays set.
 * A read of a counter returns its value at the AXI edge at which the read was accepted.

@@ -140,12 +140,12 @@ Signal            Width   Meaning
 
 A lane takes ``lane_active``, ``rate``, ``et_enable`` and ``hyp_info`` with ``row_first``. When its hypothesis ends, a lane raises ``cost_valid`` for one cycle with the final cost and its ``hyp_info``, or raises ``stopped`` for one cycle with the ``row_pass`` of the stopped pass. ``busy`` is high while any row of an active hypothesis is in the lane's pipeline.
 
-The sequencer ends a pass after its last row, or earlier once every active lane has stopped (it counts only stop events whose ``row_pass`` matches the pass). It starts the next pass, swapping every lane's masks, only when every lane that is active in the next pass has its next mask complete. Weight slices build the next pass's masks from the start of the current pass, one 16-weight word a cycle, so a full pass leaves half a pass to spare. A pass cut short by early termination waits for its successor's masks.
+The sequencer ends a pass after its last row, or earlier once every active lane has stopped (it counts only stop events whose ``row_pass`` matches the pass). It starts the next pass, swapping every lane's masks, only when every lane that is active in the next pass has its next mask complete. Weight slices build the next pass's masks from the start of the current pass, one 16-weight word a cycle, so a full pass leaves half a pass to spare. A slice needs ``R / 2 + 4`` cycles from its build request to a complete mask, so passes of 16 rows and more follow each other with no idle cycle, while 8x8 passes (four mask words) leave at least one. A pass cut short by early termination waits for its successor's masks.
 
 Lane pipeline
 ~~~~~~~~~~~~~
 
-The lane has at most 12 register stages from its input registers to its ``cost_valid`` register, and ``gpm_rank`` registers the cost in the 13th cycle after the last row's read. The planned stages are:
+The lane has at most 12 register stages from its input registers to its ``cost_valid`` register, and ``gpm_rank`` registers the cost in the 13th cycle after the last row's read at the latest. The lane uses ten:
 
 =====  ==========================================================================
 Edge   Work
@@ -154,14 +154,15 @@ Edge   Work
 2      Blend: ``B * 8 + (A - B) * w + 64`` reduced to two vectors
 3      Blend: carry-propagate add, shift and clip to ``P``
 4      Residual ``S - P`` and the first butterfly of the row transform
-5      Second and third butterflies of the row transform
+5      Second and third butterflies of the row transform, and the decode of the accumulator controls
 6      Column transform: 64 accumulators add or subtract each row's coefficients by ``H[u][r % 8]``; the eighth row's sums are captured
-7      Absolute values and the first adder level
-8      Adder levels
-9      Adder levels to the block's absolute sum
-10     ``SATD8`` added to the running cost
-11     Compare with the third-best cost, final cost and stop decision
+7      Absolute values summed by four
+8      Groups of four summed to the block's absolute sum
+9      Rounding to ``SATD8``
+10     ``SATD8`` added to the running cost, compare with the third-best cost, and the final cost or stop decision
 =====  ==========================================================================
+
+The rate, early-termination enable and hypothesis of each pass are kept by pass number, because the next pass can start before the last blocks of the current one reach the cost stage.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -218,7 +219,7 @@ The wire must cross the bank array's east edge to the farthest lane column, so t
 Lane latency
 ~~~~~~~~~~~~
 
-The 13 cycles from the read of a hypothesis's last row to its cost at the comparator are one cycle to the lane's input registers, ten lane stages (table "Lane pipeline") and one cycle to ``gpm_rank``'s input register, 12 in all. That leaves one cycle for a stage split that timing closure may need.
+The 13 cycles from the read of a hypothesis's last row to its cost at the comparator are counted from the macro edge that starts the read. The lane's input registers capture at the next edge, its ten stages end with ``cost_valid`` after the tenth edge, and ``gpm_rank`` captures the cost at the eleventh, 11 in all. That leaves two cycles for stage splits that timing closure may need.
 
 Clock tree
 ~~~~~~~~~~

@@ -131,12 +131,14 @@ module gpm_buffers (
 
   // Count rows of each candidate
   logic [9:0] cand_rows_q [6];
-  logic [5:0] rows_short;
-  logic [5:0] rows_full;
+  logic [7:0] rows_short;
+  logic [7:0] rows_full;
   logic       count_wrong;
   logic       load_finish;
 
   always_comb begin
+    rows_short = '0;
+    rows_full  = '0;
     for (int c = 0; c < 6; c++) begin
       rows_short[c] = (cand_rows_q[c] == {1'b0, last_row_q});
       rows_full[c]  = (cand_rows_q[c] == rows_q);
@@ -317,9 +319,18 @@ module gpm_buffers (
   assign row_src = ({80{sel_src_q[0]}} & src_rdata[0][79:0]) | ({80{sel_src_q[1]}} & src_rdata[1][79:0]);
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the single-port rule
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(rd_en && (pred_write_q || src_write_q)))
         else $error("gpm_buffers: bank write and read in one cycle");
       assert (!(load_start && loading_q))

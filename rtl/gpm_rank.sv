@@ -83,7 +83,6 @@ module gpm_rank #(
   logic [2:0]  best_valid_q;
   logic [31:0] best_cost_q [3];
   logic [11:0] best_info_q [3];
-  logic [2:0]  beats_q;
   logic [2:0]  below;
 
   assign third_best  = best_cost_q[2];
@@ -126,8 +125,9 @@ module gpm_rank #(
     end
   end
 
-  // Result buffer: the output register holds the beat on offer and loads the next from two that stay put, so
-  // that res_ready steers only the output register. Tag and error are the same in all three beats.
+  // Hold the result beats. The output register loads each next beat from two that stay put, so that res_ready
+  // steers only the output register, and the tag and error bit are held once for all three beats.
+  logic [2:0]  beats_q;
   logic [46:0] beat_q;
   logic [16:0] beat_job_q;
   logic [46:0] held_q [2];
@@ -143,6 +143,7 @@ module gpm_rank #(
   assign ev_cu          = cu_flush;
   assign ev_res_beat    = res_take;
 
+  // Format the beats at a flush
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       flush_beat[i][31:0]  = best_cost_q[i];
@@ -152,7 +153,7 @@ module gpm_rank #(
     end
   end
 
-  // Prepare both outcomes, so that res_ready steers only the last mux
+  // Load the output register
   logic [46:0] beat_stay;
   logic [46:0] beat_move;
 
@@ -187,9 +188,18 @@ module gpm_rank #(
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the rank's timing rules
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert ((cost_valid & pending_q & ~pick) == '0)
         else $error("gpm_rank: cost arrived for a lane whose last cost is not ranked");
       assert (!(cu_flush && (beats_q[0] || !idle)))

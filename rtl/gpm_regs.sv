@@ -64,7 +64,7 @@ module gpm_regs #(
   logic        clear_q;
   logic [4:0]  err_clear_q;
 
-  // The clear pulses are AXI-domain registers, so the core sees each in both core cycles of the AXI cycle
+  // Clear in both core cycles of the AXI cycle that holds clear_q
   always_ff @(posedge clk) begin
     if (rst | clear_q) begin
       cnt_cu_q          <= '0;
@@ -94,8 +94,8 @@ module gpm_regs #(
     end
   end
 
-  // AXI write channel. Both ready outputs are high while no response waits, so an address and data offered
-  // together are taken at one edge. One that comes alone is held until the other arrives.
+  // Take writes. Both ready outputs are high while no response waits, so an address and data offered together
+  // are taken at one edge. One that comes alone is held until the other arrives.
   logic        aw_ready_q;
   logic        w_ready_q;
   logic        aw_held_q;

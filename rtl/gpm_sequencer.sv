@@ -279,7 +279,8 @@ module gpm_sequencer #(
   assign start_pass  = ~rst & next_valid_q & masks_ok_q & cur_free & first_ok;
   assign chunk_take  = chunk_ready & (~next_valid_q | start_pass);
 
-  // Slices swap in the cycle before the first read, which is the last read of a pass that runs on
+  // Swap in the cycle before the first read, which is the last read of the pass before when passes follow
+  // each other. A slice reads with its old roles in that cycle.
   assign swap = start_pass;
 
   // Take beats and split groups
@@ -617,9 +618,18 @@ module gpm_sequencer #(
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check masks at each swap (R1)
   property swap_on_complete_masks;
-    @(posedge clk) disable iff (rst) swap |-> &(next_ready | ~next_active_q);
+    @(posedge clk) disable iff (rst || !checks_armed) swap |-> &(next_ready | ~next_active_q);
   endproperty
 
   assert property (swap_on_complete_masks)

@@ -341,9 +341,18 @@ module gpm_weight_gen (
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no swap comes during a build, which would move the writes onto the mask being read
-  always_ff @(posedge clk) begin
-    if (!rst && swap) begin
+  always @(posedge clk) begin
+    if (checks_armed && !rst && swap) begin
       assert (!(config_valid || setup_valid || run || step_valid || write_valid))
         else $error("gpm_weight_gen: swap while a mask is being built");
     end
