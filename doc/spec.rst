@@ -197,6 +197,26 @@ The neighbors launch and capture at their own tree's latency, which they build t
 Derived sizes and margins
 -------------------------
 
+Outline
+~~~~~~~
+
+The outline is computed by the floorplan script from the synthesized netlist, so that the placed utilization (cells, taps and macros over the core) is 62% at an aspect of 1.25:1. For the four-lane netlist:
+
+=======================================================  ==============
+Item                                                     um2
+=======================================================  ==============
+Standard cells after synthesis                           11,805
+Scan flops in place of plain flops (13,698 flops)        999
+Timing and design-rule repair, 10%                       1,280
+Tap cells                                                172
+14 x fakeram_256x128 at 16.72 x 84 um                    19,662
+8 x fakeram_256x64 at 16.72 x 42 um                      5,618
+Total                                                    39,536
+Core at 62%                                              63,768
+=======================================================  ==============
+
+The core is 282.6 x 225.2 um (1.25:1), and the die adds a margin of 2.16 um a side for rows, sites and the M4 track grid. The outline is frozen at RTL freeze.
+
 Read path
 ~~~~~~~~~
 

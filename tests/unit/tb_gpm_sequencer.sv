@@ -532,35 +532,51 @@ module tb_gpm_sequencer;
     end
   end
 
-  // Lane model: a hypothesis stops after its configured block, or ends with a cost
-  bit lane_on [LANES];
-  int lane_rows [LANES];
-  int lane_stop_block [LANES];
-  int lane_pass [LANES];
-  int stop_due [LANES][$];
-  int stop_pass_due [LANES][$];
-  int cost_due [LANES][$];
-  int stops_seen = 0;
-  int costs_seen = 0;
-  int rank_busy_until = 0;
-
-  int policy;
+  // Lane model: a hypothesis stops after its configured block, or ends with a cost. Delay lines carry the
+  // events, bit 0 firing in the next cycle.
+  bit          lane_on [LANES];
+  int          lane_rows [LANES];
+  int          lane_stop_block [LANES];
+  int          lane_pass [LANES];
+  logic [15:0] stop_line [LANES];
+  logic [15:0] cost_line [LANES];
+  logic [1:0]  stop_pass_line [LANES][16];
+  int          stops_seen = 0;
+  int          costs_seen = 0;
+  int          rank_busy_until = 0;
+  int          policy;
 
   always @(posedge clk) begin
     if (!rst && row_valid && row_first) begin
       policy = stop_policy.pop_front();
     end
     for (int k = 0; k < LANES; k++) begin
-      lane_stopped[k]               <= 1'b0;
-      lane_stopped_pass[2 * k +: 2] <= 2'b00;
       if (rst) begin
-        lane_on[k]   <= 1'b0;
-        lane_busy[k] <= 1'b0;
-        stop_due[k].delete();
-        stop_pass_due[k].delete();
-        cost_due[k].delete();
+        lane_on[k]           = 1'b0;
+        stop_line[k]         = '0;
+        cost_line[k]         = '0;
+        lane_stopped[k]      <= 1'b0;
+        lane_busy[k]         <= 1'b0;
       end else begin
         bit on;
+
+        // Fire the events due now
+        lane_stopped[k]               <= stop_line[k][0];
+        lane_stopped_pass[2 * k +: 2] <= stop_pass_line[k][0];
+        if (stop_line[k][0]) begin
+          stops_seen++;
+        end
+        if (cost_line[k][0]) begin
+          costs_seen++;
+          rank_busy_until = cycle + 2 + LANES;
+        end
+        stop_line[k] = stop_line[k] >> 1;
+        cost_line[k] = cost_line[k] >> 1;
+        for (int i = 0; i < 15; i++) begin
+          stop_pass_line[k][i] = stop_pass_line[k][i + 1];
+        end
+
+        // Follow the rows of the hypothesis
         on = lane_on[k];
         if (row_valid && row_first) begin
           on                 = lane_active[k];
@@ -570,31 +586,17 @@ module tb_gpm_sequencer;
         end
         if (row_valid && on) begin
           if (row_last) begin
-            cost_due[k].push_back(cycle + LANE_LATENCY);
+            cost_line[k][LANE_LATENCY - 1] = 1'b1;
             on = 1'b0;
           end else if (row_in_block == 3'd7 && et_enable && lane_stop_block[k] == lane_rows[k] / 8) begin
-            stop_due[k].push_back(cycle + LANE_LATENCY);
-            stop_pass_due[k].push_back(lane_pass[k]);
+            stop_line[k][LANE_LATENCY - 1]      = 1'b1;
+            stop_pass_line[k][LANE_LATENCY - 1] = 2'(lane_pass[k]);
             on = 1'b0;
           end
           lane_rows[k]++;
         end
-        lane_on[k] <= on;
-
-        if (stop_due[k].size() != 0 && stop_due[k][0] == cycle) begin
-          int stop_pass;
-          void'(stop_due[k].pop_front());
-          stop_pass                     = stop_pass_due[k].pop_front();
-          lane_stopped[k]               <= 1'b1;
-          lane_stopped_pass[2 * k +: 2] <= 2'(stop_pass);
-          stops_seen++;
-        end
-        if (cost_due[k].size() != 0 && cost_due[k][0] == cycle) begin
-          void'(cost_due[k].pop_front());
-          costs_seen++;
-          rank_busy_until = cycle + 2 + LANES;
-        end
-        lane_busy[k] <= on || stop_due[k].size() != 0 || cost_due[k].size() != 0;
+        lane_on[k]   = on;
+        lane_busy[k] <= on || stop_line[k] != '0 || cost_line[k] != '0;
       end
     end
   end
@@ -822,8 +824,12 @@ module tb_gpm_sequencer;
     groups.push_back(make_group(0, 1, 8, 2));
     groups.push_back(make_group(1, 0, 8, 2));
     add_job(2, 2, 2, 1'b0, 16'h0010, 16'hE001, groups, 1'b0, -1);
-    while (!(rd_en && rd_row == 9'd40)) begin
+    for (int i = 0; i < 20000 && !(rd_en && rd_row == 9'd40); i++) begin
       @(posedge clk);
+    end
+    if (!(rd_en && rd_row == 9'd40)) begin
+      $error("no pass reached row 40 before the reset");
+      errors++;
     end
     @(negedge clk);
     rst = 1'b1;
