@@ -88,3 +88,23 @@ Second review
      - high
      - Reset assertion is synchronized as well as release. Ready and valid are gated by the second synchronizer flop, a timed path, so they fall in a timed cycle before the logic resets.
      - ``reset_core``, ``reset_axi`` and ``reset_min`` (outputs change only just after clock edges), and sign-off's timing of the gated outputs.
+
+Floorplan change
+----------------
+
+The first placement showed that the plan's floorplan did not fit its outline, so the floorplan was changed and the change was reviewed like the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan's floorplan at the frozen outline: seven bank pairs with channels for cells take 199 um of the 283 um core, so four lane columns get about 21 um each against about 40 um that a lane needs. The placer spread the lanes over the die, and the first placement missed by 232 ps on paths that were mostly wire.
+     - high
+     - The bank array has narrow channels and a street at mid-height for the read mux and the write path, and the lanes stand east of it as 2x2 blocks, each in a region of its own with its masks at its far end (specification, "Floorplan").
+     - Placement runs 01 to 05 in the run records, and the placement check in CI (orientations, regions, utilization, aspect).

@@ -191,22 +191,22 @@ Registers
 
 The registers are 32 bits wide at word-aligned addresses. ``s_axi_awready`` and ``s_axi_wready`` are high while no write response is waiting. An address or a data beat that arrives alone is held until its partner arrives, and the write takes effect at the edge at which the second of the two is accepted. ``s_axi_arready`` is high while no read response is waiting. A ready never depends on a valid in the same cycle, because the AXI4-Lite budget of 710 ps outside each way leaves no time for a path from an input to an output. Each response follows one AXI clock cycle after its request was accepted. An access to an address that is not listed gets ``SLVERR`` (``10``), a read returns 0, and a write changes nothing. Write strobes are ignored: every write writes all 32 bits. Writes to read-only registers are ignored and get ``OKAY``.
 
-=========  ==================  ======  ===========================================================================
-Offset     Name                Access  Description
-=========  ==================  ======  ===========================================================================
-``0x000``  ``ID``              RO      ``0x47504D01``
-``0x004``  ``CONFIG``          RO      ``[3:0]`` LANES
-``0x008``  ``CTRL``            RW      ``[0]`` write 1 to clear every counter, reads 0
-``0x00C``  ``STATUS``          RO      ``[0]`` loading, ``[1]`` evaluating, ``[2]`` result beats waiting, ``[3]`` core domain in reset
-``0x010``  ``ERR_STATUS``      W1C     Sticky error bits 0 to 4 (see "Errors")
-``0x014``  ``SCRATCH``         RW      Free for software
-``0x020``  ``CNT_CU``          RO      CUs whose result beats were loaded into the result buffer
-``0x024``  ``CNT_HYP_DONE``    RO      Hypotheses that reached a final cost
-``0x028``  ``CNT_HYP_STOPPED`` RO      Hypotheses stopped by early termination
-``0x02C``  ``CNT_RES_BEATS``   RO      Result beats taken on ``res_``
-``0x030``  ``CNT_BUSY``        RO      Core cycles in which a pass read a row
-``0x034``  ``CNT_JOB_ERRORS``  RO      Jobs with at least one error
-=========  ==================  ======  ===========================================================================
+=========  ====================  ======  ===========================================================================
+Offset     Name                  Access  Description
+=========  ====================  ======  ===========================================================================
+``0x000``  ``ID``                RO      ``0x47504D01``
+``0x004``  ``CONFIG``            RO      ``[3:0]`` LANES
+``0x008``  ``CTRL``              RW      ``[0]`` write 1 to clear every counter, reads 0
+``0x00C``  ``STATUS``            RO      ``[0]`` loading, ``[1]`` evaluating, ``[2]`` result beats waiting, ``[3]`` core domain in reset
+``0x010``  ``ERR_STATUS``        W1C     Sticky error bits 0 to 4 (see "Errors")
+``0x014``  ``SCRATCH``           RW      Free for software
+``0x020``  ``CNT_CU``            RO      CUs whose result beats were loaded into the result buffer
+``0x024``  ``CNT_HYP_DONE``      RO      Hypotheses that reached a final cost
+``0x028``  ``CNT_HYP_STOPPED``   RO      Hypotheses stopped by early termination
+``0x02C``  ``CNT_RES_BEATS``     RO      Result beats taken on ``res_``
+``0x030``  ``CNT_BUSY``          RO      Core cycles in which a pass read a row
+``0x034``  ``CNT_JOB_ERRORS``    RO      Jobs with at least one error
+=========  ====================  ======  ===========================================================================
 
 The counters count core-clock events, wrap at 2^32 and are cleared by their domain's reset.
 

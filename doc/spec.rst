@@ -90,9 +90,9 @@ Because the 12 candidate banks hold exactly one CU, loading cannot overlap evalu
 Units
 ~~~~~
 
-==================  =================================================================================
+==================  ===================================================================================================================
 Module              Function
-==================  =================================================================================
+==================  ===================================================================================================================
 ``gpm_array``       Top: unit instances, reset synchronizers, test clock mux
 ``gpm_buffers``     14 banks, load control and write path from ``pred_`` and ``src_``, read mux and broadcast of rows A, B and source
 ``gpm_weight_gen``  One slice a lane with its current and next mask memories: builds the next mask while the lane reads the current one
@@ -100,22 +100,24 @@ Module              Function
 ``gpm_rank``        Best three by (cost, job order), running third-best cost, three-beat result buffer and the result port
 ``gpm_sequencer``   Job port and queue, header and group checks, load start, passes, mask builds and swaps, rate of each pair
 ``gpm_regs``        AXI4-Lite port and registers in the AXI domain, event counters and error bits in the core domain
-``gpm_sram_256x128``, ``gpm_sram_256x64``  SRAM wrappers
-``gpm_clock_gate``, ``gpm_clock_mux``, ``gpm_reset_sync``  Wrappers of the kit's clock-gate cell, the test clock mux and the reset synchronizer
-==================  =================================================================================
+``gpm_sram_*``      Wrappers of the 256x128 and 256x64 SRAM macros
+``gpm_clock_gate``  Wrapper of the kit's clock-gate cell
+``gpm_clock_mux``   Test clock mux of the AXI domain, in kit cells
+``gpm_reset_sync``  Reset synchronizer and its test bypass
+==================  ===================================================================================================================
 
 Memories
 ~~~~~~~~
 
 All SRAMs are the kit's single-port fakeram macros behind wrappers, so a bank is never read and written in one cycle.
 
-==============  =====================  ===================================================================
-Store           Macros                 Mapping
-==============  =====================  ===================================================================
-Candidates      12 x ``fakeram_256x128``  candidate ``c``, row ``r`` in bank ``2c + r[0]``, address ``r[8:1]``, bits 111 to 0
-Source          2 x ``fakeram_256x128``   row ``r`` in bank ``r[0]``, address ``r[8:1]``, bits 79 to 0
-Masks           2 x ``fakeram_256x64`` a lane  word ``r[8:1]`` holds the 16 weights of rows ``r`` and ``r ^ 1``, weight ``i`` of the even row in bits ``[4*i+3 : 4*i]`` and of the odd row in bits ``[4*i+35 : 4*i+32]``
-==============  =====================  ===================================================================
+==========  =============================  =========================================================================================================================================================================
+Store       Macros                         Mapping
+==========  =============================  =========================================================================================================================================================================
+Candidates  12 x ``fakeram_256x128``       candidate ``c``, row ``r`` in bank ``2c + r[0]``, address ``r[8:1]``, bits 111 to 0
+Source      2 x ``fakeram_256x128``        row ``r`` in bank ``r[0]``, address ``r[8:1]``, bits 79 to 0
+Masks       2 x ``fakeram_256x64`` a lane  word ``r[8:1]`` holds the 16 weights of rows ``r`` and ``r ^ 1``, weight ``i`` of the even row in bits ``[4*i+3 : 4*i]`` and of the odd row in bits ``[4*i+35 : 4*i+32]``
+==========  =============================  =========================================================================================================================================================================
 
 A pair always names two different candidates, so rows A and B come from different banks in every cycle. The SRAM count is ``14 + 2 * LANES``.
 
@@ -124,19 +126,19 @@ Pass protocol
 
 The sequencer drives the reads from registers in cycle ``c``: ``rd_en``, ``rd_row``, ``rd_cand_a`` and ``rd_cand_b`` go to the bank decoders of ``gpm_buffers`` and to every weight slice. The macros sample them at the edge that ends cycle ``c`` and read during cycle ``c + 1``, the row's read cycle. ``gpm_buffers`` selects rows A, B and source from the banks' outputs with selects registered at that edge, and each weight slice selects the half word of the row. The lanes capture these at the edge that ends cycle ``c + 1``, together with the row's control, which the sequencer drives in cycle ``c + 1`` from a second register stage:
 
-================  ======  ============================================================================
-Signal            Width   Meaning
-================  ======  ============================================================================
-``row_valid``     1       A row of a pass is on the broadcast
-``row_first``     1       First row of the pass: the lane starts a new hypothesis
-``row_last``      1       Last row of the pass
-``row_in_block``  3       ``r % 8``
-``row_pass``      2       Pass number modulo 4, returned with a lane's stop event
-``lane_active``   LANES   The lane has a hypothesis in this pass
-``rate``          32      The pass's rate term
-``et_enable``     1       Early termination enabled for this job
+================  =========  =============================================================================================
+Signal            Width      Meaning
+================  =========  =============================================================================================
+``row_valid``     1          A row of a pass is on the broadcast
+``row_first``     1          First row of the pass: the lane starts a new hypothesis
+``row_last``      1          Last row of the pass
+``row_in_block``  3          ``r % 8``
+``row_pass``      2          Pass number modulo 4, returned with a lane's stop event
+``lane_active``   LANES      The lane has a hypothesis in this pass
+``rate``          32         The pass's rate term
+``et_enable``     1          Early termination enabled for this job
 ``hyp_info``      20 a lane  Mode ``[5:0]``, ``cand_a`` ``[8:6]``, ``cand_b`` ``[11:9]``, job order modulo 256 ``[19:12]``
-================  ======  ============================================================================
+================  =========  =============================================================================================
 
 A lane takes ``lane_active``, ``rate``, ``et_enable`` and ``hyp_info`` with ``row_first``. When its hypothesis ends, a lane raises ``cost_valid`` for one cycle with the final cost and its ``hyp_info``, or raises ``stopped`` for one cycle with the ``row_pass`` of the stopped pass. ``busy`` is high while any row of an active hypothesis is in the lane's pipeline.
 
@@ -147,20 +149,20 @@ Lane pipeline
 
 The lane has at most 12 register stages from its input registers to its ``cost_valid`` register, and ``gpm_rank`` registers the cost in the 13th cycle after the last row's read at the latest. The lane uses ten:
 
-=====  ==========================================================================
-Edge   Work
-=====  ==========================================================================
-1      Input registers: rows A, B, source, weights and control
-2      Blend: ``B * 8 + (A - B) * w + 64`` reduced to two vectors
-3      Blend: carry-propagate add, shift and clip to ``P``
-4      Residual ``S - P`` and the first butterfly of the row transform
-5      Second and third butterflies of the row transform, and the decode of the accumulator controls
-6      Column transform: 64 accumulators add or subtract each row's coefficients by ``H[u][r % 8]``; the eighth row's sums are captured
-7      Absolute values summed by four
-8      Groups of four summed to the block's absolute sum
-9      Rounding to ``SATD8``
-10     ``SATD8`` added to the running cost, compare with the third-best cost, and the final cost or stop decision
-=====  ==========================================================================
+====  ================================================================================================================================
+Edge  Work
+====  ================================================================================================================================
+1     Input registers: rows A, B, source, weights and control
+2     Blend: ``B * 8 + (A - B) * w + 64`` reduced to two vectors
+3     Blend: carry-propagate add, shift and clip to ``P``
+4     Residual ``S - P`` and the first butterfly of the row transform
+5     Second and third butterflies of the row transform, and the decode of the accumulator controls
+6     Column transform: 64 accumulators add or subtract each row's coefficients by ``H[u][r % 8]``; the eighth row's sums are captured
+7     Absolute values summed by four
+8     Groups of four summed to the block's absolute sum
+9     Rounding to ``SATD8``
+10    ``SATD8`` added to the running cost, compare with the third-best cost, and the final cost or stop decision
+====  ================================================================================================================================
 
 The rate, early-termination enable and hypothesis of each pass are kept by pass number, because the next pass can start before the last blocks of the current one reach the cost stage.
 
@@ -182,17 +184,29 @@ Port timing
 
 Both neighbors build their clock trees to the same insertion delay as this block and trade full-rate registered data. The block's port registers are placed on its tree at a target arrival, and port budgets count from the mean arrival at those registers.
 
-==============  =======================================================================
-Interface       Budget outside the block, each way
-==============  =======================================================================
-``pred_``, ``src_``   320 ps on ``clk``
-``job_``        285 ps on ``clk``
-``res_``        355 ps on ``clk``
-``s_axi_``      710 ps on ``axi_clk``
-test and reset  355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk`` in ``shift``
-==============  =======================================================================
+===================  ==========================================================================
+Interface            Budget outside the block, each way
+===================  ==========================================================================
+``pred_``, ``src_``  320 ps on ``clk``
+``job_``             285 ps on ``clk``
+``res_``             355 ps on ``clk``
+``s_axi_``           710 ps on ``axi_clk``
+test and reset       355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk`` in ``shift``
+===================  ==========================================================================
 
 The neighbors launch and capture at their own tree's latency, which they build to the 380 ps cap. A port budget that counts from this block's mean arrival is therefore right only if the block's port registers are clocked at that latency too. The port registers of ``clk`` have a target arrival of 365 ps at the slow corner, with a tolerance of +15 ps and -25 ps, and those of ``axi_clk`` a target of 380 ps with the same tolerance against a 450 ps cap. Both neighbors use the same kit and corners, so the arrival scales alike at the typical and fast corners. The target is published to the chip integrator with the block's timing views, and a project script measures the mean arrival at the port registers on the routed database at every corner and fails outside the tolerance.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow: rows enter on the west edge, are written into the bank array, and leave its east edge as the broadcast to the lanes, whose costs go north to the rank and the result port.
+
+* The bank array fills the west part of the core in two tiers of 84 um, split by a street of 32.4 um at mid-height. Each candidate's two banks face each other (MY on the west, R0 on the east in the south tier, R180 and MX in the north tier, so that every bank's pins reach the street), and the pairs stand back to back with 4.32 um between facing banks. The street holds the write registers and the read mux, the west ports enter it at mid-height, and the broadcast leaves its east end. The source pair stands in the east slot of the north tier, nearest the lanes, and the slot farthest from them is left free.
+* The lanes stand east of the array as a 2x2 arrangement of blocks: even lanes north of the broadcast and odd lanes south of it, lane 0 and 1 nearest the array. Each lane's cells and its weight slice are held in a region of their own, sized from the lane's cell area at a density of 0.64, and its two mask macros face each other at the block's far end, so that the mask read stays inside the block.
+* The control units are placed freely: the sequencer settles at the array's east edge, the registers north of the middle and the rank between the lane blocks, next to their ports on the north edge.
+* Signals use M1 to M7, and M8 and M9 carry power only.
+
+The plan's four lane columns did not fit the outline. Seven bank pairs with channels for cells take 199 um of the 283 um core width, which left about 21 um for each lane against the 40 um that a lane needs at a sensible density, and the placer spread the lanes over the die.
 
 Derived sizes and margins
 -------------------------
@@ -202,18 +216,18 @@ Outline
 
 The outline is computed by the floorplan script from the synthesized netlist, so that the placed utilization (cells, taps and macros over the core) is 62% at an aspect of 1.25:1. For the four-lane netlist:
 
-=======================================================  ==============
-Item                                                     um2
-=======================================================  ==============
-Standard cells after synthesis                           11,805
-Scan flops in place of plain flops (13,698 flops)        999
-Timing and design-rule repair, 10%                       1,280
-Tap cells                                                172
-14 x fakeram_256x128 at 16.72 x 84 um                    19,662
-8 x fakeram_256x64 at 16.72 x 42 um                      5,618
-Total                                                    39,536
-Core at 62%                                              63,768
-=======================================================  ==============
+=================================================  ======
+Item                                               um2
+=================================================  ======
+Standard cells after synthesis                     11,805
+Scan flops in place of plain flops (13,698 flops)  999
+Timing and design-rule repair, 10%                 1,280
+Tap cells                                          172
+14 x fakeram_256x128 at 16.72 x 84 um              19,662
+8 x fakeram_256x64 at 16.72 x 42 um                5,618
+Total                                              39,536
+Core at 62%                                        63,768
+=================================================  ======
 
 The core is 282.6 x 225.2 um (1.25:1), and the die adds a margin of 2.16 um a side for rows, sites and the M4 track grid. The outline is frozen at RTL freeze.
 
@@ -222,19 +236,19 @@ Read path
 
 The row read is the plan's binding path: from the bank's clock pin through the macro, the bank mux and the broadcast wire to every lane's input register, in one cycle.
 
-=================================================  ===========
-Item                                               ps at SS
-=================================================  ===========
-Period                                             709
-Setup uncertainty                                  -21
+=====================================================  ========
+Item                                                   ps at SS
+=====================================================  ========
+Period                                                 709
+Setup uncertainty                                      -21
 Macro access, 218 ps with the 10% typical-only derate  -240
-Input register setup and clock skew allowance      -30
-Left for mux, buffering and wire                   418
+Input register setup and clock skew allowance          -30
+Left for mux, buffering and wire                       418
 Six gates of mux and buffering at about 25 ps, 5% OCV  -158
-Left for the broadcast wire                        260
-=================================================  ===========
+Left for the broadcast wire                            260
+=====================================================  ========
 
-The wire must cross the bank array's east edge to the farthest lane column, so the lanes stand directly east of the array with lane 0 nearest, and the broadcast crosses the columns on horizontal layers at mid-height.
+The wire runs from the banks' pins along the street to the lane blocks, about 150 um to the input registers of the far lanes, so the lanes stand directly east of the array with lanes 0 and 1 nearest, and the broadcast runs between the blocks at mid-height.
 
 Lane latency
 ~~~~~~~~~~~~
