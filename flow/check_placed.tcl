@@ -60,29 +60,94 @@ set aspect [expr {$width / $height}]
 report aspect [expr {abs($aspect - $::env(OUTLINE_ASPECT_RATIO)) <= 0.01}] \
   [format "%.3f x %.3f um, %.4f, target %s +- 0.01" $width $height $aspect $::env(OUTLINE_ASPECT_RATIO)]
 
-# Bank pairs: banks 2c and 2c + 1 of each candidate and the two source banks
-# face each other, the west one mirrored (MY) and the east one as drawn (R0)
+# Macro pairs: banks 2c and 2c + 1 of each candidate, the two source banks and
+# the two masks of each lane face each other across a channel of two row halos,
+# which holds no rows. The west macro is mirrored (MY) and the east one as
+# drawn (R0); north of the middle both are flipped in y too (R180 and MX), so
+# that their address and clock pins face the middle.
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set channel [expr {round(2.0 * $::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set site [expr {round(0.054 * $dbu)}]
 set pairs [dict create]
 foreach inst $macros {
-  if {[regexp {u_buffers\W+g_(cand|src)\W+(\d+)\W} [$inst getName] -> kind index]} {
+  set name [$inst getName]
+  if {[regexp {u_buffers\W+g_(cand|src)\W+(\d+)\W} $name -> kind index]} {
     dict lappend pairs "$kind [expr {$index / 2}]" $inst
+  } elseif {[regexp {g_lane\W+(\d+)\W+u_weight\W+u_mask_[01]\W} $name -> lane]} {
+    dict lappend pairs "mask $lane" $inst
+  } else {
+    dict lappend pairs "unknown $name" $inst
   }
 }
 set wrong {}
-dict for {pair banks} $pairs {
-  if {[llength $banks] != 2} {
-    lappend wrong "$pair has [llength $banks] banks"
+dict for {pair members} $pairs {
+  if {[llength $members] != 2} {
+    lappend wrong "$pair has [llength $members] macros"
     continue
   }
-  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks] west east
-  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-    lappend wrong "$pair is [$west getOrient] and [$east getOrient] from west to east"
-  } elseif {[[$west getBBox] yMin] != [[$east getBBox] yMin] || [[$west getBBox] xMax] >= [[$east getBBox] xMin]} {
-    lappend wrong "$pair does not face across a channel"
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members] west east
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set north [expr {([$west_box yMin] + [$west_box yMax]) / 2.0 > $middle}]
+  set expected [expr {$north ? {R180 MX} : {MY R0}}]
+  set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+  if {[list [$west getOrient] [$east getOrient]] ne $expected} {
+    lappend wrong "$pair is [$west getOrient] and [$east getOrient] from west to east, not $expected"
+  } elseif {[$west_box yMin] != [$east_box yMin] || $gap <= 0 || $gap > $channel + $site} {
+    lappend wrong "$pair does not face across a channel of [expr {$channel / $dbu}] um"
   }
 }
-report orientation [expr {[dict size $pairs] == 7 && ![llength $wrong]}] \
-  "[dict size $pairs] pairs[expr {[llength $wrong] ? ": [join $wrong {, }]" : ""}]"
+set expected_pairs [expr {7 + [llength [lsearch -all [dict keys $pairs] {mask *}]]}]
+report orientation [expr {[dict size $pairs] == $expected_pairs && ![llength $wrong]}] \
+  "[dict size $pairs] pairs[expr {[llength $wrong] ? ": [join [lrange $wrong 0 3] {, }]" : ""}]"
+
+# Macro pins on the M4 tracks, which flipped macros keep only at the right height
+set tech [[ord::get_db] getTech]
+set grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$grid getGridPatternY 0] origin lines step
+set off_track {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $origin) % $step != 0} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report tracks [expr {![llength $off_track]}] \
+  "[llength $off_track] macro pins off the M4 tracks[expr {[llength $off_track] ? ", first [lindex $off_track 0]" : ""}]"
+
+# Lane regions: every cell of a lane's group stands inside its region
+set strays {}
+set regions 0
+foreach group [$block getGroups] {
+  if {![string match lane_* [$group getName]]} {
+    continue
+  }
+  incr regions
+  set boxes [[$group getRegion] getBoundaries]
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    set inside 0
+    foreach boundary $boxes {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && \
+          [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend strays [$inst getName]
+    }
+  }
+}
+set lanes [llength [lsearch -all [dict keys $pairs] {mask *}]]
+report regions [expr {$regions == $lanes && $lanes > 0 && ![llength $strays]}] \
+  "$regions lane regions for $lanes lanes, [llength $strays] cells outside their region[expr {[llength $strays] ? ", first [lindex $strays 0]" : ""}]"
 
 # Keep-outs: no standard cell inside a macro's halo
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
@@ -156,7 +221,6 @@ report pins [expr {![llength $misplaced]}] \
 set limits [open $::env(LIMITS_FILE)]
 regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
 close $limits
-set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set high {}
 foreach bterm [$block getBTerms] {
@@ -220,7 +284,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set inst [$source getInst]
     switch -glob [[$inst getMaster] getName] {
-      BUF* {
+      BUF* - HB* {
         set net [[$inst findITerm A] getNet]
       }
       INV* {
@@ -272,7 +336,7 @@ foreach inst $cells {
   while {![dict exists $good [$net getName]]} {
     lappend path [$net getName]
     set source [driver $net]
-    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+    if {$source eq "NULL" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
       incr stray
       set path {}
       break

@@ -30,10 +30,11 @@ export OUTLINE_ASPECT_RATIO = 1.25
 export OUTLINE_TOLERANCE    = 1.5
 
 # Floorplan
-# Cells grow by 9 to 11% from the synthesized netlist to detailed placement, in
-# sizing at the floorplan and in placement, port buffers and the scan enable
-# tree (on the netlists of four lanes so far).
-export REPAIR_MARGIN = 10
+# Cells grow by about 1% from the synthesized netlist with scan flip-flops to
+# detailed placement (port buffers, the scan enable tree and repair), now that
+# each lane is placed in a region of its own. They grew by 9 to 11% while the
+# lanes were spread over the die.
+export REPAIR_MARGIN = 2
 
 # The core margin is a whole number of rows, sites and M4 tracks, so that
 # macros placed on those grids from the core edge stay on them.
@@ -43,9 +44,19 @@ export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Macros and taps
+# The row halo in x is half the channel between facing macros, so that the
+# channel holds no rows. The street between the bank tiers holds the read mux
+# and the write registers.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
+export BANK_STREET         = 32.4
+
+# Lane regions
+# Each lane's block is sized for its cells at this density after the macro
+# footprint, and blocks stand one channel apart for the cells of no lane.
+export LANE_DENSITY = 0.64
+export LANE_CHANNEL = 4.32
 
 # Power grid and bumps
 export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
@@ -54,8 +65,14 @@ export BUMP_PITCH   = 50
 export BUMP_OFFSET  = 25
 
 # Placement
-export PLACE_DENSITY         = 0.60
+# Repair buffers join the lane groups before each legalization, and setup is
+# repaired once the cells are legal, aiming past zero by the setup margin (ps).
+export PLACE_DENSITY         = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/lane_members.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/lane_members.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 10
 export SCAN_CHAINS           = 16
 export SCAN_BUFFER           = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 

@@ -41,9 +41,11 @@ proc place_row {names layer x y x_step y_step} {
 # Every pin is moved onto its track, which PPL-0070 would report pin by pin
 suppress_message PPL 70
 
-# West: write path from motion compensation, from mid-height northwards
+# West: write path from motion compensation, centred on mid-height, where the
+# street between the bank tiers takes it in
 set west [ports $block pred_valid pred_ready pred_data* src_valid src_ready src_data*]
-place_row $west M4 $die_left [expr {$core_middle + 0.48}] 0 0.24
+set west_step 0.144
+place_row $west M4 $die_left [expr {$core_middle - [llength $west] * $west_step / 2.0}] 0 $west_step
 
 # North-west: jobs
 set step 0.48
