@@ -21,49 +21,57 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The flow's run target pipes into tee, so pipefail keeps a failed script failing
 PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
-# Stages whose settings and hooks the flow does not track
-PNR_HOOKS = 2_1_floorplan:config.mk,floorplan.tcl,scan_swap.tcl \
-            2_4_floorplan_pdn:bumps.tcl \
-            3_3_place_gp:scan_stitch.tcl
-
 # The placed design as DEF, which sign-off and OpenROAD read
 PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
 
-.PHONY: pnr-inputs pnr-hooks floorplan place placed-image scan-swap-proof clean-pnr
+.PHONY: pnr-stamps floorplan place placed-image placed-timing scan-swap-proof clean-pnr
 
-# A new netlist or SDC restarts the flow at its first stage. The SDC is
+# Inputs of each stage beyond the stage before it. The flow tracks neither
+# settings nor hooks, and make goes by dates, so each stage keeps a stamp with
+# the sha256 of its inputs' content. A stage whose stamp differs loses its
+# database, and make then redoes it and every later stage.
+PNR_FLOW   := $(PNR_PROJECT)/flow
+PNR_STAMPS := $(PNR_WORK)/stamps
+PNR_SDC_FILES := $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard $(dir $(PNR_SDC))*.sdc)) /opt/signoff/sdc.tcl
+PNR_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
+              3_3_place_gp 3_4_place_resized 3_5_place_dp
+PNR_INPUTS_1_synth             = $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_VIEWS)
+PNR_INPUTS_2_1_floorplan       = $(PNR_CONFIG) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/pins.tcl \
+                                 $(PNR_FLOW)/scan_swap.tcl
+PNR_INPUTS_2_2_floorplan_macro = $(PNR_FLOW)/macros.tcl
+PNR_INPUTS_2_4_floorplan_pdn   = $(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/bumps.tcl
+PNR_INPUTS_3_3_place_gp        = $(PNR_FLOW)/scan_stitch.tcl
+PNR_INPUTS_3_4_place_resized   = $(PNR_FLOW)/lane_members.tcl
+PNR_INPUTS_3_5_place_dp        = $(PNR_FLOW)/lane_members.tcl $(PNR_FLOW)/place_repair.tcl \
+                                 $(PNR_FLOW)/path_kinds.tcl
+
+# A new netlist or SDC also renews the flow's copies of them. The SDC is
 # sourced where it lies, so that the files it sources are found.
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-	rm -f $(PNR_RESULTS)/1_synth.odb
-
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
-	@mkdir -p $(@D)
-	echo "source $(PNR_SDC)" > $@
-	rm -f $(PNR_RESULTS)/1_synth.odb
-
-pnr-inputs: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_VIEWS)
-
-# Drop the stage of a setting or hook that changed since the stage was saved
-pnr-hooks: pnr-inputs
-	@for entry in $(PNR_HOOKS); do \
-	  stage=$${entry%%:*}; \
-	  for script in $$(echo $${entry#*:} | tr , ' '); do \
-	    if [ -f $(PNR_RESULTS)/$$stage.odb ] && \
-	       [ $(PNR_PROJECT)/flow/$$script -nt $(PNR_RESULTS)/$$stage.odb ]; then \
-	      echo "pnr: $$script changed, redoing $$stage"; \
-	      rm -f $(PNR_RESULTS)/$$stage.odb; \
-	    fi; \
+pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
+	@mkdir -p $(PNR_RESULTS) $(PNR_STAMPS)
+	@set -e; \
+	$(foreach stage,$(PNR_STAGES), \
+	  for input in $(PNR_INPUTS_$(stage)); do \
+	    [ -f $$input ] || { echo "pnr: $(stage) input $$input is missing"; exit 1; }; \
 	  done; \
-	done
+	  sum=$$(cat $(PNR_INPUTS_$(stage)) | sha256sum | cut -d' ' -f1); \
+	  if [ "$$sum" != "$$(cat $(PNR_STAMPS)/$(stage).sha256 2>/dev/null)" ] || \
+	     [ ! -f $(PNR_RESULTS)/1_2_yosys.v ]; then \
+	    echo "pnr: inputs of $(stage) changed, redoing it"; \
+	    rm -f $(PNR_RESULTS)/$(stage).odb; \
+	    if [ $(stage) = 1_synth ]; then \
+	      cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; \
+	      echo "source $(PNR_SDC)" > $(PNR_RESULTS)/1_2_yosys.sdc; \
+	    fi; \
+	    echo $$sum > $(PNR_STAMPS)/$(stage).sha256; \
+	  fi;)
 
 # Floorplan, macros, taps and power grid, each stage saved
-floorplan: pnr-hooks
+floorplan: pnr-stamps
 	$(PNR_MAKE) floorplan
 
 # Global placement, repair and detailed placement
-place: pnr-hooks
+place: pnr-stamps
 	$(PNR_MAKE) place
 	$(PNR_MAKE) 3_place.odb.def
 
@@ -72,6 +80,11 @@ placed-image: place
 	QT_QPA_PLATFORM=offscreen $(PNR_RUN) OPENROAD_EXE=$$(command -v openroad) \
 	  RUN_SCRIPT=$(PNR_PROJECT)/flow/save_image.tcl RUN_LOG_NAME_STEM=placed_image \
 	  IMAGE_DEF=$(PNR_RESULTS)/3_place.odb.def IMAGE_FILE=$(PNR_WORK)/placed.png
+
+# Slack, cells and the worst paths by kind on the placed design
+placed-timing: place
+	$(PNR_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	  PATH_COUNT=50 TIMING_FILE=$(PNR_WORK)/placed_timing.txt
 
 # Floorplan and scan targets on the placed design, for a check-placed
 # target (CHECK_DEF=file checks a DEF in place of the database)
@@ -112,4 +125,4 @@ scan-swap-proof: floorplan
 	cd $(PNR_PROOF) && eqcheck --config job.yaml
 
 clean-pnr:
-	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
+	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects $(PNR_STAMPS)
