@@ -625,12 +625,19 @@ package gpm_tb_pkg;
         word = cu.pred_words[k];
         cand = int'(word[123:121]);
         row = int'(word[120:112]);
-        if (cand >= cu.loaded || row >= cu.rows || finished[cand]) begin
+
+        // Drop a row of an unknown or finished candidate with its last mark. A row beyond R is dropped
+        // too, but its last mark still ends the candidate's load.
+        if (cand >= cu.loaded || finished[cand]) begin
           cu.errors |= ERROR_ROW;
         end else begin
-          bank[cand][row] = word[111:0];
-          written[cand][row] = 1;
-          sent[cand]++;
+          if (row >= cu.rows) begin
+            cu.errors |= ERROR_ROW;
+          end else begin
+            bank[cand][row] = word[111:0];
+            written[cand][row] = 1;
+            sent[cand]++;
+          end
           if (word[124]) begin
             finished[cand] = 1;
             if (sent[cand] != cu.rows) cu.errors |= ERROR_ROW_COUNT;
@@ -800,6 +807,7 @@ module gpm_array_tb;
   real drive_ns;
   longint cycle;
   bit axi_edge;
+  bit axi_clock_edge;
   real last_clk_edge_ns;
   real last_axi_edge_ns;
   int error_count;
@@ -838,7 +846,8 @@ module gpm_array_tb;
     if (!condition) fail(text);
   endfunction
 
-  // Clocks: s_axi_aclk rises on every other rising edge of clk
+  // Clocks: s_axi_aclk rises on every other rising edge of clk. In test mode the AXI domain runs on clk, so
+  // every edge of clk is also an edge of the AXI domain.
   initial begin
     period_ns = 0.709;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -846,6 +855,7 @@ module gpm_array_tb;
     drive_ns = $floor(period_ns * 200.0) / 1000.0;
     cycle = 0;
     axi_edge = 0;
+    axi_clock_edge = 0;
     last_clk_edge_ns = 0.0;
     last_axi_edge_ns = 0.0;
     clk = 0;
@@ -854,8 +864,9 @@ module gpm_array_tb;
       #(period_ns - high_ns);
       cycle++;
       axi_edge = !axi_edge;
+      axi_clock_edge = axi_edge || test_mode === 1'b1;
       last_clk_edge_ns = $realtime;
-      if (axi_edge) last_axi_edge_ns = $realtime;
+      if (axi_clock_edge) last_axi_edge_ns = $realtime;
       clk = 1;
       s_axi_aclk = axi_edge;
       #(high_ns);
@@ -1074,8 +1085,8 @@ module gpm_array_tb;
       core_high_edges = 0;
     end
 
-    // AXI domain, on the edges that s_axi_aclk shares
-    if (axi_edge) begin
+    // AXI domain, on the edges that s_axi_aclk shares, or on every edge in test mode
+    if (axi_clock_edge) begin
       smp_awready = s_axi_awready;
       smp_wready = s_axi_wready;
       smp_bvalid = s_axi_bvalid;
@@ -1139,7 +1150,7 @@ module gpm_array_tb;
 
   always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
     if (monitor_on && $realtime != last_axi_edge_ns)
-      fail($sformatf("AXI ready/valid changed at %0.3f ns, away from the s_axi_aclk edge at %0.3f ns",
+      fail($sformatf("AXI ready/valid changed at %0.3f ns, away from the AXI clock edge at %0.3f ns",
                      $realtime, last_axi_edge_ns));
   end
 
@@ -1203,7 +1214,7 @@ module gpm_array_tb;
   endtask
 
   task automatic axi_tick();
-    do @(edge_done); while (!axi_edge);
+    do @(edge_done); while (!axi_clock_edge);
   endtask
 
   // AXI4-Lite manager settings and the edges of its last accepted write and read
@@ -1232,8 +1243,8 @@ module gpm_array_tb;
     int read_state;
     int write_wait;
     int read_wait;
-    longint write_edge;
-    longint read_edge;
+    int write_edges;
+    int read_edges;
     bit write_seen;
     bit read_seen;
     logic [31:0] read_first;
@@ -1247,8 +1258,8 @@ module gpm_array_tb;
     write_seen = 0;
     read_seen = 0;
     read_first = '0;
-    write_edge = 0;
-    read_edge = 0;
+    write_edges = 0;
+    read_edges = 0;
     if (!axi_req_now) axi_tick();
     #(drive_ns);
     if (!axi_abort) begin
@@ -1281,11 +1292,11 @@ module gpm_array_tb;
                            smp_awready, smp_wready));
           if (smp_awready === 1'b1 && smp_wready === 1'b1) begin
             write_state = 2;
-            write_edge = cycle;
             axi_write_edge = cycle;
           end
         end else if (write_state == 2) begin
-          if (cycle == write_edge + 2)
+          write_edges++;
+          if (write_edges == 1)
             check(smp_bvalid === 1'b1, $sformatf("write to %03h: no response one AXI cycle after acceptance",
                                                  axi_req_waddr));
           if (write_seen && smp_bvalid !== 1'b1)
@@ -1301,11 +1312,11 @@ module gpm_array_tb;
         if (read_state == 1) begin
           if (smp_arready === 1'b1) begin
             read_state = 2;
-            read_edge = cycle;
             axi_read_edge = cycle;
           end
         end else if (read_state == 2) begin
-          if (cycle == read_edge + 2)
+          read_edges++;
+          if (read_edges == 1)
             check(smp_rvalid === 1'b1, $sformatf("read of %03h: no data one AXI cycle after acceptance",
                                                  axi_req_raddr));
           if (read_seen && (smp_rvalid !== 1'b1 || smp_rdata !== read_first))
@@ -2320,6 +2331,218 @@ module gpm_array_tb;
       end
     endtask
 
+    // Drive the AXI port by hand while the manager is held idle
+    task direct_begin();
+      while (axi_busy) tick();
+      axi_busy = 1;
+      axi_tick();
+      #(drive_ns);
+      s_axi_bready = 0;
+      s_axi_rready = 0;
+    endtask
+
+    task direct_end();
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      s_axi_bready = 0;
+      s_axi_rready = 0;
+      axi_busy = 0;
+    endtask
+
+    // Offer an address beat, a data beat or both, and return just after the edge that takes them
+    task direct_write_beats(input bit address, input bit data, input string where);
+      bit taken;
+      int waited;
+      s_axi_awvalid = address;
+      s_axi_wvalid = data;
+      taken = 0;
+      waited = 0;
+      while (!taken && waited < 20) begin
+        axi_tick();
+        waited++;
+        check(smp_bvalid !== 1'b1, {where, ": write response offered before the write was complete"});
+        taken = (!address || smp_awready === 1'b1) && (!data || smp_wready === 1'b1);
+        if (!taken && address && data && (smp_awready === 1'b1 || smp_wready === 1'b1))
+          fail($sformatf("%s: address and data offered together but taken apart (awready %b wready %b)", where,
+                         smp_awready, smp_wready));
+      end
+      check(taken, $sformatf("%s: beat not taken in %0d AXI cycles", where, waited));
+      #(drive_ns);
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+    endtask
+
+    // Take the write response, which must come one AXI cycle after the beat that completed the write
+    task direct_response(input string where);
+      s_axi_bready = 1;
+      axi_tick();
+      check(smp_bvalid === 1'b1 && smp_bresp === RESP_OKAY,
+            $sformatf("%s: bvalid %b bresp %b one AXI cycle after the write was complete", where, smp_bvalid,
+                      smp_bresp));
+      #(drive_ns);
+      s_axi_bready = 0;
+    endtask
+
+    // Read while the write channels hold still, checking that no write response appears meanwhile
+    task direct_read(input logic [11:0] addr, input string where, output logic [31:0] data);
+      int waited;
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1;
+      s_axi_rready = 1;
+      waited = 0;
+      do begin
+        axi_tick();
+        waited++;
+        check(smp_bvalid !== 1'b1, {where, ": write response offered before the write was complete"});
+      end while (smp_arready !== 1'b1 && waited < 20);
+      #(drive_ns);
+      s_axi_arvalid = 0;
+      axi_tick();
+      check(smp_rvalid === 1'b1 && smp_rresp === RESP_OKAY,
+            $sformatf("%s: read of %03h gives rvalid %b rresp %b one AXI cycle after acceptance", where, addr,
+                      smp_rvalid, smp_rresp));
+      data = smp_rdata;
+      #(drive_ns);
+      s_axi_rready = 0;
+    endtask
+
+    // Hold the write channels still for some AXI cycles, with junk on the data bus
+    task direct_hold(input int cycles, input string where);
+      repeat (cycles) begin
+        s_axi_wdata = rng.next();
+        axi_tick();
+        check(smp_bvalid !== 1'b1, {where, ": write response offered before the write was complete"});
+        #(drive_ns);
+      end
+    endtask
+
+    // Address and data beats that arrive apart, and a second write offered while a response waits
+    task split_writes();
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic [31:0] data;
+      string where;
+
+      // Send the address first and check that SCRATCH keeps its old value until the data arrives
+      where = "address before data";
+      previous = rng.next();
+      value = ~previous ^ 32'h0000_FF00;
+      write_reg(REG_SCRATCH, previous);
+      direct_begin();
+      s_axi_awaddr = REG_SCRATCH;
+      s_axi_wdata = rng.next();
+      direct_write_beats(1, 0, where);
+      s_axi_awaddr = REG_ID;
+      direct_hold(rng.range(2, 5), where);
+      direct_read(REG_SCRATCH, where, data);
+      check(data === previous, $sformatf("%s: SCRATCH reads %08h while the data is missing, expected %08h", where,
+                                       data, previous));
+      direct_hold(rng.range(1, 3), where);
+      s_axi_wdata = value;
+      direct_write_beats(0, 1, where);
+      direct_response(where);
+      direct_end();
+      expect_reg(REG_SCRATCH, value, 32'hFFFFFFFF, {where, ": SCRATCH after the write"});
+      $display("AXI %s: SCRATCH %08h, then %08h", where, previous, value);
+
+      // Send the data first, with the address bus already at SCRATCH before its valid rises
+      where = "data before address";
+      previous = value;
+      value = rng.next();
+      direct_begin();
+      s_axi_awaddr = REG_SCRATCH;
+      s_axi_wdata = value;
+      direct_write_beats(0, 1, where);
+      direct_hold(rng.range(2, 5), where);
+      direct_read(REG_SCRATCH, where, data);
+      check(data === previous, $sformatf("%s: SCRATCH reads %08h while the address is missing, expected %08h", where,
+                                       data, previous));
+      direct_hold(rng.range(1, 3), where);
+      s_axi_awaddr = REG_SCRATCH;
+      direct_write_beats(1, 0, where);
+      direct_response(where);
+      direct_end();
+      expect_reg(REG_SCRATCH, value, 32'hFFFFFFFF, {where, ": SCRATCH after the write"});
+      $display("AXI %s: SCRATCH %08h, then %08h", where, previous, value);
+
+      // Offer a second write while bready holds the first response back. Neither of its beats may be taken
+      // before that response.
+      where = "write while a response waits";
+      previous = rng.next();
+      value = ~previous;
+      direct_begin();
+      s_axi_awaddr = REG_SCRATCH;
+      s_axi_wdata = previous;
+      direct_write_beats(1, 1, {where, ", first write"});
+      s_axi_wdata = value;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      repeat (rng.range(3, 6)) begin
+        axi_tick();
+        check(smp_bvalid === 1'b1, {where, ": first response withdrawn before bready"});
+        check(smp_awready === 1'b0 && smp_wready === 1'b0,
+              $sformatf("%s: awready %b wready %b while the first response waits", where, smp_awready,
+                        smp_wready));
+      end
+      #(drive_ns);
+      s_axi_bready = 1;
+      axi_tick();
+      check(smp_bvalid === 1'b1 && smp_bresp === RESP_OKAY && smp_awready === 1'b0 && smp_wready === 1'b0,
+            $sformatf("%s: at the response edge bvalid %b bresp %b awready %b wready %b", where, smp_bvalid,
+                      smp_bresp, smp_awready, smp_wready));
+      #(drive_ns);
+      s_axi_bready = 0;
+      direct_write_beats(1, 1, {where, ", second write"});
+      direct_response({where, ", second write"});
+      direct_end();
+      expect_reg(REG_SCRATCH, value, 32'hFFFFFFFF, {where, ": SCRATCH after both writes"});
+      $display("AXI %s: second write taken at edge %0d", where, cycle);
+    endtask
+
+    // Register access in test mode, where the AXI domain runs on clk. The other ports stay quiet.
+    task test_mode_access();
+      logic [31:0] value;
+      bit between_seen;
+      bit shared_seen;
+      int accesses;
+      while (axi_busy) tick();
+
+      // Switch while both clocks are low
+      @(edge_done);
+      #(period_ns * 0.75);
+      test_mode = 1;
+      $display("TESTMODE entered at %0.3f ns (cycle %0d)", $realtime, cycle);
+
+      // Write and read back until one write is taken on an edge of s_axi_aclk and one between two.
+      // s_axi_aclk rises at the odd edges of clk.
+      between_seen = 0;
+      shared_seen = 0;
+      accesses = 0;
+      value = 0;
+      while (!(between_seen && shared_seen) && accesses < 8) begin
+        value = rng.next();
+        tick();
+        if (cycle % 2 == accesses % 2) tick();
+        write_reg(REG_SCRATCH, value);
+        if (axi_write_edge % 2 == 1) shared_seen = 1;
+        else between_seen = 1;
+        expect_reg(REG_SCRATCH, value, 32'hFFFFFFFF, "SCRATCH in test mode");
+        accesses++;
+      end
+      check(between_seen && shared_seen,
+            $sformatf("test mode: %0d writes not taken both on and between s_axi_aclk edges", accesses));
+      expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID in test mode");
+      $display("TESTMODE %0d writes, taken on and between s_axi_aclk edges", accesses);
+
+      // Switch back while both clocks are low
+      @(edge_done);
+      #(period_ns * 0.75);
+      test_mode = 0;
+      $display("TESTMODE left at %0.3f ns (cycle %0d)", $realtime, cycle);
+      expect_reg(REG_SCRATCH, value, 32'hFFFFFFFF, "SCRATCH after test mode");
+    endtask
+
     // Register map, same-edge accesses, W1C, counters against the bench's counts
     task test_axi();
       logic [31:0] patterns[$];
@@ -2461,6 +2684,10 @@ module gpm_array_tb;
       clear_counts();
       count_beats = beats_after;
       check_counters("clear with result beats");
+
+      split_writes();
+      test_mode_access();
+      check_counters("after test mode");
     endtask
 
     // Malformed jobs, each followed by the error bits, counters and results
@@ -2558,6 +2785,38 @@ module gpm_array_tb;
       cu.pred_words.insert(63 + 4, pred_word(~content.pred_row(2, 7), 2, 7, 0));
       submit(cu);
       error_step("wrong row counts");
+
+      // Last marks on rows beyond R. Candidate 1 ends after its R rows, and candidate 2 after R - 1 rows,
+      // which leaves its row 9 stale.
+      cu = new("last marks beyond R");
+      add_group(cu, 0, 1, '{2, 17, 40});
+      add_group(cu, 2, 1, '{9, 30});
+      add_group(cu, 0, 2, '{55});
+      set_header(cu, 16, 8, 3, 0, 120);
+      content = new(CONTENT_RANDOM, rng.next(), 16, 8);
+      add_rows(cu, content, 3, ORDER_CANDIDATE);
+      cu.pred_words[31][124] = 0;
+      cu.pred_words.insert(32, pred_word(~content.pred_row(1, 3), 1, rng.range(16, 511), 1));
+      cu.pred_words[48][124] = 0;
+      cu.pred_words.insert(49, pred_word(~content.pred_row(2, 4), 2, 16, 1));
+      cu.pred_words.delete(33 + 9);
+      submit(cu);
+      error_step("last marks beyond R");
+
+      // Last marks of finished and unknown candidates while only candidate 2 is still open
+      cu = new("last marks of closed candidates");
+      add_group(cu, 2, 0, '{5, 21});
+      add_group(cu, 1, 2, '{36, 60, 12});
+      set_header(cu, 16, 8, 3, 0, 90);
+      content = new(CONTENT_RANDOM, rng.next(), 16, 8);
+      add_rows(cu, content, 3, ORDER_CANDIDATE);
+      insert_at = 32 + rng.range(1, 14);
+      cu.pred_words.insert(insert_at, pred_word(~content.pred_row(2, 3), 5, 3, 1));
+      cu.pred_words.insert(insert_at, pred_word(~content.pred_row(0, 6), 7, 6, 1));
+      cu.pred_words.insert(insert_at, pred_word(~content.pred_row(1, 2), 1, 2, 1));
+      cu.pred_words.insert(insert_at, pred_word(~content.pred_row(0, 11), 0, 11, 1));
+      submit(cu);
+      error_step("last marks of closed candidates");
 
       // No candidates at all
       cu = new("header N=0");
