@@ -189,7 +189,7 @@ A job's beats are counted by its header: the block always takes ``groups + 1`` g
 Registers
 ---------
 
-The registers are 32 bits wide at word-aligned addresses. ``s_axi_awready`` and ``s_axi_wready`` are high while no write response is waiting. An address or a data beat that arrives alone is held until its partner arrives, and the write takes effect at the edge at which the second of the two is accepted. ``s_axi_arready`` is high while no read response is waiting. A ready never depends on a valid in the same cycle, because the AXI4-Lite budget of 710 ps outside each way leaves no time for a path from an input to an output. Each response follows one AXI clock cycle after its request was accepted. An access to an address that is not listed gets ``SLVERR`` (``10``), a read returns 0, and a write changes nothing. Write strobes are ignored: every write writes all 32 bits. Writes to read-only registers are ignored and get ``OKAY``.
+The registers are 32 bits wide at word-aligned addresses. ``s_axi_awready`` and ``s_axi_wready`` are high while no write response is waiting. An address or a data beat that arrives alone is held, its own ready falls until its partner arrives, and the write takes effect at the edge at which the second of the two is accepted. ``s_axi_arready`` is high while no read response is waiting. A ready never depends on a valid in the same cycle, because the AXI4-Lite budget of 710 ps outside each way leaves no time for a path from an input to an output. Each response follows one AXI clock cycle after its request was accepted. An access to an address that is not listed gets ``SLVERR`` (``10``), a read returns 0, and a write changes nothing. Write strobes are ignored: every write writes all 32 bits. Writes to read-only registers are ignored and get ``OKAY``.
 
 =========  ====================  ======  ===========================================================================
 Offset     Name                  Access  Description
@@ -241,4 +241,4 @@ An AXI reset alone abandons any AXI transaction in progress. The AXI manager mus
 Test mode
 ---------
 
-With ``test_mode`` high every clock gate is open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, bypassing the synchronizers. ``scan_en`` high shifts the 16 scan chains from ``scan_in`` to ``scan_out`` on ``clk``. The chains hold every flip-flop except the four reset synchronizer flip-flops. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output.
+Change ``test_mode`` only while ``clk`` and ``s_axi_aclk`` are both low, so that the AXI domain's clock mux passes no short pulse. With ``test_mode`` high every clock gate is open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, bypassing the synchronizers. ``scan_en`` high shifts the 16 scan chains from ``scan_in`` to ``scan_out`` on ``clk``. The chains hold every flip-flop except the four reset synchronizer flip-flops. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output.
