@@ -1,0 +1,47 @@
+# GPM search array
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/gpm_array.toml
+
+.PHONY: all ci test-model test-views signoff-function signoff-early check-placed picture clean
+
+all: place
+
+# Tool-specific rules: synthesis, layout, simulation and equivalence
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+include tools/equiv.mk
+
+# The layout names the netlist by its full path; it is the same file that synthesis makes
+$(CURDIR)/$(SYNTH_DIR)/gpm_array.v: $(SYNTH_DIR)/gpm_array.v ;
+
+# Reference model and its own tests
+test-model:
+	python3 tests/test_model.py
+
+# SRAM timing views against the kit's
+test-views:
+	python3 tests/test_sram_views.py
+
+# Function checks of the sign-off command
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Constraints and taps on the placed design
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Floorplan and scan targets on the placed design
+check-placed: place
+	$(CHECK_PLACED)
+
+# The checks of every landing
+ci: test-model test-views bench signoff-function place check-placed signoff-early equiv
+
+# Small layout picture for the README, from the placed design
+picture: placed-image
+	convert $(BUILD)/pnr/placed.png -resize 480x doc/images/placed.png
+
+clean:
+	rm -rf $(BUILD)/*
