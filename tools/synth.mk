@@ -22,7 +22,18 @@ $(VIEWS) &: flow/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256
 # Netlist at the RTL's own LANES
 synth: $(SYNTH_DIR)/gpm_array.v
 
-$(SYNTH_DIR)/gpm_array.v: $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS)
+# Resynthesize when the content of an input changes, not its date
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+
+$(SYNTH_STAMP): FORCE $(VIEWS)
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_DIR)/gpm_array.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	bash -o pipefail -c '$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log'
