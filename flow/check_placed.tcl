@@ -323,9 +323,10 @@ if {$total != $scan_flops || [dict size $seen] != $total} {
   lappend faults "$total flip-flops on chains, [dict size $seen] different, $scan_flops in the design"
 }
 
-# Every scan enable pin is reached from scan_en through buffers alone
+# Every scan enable pin is reached from scan_en through buffers and an even number of inverters.
+# Repair may buffer the tree with inverter pairs, which keep the polarity.
 set enable_net [[$block findBTerm scan_en] getNet]
-set good [dict create [$enable_net getName] 1]
+set inversions [dict create [$enable_net getName] 0]
 set stray 0
 foreach inst $cells {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -333,18 +334,38 @@ foreach inst $cells {
   }
   set net [[$inst findITerm SE] getNet]
   set path {}
-  while {![dict exists $good [$net getName]]} {
-    lappend path [$net getName]
+  set found 1
+  while {![dict exists $inversions [$net getName]]} {
     set source [driver $net]
-    if {$source eq "NULL" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
-      incr stray
-      set path {}
+    if {$source eq "NULL"} {
+      set found 0
+      break
+    }
+    set master [[[$source getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend path [list [$net getName] 0]
+    } elseif {[regexp {^INV} $master]} {
+      lappend path [list [$net getName] 1]
+    } else {
+      set found 0
       break
     }
     set net [[[$source getInst] findITerm A] getNet]
   }
-  foreach name $path {
-    dict set good $name 1
+  if {!$found} {
+    incr stray
+    continue
+  }
+
+  # Record each net's inversions from scan_en, walking back down the path
+  set count [dict get $inversions [$net getName]]
+  foreach step [lreverse $path] {
+    lassign $step name inverting
+    incr count $inverting
+    dict set inversions $name $count
+  }
+  if {$count % 2} {
+    incr stray
   }
 }
 if {$stray} {
