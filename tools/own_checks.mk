@@ -1,0 +1,98 @@
+# Own sign-off checks: scan shift, four-state reset and SLVT share
+
+LAYPNR    ?= laypnr
+POPPY     ?= poppy
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+OWN_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+OWN_DIR     := $(OWN_PROJECT)/build/own_checks
+OWN_PLACED  := $(OWN_PROJECT)/build/pnr/results/asap7/gpm_array/base
+OWN_THREADS := 4
+
+# Design under check, the placed one unless told otherwise (for the routed
+# one, DB or NETLIST and DEF of the final layout). Without NETLIST the netlist
+# is written from DB, once in every make run.
+DB         ?= $(OWN_PLACED)/3_place.odb
+DEF        ?= $(OWN_PLACED)/3_place.odb.def
+CHAIN_FILE ?= $(OWN_PROJECT)/build/pnr/scan_chains.txt
+ifeq ($(origin NETLIST),undefined)
+NETLIST          := $(OWN_DIR)/netlist/$(basename $(notdir $(DB))).v
+OWN_NETLIST_RULE := $(NETLIST)
+endif
+
+# Highest SLVT share allowed, in percent of the standard cells
+SLVT_LIMIT_PCT ?= 35
+
+.PHONY: own-checks scan-shift reset-sim slvt-share FORCE
+FORCE:
+
+own-checks: scan-shift reset-sim slvt-share
+
+# Netlist of the database, without taps, fill and decap, which have no logic
+$(OWN_NETLIST_RULE): FORCE
+	@test -f $(DB) || { echo "own checks: FAIL, database $(DB) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "own checks: writing $@ from $(DB)"
+	@printf '%s\n' "read_db $(DB)" "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@" > $@.tcl
+	@$(LAYPNR) -no_init -no_splash -threads $(OWN_THREADS) -exit $@.tcl > $@.log 2>&1 || \
+	  { cat $@.log; echo "own checks: FAIL, the netlist could not be written"; rm -f $@; exit 1; }
+
+# The kit's cell models name only RVT cells. The LVT and SLVT copies differ
+# from them in the cell names alone.
+OWN_KIT_MODELS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+OWN_CELLS        := $(OWN_DIR)/cells
+OWN_MODEL_COPIES := $(foreach flavour,L SL,$(addprefix $(OWN_CELLS)/$(flavour)/,$(notdir $(OWN_KIT_MODELS))))
+
+$(OWN_CELLS)/L/%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(OWN_CELLS)/SL/%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+OWN_MODELS = $(OWN_KIT_MODELS) $(OWN_MODEL_COPIES) \
+             $(OWN_PROJECT)/tb/models/fakeram_256x128.v $(OWN_PROJECT)/tb/models/fakeram_256x64.v
+
+# Run a bench on the netlist in four states without timing: $(1) check name,
+# $(2) bench file, $(3) further options. Only exit 0 with the bench's own PASS
+# line passes.
+define own_simulate
+	@test -f $(NETLIST) || { echo "$(1): FAIL, netlist $(NETLIST) is missing"; exit 1; }
+	@test -n "$(OWN_KIT_MODELS)" || { echo "$(1): FAIL, no cell models in $(FLOW_HOME)"; exit 1; }
+	@printf '%s\n' $(OWN_MODELS) $(NETLIST) $(2) > $(OWN_DIR)/$(1)/files.f
+	@echo "$(1): simulating $(NETLIST)"
+	@start=$$(date +%s.%N); \
+	{ $(POPPY) sim -f $(OWN_DIR)/$(1)/files.f --top $(basename $(notdir $(2))) -nospecify \
+	    --threads $(OWN_THREADS) --seed 1 $(3) 2>&1; echo $$? > $(OWN_DIR)/$(1)/exit; } | tee $(OWN_DIR)/$(1)/sim.log; \
+	status=$$(cat $(OWN_DIR)/$(1)/exit); \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	if [ "$$status" = 0 ] && grep -q '^$(subst -,_,$(1)): PASS$$' $(OWN_DIR)/$(1)/sim.log; then \
+	  echo "$(1): PASS in $$seconds s"; \
+	else \
+	  echo "$(1): FAIL in $$seconds s, simulator exit $$status ($(OWN_DIR)/$(1)/sim.log)"; exit 1; \
+	fi
+endef
+
+# Shift a random pattern through all 16 chains in test mode and check every bit
+scan-shift: $(OWN_NETLIST_RULE) $(OWN_MODEL_COPIES)
+	@rm -rf $(OWN_DIR)/scan-shift
+	@mkdir -p $(OWN_DIR)/scan-shift
+	@$(PYTHON) $(OWN_PROJECT)/tests/scan/scan_chains.py $(NETLIST) $(CHAIN_FILE) $(OWN_DIR)/scan-shift || \
+	  { echo "scan-shift: FAIL at the chain record check"; exit 1; }
+	$(call own_simulate,scan-shift,$(OWN_PROJECT)/tests/scan/scan_shift_tb.sv,+incdir+$(OWN_DIR)/scan-shift +chains=$(OWN_DIR)/scan-shift/chains.txt)
+
+# Both resets at their minimum length from an unknown start in functional mode
+reset-sim: $(OWN_NETLIST_RULE) $(OWN_MODEL_COPIES)
+	@rm -rf $(OWN_DIR)/reset-sim
+	@mkdir -p $(OWN_DIR)/reset-sim
+	$(call own_simulate,reset-sim,$(OWN_PROJECT)/tests/reset/reset_tb.sv)
+
+# Share of SLVT cells in the layout
+slvt-share:
+	@start=$$(date +%s.%N); \
+	$(PYTHON) $(OWN_PROJECT)/flow/slvt_share.py $(DEF) --limit $(SLVT_LIMIT_PCT); \
+	status=$$?; \
+	echo "slvt-share: $$([ $$status = 0 ] && echo PASS || echo FAIL) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
+	exit $$status
