@@ -291,6 +291,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr inversions
         set net [[$inst findITerm A] getNet]
       }
+      AND2* {
+        # The port gate that holds scan_out low outside test mode
+        if {[[$inst findITerm B] getNet] ne [[$block findBTerm test_mode] getNet]} {
+          lappend faults "chain $chain passes [$inst getName]"
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
       SDFH* {
         set order [linsert $order 0 [string map {\\ {}} [$inst getName]]]
         dict incr seen [$inst getName]

@@ -74,7 +74,10 @@ set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set channel [expr {2.0 * $halo_x}]
 set pair_width [expr {[snap_up [expr {$bank_width + $channel}] 0 $site] + $bank_width}]
-set slot_width [snap_up $pair_width 0 $site]
+# Back-to-back pairs need at least the M4 spacing between their obstructions, so
+# a slot is the pair plus a clearance, rounded up to whole sites
+set clearance 0.1
+set slot_width [snap_up [expr {$pair_width + $clearance}] 0 $site]
 set mask_pair_width [expr {[snap_up [expr {$mask_width + $channel}] 0 $site] + $mask_width}]
 
 # Place a pair with its pins toward the channel, the west macro mirrored. A

@@ -39,7 +39,7 @@ proc port_net {name} {
   return $net
 }
 
-# Drive an output port through a buffer of its own, in place of the tie cell
+# Drive an output port through a gate of its own, in place of the tie cell
 # that the synthesis left on it
 proc drive_port {name net} {
   set block [ord::get_db_block]
@@ -58,17 +58,19 @@ proc drive_port {name net} {
   set label [string map {[ _ ] {}} $name]
   set port_net [odb::dbNet_create $block $label]
   $bterm connect $port_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] ${label}_buffer]
-  [$buffer findITerm Y] connect $port_net
-  [$buffer findITerm A] connect $net
+  # Gate the chain end with test_mode, so that the port is low in functional mode as in the RTL
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] ${label}_gate]
+  [$gate findITerm Y] connect $port_net
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
 
-  # Put the buffer inside the core next to the port
+  # Put the gate inside the core next to the port
   set core [$block getCoreArea]
   set pin [$bterm getBBox]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 # Remove the buffers and the tie cell that drove nothing but a dropped port

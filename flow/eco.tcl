@@ -1,0 +1,152 @@
+# Metal ECO on the routed design
+
+# The flow sources this hook inside a procedure before it places the fill
+# cells, so the ECO meets no fillers.
+source [file join [file dirname [info script]] clock_arrival.tcl]
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+set corner $::env(CLOCK_CORNER)
+
+# Extract the routed wires, once for every corner, since the kit has one set
+# of rules, and report the slack and the trees
+proc eco_timing {label spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "ECO %s: setup %.1f ps (TNS %.1f ps, %d ends), hold %.1f ps (TNS %.1f ps, %d ends)" $label \
+    $setup [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
+    $hold [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
+  dict for {tree pins} [clock_tree_sinks] {
+    lassign [clock_tree_figures $pins [clock_port_registers $tree] $::env(CLOCK_CORNER)] earliest latest port_mean
+    puts [format "ECO %s: %s %.1f to %.1f ps, port registers at %.1f ps (%s)" $label $tree $earliest $latest \
+      $port_mean $::env(CLOCK_CORNER)]
+  }
+  list $setup $hold
+}
+
+# Pins and places of a net's cells, to find the nets that the repair touched
+proc eco_net_shape {net} {
+  set shape {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend shape [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  lsort $shape
+}
+
+set_propagated_clock [all_clocks]
+lassign [eco_timing routed $spef] setup hold
+
+# Record the routed nets and hold every placed cell where it stands, so
+# that only the cells that the ECO adds or resizes move
+set shapes [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    dict set shapes [$net getName] [eco_net_shape $net]
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+# Trim each tree at its root toward its port-register target on the
+# extracted wires. Only a few short nets at the root are left to route, so
+# the cap holds without a reserve. New cells go in front of the delay cells
+# of the clock tree stage, which are released meanwhile.
+global_route -start_incremental
+set standing [get_cells -quiet {*_root_delay_* *_eco_delay_*}]
+if {[llength $standing]} {
+  unset_dont_touch $standing
+}
+set sinks [clock_tree_sinks]
+set delay_cells {}
+foreach {tree target} $::env(CLOCK_TARGETS) {
+  lappend delay_cells {*}[clock_tree_trim $tree [dict get $sinks $tree] [clock_port_registers $tree] $corner \
+    $target [dict get $::env(CLOCK_LIMITS) $tree] {} ${tree}_eco_delay]
+}
+if {[llength $standing] || [llength $delay_cells]} {
+  set_dont_touch [concat $standing $delay_cells]
+}
+
+# Repair on the extracted wires
+set changed [expr {[llength $delay_cells] || $setup < 0 || $hold < 0}]
+if {$changed} {
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# The flow repairs under the functional constraints alone. In shift mode the
+# AXI tree comes 30 to 40 ps after the mean of all registers, from which the
+# shift budgets count, so the AXI inputs and scan paths into the AXI domain
+# missed hold by up to 45 ps. Repair hold under the shift constraints too,
+# which take the place of the functional ones for the rest of the session.
+set ::clock_tree_built 1
+read_sdc -mode shift $::env(SHIFT_CONSTRAINTS)
+set shift_hold [sta::worst_slack -min]
+puts [format "ECO shift mode: hold %.1f ps (%d ends)" $shift_hold [sta::endpoint_violation_count min]]
+if {$shift_hold < 0} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set changed 1
+}
+
+if {!$changed} {
+  global_route -end_incremental
+  foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  puts "ECO: timing and trees are met on the routed design, nothing to change"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  return
+}
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved go, and those nets are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $shapes $name] || [dict get $shapes $name] ne [eco_net_shape $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "ECO: [llength $delay_cells] delay cells at the roots, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {![design_is_routed]} {
+  error "ECO: nets are left unrouted"
+}
+
+# The ECO may not add router violations to those of the routed design
+set violations [detailed_route_num_drvs]
+set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set routed [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "ECO: $violations router violations, $routed after detailed routing"
+if {$violations > $routed} {
+  error "ECO: the router left $violations violations against $routed before, see 5_2_eco_drc.rpt"
+}
+
+# Report the slack and trees on the new wires, under the shift constraints,
+# and save the stage
+eco_timing "repaired, shift mode" $spef
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
