@@ -3,9 +3,9 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci test-model test-views signoff-function signoff-early check-placed picture clean
+.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture clean
 
-all: place
+all: gds
 
 # Tool-specific rules: synthesis, layout, simulation and equivalence
 include tools/synth.mk
@@ -36,8 +36,12 @@ signoff-early: place
 check-placed: place
 	$(CHECK_PLACED)
 
+# Router violations and slack of the routed layout at every corner and mode
+routed-check: clock-report
+	python3 flow/routed_check.py
+
 # The checks of every landing
-ci: test-model test-views bench signoff-function place check-placed signoff-early equiv
+ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check equiv
 
 # Small layout picture for the README, from the placed design
 picture: placed-image

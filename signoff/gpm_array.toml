@@ -1,6 +1,6 @@
 # Sign-off configuration of gpm_array
 
-include = "signoff/gpm_array.limits.toml"
+include = ["signoff/gpm_array.limits.toml", "signoff/gpm_array.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# The bump feed points are written by the floorplan and committed for the configuration
+[[rebuilt]]
+committed = "signoff/gpm_array.power.toml"
+built = "build/pnr/power_sources.toml"
