@@ -20,8 +20,8 @@ EQUIV_SYNTH_REFERENCE = $(SYNTH_DIR)/gpm_array.ref.v
 EQUIV_STAGES          = $(SYNTH_DIR)/stages
 
 # Last database of the layout flow and the target that makes it
-EQUIV_LAYOUT_DB   = $(PNR_RESULTS)/3_place.odb
-EQUIV_LAYOUT_STEP = place
+EQUIV_LAYOUT_DB   = $(PNR_RESULTS)/6_final.odb
+EQUIV_LAYOUT_STEP = final
 
 # Slow-corner cells of every flavour that synthesis reads, then the SRAM views
 EQUIV_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -101,7 +101,7 @@ equiv: $(EQUIV_SYNTH_NETLIST) $(EQUIV_LAYOUT_STEP) $(VIEWS)
 
 # Write the netlist of the database, leaving out the tap cells, which have no logic
 	printf '%s\n' "read_db $(EQUIV_LAYOUT_DB)" \
-	  "write_verilog -remove_cells {TAPCELL*} $(EQUIV_LAYOUT_WORK)/layout.v" > $(EQUIV_LAYOUT_WORK)/write_netlist.tcl
+	  "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(EQUIV_LAYOUT_WORK)/layout.v" > $(EQUIV_LAYOUT_WORK)/write_netlist.tcl
 	$(LAYPNR) -no_init -no_splash -threads $(EQUIV_THREADS) -exit $(EQUIV_LAYOUT_WORK)/write_netlist.tcl \
 	  > $(EQUIV_LAYOUT_WORK)/write_netlist.log 2>&1 || { cat $(EQUIV_LAYOUT_WORK)/write_netlist.log; exit 1; }
 

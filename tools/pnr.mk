@@ -4,6 +4,7 @@ PNR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PNR_CONFIG  := $(PNR_PROJECT)/flow/config.mk
 PNR_WORK    := $(PNR_PROJECT)/build/pnr
 PNR_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/base
+PNR_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/base
 
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/gpm_array.v
 PNR_SDC     ?= $(PNR_PROJECT)/constraints/gpm_array_flow.sdc
@@ -12,11 +13,11 @@ PNR_VIEWS   := $(PNR_PROJECT)/build/views/fakeram_256x128.lib \
 
 # The synthesized netlist and SDC stand in for the flow's own synthesis,
 # and -o keeps make from running it.
-PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) \
-  OPENROAD_EXE=/usr/local/bin/laypnr \
+PNR_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+PNR_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_CONFIG)
 
 # The flow's run target pipes into tee, so pipefail keeps a failed script failing
 PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
@@ -24,7 +25,8 @@ PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 # The placed design as DEF, which sign-off and OpenROAD read
 PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
 
-.PHONY: pnr-stamps floorplan place placed-image placed-timing scan-swap-proof clean-pnr
+.PHONY: pnr-stamps floorplan place placed-image placed-timing scan-swap-proof clean-pnr \
+        cts global-route route eco final gds clock-report
 
 # Inputs of each stage beyond the stage before it. The flow tracks neither
 # settings nor hooks, and make goes by dates, so each stage keeps a stamp with
@@ -45,6 +47,17 @@ PNR_INPUTS_3_4_place_resized   = $(PNR_FLOW)/lane_members.tcl
 PNR_INPUTS_3_5_place_dp        = $(PNR_FLOW)/lane_members.tcl $(PNR_FLOW)/place_repair.tcl \
                                  $(PNR_FLOW)/path_kinds.tcl
 
+# Stages after placement. Their settings file covers all of them, so it
+# counts for the clock tree, the first. A stage whose product is no database
+# names it.
+PNR_STAGES += 4_1_cts 5_1_grt 5_3_fillcell 6_report
+PNR_INPUTS_4_1_cts      = $(PNR_ROUTE_CONFIG) $(PNR_FLOW)/clock_tree_setup.tcl $(PNR_FLOW)/clock_tree.tcl \
+                          $(PNR_FLOW)/clock_arrival.tcl
+PNR_INPUTS_5_1_grt      = $(PNR_FLOW)/global_route.tcl
+PNR_INPUTS_5_3_fillcell = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/clock_arrival.tcl
+PNR_INPUTS_6_report     = $(PNR_FLOW)/layer_rc.tcl
+PNR_PRODUCT_6_report    = $(PNR_LOGS)/6_report.log
+
 # A new netlist or SDC also renews the flow's copies of them. The SDC is
 # sourced where it lies, so that the files it sources are found.
 pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
@@ -58,7 +71,7 @@ pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
 	  if [ "$$sum" != "$$(cat $(PNR_STAMPS)/$(stage).sha256 2>/dev/null)" ] || \
 	     [ ! -f $(PNR_RESULTS)/1_2_yosys.v ]; then \
 	    echo "pnr: inputs of $(stage) changed, redoing it"; \
-	    rm -f $(PNR_RESULTS)/$(stage).odb; \
+	    rm -f $(or $(PNR_PRODUCT_$(stage)),$(PNR_RESULTS)/$(stage).odb); \
 	    if [ $(stage) = 1_synth ]; then \
 	      cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; \
 	      echo "source $(PNR_SDC)" > $(PNR_RESULTS)/1_2_yosys.sdc; \
@@ -76,10 +89,12 @@ place: pnr-stamps
 	$(PNR_MAKE) 3_place.odb.def
 
 # OpenROAD draws the picture from the DEF, which it can read
+IMAGE_PIXELS ?= 1200
+
 placed-image: place
 	QT_QPA_PLATFORM=offscreen $(PNR_RUN) OPENROAD_EXE=$$(command -v openroad) \
 	  RUN_SCRIPT=$(PNR_PROJECT)/flow/save_image.tcl RUN_LOG_NAME_STEM=placed_image \
-	  IMAGE_DEF=$(PNR_RESULTS)/3_place.odb.def IMAGE_FILE=$(PNR_WORK)/placed.png
+	  IMAGE_DEF=$(PNR_RESULTS)/3_place.odb.def IMAGE_FILE=$(PNR_WORK)/placed.png IMAGE_PIXELS=$(IMAGE_PIXELS)
 
 # Slack, cells and the worst paths by kind on the placed design
 placed-timing: place
@@ -123,6 +138,58 @@ scan-swap-proof: floorplan
 	  "report_json: $(PNR_PROOF)/report.json" \
 	  "log_file: $(PNR_PROOF)/eqcheck.log" > $(PNR_PROOF)/job.yaml
 	cd $(PNR_PROOF) && eqcheck --config job.yaml
+
+# Clock tree, routing, ECO and finishing, with the settings of route.mk
+PNR_ROUTE_CONFIG := $(PNR_PROJECT)/flow/route.mk
+
+PNR_ROUTE_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_ROUTE_CONFIG)
+PNR_ROUTE_RUN  = $(PNR_ROUTE_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+
+cts: place
+	$(PNR_ROUTE_MAKE) cts
+
+global-route: cts
+	$(PNR_ROUTE_MAKE) grt
+
+route: global-route
+	$(PNR_ROUTE_MAKE) 5_2_route
+
+# The ECO runs ahead of the fill cells, in the same stage
+eco: route
+	$(PNR_ROUTE_MAKE) 5_3_fillcell
+
+# Final report with extracted parasitics, and the views that sign-off reads
+final: eco
+	$(PNR_ROUTE_MAKE) $(PNR_LOGS)/6_report.log
+	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/final.def
+	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
+
+# KLayout merges the GDS
+gds: final
+	$(PNR_ROUTE_MAKE) gds
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
+
+# Insertion delay, skew and port-register arrival of each tree, in each mode
+# and at each corner, on the final design and its extracted parasitics.
+# The slow corner runs first, since the others scale its target.
+PNR_CLOCK_REPORT := $(PNR_WORK)/clock_report
+
+clock-report: final
+	rm -rf $(PNR_CLOCK_REPORT)
+	mkdir -p $(PNR_CLOCK_REPORT)
+	status=0; \
+	for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/clock_report.tcl \
+	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner \
+	      CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
+	      CLOCK_REPORT_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
+	      CLOCK_REPORT_DIR=$(PNR_CLOCK_REPORT) || status=1; \
+	  done; \
+	done; \
+	cat $(PNR_CLOCK_REPORT)/*.txt; \
+	if [ $$status -ne 0 ]; then echo "clock-report: FAIL"; else echo "clock-report: PASS"; fi; \
+	exit $$status
 
 clean-pnr:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects $(PNR_STAMPS)
