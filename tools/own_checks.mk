@@ -13,8 +13,8 @@ OWN_THREADS := 4
 # Design under check, the placed one unless told otherwise (for the routed
 # one, DB or NETLIST and DEF of the final layout). Without NETLIST the netlist
 # is written from DB, once in every make run.
-DB         ?= $(OWN_PLACED)/3_place.odb
-DEF        ?= $(OWN_PLACED)/3_place.odb.def
+DB         ?= $(OWN_PLACED)/6_final.odb
+DEF        ?= $(OWN_PROJECT)/build/pnr/final.def
 CHAIN_FILE ?= $(OWN_PROJECT)/build/pnr/scan_chains.txt
 ifeq ($(origin NETLIST),undefined)
 NETLIST          := $(OWN_DIR)/netlist/$(basename $(notdir $(DB))).v
