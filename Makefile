@@ -3,7 +3,7 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture clean
+.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture signoff clean
 
 all: gds
 
@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/own_checks.mk
 
 # The layout names the netlist by its full path; it is the same file that synthesis makes
 $(CURDIR)/$(SYNTH_DIR)/gpm_array.v: $(SYNTH_DIR)/gpm_array.v ;
@@ -46,6 +47,11 @@ ci: test-model test-views bench signoff-function place check-placed signoff-earl
 # Small layout picture for the README, from the placed design
 picture: placed-image
 	convert $(BUILD)/pnr/placed.png -resize 480x doc/images/placed.png
+
+# The whole sign-off: the command on the routed level and the project's own checks
+signoff: gds clock-report routed-check equiv
+	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD)/*
