@@ -77,7 +77,7 @@ Second review
      - The tree reaches the port registers at 250 to 300 ps, within the 380 ps cap. The neighbors launch at 380 ps, so west data arrives 105 ps later than sign-off assumed, and results captured at 380 ps can break hold.
      - high
      - The port registers of each clock get a target arrival just under the cap (specification, "Port timing"), which is published to the neighbors, and a project script checks the achieved mean arrival at every corner.
-     - Not built yet: the clock tree comes with the first full pass, and the arrival check with it.
+     - ``make clock-report`` on the routed database: the mean arrival at the port registers at every corner and mode, failing outside the target (362.5 ps on ``clk`` and 377.1 ps on ``axi_clk`` at SS in the first routed layout).
    * - S2
      - A weight slice finishes its mask, its clock gate closes, and ``rst_n`` is asserted. The slice sees no edge, keeps its complete flag, and the next job starts on a stale mask.
      - high

@@ -241,4 +241,4 @@ An AXI reset alone abandons any AXI transaction in progress. The AXI manager mus
 Test mode
 ---------
 
-Change ``test_mode`` only while ``clk`` and ``s_axi_aclk`` are both low, so that the AXI domain's clock mux passes no short pulse. With ``test_mode`` high every clock gate is open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, bypassing the synchronizers. ``scan_en`` high shifts the 16 scan chains from ``scan_in`` to ``scan_out`` on ``clk``. The chains hold every flip-flop except the four reset synchronizer flip-flops. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output.
+Change ``test_mode`` only while ``clk`` and ``s_axi_aclk`` are both low, so that the AXI domain's clock mux passes no short pulse. With ``test_mode`` high every clock gate is open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, bypassing the synchronizers. ``scan_en`` high shifts the 16 scan chains from ``scan_in`` to ``scan_out`` on ``clk``. Each ``scan_out`` is gated by ``test_mode`` and is low in functional mode. The chains hold every flip-flop except the four reset synchronizer flip-flops. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output.

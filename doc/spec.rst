@@ -194,7 +194,7 @@ Interface            Budget outside the block, each way
 test and reset       355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk`` in ``shift``
 ===================  ==========================================================================
 
-The neighbors launch and capture at their own tree's latency, which they build to the 380 ps cap. A port budget that counts from this block's mean arrival is therefore right only if the block's port registers are clocked at that latency too. The port registers of ``clk`` have a target arrival of 365 ps at the slow corner, with a tolerance of +15 ps and -25 ps, and those of ``axi_clk`` a target of 380 ps with the same tolerance against a 450 ps cap. Both neighbors use the same kit and corners, so the arrival scales alike at the typical and fast corners. The target is published to the chip integrator with the block's timing views, and a project script measures the mean arrival at the port registers on the routed database at every corner and fails outside the tolerance.
+The neighbors launch and capture at their own tree's latency, which they build to the 380 ps cap. A port budget that counts from this block's mean arrival is therefore right only if the block's port registers are clocked at that latency too. The port registers of ``clk`` have a target arrival of 365 ps at the slow corner, with a tolerance of +15 ps and -25 ps, and those of ``axi_clk`` a target of 380 ps with the same tolerance against a 450 ps cap. Both neighbors use the same kit and corners, so the arrival scales alike at the typical and fast corners: there the target is the slow-corner target scaled by the ratio of the tree's mean arrival at that corner to its mean arrival at the slow corner, with the same tolerance. The target is published to the chip integrator with the block's timing views, and a project script measures the mean arrival at the port registers on the routed database at every corner and fails outside the tolerance.
 
 Floorplan
 ~~~~~~~~~
@@ -202,7 +202,7 @@ Floorplan
 The floorplan follows the data flow: rows enter on the west edge, are written into the bank array, and leave its east edge as the broadcast to the lanes, whose costs go north to the rank and the result port.
 
 * The bank array fills the west part of the core in two tiers of 84 um, split by a street of 32.4 um at mid-height. Each candidate's two banks face each other (MY on the west, R0 on the east in the south tier, R180 and MX in the north tier, so that every bank's pins reach the street), and the pairs stand back to back with 4.32 um between facing banks. The street holds the write registers and the read mux, the west ports enter it at mid-height, and the broadcast leaves its east end. The source pair stands in the east slot of the north tier, nearest the lanes, and the slot farthest from them is left free.
-* The lanes stand east of the array as a 2x2 arrangement of blocks: even lanes north of the broadcast and odd lanes south of it, lane 0 and 1 nearest the array. Each lane's cells and its weight slice are held in a region of their own, sized from the lane's cell area at a density of 0.64, and its two mask macros face each other at the block's far end, so that the mask read stays inside the block.
+* The lanes stand east of the array as a 2x2 arrangement of blocks: even lanes north of the broadcast and odd lanes south of it, lane 0 and 1 nearest the array. Each lane's cells and its weight slice are held in a region of their own during placement, sized from the lane's cell area at a density of 0.64, and its two mask macros face each other at the block's far end, so that the mask read stays inside the block. The regions are removed before the clock tree, because they pushed the tree's buffers to the block edges (36 ps of skew against 15 ps without them).
 * The control units are placed freely: the sequencer settles at the array's east edge, the registers north of the middle and the rank between the lane blocks, next to their ports on the north edge.
 * Signals use M1 to M7, and M8 and M9 carry power only.
 
@@ -258,7 +258,7 @@ The 13 cycles from the read of a hypothesis's last row to its cost at the compar
 Clock tree
 ~~~~~~~~~~
 
-The insertion delay is at most 380 ps on ``clk`` and 450 ps on ``axi_clk``, and the skew at most 60 ps on each, SRAM clock pins included. With a tree of about 8 levels at 30 to 40 ps a level from the clock port in the north middle, the insertion of the core tree is about 300 ps before the port registers are brought to their 365 ps target. The skew budget of 60 ps leaves the read path its 30 ps allowance between a bank and a lane register.
+The insertion delay is at most 380 ps on ``clk`` and 450 ps on ``axi_clk``, and the skew at most 60 ps on each, SRAM clock pins included. With a tree of about 8 levels at 30 to 40 ps a level from the clock port in the north middle, the insertion of the core tree is about 300 ps before the port registers are brought to their 365 ps target by delay cells at the root. The skew budget of 60 ps leaves the read path its 30 ps allowance between a bank and a lane register. The SRAM clock pins are on the register tree.
 
 IR drop
 ~~~~~~~
