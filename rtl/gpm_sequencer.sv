@@ -58,11 +58,17 @@ module gpm_sequencer #(
   logic        queue_push;
   logic        queue_pop;
   logic [2:0]  queue_count_next;
+  logic [2:0]  count_held;
+  logic [2:0]  count_pushed;
   logic [58:0] beat_in;
 
+  // Work out both counts from registers, so that job_valid only selects between them at the end,
+  // because the job port leaves the count little more than half the cycle
   assign job_ready        = job_ready_q & ~rst;
   assign queue_push       = job_valid & job_ready;
-  assign queue_count_next = queue_count_q + 3'(queue_push) - 3'(queue_pop);
+  assign count_held       = queue_count_q - 3'(queue_pop);
+  assign count_pushed     = count_held + 3'd1;
+  assign queue_count_next = queue_push ? count_pushed : count_held;
   assign beat_in          = {job_data[63:62], job_data[56:0]};
 
   always_ff @(posedge clk) begin
@@ -74,7 +80,7 @@ module gpm_sequencer #(
       end
     end else begin
       queue_count_q <= queue_count_next;
-      job_ready_q   <= (queue_count_next != 3'(QUEUE_DEPTH));
+      job_ready_q   <= queue_push ? (count_pushed != 3'(QUEUE_DEPTH)) : (count_held != 3'(QUEUE_DEPTH));
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_pop) begin
           if (i + 1 == int'(queue_count_q) || i + 1 == QUEUE_DEPTH) begin
