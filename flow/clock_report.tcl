@@ -21,6 +21,14 @@ puts "Clock report: mode $mode, corner $corner"
 puts [format "Clock report: %s %s slack setup %.1f ps, hold %.1f ps, %d and %d ends failing" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 
+# Show the failing paths, if any
+if {[sta::worst_slack -max] < 0} {
+  report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+}
+if {[sta::worst_slack -min] < 0} {
+  report_checks -path_delay min -group_path_count 3 -digits 1
+}
+
 # The targets hold at the slow corner. The neighbours' trees are built of
 # the same kit's cells, so at the other corners the target and its
 # tolerance scale with this tree's own mean arrival against the slow one.

@@ -76,8 +76,43 @@ if {[llength $standing] || [llength $delay_cells]} {
   set_dont_touch [concat $standing $delay_cells]
 }
 
-# Repair on the extracted wires
-set changed [expr {[llength $delay_cells] || $setup < 0 || $hold < 0}]
+# Put back a buffer at each port whose net meets logic. Repair can remap a port
+# buffer into the gate behind it, and sign-off wants a buffer at every port that
+# switches. The clock ports feed their trees and stay as they are.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk s_axi_aclk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set label port_[string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name $label -net_name ${label}_net
+    incr port_buffers
+  }
+}
+puts "ECO: $port_buffers port buffers put back"
+
+# Keep every port buffer through the repair below
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk s_axi_aclk}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+# Repair on the extracted wires, after the port buffers so that repair times them
+set changed [expr {[llength $delay_cells] || $port_buffers || $setup < 0 || $hold < 0}]
 if {$changed} {
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 }
