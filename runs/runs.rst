@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. Slack figures are at the slow corner (SS) in the functional mode, in ps. Placement figures use ideal clocks and the placer's wire estimates; hold after routing is at the fast corner (FF). Design area after routing counts cells, taps and macros. Each run's record is the file named in the first column.
 
-=============================================  ==============  =====  ========  ====  =======================  ===  ============  ============================
+=============================================  ==============  =====  ========  ====  =======================  ===  ============  =============================
 Run                                            Stage           WNS    TNS (ns)  Hold  Overflow                 DRC  Cell area     Commit
-=============================================  ==============  =====  ========  ====  =======================  ===  ============  ============================
+=============================================  ==============  =====  ========  ====  =======================  ===  ============  =============================
 trial_synthesis.rst                            synthesis       +3     n/a       n/a   n/a                      n/a  11,762        RTL before c5b83a0
 first placement, in place_01_lane_regions.rst  placement       -407   -152.8    -0.8  n/a                      n/a  n/a           RTL before c5b83a0
 place_01_lane_regions.rst                      placement       +22.0  0         n/a   n/a                      n/a  12,740        working tree, before 5215df3
@@ -17,4 +17,5 @@ route_02_global_route.rst                      global route    +8.7   0         
 route_03_detailed_route.rst                    detailed route  +10.6  0         +5.8  0                        5    n/a           working tree, before 86ba5cc
 route_04_eco.rst                               ECO and GDS     +10.4  0         +7.4  0                        5    38,836 (die)  working tree, before 86ba5cc
 route_05_clearance.rst                         ECO and GDS     +3.4   0         +7.2  0                        0    38,969 (die)  86ba5cc
-=============================================  ==============  =====  ========  ====  =======================  ===  ============  ============================
+route_06_port_buffers.rst                      ECO and GDS     -54.5  n/a       +8.8  0                        0    n/a           see the commit of this record
+=============================================  ==============  =====  ========  ====  =======================  ===  ============  =============================
