@@ -3,7 +3,7 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture signoff clean
+.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff clean
 
 all: gds
 
@@ -52,6 +52,14 @@ picture: placed-image
 signoff: gds clock-report routed-check equiv
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG)
+
+# IR-drop maps of both rails from the last sign-off run
+ir-maps:
+	mkdir -p $(BUILD)/ir
+	python3 flow/ir_map.py $(BUILD)/signoff/gpm_array/ir/VDD.voltage.csv $(BUILD)/ir/VDD.ppm --supply 0.7 --scale-mv 25
+	python3 flow/ir_map.py $(BUILD)/signoff/gpm_array/ir/VSS.voltage.csv $(BUILD)/ir/VSS.ppm --supply 0 --scale-mv 25
+	convert $(BUILD)/ir/VDD.ppm -scale 200% doc/images/ir_before_vdd.png
+	convert $(BUILD)/ir/VSS.ppm -scale 200% doc/images/ir_before_vss.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -34,7 +34,7 @@ First review
      - The fakeram Liberty views carry about 3.9 mW a macro of their own, which sign-off adds to the estimates, so the IR run sees about 124 mW of SRAM power instead of 37.6 mW.
      - high
      - The flow makes run-time copies of both views with the power groups removed and the timing unchanged, named in the sign-off configuration as each macro's only (typical) view, so the 10% typical-only derate still applies.
-     - ``tests/test_sram_views.py`` (timing arcs equal to the kit's, no power group left) and ``signoff run --only power,ir`` (``macro_power_mw`` 37.6 at four lanes), not yet run.
+     - ``tests/test_sram_views.py`` (timing arcs equal to the kit's, no power group left) and the full sign-off runs: ``macro_power_mw`` reads 38.7, the 37.6 mW estimate plus 1.1 mW of switching on the nets that the macros drive, with no power from the views.
    * - R5
      - ``rst_n`` falls 300 ps after edge k while a row is offered. The neighbor counts the row as taken at edge k+1 while the write path resets and drops it.
      - medium

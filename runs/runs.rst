@@ -3,19 +3,21 @@ Runs
 
 One row for each run that decided something. Slack figures are at the slow corner (SS) in the functional mode, in ps. Placement figures use ideal clocks and the placer's wire estimates; hold after routing is at the fast corner (FF). Design area after routing counts cells, taps and macros. Each run's record is the file named in the first column.
 
-=============================================  ==============  =====  ========  ====  =======================  ===  ============  =============================
-Run                                            Stage           WNS    TNS (ns)  Hold  Overflow                 DRC  Cell area     Commit
-=============================================  ==============  =====  ========  ====  =======================  ===  ============  =============================
-trial_synthesis.rst                            synthesis       +3     n/a       n/a   n/a                      n/a  11,762        RTL before c5b83a0
-first placement, in place_01_lane_regions.rst  placement       -407   -152.8    -0.8  n/a                      n/a  n/a           RTL before c5b83a0
-place_01_lane_regions.rst                      placement       +22.0  0         n/a   n/a                      n/a  12,740        working tree, before 5215df3
-place_02_outline.rst                           placement       +18.4  0         n/a   n/a                      n/a  n/a           working tree, before 5215df3
-place_03_dont_use.rst, run 03                  placement       -51.9  -0.34     n/a   n/a                      n/a  n/a           working tree, before 5215df3
-place_03_dont_use.rst, run 04                  placement       -19.8  -0.19     n/a   n/a                      n/a  n/a           working tree, before 5215df3
-place_05_source_pair.rst                       placement       +21.6  0         -0.4  17 (trial global route)  n/a  13,066        5215df3
-route_02_global_route.rst                      global route    +8.7   0         +6.2  0                        n/a  n/a           working tree, before 86ba5cc
-route_03_detailed_route.rst                    detailed route  +10.6  0         +5.8  0                        5    n/a           working tree, before 86ba5cc
-route_04_eco.rst                               ECO and GDS     +10.4  0         +7.4  0                        5    38,836 (die)  working tree, before 86ba5cc
-route_05_clearance.rst                         ECO and GDS     +3.4   0         +7.2  0                        0    38,969 (die)  86ba5cc
-route_06_port_buffers.rst                      ECO and GDS     -54.5  n/a       +8.8  0                        0    n/a           see the commit of this record
-=============================================  ==============  =====  ========  ====  =======================  ===  ============  =============================
+=============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
+Run                                            Stage           WNS    TNS (ns)  Hold  Overflow                 DRC  Cell area       Commit
+=============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
+trial_synthesis.rst                            synthesis       +3     n/a       n/a   n/a                      n/a  11,762          RTL before c5b83a0
+first placement, in place_01_lane_regions.rst  placement       -407   -152.8    -0.8  n/a                      n/a  n/a             RTL before c5b83a0
+place_01_lane_regions.rst                      placement       +22.0  0         n/a   n/a                      n/a  12,740          working tree, before 5215df3
+place_02_outline.rst                           placement       +18.4  0         n/a   n/a                      n/a  n/a             working tree, before 5215df3
+place_03_dont_use.rst, run 03                  placement       -51.9  -0.34     n/a   n/a                      n/a  n/a             working tree, before 5215df3
+place_03_dont_use.rst, run 04                  placement       -19.8  -0.19     n/a   n/a                      n/a  n/a             working tree, before 5215df3
+place_05_source_pair.rst                       placement       +21.6  0         -0.4  17 (trial global route)  n/a  13,066          5215df3
+route_02_global_route.rst                      global route    +8.7   0         +6.2  0                        n/a  n/a             working tree, before 86ba5cc
+route_03_detailed_route.rst                    detailed route  +10.6  0         +5.8  0                        5    n/a             working tree, before 86ba5cc
+route_04_eco.rst                               ECO and GDS     +10.4  0         +7.4  0                        5    38,836 (die)    working tree, before 86ba5cc
+route_05_clearance.rst                         ECO and GDS     +3.4   0         +7.2  0                        0    38,969 (die)    86ba5cc
+route_06_port_buffers.rst                      ECO and GDS     -54.5  n/a       +8.8  0                        0    n/a             49f16f2
+signoff_01_first_full_runs.rst, run 01         full sign-off   +10.8  0         +7.2  0                        0    13,549 (cells)  86ba5cc
+signoff_01_first_full_runs.rst, run 02         full sign-off   -54.0  -3.824    +8.8  0                        0    13,483 (cells)  49f16f2
+=============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
