@@ -176,7 +176,7 @@ report keepout [expr {![llength $intruders]}] \
   "[llength $intruders] cells in halos of $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
 
 # Pins on their sides: write path west at mid-height, jobs north-west,
-# AXI4-Lite, clocks and resets north middle, results north-east, test south
+# AXI4-Lite, clocks and resets north middle, results north above their buffer, test south
 set misplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -197,7 +197,7 @@ foreach bterm [$block getBTerms] {
       set good [expr {$north && $x < $width / 3.0}]
     }
     res_* {
-      set good [expr {$north && $x > 2.0 * $width / 3.0}]
+      set good [expr {$north && abs($x - $::env(RESULT_PORT_CENTRE) * $width) < $::env(RESULT_REGION_WIDTH) / 2.0}]
     }
     s_axi_* - clk - rst_n {
       set good [expr {$north && $x > $width / 3.0 && $x < 2.0 * $width / 3.0}]
@@ -249,6 +249,20 @@ proc driver {net} {
   return NULL
 }
 
+# Whether a net is driven from a port through buffers alone
+proc from_port_through_buffers {net port} {
+  set block [ord::get_db_block]
+  set target [[$block findBTerm $port] getNet]
+  while {$net ne $target} {
+    set source [driver $net]
+    if {$source eq "NULL" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
 set recorded [dict create]
 set file [open $::env(SCAN_CHAIN_FILE)]
 foreach line [split [read $file] "\n"] {
@@ -287,13 +301,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       BUF* - HB* {
         set net [[$inst findITerm A] getNet]
       }
-      INV* {
+      INV* - CKINV* {
         incr inversions
         set net [[$inst findITerm A] getNet]
       }
       AND2* {
-        # The port gate that holds scan_out low outside test mode
-        if {[[$inst findITerm B] getNet] ne [[$block findBTerm test_mode] getNet]} {
+        # The port gate that holds scan_out low outside test mode, its other
+        # input reached from test_mode through buffers
+        if {![from_port_through_buffers [[$inst findITerm B] getNet] test_mode]} {
           lappend faults "chain $chain passes [$inst getName]"
           break
         }
@@ -352,7 +367,7 @@ foreach inst $cells {
     set master [[[$source getInst] getMaster] getName]
     if {[regexp {^(BUF|HB)} $master]} {
       lappend path [list [$net getName] 0]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       lappend path [list [$net getName] 1]
     } else {
       set found 0

@@ -8,11 +8,11 @@
 set block [ord::get_db_block]
 set removed 0
 foreach group [$block getGroups] {
-  if {[string match lane_* [$group getName]]} {
+  if {[string match lane_* [$group getName]] || [$group getName] eq "result_port"} {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
     incr removed
   }
 }
-puts "Clock tree setup: $removed lane regions removed"
+puts "Clock tree setup: $removed placement regions removed"

@@ -58,6 +58,11 @@ export BANK_STREET         = 32.4
 export LANE_DENSITY = 0.64
 export LANE_CHANNEL = 4.32
 
+# Result port and its buffer, north of the bank array between the job and AXI
+# ports, as a share of the width from the west edge, and the region's width (um)
+export RESULT_PORT_CENTRE  = 0.31
+export RESULT_REGION_WIDTH = 60
+
 # Power grid and bumps
 export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl

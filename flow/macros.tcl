@@ -212,6 +212,32 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     [expr {[dict get $lane_area $lane] / $free}]]
 }
 
+# Result buffer north of the bank array, under its pins. The result port's
+# budget leaves too little of the cycle for a wire from the lane blocks, so the
+# three-beat buffer that res_ready steers stands at the north edge, and the
+# rank's running set stays between the lanes. The region only draws the
+# buffer's registers; other cells may stand in it.
+set result_centre [expr {$core_left + $::env(RESULT_PORT_CENTRE) * ($core_right - $core_left)}]
+set result_half [expr {$::env(RESULT_REGION_WIDTH) / 2.0}]
+set result_bottom [expr {$north_tier + $bank_height + $halo_y}]
+set region [odb::dbRegion_create $block result_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($result_centre - $result_half) * $dbu)}] [expr {round($result_bottom * $dbu)}] \
+  [expr {round(($result_centre + $result_half) * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region result_port]
+set result_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rank\.(beat_q|beat_job_q|beats_q|held_q|held_next_q)} [$inst getName]]} {
+    $group addInst $inst
+    incr result_registers
+  }
+}
+if {$result_registers == 0} {
+  error "macros: no result buffer registers found for the result port region"
+}
+puts [format "Macros: result port region %.2f to %.2f x %.2f to %.2f um, %d registers" \
+  [expr {$result_centre - $result_half}] [expr {$result_centre + $result_half}] $result_bottom $core_top $result_registers]
+
 # Fix every macro
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -53,9 +53,9 @@ set job [ports $block job_valid job_ready job_data*]
 set start [expr {$die_left + ($die_right - $die_left) / 6.0 - [llength $job] * $step / 2.0}]
 place_row $job M5 $start $die_top $step 0
 
-# North-east: results
+# North, between the jobs and the AXI port: results, above their buffer
 set res [ports $block res_valid res_ready res_data*]
-set start [expr {$die_left + 5.0 * ($die_right - $die_left) / 6.0 - [llength $res] * $step / 2.0}]
+set start [expr {$die_left + $::env(RESULT_PORT_CENTRE) * ($die_right - $die_left) - [llength $res] * $step / 2.0}]
 place_row $res M5 $start $die_top $step 0
 
 # North middle: clocks and resets, with the AXI write and read channels either side
