@@ -108,3 +108,8 @@ The first placement showed that the plan's floorplan did not fit its outline, so
      - high
      - The bank array has narrow channels and a street at mid-height for the read mux and the write path, and the lanes stand east of it as 2x2 blocks, each in a region of its own with its masks at its far end (specification, "Floorplan").
      - Placement runs 01 to 05 in the run records, and the placement check in CI (orientations, regions, utilization, aspect).
+   * - F2
+     - With port buffers at every port, the result pins at the north-east and the rank between the lane blocks 100 um south of them: paths from ``res_ready`` into the result buffer missed setup by 54 ps at SS.
+     - high
+     - The result pins stand on the north edge over the bank array, and the result buffer's registers are drawn into the strip under them (specification, "Floorplan").
+     - Route runs 06 and 07, the routed check in CI (slack at every corner and mode), and the full sign-off run.

@@ -203,7 +203,7 @@ The floorplan follows the data flow: rows enter on the west edge, are written in
 
 * The bank array fills the west part of the core in two tiers of 84 um, split by a street of 32.4 um at mid-height. Each candidate's two banks face each other (MY on the west, R0 on the east in the south tier, R180 and MX in the north tier, so that every bank's pins reach the street), and the pairs stand back to back with 4.32 um between facing banks. The street holds the write registers and the read mux, the west ports enter it at mid-height, and the broadcast leaves its east end. The source pair stands in the east slot of the north tier, nearest the lanes, and the slot farthest from them is left free.
 * The lanes stand east of the array as a 2x2 arrangement of blocks: even lanes north of the broadcast and odd lanes south of it, lane 0 and 1 nearest the array. Each lane's cells and its weight slice are held in a region of their own during placement, sized from the lane's cell area at a density of 0.64, and its two mask macros face each other at the block's far end, so that the mask read stays inside the block. The regions are removed before the clock tree, because they pushed the tree's buffers to the block edges (36 ps of skew against 15 ps without them).
-* The control units are placed freely: the sequencer settles at the array's east edge, the registers north of the middle and the rank between the lane blocks, next to their ports on the north edge.
+* The control units are placed freely: the sequencer settles at the array's east edge, the registers north of the middle and the rank between the lane blocks. The rank's three-beat result buffer alone is drawn by a region into the strip north of the bank array, under the result pins, which stand on the north edge between the job and AXI ports, because the result port's budget leaves no time for a wire from the lane blocks.
 * Signals use M1 to M7, and M8 and M9 carry power only.
 
 The plan's four lane columns did not fit the outline. Seven bank pairs with channels for cells take 199 um of the 283 um core width, which left about 21 um for each lane against the 40 um that a lane needs at a sensible density, and the placer spread the lanes over the die.
