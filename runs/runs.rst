@@ -20,5 +20,5 @@ route_05_clearance.rst                         ECO and GDS     +3.4   0         
 route_06_port_buffers.rst                      ECO and GDS     -54.5  n/a       +8.8  0                        0    n/a             49f16f2
 signoff_01_first_full_runs.rst, run 01         full sign-off   +10.8  0         +7.2  0                        0    13,549 (cells)  86ba5cc
 signoff_01_first_full_runs.rst, run 02         full sign-off   -54.0  -3.824    +8.8  0                        0    13,483 (cells)  49f16f2
-route_07_result_port.rst                       ECO and GDS     +17.4  0         +6.9  0                        0    n/a             see the run record's commit
+route_07_result_port.rst                       ECO and GDS     +17.4  0         +6.9  0                        0    n/a             1053510
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
