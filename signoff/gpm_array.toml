@@ -54,3 +54,9 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [[rebuilt]]
 committed = "signoff/gpm_array.power.toml"
 built = "build/pnr/power_sources.toml"
+
+# Inputs that the interface defines as ignored
+[[allow]]
+what = "unread_input"
+names = ["job_data[57]", "job_data[58]", "job_data[59]", "job_data[60]", "job_data[61]", "pred_data[125]", "pred_data[126]", "pred_data[127]", "s_axi_wstrb"]
+reason = "reserved bits of the job beats and the prediction tag, and the AXI write strobes, are ignored as the interface document states"
