@@ -79,12 +79,16 @@ if {[llength $standing] || [llength $delay_cells]} {
 # Put back a buffer at each port whose net meets logic. Repair can remap a port
 # buffer into the gate behind it, and sign-off wants a buffer at every port that
 # switches. The clock ports feed their trees and stay as they are.
-set port_buffers 0
+set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk s_axi_aclk}} {
-    continue
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$bterm getName] ni {clk s_axi_aclk}} {
+    lappend port_nets [list $bterm $net]
   }
+}
+set port_buffers 0
+foreach port $port_nets {
+  lassign $port bterm net
   set bare 0
   foreach iterm [$net getITerms] {
     if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
@@ -100,11 +104,8 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $port_buffers port buffers put back"
 
 # Keep every port buffer through the repair below
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk s_axi_aclk}} {
-    continue
-  }
+foreach port $port_nets {
+  set net [[lindex $port 0] getNet]
   foreach iterm [$net getITerms] {
     if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       [$iterm getInst] setDoNotTouch 1
