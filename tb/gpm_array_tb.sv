@@ -1799,6 +1799,7 @@ module gpm_array_tb;
       worst = (cu64[0] > cu64[1]) ? cu64[0] : cu64[1];
       $display("FIGURE cu64_cycles %0d", worst);
       $display("FIGURE cu64_interval_cycles %0d", cus[1].first_row_cycle - cus[0].first_row_cycle);
+      $display("WORKLOAD power window %0.3f %0.3f ns", cus[0].first_row_ns, cus[1].first_row_ns);
       $display("WORKLOAD goal %0d cycles, run length %0d cycles", CU64_GOAL, cycle);
       check_counters("workload");
     endtask

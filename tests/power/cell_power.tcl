@@ -1,0 +1,56 @@
+# Standard-cell power of an activity window
+
+# Typical libraries, the final design with its parasitics, and the
+# functional constraints with the tree built
+foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+set_cmd_units -time ns
+
+# Read the pin activity of the window
+set activity [dict create]
+set file [open $::env(POWER_ACTIVITY)]
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#"} continue
+  lassign [split $line " "] instance pin density duty
+  dict set activity "$instance/$pin" [list $density $duty]
+}
+close $file
+puts "Cell power: [dict size $activity] pin activities from $::env(POWER_ACTIVITY)"
+
+# Annotate every signal pin of the standard cells. Taps, fill and decap
+# have none, and the macros' power is not counted here.
+set annotated 0
+set missing {}
+foreach instance [get_cells *] {
+  set cell [$instance liberty_cell]
+  if {$cell eq "NULL" || [get_property [get_lib_cells -of_objects $instance] is_memory]} continue
+  set name [string map {\\ {}} [get_full_name $instance]]
+  foreach pin [get_pins -of_objects $instance] {
+    if {[$pin is_pwr_gnd]} continue
+    set key "$name/[get_property $pin lib_pin_name]"
+    if {[dict exists $activity $key]} {
+      lassign [dict get $activity $key] density duty
+      set_power_activity -pins $pin -density $density -duty $duty
+      incr annotated
+    } else {
+      lappend missing $key
+    }
+  }
+}
+puts "Cell power: $annotated pins annotated, [llength $missing] without activity"
+foreach key [lrange $missing 0 19] {
+  puts "Cell power: no activity for $key"
+}
+
+# Power by group, for the comparison
+set file [open $::env(POWER_OUT).pins w]
+puts $file "annotated $annotated"
+puts $file "missing [llength $missing]"
+close $file
+report_power -format json -digits 6 > $::env(POWER_OUT).json
+report_power
