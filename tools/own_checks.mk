@@ -1,4 +1,4 @@
-# Own sign-off checks: scan shift, four-state reset and SLVT share
+# Own sign-off checks: scan shift, four-state reset, SLVT share and virus ratio
 
 LAYPNR    ?= laypnr
 POPPY     ?= poppy
@@ -24,10 +24,10 @@ endif
 # Highest SLVT share allowed, in percent of the standard cells
 SLVT_LIMIT_PCT ?= 35
 
-.PHONY: own-checks scan-shift reset-sim slvt-share FORCE
+.PHONY: own-checks scan-shift reset-sim slvt-share virus-ratio FORCE
 FORCE:
 
-own-checks: scan-shift reset-sim slvt-share
+own-checks: scan-shift reset-sim slvt-share virus-ratio
 
 # Netlist of the database, without taps, fill and decap, which have no logic
 $(OWN_NETLIST_RULE): FORCE
@@ -96,3 +96,53 @@ slvt-share:
 	status=$$?; \
 	echo "slvt-share: $$([ $$status = 0 ] && echo PASS || echo FAIL) in $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; \
 	exit $$status
+
+# Power virus against the sustained workload, both simulated on the final
+# netlist and their standard-cell power taken with its parasitics. Each
+# test first runs whole, which gives its window and must pass; a second run
+# traces the window alone into SAIF.
+OWN_POWER         := $(OWN_DIR)/virus-ratio
+VIRUS_RATIO_LIMIT ?= 1.3
+OWN_POWER_RUN      = $(OWN_POWER)/obj/bench +seed=1 +period_ns=0.709
+
+virus-ratio: $(OWN_NETLIST_RULE) $(OWN_MODEL_COPIES)
+	@test -f $(NETLIST) || { echo "virus-ratio: FAIL, netlist $(NETLIST) is missing"; exit 1; }
+	@rm -rf $(OWN_POWER)
+	@mkdir -p $(OWN_POWER)
+	@printf '%s\n' $(OWN_MODELS) $(NETLIST) $(OWN_PROJECT)/tb/gpm_array_tb.sv \
+	  $(OWN_PROJECT)/tests/power/power_window.sv > $(OWN_POWER)/files.f
+	@echo "virus-ratio: building the bench on $(NETLIST)"
+	@$(POPPY) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal --threads 1 -O2 -j $(OWN_THREADS) \
+	  --top-module power_window -Mdir $(OWN_POWER)/obj -o bench -f $(OWN_POWER)/files.f > $(OWN_POWER)/build.log 2>&1 || \
+	  { tail -20 $(OWN_POWER)/build.log; echo "virus-ratio: FAIL, the bench did not build"; exit 1; }
+	@echo "virus-ratio: running virus and workload whole"
+	@for test in virus workload; do \
+	  $(OWN_POWER_RUN) +test=$$test > $(OWN_POWER)/$$test.log 2>&1 & \
+	done; \
+	wait; \
+	for test in virus workload; do \
+	  grep -q '^BENCH PASS' $(OWN_POWER)/$$test.log || \
+	    { echo "virus-ratio: FAIL, the $$test run did not pass ($(OWN_POWER)/$$test.log)"; exit 1; }; \
+	done
+	@awk '/^FIGURE virus_start_ns/ { start = $$3 } /^FIGURE virus_end_ns/ { end = $$3 } \
+	  END { if (start == "" || end == "") exit 1; print start, end }' $(OWN_POWER)/virus.log > $(OWN_POWER)/virus.window && \
+	awk '/^WORKLOAD power window/ { print $$4, $$5; found = 1 } END { exit !found }' \
+	  $(OWN_POWER)/workload.log > $(OWN_POWER)/workload.window || \
+	  { echo "virus-ratio: FAIL, a run printed no window"; exit 1; }
+	@echo "virus-ratio: tracing the windows, virus $$(cat $(OWN_POWER)/virus.window) ns, workload $$(cat $(OWN_POWER)/workload.window) ns"
+	@for test in virus workload; do \
+	  read from to < $(OWN_POWER)/$$test.window; \
+	  $(OWN_POWER_RUN) +test=$$test +saif=$(OWN_POWER)/$$test.saif +power_from_ns=$$from +power_to_ns=$$to \
+	    > $(OWN_POWER)/$$test.window.log 2>&1 & \
+	done; \
+	wait
+	@for test in virus workload; do \
+	  read from to < $(OWN_POWER)/$$test.window; \
+	  $(PYTHON) $(OWN_PROJECT)/tests/power/saif_activity.py $(OWN_POWER)/$$test.saif $(OWN_POWER)/$$test.activity \
+	    --scope power_window/bench/dut --from-ns $$from --to-ns $$to || exit 1; \
+	  $(PNR_ROUTE_RUN) RUN_SCRIPT=$(OWN_PROJECT)/tests/power/cell_power.tcl RUN_LOG_NAME_STEM=cell_power_$$test \
+	    POWER_SDC=$(OWN_PROJECT)/constraints/gpm_array_func.sdc POWER_ACTIVITY=$(OWN_POWER)/$$test.activity \
+	    POWER_OUT=$(OWN_POWER)/$$test > $(OWN_POWER)/$$test.power.log 2>&1 || \
+	    { tail -20 $(OWN_POWER)/$$test.power.log; echo "virus-ratio: FAIL, no power for $$test"; exit 1; }; \
+	done
+	@$(PYTHON) $(OWN_PROJECT)/tests/power/virus_ratio.py $(OWN_POWER)/virus $(OWN_POWER)/workload --limit $(VIRUS_RATIO_LIMIT)
