@@ -11,7 +11,8 @@ set pitch $::env(BUMP_PITCH)
 set offset $::env(BUMP_OFFSET)
 
 # The chip's bump map will set the pad size: 16 um square is assumed here.
-# Each bump feeds its net at five points 3 um apart along the strap under it.
+# Each bump feeds every M9 strap of its net under its pad, at points 3 um
+# apart along the strap.
 set pad 16.0
 set steps {-6.0 -3.0 0.0 3.0 6.0}
 
@@ -29,34 +30,40 @@ proc top_straps {net dbu} {
   return $boxes
 }
 
-proc on_strap {boxes x y} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Find the bumps whose pads lie over the core, and check that each feed point is on a strap of its net
+# Find the bumps whose pads reach over the core. A pad over the block's edge
+# feeds the straps under its part inside the core, and a bump with no strap
+# of its net under its pad stops the floorplan.
 set sources [dict create]
 set bumps [dict create]
 foreach {name first} [list VDD $offset VSS [expr {2.0 * $offset}]] {
   set boxes [top_straps [$block findNet $name] $dbu]
-  for {set x $first} {$x + $pad / 2.0 <= $core_right} {set x [expr {$x + $pitch}]} {
-    for {set y $first} {$y + $pad / 2.0 <= $core_top} {set y [expr {$y + $pitch}]} {
-      if {$x - $pad / 2.0 < $core_left || $y - $pad / 2.0 < $core_bottom} {
+  for {set x [expr {$first - floor($first / $pitch) * $pitch}]} {$x - $pad / 2.0 < $core_right} {set x [expr {$x + $pitch}]} {
+    for {set y [expr {$first - floor($first / $pitch) * $pitch}]} {$y - $pad / 2.0 < $core_top} {set y [expr {$y + $pitch}]} {
+      if {$x + $pad / 2.0 <= $core_left || $y + $pad / 2.0 <= $core_bottom} {
+        continue
+      }
+      set points {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set strap_x [expr {($x0 + $x1) / 2.0}]
+        if {$x1 - $x0 >= $pad || abs($strap_x - $x) > ($pad - ($x1 - $x0)) / 2.0} {
+          continue
+        }
+        foreach step $steps {
+          set point_y [expr {$y + $step}]
+          if {$point_y >= $y0 && $point_y <= $y1} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
+        }
+      }
+      if {[llength $points] == 0} {
+        if {$x >= $core_left && $x <= $core_right && $y >= $core_bottom && $y <= $core_top} {
+          error [format "bumps: no M9 strap of %s under the bump at (%.3f, %.3f)" $name $x $y]
+        }
         continue
       }
       dict incr bumps $name
-      foreach step $steps {
-        set point_y [expr {$y + $step}]
-        if {![on_strap $boxes $x $point_y]} {
-          error [format "bumps: no M9 strap of %s under (%.3f, %.3f)" $name $x $point_y]
-        }
-        dict lappend sources $name [format {["M9", %.3f, %.3f]} $x $point_y]
-      }
+      dict lappend sources $name {*}[lsort -unique $points]
     }
   }
 }

@@ -14,18 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top straps under the bumps
 # VDD bumps stand at (25 + 50i, 25 + 50j) um from the die origin and VSS
-# bumps 25 um further in x and y. With one M9 strap of a net every 10 um,
-# and those of the other net halfway between, every bump of either array is
-# centred on a strap of its own net, because 50 um is a whole number of
-# strap pitches and 25 um is an odd number of half pitches. M8 repeats the
-# pattern in y.
+# bumps 25 um further in x and y. The M9 straps of each net repeat every
+# 50/9 um, with those of the other net halfway between, so that 50 um is a
+# whole number of pitches and 25 um an odd number of half pitches: every
+# bump of either array is centred on a strap of its own net, and its 16 um
+# pad covers three of them. M8 repeats the pattern in y. The pitch is the
+# tightest that keeps the 1 um spacing of wide metal between the nets.
 set bump_offset $::env(BUMP_OFFSET)
-set strap_pitch 10.0
+set strap_pitch [expr {50.0 / 9.0}]
 set top_width 1.6
 
-# Offset of the first VDD strap's edge from the core edge
-proc strap_offset {bump core_edge pitch width} {
-  set offset [expr {fmod($bump - $core_edge - $width / 2.0, $pitch)}]
+# Offset of the first VDD strap's centre from the core edge
+proc strap_offset {bump core_edge pitch} {
+  set offset [expr {fmod($bump - $core_edge, $pitch)}]
   expr {$offset < 0 ? $offset + $pitch : $offset}
 }
 
@@ -37,9 +38,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $strap_pitch \
-  -offset [strap_offset $bump_offset $core_bottom $strap_pitch $top_width] -starts_with POWER
+  -offset [strap_offset $bump_offset $core_bottom $strap_pitch] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $strap_pitch \
-  -offset [strap_offset $bump_offset $core_left $strap_pitch $top_width] -starts_with POWER
+  -offset [strap_offset $bump_offset $core_left $strap_pitch] -starts_with POWER
 
 # Vias between the layers
 # The default cut arrays break via spacing above M6: V6 cuts go at 0.078 um
