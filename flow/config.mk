@@ -29,6 +29,11 @@ export OUTLINE_UTILIZATION  = 62
 export OUTLINE_ASPECT_RATIO = 1.25
 export OUTLINE_TOLERANCE    = 1.5
 
+# Outline frozen at RTL freeze: a core of 822 rows of 5158 sites, 278.532 x
+# 221.940 um, in a die of 282.852 x 226.260 um
+export FROZEN_CORE_ROWS  = 822
+export FROZEN_CORE_SITES = 5158
+
 # Floorplan
 # Cells grow by about 1% from the synthesized netlist with scan flip-flops to
 # detailed placement (port buffers, the scan enable tree and repair), now that

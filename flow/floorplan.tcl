@@ -65,6 +65,18 @@ set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 
+# The outline is frozen: keep its rows and sites, and report what the netlist alone would ask for
+if {[info exists ::env(FROZEN_CORE_ROWS)]} {
+  puts [format "Floorplan: the netlist asks for %d rows of %d sites, the frozen outline has %d of %d" \
+    $rows $sites $::env(FROZEN_CORE_ROWS) $::env(FROZEN_CORE_SITES)]
+  set rows $::env(FROZEN_CORE_ROWS)
+  set sites $::env(FROZEN_CORE_SITES)
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $margin}]
+  set core_width [expr {$sites * $site_width}]
+  set die_width [expr {$core_width + 2.0 * $margin}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
