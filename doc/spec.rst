@@ -214,22 +214,33 @@ Derived sizes and margins
 Outline
 ~~~~~~~
 
-The outline is computed by the floorplan script from the synthesized netlist, so that the placed utilization (cells, taps and macros over the core) is 62% at an aspect of 1.25:1. For the four-lane netlist:
+The outline is computed by the floorplan script from the synthesized netlist, so that the utilization after detailed placement (cells, taps and macros over the core) is 62% at a die aspect of 1.25:1. Cells grow by about 1% from the synthesized netlist with scan flip-flops to detailed placement, so 2% is set aside for it. For the four-lane netlist:
 
-=================================================  ======
-Item                                               um2
-=================================================  ======
-Standard cells after synthesis                     11,805
-Scan flops in place of plain flops (13,698 flops)  999
-Timing and design-rule repair, 10%                 1,280
-Tap cells                                          172
-14 x fakeram_256x128 at 16.72 x 84 um              19,662
-8 x fakeram_256x64 at 16.72 x 42 um                5,618
-Total                                              39,536
-Core at 62%                                        63,768
-=================================================  ======
+===================================================  ======
+Item                                                 um2
+===================================================  ======
+Standard cells after synthesis                       11,631
+Scan flip-flops in place of plain ones (13,737)      1,001
+Timing and design-rule repair, 2%                    233
+Tap cells                                            167
+14 x fakeram_256x128 at 16.72 x 84 um                19,662
+8 x fakeram_256x64 at 16.72 x 42 um                  5,618
+Total                                                38,312
+Core at 62%                                          61,817
+===================================================  ======
 
-The core is 282.6 x 225.2 um (1.25:1), and the die adds a margin of 2.16 um a side for rows, sites and the M4 track grid. The outline is frozen at RTL freeze.
+The die adds a margin of 2.16 um a side to the core for rows, sites and the M4 track grid.
+
+The outline is frozen at RTL freeze. It is a goal on the die area for the rest of the design's life:
+
+=======  ==============================  ==========
+Outline  Size                            Area
+=======  ==============================  ==========
+Die      282.852 x 226.260 um, 1.25:1    63,998 um2
+Core     278.532 x 221.940 um, 822 rows  61,817 um2
+=======  ==============================  ==========
+
+The clock trees, hold buffers and repair after detailed placement take the routed utilization to about 63%.
 
 Read path
 ~~~~~~~~~
@@ -263,4 +274,13 @@ The insertion delay is at most 380 ps on ``clk`` and 450 ps on ``axi_clk``, and 
 IR drop
 ~~~~~~~
 
-The requirement allows 3% static drop a rail at 1.2 times the power-virus power. Drop is linear in current, so the limit at the virus power itself is 3% / 1.2 = 2.5%, 15.75 mV of the 0.63 V supply. The SRAMs are taken at their estimated 2.0 mW (256x128) and 1.2 mW (256x64) each at full rate, 37.6 mW at four lanes, and sign-off reads views of the macros without power groups, so that no other macro power is added. The bumps stand at a 50 um pitch a rail, each rail's array offset by 25 um from the other's, and feed the M9 straps.
+The requirement allows 3% static drop a rail at 1.2 times the power-virus power. Drop is linear in current, so the limit at the virus power itself is 3% / 1.2 = 2.5% of the supply. The SRAMs are taken at their estimated 2.0 mW (256x128) and 1.2 mW (256x64) each at full rate, 37.6 mW at four lanes, and sign-off reads views of the macros without power groups, so that no other macro power is added.
+
+The grid has M1 and M2 rails, M5 straps every 5.4 um that also catch the SRAMs' M4 supply pins, M6 straps every 5.4 um and M7 straps every 10.8 um, each a pair of VDD and VSS. M8 and M9 carry power only, in straps 1.6 um wide that repeat every 50/9 um (5.556 um) a net. The bumps stand at a 50 um pitch a rail, each rail's array offset by 25 um from the other's. Because 50 um is nine pitches and 25 um an odd number of half pitches, every bump is centred on an M9 strap of its own net, and its pad, taken as 16 um square until the chip's bump map sets it, covers three of them. Sign-off feeds each net on every strap under each pad, at five points 3 um apart. The bump arrays continue past the block's edges, so a pad that reaches over the core feeds the straps under its part inside the core. Such pads are shared with the neighbouring blocks, and the chip's bump map must place them where this grid expects them.
+
+The first grid had M8 and M9 straps every 10 um a net, fed each bump on the one strap under its centre and left out the pads that reached past the core. It dropped 3.65% on VDD and 2.79% on VSS at the virus power, worst at the east edge over lanes 2 and 3, 57 um from the nearest VDD bump. With the resistance of each group of layers set near zero in turn on that layout, and the edge pads added, M8 and M9 held about half of the remaining drop and M7 little of it. The fix therefore makes M8 and M9 denser over the whole block and adds the edge pads. Local M7 straps over the lanes were not added, because they would take tracks from the broadcast and the lanes' own routing for a small gain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b1fe3ab``, the last change to ``rtl/``, with ``LANES`` = 4 and 22 SRAMs. The throughput goal for the frozen count is ``ceil(64 / LANES) * 512 + 108`` = 8,300 cycles of ``cu64_cycles`` (review finding R7), the goal set for four lanes, and the outline above is frozen with the RTL. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/`` with that reason.
