@@ -53,13 +53,16 @@ signoff: gds clock-report routed-check equiv
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
-# IR-drop maps of both rails from the last sign-off run
+# IR-drop maps of both rails from the last sign-off run, on the scale of the
+# first maps. IR_MAPS names them: before (the first grid) or after (the fix).
+IR_MAPS ?= after
+
 ir-maps:
 	mkdir -p $(BUILD)/ir
 	python3 flow/ir_map.py $(BUILD)/signoff/gpm_array/ir/VDD.voltage.csv $(BUILD)/ir/VDD.ppm --supply 0.7 --scale-mv 25
 	python3 flow/ir_map.py $(BUILD)/signoff/gpm_array/ir/VSS.voltage.csv $(BUILD)/ir/VSS.ppm --supply 0 --scale-mv 25
-	convert $(BUILD)/ir/VDD.ppm -scale 200% doc/images/ir_before_vdd.png
-	convert $(BUILD)/ir/VSS.ppm -scale 200% doc/images/ir_before_vss.png
+	convert $(BUILD)/ir/VDD.ppm -scale 200% doc/images/ir_$(IR_MAPS)_vdd.png
+	convert $(BUILD)/ir/VSS.ppm -scale 200% doc/images/ir_$(IR_MAPS)_vss.png
 
 clean:
 	rm -rf $(BUILD)/*
