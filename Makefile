@@ -48,10 +48,14 @@ ci: test-model test-views bench signoff-function place check-placed signoff-earl
 picture: placed-image
 	convert $(BUILD)/pnr/placed.png -resize 480x doc/images/placed.png
 
-# The whole sign-off: the command on the routed level and the project's own checks
+# The whole sign-off: the command on the routed level and the project's own
+# checks. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff: gds clock-report routed-check equiv
 	$(MAKE) own-checks
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # IR-drop maps of both rails from the last sign-off run, on the scale of the
 # first maps. IR_MAPS names them: before (the first grid) or after (the fix).
