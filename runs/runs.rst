@@ -21,4 +21,8 @@ route_06_port_buffers.rst                      ECO and GDS     -54.5  n/a       
 signoff_01_first_full_runs.rst, run 01         full sign-off   +10.8  0         +7.2  0                        0    13,549 (cells)  86ba5cc
 signoff_01_first_full_runs.rst, run 02         full sign-off   -54.0  -3.824    +8.8  0                        0    13,483 (cells)  49f16f2
 route_07_result_port.rst                       ECO and GDS     +17.4  0         +6.9  0                        0    n/a             1053510
+signoff_02_pass.rst, run 03                    full sign-off   +17.1  0         +6.8  0                        0    13,583 (cells)  1053510
+virus_ratio_01.rst                             virus ratio     n/a    n/a       n/a   n/a                      n/a  n/a             2d5077e
+ir_01_top_straps.rst                           IR drop         +16.7  0         +6.1  0                        0    n/a             working tree, before 9c765c0
+signoff_02_pass.rst, run 05                    full sign-off   +19.3  0         +6.9  0                        0    13,565 (cells)  bfea2d5
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================

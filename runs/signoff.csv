@@ -3,16 +3,16 @@ gpm_array,bench_cu64_cycles,8217
 gpm_array,bench_cu64_interval_cycles,11270
 gpm_array,bench_virus_end_ns,12358.9
 gpm_array,bench_virus_start_ns,737.715
-gpm_array,cell_area_um2,13583.1
+gpm_array,cell_area_um2,13564.6
 gpm_array,core_area_um2,61817.4
 gpm_array,die_area_um2,63998.1
 gpm_array,excepted_endpoints,8
 gpm_array,exceptions,9
-gpm_array,hold_slack_ns,0.006833
+gpm_array,hold_slack_ns,0.00692
 gpm_array,max_delays_ns,0.709
 gpm_array,period_ns,0.709
-gpm_array,power_mw,130.739
-gpm_array,setup_slack_ns,0.01705
+gpm_array,power_mw,130.766
+gpm_array,setup_slack_ns,0.019265
 gpm_array,synth_cells,78275
 gpm_array,timed_endpoints,59640
-gpm_array,wire_length_um,736478
+gpm_array,wire_length_um,743521
