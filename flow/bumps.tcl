@@ -37,8 +37,9 @@ set sources [dict create]
 set bumps [dict create]
 foreach {name first} [list VDD $offset VSS [expr {2.0 * $offset}]] {
   set boxes [top_straps [$block findNet $name] $dbu]
-  for {set x [expr {$first - floor($first / $pitch) * $pitch}]} {$x - $pad / 2.0 < $core_right} {set x [expr {$x + $pitch}]} {
-    for {set y [expr {$first - floor($first / $pitch) * $pitch}]} {$y - $pad / 2.0 < $core_top} {set y [expr {$y + $pitch}]} {
+  set start [expr {$first - floor($first / $pitch) * $pitch}]
+  for {set x $start} {$x - $pad / 2.0 < $core_right} {set x [expr {$x + $pitch}]} {
+    for {set y $start} {$y - $pad / 2.0 < $core_top} {set y [expr {$y + $pitch}]} {
       if {$x + $pad / 2.0 <= $core_left || $y + $pad / 2.0 <= $core_bottom} {
         continue
       }

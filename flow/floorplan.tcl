@@ -59,11 +59,7 @@ set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect
 
 # Snap the core to whole rows and the die width to whole sites
 set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
+set sites [expr {round(($aspect * ($rows * $row_height + 2.0 * $margin) - 2.0 * $margin) / $site_width)}]
 
 # The outline is frozen: keep its rows and sites, and report what the netlist alone would ask for
 if {[info exists ::env(FROZEN_CORE_ROWS)]} {
@@ -71,11 +67,11 @@ if {[info exists ::env(FROZEN_CORE_ROWS)]} {
     $rows $sites $::env(FROZEN_CORE_ROWS) $::env(FROZEN_CORE_SITES)]
   set rows $::env(FROZEN_CORE_ROWS)
   set sites $::env(FROZEN_CORE_SITES)
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2.0 * $margin}]
-  set core_width [expr {$sites * $site_width}]
-  set die_width [expr {$core_width + 2.0 * $margin}]
 }
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2.0 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

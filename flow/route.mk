@@ -43,7 +43,7 @@ export PRE_FILLCELL_TCL  = $(FLOW_DIR)/eco.tcl
 export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/gpm_array_shift.sdc
 
 # The flow clears the repair margins before this stage, so the ECO takes
-# its own. Setup needs none on extracted wires.
-# Rerouting after repair moved the worst path by about a picosecond, so repair with a margin
+# its own. Rerouting after repair moved the worst path by about a
+# picosecond, so setup is repaired with a margin too.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)

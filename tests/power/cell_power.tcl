@@ -1,12 +1,12 @@
 # Standard-cell power of an activity window
 
-# Typical libraries, the final design with its parasitics, and the
+# Typical libraries, the simulated design with its parasitics, and the
 # functional constraints with the tree built
 foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(POWER_DB)
+read_spef $::env(POWER_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 set_cmd_units -time ns
