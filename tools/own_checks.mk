@@ -141,6 +141,7 @@ virus-ratio: $(OWN_NETLIST_RULE) $(OWN_MODEL_COPIES)
 	  $(PYTHON) $(OWN_PROJECT)/tests/power/saif_activity.py $(OWN_POWER)/$$test.saif $(OWN_POWER)/$$test.activity \
 	    --scope power_window/bench/dut --from-ns $$from --to-ns $$to || exit 1; \
 	  $(PNR_ROUTE_RUN) RUN_SCRIPT=$(OWN_PROJECT)/tests/power/cell_power.tcl RUN_LOG_NAME_STEM=cell_power_$$test \
+	    POWER_DB=$(DB) POWER_SPEF=$(basename $(DB)).spef \
 	    POWER_SDC=$(OWN_PROJECT)/constraints/gpm_array_func.sdc POWER_ACTIVITY=$(OWN_POWER)/$$test.activity \
 	    POWER_OUT=$(OWN_POWER)/$$test > $(OWN_POWER)/$$test.power.log 2>&1 || \
 	    { tail -20 $(OWN_POWER)/$$test.power.log; echo "virus-ratio: FAIL, no power for $$test"; exit 1; }; \
