@@ -114,3 +114,9 @@ macro_mw.fakeram_256x64 = 1.2
 [[goal]]
 figure = "bench_cu64_cycles"
 max = 8300
+
+# Outline frozen with the RTL: die 282.852 x 226.260 um, 1.25:1 at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 63990
+max = 64000
