@@ -6,9 +6,15 @@ create_clock -name clk -period 709 [get_ports clk]
 # AXI4-Lite clock, divided by two at the chip top, rising with every other clk edge
 create_clock -name axi_clk -period 1418 [get_ports s_axi_aclk]
 
+# Neighbour clocks at their own tree latency, for the port timing script alone
+if {[info exists ::neighbour_latency]} {
+  create_clock -name clk_neighbour -period 709
+  create_clock -name axi_clk_neighbour -period 1418
+}
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+  set_propagated_clock [get_clocks {clk axi_clk}]
 }
 
 # Clock margins
@@ -43,6 +49,15 @@ set_disable_timing -from A1 -to Y [get_cells u_axi_clock_mux.u_mux]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival axi_clk]
+
+# The port timing script counts the budgets from the neighbours' clocks
+# instead, which launch and capture at the latency that their trees are built to.
+if {[info exists ::neighbour_latency]} {
+  set_clock_latency -source [dict get $::neighbour_latency clk] [get_clocks clk_neighbour]
+  set_clock_latency -source [dict get $::neighbour_latency axi_clk] [get_clocks axi_clk_neighbour]
+  set core_clock {-clock clk_neighbour}
+  set axi_clock {-clock axi_clk_neighbour}
+}
 
 # West: predictions and source
 set west_inputs [get_ports {pred_valid pred_data[*] src_valid src_data[*]}]

@@ -171,6 +171,8 @@ Clocks and resets
 
 The core clock ``clk`` is 709 ps. The AXI clock ``s_axi_aclk`` (SDC clock ``axi_clk``) is 1418 ps, divided by two from the core clock at the chip top, with each of its rising edges aligned with every other ``clk`` rising edge. The two clocks are synchronous, so paths between them are timed as ordinary paths and carry no synchronizers. A core-domain path into the AXI domain has one core period, and an AXI-domain path into the core domain has one core period.
 
+The chip's divider and the two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. Every path between the clocks meets setup and hold at every corner for any offset of the rising edge of ``s_axi_aclk`` at its port from 30 ps before to 30 ps after the ``clk`` edge that it is aligned with. The chip must hold the offset inside that window, which is published with the block's timing views. Hold at the fast corner bounds it on both sides, on scan paths between the two domains (30.2 ps of lead and 31.0 ps of lag on the routed layout), while setup leaves at least 96 ps at the slow corner. In shift mode the AXI domain is clocked from ``clk``, so the offset does not apply there.
+
 Event counters and error bits run in the core domain, because a one-cycle core event can fall between two AXI edges. ``gpm_regs`` reads them over the synchronous paths. The AXI-domain ``CTRL`` clear and ``ERR_STATUS`` clear are held for one AXI cycle, so the core domain sees each in two consecutive core cycles.
 
 Each domain has a reset synchronizer of two flip-flops (``gpm_reset_sync``). Both assertion and release are synchronized, so every output to a running neighbor changes only from a clock edge. The second flip-flop's output is the domain's reset. It gates every ready and valid output of the domain low from the edge at which it rises, and every register of the domain takes it as a synchronous reset at the next edge, one cycle after the ports have closed. It also forces every clock gate of its domain open, so that registers behind stopped clocks are cleared too. The interface document gives the outcome at the ports and the minimum reset length.
@@ -195,6 +197,8 @@ test and reset       355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk
 ===================  ==========================================================================
 
 The neighbors launch and capture at their own tree's latency, which they build to the 380 ps cap. A port budget that counts from this block's mean arrival is therefore right only if the block's port registers are clocked at that latency too. The port registers of ``clk`` have a target arrival of 365 ps at the slow corner, with a tolerance of +15 ps and -25 ps, and those of ``axi_clk`` a target of 380 ps with the same tolerance against a 450 ps cap. Both neighbors use the same kit and corners, so the arrival scales alike at the typical and fast corners: there the target is the slow-corner target scaled by the ratio of the tree's mean arrival at that corner to its mean arrival at the slow corner, with the same tolerance. The target is published to the chip integrator with the block's timing views, and a project script measures the mean arrival at the port registers on the routed database at every corner and fails outside the tolerance.
+
+Because the budgets count from the mean arrival, a port path can still miss in the chip by the difference between that mean and the neighbours' latency. A second project script therefore times every port path of ``func`` on the routed database with the neighbours' clocks at their own latency, 380 ps at the slow corner and scaled like the target at the typical and fast corners, with ``s_axi_aclk`` at both ends of its window. It fails on negative setup or hold slack.
 
 Floorplan
 ~~~~~~~~~

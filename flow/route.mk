@@ -29,6 +29,10 @@ export CLOCK_SKEW_LIMIT    = 60
 export CLOCK_ROUTE_RESERVE = 10
 export CLOCK_DELAY_CELLS   = $(foreach size,2 4 6f,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT_TAG))
 
+# Latency of both neighbours' trees at the slow corner (ps), which their
+# port registers launch and capture at
+export NEIGHBOUR_LATENCY = clk 380 axi_clk 380
+
 # Timing repair (ps). The fakeram inputs need 50 ps of hold at every corner,
 # which the hold repair pays for in buffers.
 export SETUP_SLACK_MARGIN = 10
