@@ -42,7 +42,7 @@ routed-check: clock-report
 	python3 flow/routed_check.py
 
 # The checks of every landing
-ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check equiv
+ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing equiv
 
 # Small layout picture for the README, from the placed design
 picture: placed-image
@@ -53,7 +53,7 @@ picture: placed-image
 # moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds clock-report routed-check equiv
+signoff: gds clock-report routed-check port-timing equiv
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
