@@ -26,7 +26,7 @@ PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
 
 .PHONY: pnr-stamps floorplan place placed-image placed-timing scan-swap-proof clean-pnr \
-        cts global-route route eco final gds clock-report
+        cts global-route route eco final gds clock-report port-timing
 
 # Inputs of each stage beyond the stage before it. The flow tracks neither
 # settings nor hooks, and make goes by dates, so each stage keeps a stamp with
@@ -189,6 +189,32 @@ clock-report: final
 	done; \
 	cat $(PNR_CLOCK_REPORT)/*.txt; \
 	if [ $$status -ne 0 ]; then echo "clock-report: FAIL"; else echo "clock-report: PASS"; fi; \
+	exit $$status
+
+# Every port path of func, and the paths between the clocks, timed with the
+# neighbours' clocks at their tree latency and s_axi_aclk at both ends of its
+# published window, at each corner. PORT_TIMING_LATENCY_SHIFT moves the
+# neighbours, and PORT_TIMING_EXTRA_OFFSETS adds offsets to time.
+PNR_PORT_TIMING := $(PNR_WORK)/port_timing
+PORT_TIMING_LATENCY_SHIFT ?= 0
+PORT_TIMING_EXTRA_OFFSETS ?=
+
+port-timing: clock-report
+	rm -rf $(PNR_PORT_TIMING)
+	mkdir -p $(PNR_PORT_TIMING)
+	status=0; \
+	for corner in slow typical fast; do \
+	  $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/port_timing.tcl \
+	    RUN_LOG_NAME_STEM=port_timing_$$corner \
+	    PORT_TIMING_CORNER=$$corner PORT_TIMING_DIR=$(PNR_PORT_TIMING) \
+	    PORT_TIMING_SDC=$(PNR_PROJECT)/constraints/gpm_array_func.sdc \
+	    PORT_TIMING_OFFSETS=$(PNR_PROJECT)/flow/clock_offset.tcl \
+	    PORT_TIMING_CLOCK_REPORT=$(PNR_CLOCK_REPORT) \
+	    PORT_TIMING_LATENCY_SHIFT='$(PORT_TIMING_LATENCY_SHIFT)' \
+	    PORT_TIMING_EXTRA_OFFSETS='$(PORT_TIMING_EXTRA_OFFSETS)' > $(PNR_PORT_TIMING)/$$corner.log 2>&1 || status=1; \
+	  grep '^Port timing:' $(PNR_PORT_TIMING)/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "port-timing: FAIL"; else echo "port-timing: PASS"; fi; \
 	exit $$status
 
 clean-pnr:
