@@ -113,3 +113,53 @@ The first placement showed that the plan's floorplan did not fit its outline, so
      - high
      - The result pins stand on the north edge over the bank array, and the result buffer's registers are drawn into the strip under them (specification, "Floorplan").
      - Route runs 06 and 07, the routed check in CI (slack at every corner and mode), and the full sign-off run.
+
+Review of the signed-off layout
+-------------------------------
+
+A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) raised the cases below. The fix column says what was done, and the last column the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The port registers arrive at 362 to 365 ps at SS and the budgets count from that mean, while both neighbours launch and capture at 380 ps. A west input path that uses its whole inside budget has 15 to 18 ps less in the chip than sign-off gave it, and the tolerance of +15/-25 ps allows up to 40 ps.
+     - high
+     - Fixed. The port timing script times every port path of ``func`` on the routed database at SS, TT and FF with virtual neighbour clocks at 380 ps (scaled at TT and FF like the target) and fails on negative slack. No path failed, so no path or arrival was changed: the worst is ``res_ready`` into the result buffer with 26.9 ps of setup at SS.
+     - ``make port-timing``, in ``make signoff`` and CI, and "Port timing 01" in the run records, which shows it failing with the neighbours 35 ps late.
+   * - C2
+     - The paths between ``clk`` and ``axi_clk`` were timed with both clocks rising together at the ports, but the chip's divider and trees set the offset of ``s_axi_aclk`` and no tolerance was published. A lag of a few ps could break a crossing path with little hold slack at FF.
+     - high
+     - Fixed. The crossing paths allow 30.2 ps of lead and 31.0 ps of lag, both bound by hold at FF on scan connections between the domains. The specification's clocking section publishes 30 ps each way, which needs no hold buffer. In shift mode the AXI domain runs on ``clk``.
+     - ``make port-timing`` at both ends of the window (``flow/clock_offset.tcl``), failing on negative slack or on a window wider than the paths give, shown failing at 35 ps in "Port timing 01".
+   * - C3
+     - Three mutants survive: bit 1 of an ``or`` in the logic of ``u_sequencer.cu_load_started_q``, ``write_valid`` stuck at 1 under reset in the weight generator, and a lane's clock-gate enable ``row_valid & active`` stuck at 1.
+     - medium
+     - [[C3]]
+     - [[C3 covered]]
+   * - C4
+     - The second review's case S2 (a core reset after a weight slice has finished its next mask and closed its gate) is reached only by resets that usually land there.
+     - medium
+     - [[C4]]
+     - [[C4 covered]]
+   * - C5
+     - The IR figures count the pads over the block's edges, shared with the neighbours, and assume that the block's origin stands on a VSS bump site of the 50 um grid with the VDD array 25 um off. Nothing outside the block guarantees either.
+     - medium
+     - Stated as requirements on the chip in the specification's IR section and the integration notes. Without the edge pads the drop at the virus power is 2.26% on VDD and 1.80% on VSS, under the 2.5% limit, so the edge pads are not required. No design change.
+     - "IR 02" in the run records (the sign-off command's power and IR checks on a scratch configuration without the edge bumps).
+   * - C6
+     - No record says which classes of path hold the worst setup and hold slack after routing, or what limits them.
+     - medium
+     - [[C6]]
+     - [[C6 covered]]
+   * - C7
+     - The DRC deck ran on 134 of the die's 667 windows.
+     - low
+     - [[C7]]
+     - [[C7 covered]]

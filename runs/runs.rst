@@ -25,4 +25,6 @@ signoff_02_pass.rst, run 03                    full sign-off   +17.1  0         
 virus_ratio_01.rst                             virus ratio     n/a    n/a       n/a   n/a                      n/a  n/a             2d5077e
 ir_01_top_straps.rst                           IR drop         +16.7  0         +6.1  0                        0    n/a             working tree, before 9c765c0
 signoff_02_pass.rst, run 05                    full sign-off   +19.3  0         +6.9  0                        0    13,565 (cells)  bfea2d5
+port_timing_01.rst                             port timing     +19.3  0         +6.9  n/a                      n/a  n/a             6b7bb58
+ir_02_without_edge_pads.rst                    IR drop         n/a    n/a       n/a   n/a                      n/a  n/a             6b7bb58
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================

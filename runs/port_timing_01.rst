@@ -1,0 +1,72 @@
+Port timing 01: the neighbours' latency and the AXI clock window
+================================================================
+
+Sign-off times the port budgets from the block's own mean arrival at its port registers, 362.2 ps on ``clk`` and 381.3 ps on ``axi_clk`` at the slow corner on the signed-off layout. Both neighbours launch and capture at the 380 ps that their trees are built to, so an input path has 17.8 ps less on ``clk`` in the chip than sign-off gave it, and an output path 17.8 ps less hold. The paths between ``clk`` and ``axi_clk`` were timed with both clocks rising together at the ports, and no tolerance for the offset of ``s_axi_aclk`` was derived.
+
+``make port-timing`` (``flow/port_timing.tcl``, one corner a session) now times every port path of ``func`` on the routed database and its extracted parasitics. The functional constraints are read with two virtual neighbour clocks whose source latency is 380 ps at the slow corner, scaled at the typical and fast corners by the ratio of the tree's mean arrival (from the clock report) to its slow-corner mean. The budgets are unchanged. The same session times the paths between the clocks with ``s_axi_aclk`` moved by the lead and the lag of its published window (``flow/clock_offset.tcl``), the AXI neighbour moving with it, and fails on negative slack or on a window wider than the crossing paths give.
+
+The layout was built from commit ``6b7bb58``, whose scripts and RTL are those of the signed-off layout of ``bfea2d5``.
+
+Ports against the neighbours
+----------------------------
+
+Worst slack of each group in ps, at offset 0:
+
+==============  ========  =======  ========  =======  ========  =======
+Group           Setup SS  Hold SS  Setup TT  Hold TT  Setup FF  Hold FF
+==============  ========  =======  ========  =======  ========  =======
+west inputs     30.6      109.7    134.3     71.9     191.5     49.8
+west outputs    89.8      133.2    162.6     97.8     201.4     77.8
+job inputs      54.6      104.9    165.3     71.1     221.4     53.5
+job outputs     128.3     163.1    191.6     122.7    227.3     97.1
+result inputs   26.9      111.0    116.3     76.2     163.2     60.2
+result outputs  71.9      100.2    148.8     65.7     182.9     44.8
+AXI inputs      96.3      129.6    223.7     83.8     263.2     55.9
+AXI outputs     255.2     123.0    400.7     78.2     483.0     52.8
+test inputs     54.4      95.6     145.5     64.2     193.3     45.0
+reset inputs    127.8     n/a      201.2     n/a      243.1     n/a
+==============  ========  =======  ========  =======  ========  =======
+
+The scan outputs have no path in ``func``, because ``test_mode`` gates them low, and the reset inputs have no hold check, because their synchronizers take an edge at any time. The script prints both as NONE with that reason. The worst port path is ``res_ready`` into the result buffer at the slow corner:
+
+.. code-block:: text
+
+   Port timing: PASS slow offset +0 ps, result inputs setup slack 26.9 ps, res_ready to u_rank.beat_q[29]$_SDFFE_PP0P_/D
+   Port timing: PASS slow offset +0 ps, west inputs setup slack 30.6 ps, pred_data[117] to u_buffers.pred_write_q$_SDFF_PP0_/D
+
+No port path fails, so neither a path nor the port-register arrival was changed.
+
+Window of s_axi_aclk
+--------------------
+
+A lag of ``s_axi_aclk`` takes setup slack from the paths into ``clk`` and hold slack from the paths into ``axi_clk``, and a lead does the reverse. The two trees share no cell, so the slack moves one for one with the offset. At offset 0:
+
+==================  ===========  ==========  ==========  ==========
+Paths               Setup at SS  Hold at SS  Hold at TT  Hold at FF
+==================  ===========  ==========  ==========  ==========
+clk to axi_clk      96.1         70.8        47.5        31.0
+axi_clk to clk      132.9        84.3        51.9        30.2
+==================  ===========  ==========  ==========  ==========
+
+Hold at the fast corner bounds both sides: the paths allow 30.2 ps of lead and 31.0 ps of lag. Both worst hold paths are scan connections between the domains (``u_regs.rdata_q[13]`` to the scan input of ``g_lane[0].u_lane/cost_q[19]``, ``u_rank.beat_q[17]`` to that of ``u_regs.aw_addr_q[1]``), which the functional constraints time with ``scan_en`` held low. The window is published as 30 ps each way in the specification's clocking section, above the 20 ps that a chip tree can hold, so no hold buffer was added. In shift mode the AXI domain runs on ``clk`` and the offset does not apply.
+
+Seen to fail
+------------
+
+With the neighbours 35 ps late (``make port-timing PORT_TIMING_LATENCY_SHIFT=35``) and offsets of 35 ps each way added (``PORT_TIMING_EXTRA_OFFSETS='-35 35'``), the script failed at the slow and fast corners:
+
+.. code-block:: text
+
+   Port timing: FAIL slow offset +0 ps, west inputs setup slack -4.4 ps, pred_data[117] to u_buffers.pred_write_q$_SDFF_PP0_/D
+   Port timing: FAIL slow offset +0 ps, result inputs setup slack -8.1 ps, res_ready to u_rank.beat_q[29]$_SDFFE_PP0P_/D
+   Port timing: slow FAIL, 10 checks missed
+   Port timing: FAIL fast offset -35 ps, axi_clk to clk hold slack -4.8 ps, u_regs.rdata_q[13]$_SDFFE_PP0P_/QN to g_lane[0].u_lane/cost_q[19]$_DFFE_PP_/SI
+   Port timing: FAIL fast offset +35 ps, clk to axi_clk hold slack -4.0 ps, u_rank.beat_q[17]$_SDFFE_PP0P_/QN to u_regs.aw_addr_q[1]$_SDFFE_PP0P_/SI
+   Port timing: fast FAIL, 2 checks missed
+
+A published lead of 35 ps failed at the fast corner with ``Port timing: FAIL, fast: the published window is wider than the paths give``.
+
+Not checked
+-----------
+
+The shift mode's ports are not timed against the neighbours, since a tester drives them with 3 ns budgets. The neighbours' latency at the typical and fast corners is taken to scale like this block's tree, as the specification states; it is not measured on a neighbour.
