@@ -51,10 +51,14 @@ set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival axi_clk]
 
 # The port timing script counts the budgets from the neighbours' clocks
-# instead, which launch and capture at the latency that their trees are built to.
+# instead, which launch and capture at the latency that their trees are built
+# to. It gives each latency early and late, with on-chip variation.
 if {[info exists ::neighbour_latency]} {
-  set_clock_latency -source [dict get $::neighbour_latency clk] [get_clocks clk_neighbour]
-  set_clock_latency -source [dict get $::neighbour_latency axi_clk] [get_clocks axi_clk_neighbour]
+  foreach {clock neighbour} {clk clk_neighbour axi_clk axi_clk_neighbour} {
+    lassign [dict get $::neighbour_latency $clock] early late
+    set_clock_latency -source -early $early [get_clocks $neighbour]
+    set_clock_latency -source -late $late [get_clocks $neighbour]
+  }
   set core_clock {-clock clk_neighbour}
   set axi_clock {-clock axi_clk_neighbour}
 }

@@ -131,7 +131,7 @@ A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) r
    * - C1
      - The port registers arrive at 362 to 365 ps at SS and the budgets count from that mean, while both neighbours launch and capture at 380 ps. A west input path that uses its whole inside budget has 15 to 18 ps less in the chip than sign-off gave it, and the tolerance of +15/-25 ps allows up to 40 ps.
      - high
-     - Fixed. The port timing script times every port path of ``func`` on the routed database at SS, TT and FF with virtual neighbour clocks at 380 ps (scaled at TT and FF like the target) and fails on negative slack. No path failed, so no path or arrival was changed: the worst is ``res_ready`` into the result buffer with 26.9 ps of setup at SS.
+     - Fixed. The port timing script times every port path of ``func`` on the routed database at SS, TT and FF with virtual neighbour clocks at 380 ps (scaled at TT and FF like the target, with 5% on-chip variation early and late) and fails on negative slack. No path failed, so no path or arrival was changed: the worst is ``res_ready`` into the result buffer with 7.9 ps of setup at SS.
      - ``make port-timing``, in ``make signoff`` and CI, and "Port timing 01" in the run records, which shows it failing with the neighbours 35 ps late.
    * - C2
      - The paths between ``clk`` and ``axi_clk`` were timed with both clocks rising together at the ports, but the chip's divider and trees set the offset of ``s_axi_aclk`` and no tolerance was published. A lag of a few ps could break a crossing path with little hold slack at FF.

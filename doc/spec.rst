@@ -198,7 +198,7 @@ test and reset       355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk
 
 The neighbors launch and capture at their own tree's latency, which they build to the 380 ps cap. A port budget that counts from this block's mean arrival is therefore right only if the block's port registers are clocked at that latency too. The port registers of ``clk`` have a target arrival of 365 ps at the slow corner, with a tolerance of +15 ps and -25 ps, and those of ``axi_clk`` a target of 380 ps with the same tolerance against a 450 ps cap. Both neighbors use the same kit and corners, so the arrival scales alike at the typical and fast corners: there the target is the slow-corner target scaled by the ratio of the tree's mean arrival at that corner to its mean arrival at the slow corner, with the same tolerance. The target is published to the chip integrator with the block's timing views, and a project script measures the mean arrival at the port registers on the routed database at every corner and fails outside the tolerance.
 
-Because the budgets count from the mean arrival, a port path can still miss in the chip by the difference between that mean and the neighbours' latency. A second project script therefore times every port path of ``func`` on the routed database with the neighbours' clocks at their own latency, 380 ps at the slow corner and scaled like the target at the typical and fast corners, with ``s_axi_aclk`` at both ends of its window. It fails on negative setup or hold slack.
+Because the budgets count from the mean arrival, a port path can still miss in the chip by the difference between that mean and the neighbours' latency. A second project script therefore times every port path of ``func`` on the routed database with the neighbours' clocks at their own latency, 380 ps at the slow corner and scaled like the target at the typical and fast corners, with the same 5% on-chip variation as this block's tree and with ``s_axi_aclk`` at both ends of its window. It fails on negative setup or hold slack.
 
 Floorplan
 ~~~~~~~~~

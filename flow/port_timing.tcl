@@ -37,12 +37,14 @@ proc tree_means {file_name} {
 # built of the same kit's cells (the specification, Port timing)
 set slow_means [tree_means [file join $::env(PORT_TIMING_CLOCK_REPORT) func_slow.txt]]
 set means [tree_means [file join $::env(PORT_TIMING_CLOCK_REPORT) func_$corner.txt]]
+lassign $::env(NEIGHBOUR_DERATE) early_derate late_derate
 set ::neighbour_latency {}
 foreach {tree latency} $::env(NEIGHBOUR_LATENCY) {
   set scale [expr {[dict get $means $tree] / [dict get $slow_means $tree]}]
-  dict set ::neighbour_latency $tree [expr {($latency + $::env(PORT_TIMING_LATENCY_SHIFT)) * $scale}]
-  puts [format "Port timing: neighbours of %s at %.1f ps (%.1f ps at the slow corner, scale %.4f)" \
-    $tree [dict get $::neighbour_latency $tree] [expr {$latency + $::env(PORT_TIMING_LATENCY_SHIFT)}] $scale]
+  set nominal [expr {($latency + $::env(PORT_TIMING_LATENCY_SHIFT)) * $scale}]
+  dict set ::neighbour_latency $tree [list [expr {$early_derate * $nominal}] [expr {$late_derate * $nominal}]]
+  puts [format "Port timing: neighbours of %s at %.1f ps, early %.1f ps, late %.1f ps (%.1f ps at the slow corner, scale %.4f)" \
+    $tree $nominal {*}[dict get $::neighbour_latency $tree] [expr {$latency + $::env(PORT_TIMING_LATENCY_SHIFT)}] $scale]
 }
 
 # Functional constraints with the tree built and the neighbours' clocks
@@ -90,8 +92,10 @@ set offsets [list 0 [expr {-$lead}] $lag {*}$::env(PORT_TIMING_EXTRA_OFFSETS)]
 set failures 0
 set crossing {}
 foreach offset $offsets {
+  lassign [dict get $::neighbour_latency axi_clk] early late
   set_clock_latency -source $offset [get_clocks axi_clk]
-  set_clock_latency -source [expr {[dict get $::neighbour_latency axi_clk] + $offset}] [get_clocks axi_clk_neighbour]
+  set_clock_latency -source -early [expr {$early + $offset}] [get_clocks axi_clk_neighbour]
+  set_clock_latency -source -late [expr {$late + $offset}] [get_clocks axi_clk_neighbour]
 
   # Port paths, from each input and to each output
   set groups {}

@@ -33,6 +33,10 @@ export CLOCK_DELAY_CELLS   = $(foreach size,2 4 6f,BUFx$(size)_ASAP7_75t_$(PRIMA
 # port registers launch and capture at
 export NEIGHBOUR_LATENCY = clk 380 axi_clk 380
 
+# Early and late factors on that latency, the 5% on-chip variation of the
+# constraints' derates, since the neighbours' trees are built of the same cells
+export NEIGHBOUR_DERATE = 0.95 1.05
+
 # Timing repair (ps). The fakeram inputs need 50 ps of hold at every corner,
 # which the hold repair pays for in buffers.
 export SETUP_SLACK_MARGIN = 10

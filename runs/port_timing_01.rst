@@ -3,7 +3,7 @@ Port timing 01: the neighbours' latency and the AXI clock window
 
 Sign-off times the port budgets from the block's own mean arrival at its port registers, 362.2 ps on ``clk`` and 381.3 ps on ``axi_clk`` at the slow corner on the signed-off layout. Both neighbours launch and capture at the 380 ps that their trees are built to, so an input path has 17.8 ps less on ``clk`` in the chip than sign-off gave it, and an output path 17.8 ps less hold. The paths between ``clk`` and ``axi_clk`` were timed with both clocks rising together at the ports, and no tolerance for the offset of ``s_axi_aclk`` was derived.
 
-``make port-timing`` (``flow/port_timing.tcl``, one corner a session) now times every port path of ``func`` on the routed database and its extracted parasitics. The functional constraints are read with two virtual neighbour clocks whose source latency is 380 ps at the slow corner, scaled at the typical and fast corners by the ratio of the tree's mean arrival (from the clock report) to its slow-corner mean. The budgets are unchanged. The same session times the paths between the clocks with ``s_axi_aclk`` moved by the lead and the lag of its published window (``flow/clock_offset.tcl``), the AXI neighbour moving with it, and fails on negative slack or on a window wider than the crossing paths give.
+``make port-timing`` (``flow/port_timing.tcl``, one corner a session) now times every port path of ``func`` on the routed database and its extracted parasitics. The functional constraints are read with two virtual neighbour clocks whose source latency is 380 ps at the slow corner, scaled at the typical and fast corners by the ratio of the tree's mean arrival (from the clock report) to its slow-corner mean. The neighbours' trees are built of the same cells as this block's, so their latency carries the constraints' 5% on-chip variation: 361 ps early and 399 ps late at the slow corner. The budgets are unchanged. The same session times the paths between the clocks with ``s_axi_aclk`` moved by the lead and the lag of its published window (``flow/clock_offset.tcl``), the AXI neighbour moving with it, and fails on negative slack or on a window wider than the crossing paths give.
 
 The layout was built from commit ``6b7bb58``, whose scripts and RTL are those of the signed-off layout of ``bfea2d5``.
 
@@ -15,15 +15,15 @@ Worst slack of each group in ps, at offset 0:
 ==============  ========  =======  ========  =======  ========  =======
 Group           Setup SS  Hold SS  Setup TT  Hold TT  Setup FF  Hold FF
 ==============  ========  =======  ========  =======  ========  =======
-west inputs     30.6      109.7    134.3     71.9     191.5     49.8
-west outputs    89.8      133.2    162.6     97.8     201.4     77.8
-job inputs      54.6      104.9    165.3     71.1     221.4     53.5
-job outputs     128.3     163.1    191.6     122.7    227.3     97.1
-result inputs   26.9      111.0    116.3     76.2     163.2     60.2
-result outputs  71.9      100.2    148.8     65.7     182.9     44.8
-AXI inputs      96.3      129.6    223.7     83.8     263.2     55.9
-AXI outputs     255.2     123.0    400.7     78.2     483.0     52.8
-test inputs     54.4      95.6     145.5     64.2     193.3     45.0
+west inputs     11.6      90.7     120.4     58.0     180.4     38.7
+west outputs    70.8      114.2    148.7     83.9     190.4     66.7
+job inputs      35.6      85.9     151.4     57.2     210.3     42.4
+job outputs     109.3     144.1    177.7     108.8    216.3     86.0
+result inputs   7.9       92.0     102.3     62.3     152.1     49.1
+result outputs  52.9      81.2     134.9     51.8     171.8     33.8
+AXI inputs      77.3      110.6    223.7     69.9     263.2     45.0
+AXI outputs     236.2     104.0    386.8     64.3     472.2     41.9
+test inputs     35.4      76.6     131.6     50.2     182.3     33.9
 reset inputs    127.8     n/a      201.2     n/a      243.1     n/a
 ==============  ========  =======  ========  =======  ========  =======
 
@@ -31,10 +31,11 @@ The scan outputs have no path in ``func``, because ``test_mode`` gates them low,
 
 .. code-block:: text
 
-   Port timing: PASS slow offset +0 ps, result inputs setup slack 26.9 ps, res_ready to u_rank.beat_q[29]$_SDFFE_PP0P_/D
-   Port timing: PASS slow offset +0 ps, west inputs setup slack 30.6 ps, pred_data[117] to u_buffers.pred_write_q$_SDFF_PP0_/D
+   Port timing: neighbours of clk at 380.0 ps, early 361.0 ps, late 399.0 ps (380.0 ps at the slow corner, scale 1.0000)
+   Port timing: PASS slow offset +0 ps, result inputs setup slack 7.9 ps, res_ready to u_rank.beat_q[29]$_SDFFE_PP0P_/D
+   Port timing: PASS slow offset +0 ps, west inputs setup slack 11.6 ps, pred_data[117] to u_buffers.pred_write_q$_SDFF_PP0_/D
 
-No port path fails, so neither a path nor the port-register arrival was changed.
+The same path has 13.8 ps in the router's timing of the ordinary constraints, whose budget counts from a reference register at 393.1 ps with the late derate, and 26.9 ps if the neighbours' latency is taken without variation. The 399 ps late neighbour therefore costs it 5.9 ps against sign-off's view. No port path fails, so neither a path nor the port-register arrival was changed. The margin on ``res_ready`` is small, and "Paths 01" in the run records says what limits it.
 
 Window of s_axi_aclk
 --------------------
@@ -57,9 +58,10 @@ With the neighbours 35 ps late (``make port-timing PORT_TIMING_LATENCY_SHIFT=35`
 
 .. code-block:: text
 
-   Port timing: FAIL slow offset +0 ps, west inputs setup slack -4.4 ps, pred_data[117] to u_buffers.pred_write_q$_SDFF_PP0_/D
-   Port timing: FAIL slow offset +0 ps, result inputs setup slack -8.1 ps, res_ready to u_rank.beat_q[29]$_SDFFE_PP0P_/D
-   Port timing: slow FAIL, 10 checks missed
+   Port timing: FAIL slow offset +0 ps, west inputs setup slack -25.2 ps, pred_data[117] to u_buffers.pred_write_q$_SDFF_PP0_/D
+   Port timing: FAIL slow offset +0 ps, job inputs setup slack -1.1 ps, job_data[14] to u_sequencer.queue_q[0][14]$_SDFFE_PP0P_/D
+   Port timing: FAIL slow offset +0 ps, result inputs setup slack -28.9 ps, res_ready to u_rank.beat_q[29]$_SDFFE_PP0P_/D
+   Port timing: slow FAIL, 20 checks missed
    Port timing: FAIL fast offset -35 ps, axi_clk to clk hold slack -4.8 ps, u_regs.rdata_q[13]$_SDFFE_PP0P_/QN to g_lane[0].u_lane/cost_q[19]$_DFFE_PP_/SI
    Port timing: FAIL fast offset +35 ps, clk to axi_clk hold slack -4.0 ps, u_rank.beat_q[17]$_SDFFE_PP0P_/QN to u_regs.aw_addr_q[1]$_SDFFE_PP0P_/SI
    Port timing: fast FAIL, 2 checks missed
