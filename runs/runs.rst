@@ -27,4 +27,5 @@ ir_01_top_straps.rst                           IR drop         +16.7  0         
 signoff_02_pass.rst, run 05                    full sign-off   +19.3  0         +6.9  0                        0    13,565 (cells)  bfea2d5
 port_timing_01.rst                             port timing     +19.3  0         +6.9  n/a                      n/a  n/a             6b7bb58
 ir_02_without_edge_pads.rst                    IR drop         n/a    n/a       n/a   n/a                      n/a  n/a             6b7bb58
+paths_01_worst_by_class.rst                    path classes    +13.8  0         +6.9  n/a                      n/a  n/a             db10627
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
