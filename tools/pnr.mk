@@ -26,7 +26,7 @@ PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
 
 .PHONY: pnr-stamps floorplan place placed-image placed-timing scan-swap-proof clean-pnr \
-        cts global-route route eco final gds clock-report port-timing
+        cts global-route route eco final gds clock-report port-timing path-classes
 
 # Inputs of each stage beyond the stage before it. The flow tracks neither
 # settings nor hooks, and make goes by dates, so each stage keeps a stamp with
@@ -215,6 +215,28 @@ port-timing: clock-report
 	  grep '^Port timing:' $(PNR_PORT_TIMING)/$$corner.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "port-timing: FAIL"; else echo "port-timing: PASS"; fi; \
+	exit $$status
+
+# Worst setup and hold paths of each class of path, in each mode and at each
+# corner, on the final design and its extracted parasitics. The reports and
+# logs go to PNR_PATH_CLASSES.
+PNR_PATH_CLASSES ?= $(PNR_WORK)/path_classes
+
+path-classes: final
+	rm -rf $(PNR_PATH_CLASSES)
+	mkdir -p $(PNR_PATH_CLASSES)
+	status=0; \
+	for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/path_classes.tcl \
+	      RUN_LOG_NAME_STEM=path_classes_$${mode}_$$corner LOG_DIR=$(PNR_PATH_CLASSES) \
+	      PATH_CLASSES_MODE=$$mode PATH_CLASSES_CORNER=$$corner \
+	      PATH_CLASSES_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
+	      PATH_CLASSES_DIR=$(PNR_PATH_CLASSES) > /dev/null || status=1; \
+	    grep -hE '^Path classes: (.* )?(PASS|FAIL|worst)' $(PNR_PATH_CLASSES)/path_classes_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "path-classes: FAIL"; else echo "path-classes: PASS"; fi; \
 	exit $$status
 
 clean-pnr:
