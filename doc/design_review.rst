@@ -156,10 +156,10 @@ A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) r
    * - C6
      - No record says which classes of path hold the worst setup and hold slack after routing, or what limits them.
      - medium
-     - [[C6]]
-     - [[C6 covered]]
+     - Recorded. On the router's parasitics setup at SS is held within 25 ps by the result and west port inputs (13.8 and 17.5 ps) and the lane arithmetic (16.5 ps in the sum of four, all nine stages within 36 ps), and hold at FF by scan connections at the repair's 5 ps margin (6.9 ps). The record names the next step for each class at a faster speed grade. No design change.
+     - "Paths 01" in the run records, made by ``make path-classes`` at every corner and mode.
    * - C7
      - The DRC deck ran on 134 of the die's 667 windows.
      - low
-     - [[C7]]
-     - [[C7 covered]]
+     - Three more draws of the sign-off command's DRC check (seeds 11, 12 and 13) and the default draw again, 134 windows each, all with no violation. Nothing needed a fix. The draws overlap, so they cover at most 536 of the 667 windows.
+     - "DRC 01" in the run records.
