@@ -3,7 +3,7 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff clean
+.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views clean
 
 all: gds
 
@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/own_checks.mk
+include tools/views.mk
 
 # The layout names the netlist by its full path; it is the same file that synthesis makes
 $(CURDIR)/$(SYNTH_DIR)/gpm_array.v: $(SYNTH_DIR)/gpm_array.v ;
