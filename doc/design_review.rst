@@ -136,7 +136,7 @@ A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) r
    * - C2
      - The paths between ``clk`` and ``axi_clk`` were timed with both clocks rising together at the ports, but the chip's divider and trees set the offset of ``s_axi_aclk`` and no tolerance was published. A lag of a few ps could break a crossing path with little hold slack at FF.
      - high
-     - Fixed. The crossing paths allow 30.2 ps of lead and 31.0 ps of lag, both bound by hold at FF on scan connections between the domains. The specification's clocking section publishes 30 ps each way, which needs no hold buffer. In shift mode the AXI domain runs on ``clk``.
+     - Fixed. The crossing paths allow 30.2 ps of lead and 27.3 ps of lag at the clock pins, both bound by hold at FF on scan connections between the domains, with the clock ports driven as in the constraints or from ideal pins. The specification's clocking section publishes 30 ps of lead and 25 ps of lag, which needs no hold buffer. In shift mode the AXI domain runs on ``clk``.
      - ``make port-timing`` at both ends of the window (``flow/clock_offset.tcl``), failing on negative slack or on a window wider than the paths give, shown failing at 35 ps in "Port timing 01".
    * - C3
      - Three mutants survive: bit 1 of an ``or`` in the logic of ``u_sequencer.cu_load_started_q``, ``write_valid`` stuck at 1 under reset in the weight generator, and a lane's clock-gate enable ``row_valid & active`` stuck at 1.

@@ -171,7 +171,7 @@ Clocks and resets
 
 The core clock ``clk`` is 709 ps. The AXI clock ``s_axi_aclk`` (SDC clock ``axi_clk``) is 1418 ps, divided by two from the core clock at the chip top, with each of its rising edges aligned with every other ``clk`` rising edge. The two clocks are synchronous, so paths between them are timed as ordinary paths and carry no synchronizers. A core-domain path into the AXI domain has one core period, and an AXI-domain path into the core domain has one core period.
 
-The chip's divider and the two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. Every path between the clocks meets setup and hold at every corner for any offset of the rising edge of ``s_axi_aclk`` at its port from 30 ps before to 30 ps after the ``clk`` edge that it is aligned with. The chip must hold the offset inside that window, which is published with the block's timing views. Hold at the fast corner bounds it on both sides, on scan paths between the two domains (30.2 ps of lead and 31.0 ps of lag on the routed layout), while setup leaves at least 96 ps at the slow corner. In shift mode the AXI domain is clocked from ``clk``, so the offset does not apply there.
+The chip's divider and the two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. Every path between the clocks meets setup and hold at every corner for any offset of the rising edge of ``s_axi_aclk`` at its pin from 30 ps before to 25 ps after the ``clk`` edge that it is aligned with. The chip must hold the offset inside that window, which is published with the block's timing views. Hold at the fast corner bounds it on both sides, on scan paths between the two domains, while setup leaves at least 66 ps at the slow corner. On the routed layout the paths allow 30.2 ps of lead and 27.3 ps of lag, the least of the two ways the clock pins are modelled (driven like every input, or ideal edges as in the timing views). In shift mode the AXI domain is clocked from ``clk``, so the offset does not apply there.
 
 Event counters and error bits run in the core domain, because a one-cycle core event can fall between two AXI edges. ``gpm_regs`` reads them over the synchronous paths. The AXI-domain ``CTRL`` clear and ``ERR_STATUS`` clear are held for one AXI cycle, so the core domain sees each in two consecutive core cycles.
 

@@ -1,14 +1,16 @@
 # Port timing against the neighbours' latency
 
-# One corner a session, on the final design and its extracted parasitics
+# One corner a session, on the final design and its extracted parasitics,
+# with the inputs driven as the constraints drive them or from ideal pins
 set corner $::env(PORT_TIMING_CORNER)
+set drive $::env(PORT_TIMING_DRIVE)
 set kit_corner [dict get {slow WC typical TC fast BC} $corner]
 foreach library [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
-puts "Port timing: corner $corner"
+puts "Port timing: corner $corner, $drive"
 
 # Read each tree's mean arrival in func from the clock report
 proc tree_means {file_name} {
@@ -50,6 +52,7 @@ foreach {tree latency} $::env(NEIGHBOUR_LATENCY) {
 # Functional constraints with the tree built and the neighbours' clocks
 set ::clock_tree_built 1
 read_sdc $::env(PORT_TIMING_SDC)
+set session "$corner $drive"
 
 # Published window of s_axi_aclk against clk at the block's ports
 source $::env(PORT_TIMING_OFFSETS)
@@ -119,11 +122,11 @@ foreach offset $offsets {
       set check [dict get {max setup min hold} $delay]
       set worst [worst_path $delay $selection]
       if {$worst eq "" && [dict exists $no_paths "$name $check"]} {
-        puts "Port timing: NONE $corner offset $offset ps, $name $check, [dict get $no_paths "$name $check"]"
+        puts "Port timing: NONE $session offset $offset ps, $name $check, [dict get $no_paths "$name $check"]"
         continue
       }
       if {$worst eq ""} {
-        puts "Port timing: FAIL, $corner offset $offset ps, $name: no $check path"
+        puts "Port timing: FAIL, $session offset $offset ps, $name: no $check path"
         incr failures
         continue
       }
@@ -133,7 +136,7 @@ foreach offset $offsets {
         incr failures
       }
       puts [format "Port timing: %s %s offset %+g ps, %s %s slack %.1f ps, %s to %s" \
-        $verdict $corner $offset $name $check $slack_ps $start $end]
+        $verdict $session $offset $name $check $slack_ps $start $end]
       if {$offset == 0 && [string match "*to*clk" $name]} {
         dict set crossing "$name $check" $slack_ps
       }
@@ -151,18 +154,18 @@ foreach offset $offsets {
 set lag_room [tcl::mathfunc::min [dict get $crossing "axi_clk to clk setup"] [dict get $crossing "clk to axi_clk hold"]]
 set lead_room [tcl::mathfunc::min [dict get $crossing "clk to axi_clk setup"] [dict get $crossing "axi_clk to clk hold"]]
 puts [format "Port timing: %s window of the paths between the clocks, lead up to %.1f ps, lag up to %.1f ps" \
-  $corner $lead_room $lag_room]
+  $session $lead_room $lag_room]
 if {$lead > $lead_room || $lag > $lag_room} {
-  puts "Port timing: FAIL, $corner: the published window is wider than the paths give"
+  puts "Port timing: FAIL, $session: the published window is wider than the paths give"
   incr failures
 }
 
 # Keep the figures for the summary
-set file [open [file join $::env(PORT_TIMING_DIR) $corner.txt] w]
-puts $file [format "corner %s lead_room %.1f lag_room %.1f failures %d" $corner $lead_room $lag_room $failures]
+set file [open [file join $::env(PORT_TIMING_DIR) ${corner}_$drive.txt] w]
+puts $file [format "corner %s drive %s lead_room %.1f lag_room %.1f failures %d" $corner $drive $lead_room $lag_room $failures]
 close $file
 if {$failures} {
-  puts "Port timing: $corner FAIL, $failures checks missed"
+  puts "Port timing: $session FAIL, $failures checks missed"
   exit 1
 }
-puts "Port timing: $corner PASS"
+puts "Port timing: $session PASS"
