@@ -193,26 +193,33 @@ clock-report: final
 
 # Every port path of func, and the paths between the clocks, timed with the
 # neighbours' clocks at their tree latency and s_axi_aclk at both ends of its
-# published window, at each corner. PORT_TIMING_LATENCY_SHIFT moves the
-# neighbours, and PORT_TIMING_EXTRA_OFFSETS adds offsets to time.
+# published window, at each corner. Each corner runs with the inputs driven
+# as the functional constraints drive them, and from ideal pins as the
+# hand-off views see them. PORT_TIMING_LATENCY_SHIFT moves the neighbours,
+# and PORT_TIMING_EXTRA_OFFSETS adds offsets to time.
 PNR_PORT_TIMING := $(PNR_WORK)/port_timing
 PORT_TIMING_LATENCY_SHIFT ?= 0
 PORT_TIMING_EXTRA_OFFSETS ?=
+PORT_TIMING_SDC_drivers    := $(PNR_PROJECT)/constraints/gpm_array_func.sdc
+PORT_TIMING_SDC_ideal-pins := $(PNR_PROJECT)/constraints/views/gpm_array_func.sdc
 
 port-timing: clock-report
 	rm -rf $(PNR_PORT_TIMING)
 	mkdir -p $(PNR_PORT_TIMING)
 	status=0; \
 	for corner in slow typical fast; do \
-	  $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/port_timing.tcl \
-	    RUN_LOG_NAME_STEM=port_timing_$$corner \
-	    PORT_TIMING_CORNER=$$corner PORT_TIMING_DIR=$(PNR_PORT_TIMING) \
-	    PORT_TIMING_SDC=$(PNR_PROJECT)/constraints/gpm_array_func.sdc \
-	    PORT_TIMING_OFFSETS=$(PNR_PROJECT)/flow/clock_offset.tcl \
-	    PORT_TIMING_CLOCK_REPORT=$(PNR_CLOCK_REPORT) \
-	    PORT_TIMING_LATENCY_SHIFT='$(PORT_TIMING_LATENCY_SHIFT)' \
-	    PORT_TIMING_EXTRA_OFFSETS='$(PORT_TIMING_EXTRA_OFFSETS)' > $(PNR_PORT_TIMING)/$$corner.log 2>&1 || status=1; \
-	  grep '^Port timing:' $(PNR_PORT_TIMING)/$$corner.log || status=1; \
+	  for drive in drivers ideal-pins; do \
+	    sdc=$(PORT_TIMING_SDC_drivers); \
+	    if [ $$drive = ideal-pins ]; then sdc=$(PORT_TIMING_SDC_ideal-pins); fi; \
+	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/port_timing.tcl \
+	      RUN_LOG_NAME_STEM=port_timing_$${corner}_$$drive \
+	      PORT_TIMING_CORNER=$$corner PORT_TIMING_DRIVE=$$drive PORT_TIMING_DIR=$(PNR_PORT_TIMING) \
+	      PORT_TIMING_SDC=$$sdc PORT_TIMING_OFFSETS=$(PNR_PROJECT)/flow/clock_offset.tcl \
+	      PORT_TIMING_CLOCK_REPORT=$(PNR_CLOCK_REPORT) \
+	      PORT_TIMING_LATENCY_SHIFT='$(PORT_TIMING_LATENCY_SHIFT)' \
+	      PORT_TIMING_EXTRA_OFFSETS='$(PORT_TIMING_EXTRA_OFFSETS)' > $(PNR_PORT_TIMING)/$${corner}_$$drive.log 2>&1 || status=1; \
+	    grep '^Port timing:' $(PNR_PORT_TIMING)/$${corner}_$$drive.log || status=1; \
+	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "port-timing: FAIL"; else echo "port-timing: PASS"; fi; \
 	exit $$status
