@@ -1,4 +1,4 @@
-# Own sign-off checks: scan shift, four-state reset, SLVT share and virus ratio
+# Own sign-off checks: scan shift, four-state reset, SLVT share, virus ratio and virus activity
 
 LAYPNR    ?= laypnr
 POPPY     ?= poppy
@@ -24,10 +24,10 @@ endif
 # Highest SLVT share allowed, in percent of the standard cells
 SLVT_LIMIT_PCT ?= 35
 
-.PHONY: own-checks scan-shift reset-sim slvt-share virus-ratio FORCE
+.PHONY: own-checks scan-shift reset-sim slvt-share virus-ratio virus-activity virus FORCE
 FORCE:
 
-own-checks: scan-shift reset-sim slvt-share virus-ratio
+own-checks: scan-shift reset-sim slvt-share virus-ratio virus-activity
 
 # Netlist of the database, without taps, fill and decap, which have no logic
 $(OWN_NETLIST_RULE): FORCE
@@ -103,7 +103,8 @@ slvt-share:
 # traces the window alone into SAIF.
 OWN_POWER         := $(OWN_DIR)/virus-ratio
 VIRUS_RATIO_LIMIT ?= 1.3
-OWN_POWER_RUN      = $(OWN_POWER)/obj/bench +seed=1 +period_ns=0.709
+OWN_PERIOD_NS     := 0.709
+OWN_POWER_RUN      = $(OWN_POWER)/obj/bench +seed=1 +period_ns=$(OWN_PERIOD_NS)
 
 virus-ratio: $(OWN_NETLIST_RULE) $(OWN_MODEL_COPIES)
 	@test -f $(NETLIST) || { echo "virus-ratio: FAIL, netlist $(NETLIST) is missing"; exit 1; }
@@ -147,3 +148,62 @@ virus-ratio: $(OWN_NETLIST_RULE) $(OWN_MODEL_COPIES)
 	    { tail -20 $(OWN_POWER)/$$test.power.log; echo "virus-ratio: FAIL, no power for $$test"; exit 1; }; \
 	done
 	@$(PYTHON) $(OWN_PROJECT)/tests/power/virus_ratio.py $(OWN_POWER)/virus $(OWN_POWER)/workload --limit $(VIRUS_RATIO_LIMIT)
+
+# Virus properties from the activity of its window: the run's length, every
+# lane busy, samples flipping each row and next masks written during reads.
+# VIRUS_WINDOW=workload puts the workload's window to the same checks. The
+# window's SAIF is made again when the database is newer than it.
+VIRUS_WINDOW ?= virus
+OWN_LANES    := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' $(OWN_PROJECT)/rtl/gpm_array.sv)
+
+$(OWN_POWER)/virus.saif $(OWN_POWER)/workload.saif &: $(DB)
+	@$(MAKE) --no-print-directory virus-ratio
+
+virus-activity: $(OWN_POWER)/$(VIRUS_WINDOW).saif
+	@test -f $(NETLIST) || { echo "virus-activity: FAIL, netlist $(NETLIST) is missing"; exit 1; }
+	@test -n "$(OWN_LANES)" || { echo "virus-activity: FAIL, no LANES in rtl/gpm_array.sv"; exit 1; }
+	@read from to < $(OWN_POWER)/$(VIRUS_WINDOW).window && \
+	$(PYTHON) $(OWN_PROJECT)/tests/power/virus_activity.py $< --netlist $(NETLIST) --lanes $(OWN_LANES) \
+	  --scope power_window/bench/dut --from-ns $$from --to-ns $$to --period-ns $(OWN_PERIOD_NS) \
+	  --run-log $(OWN_POWER)/$(VIRUS_WINDOW).log --name $(VIRUS_WINDOW)
+
+# Virus vectors for the hand-off: the port waveform of the whole run on the
+# RTL, which must give the netlist run's window, and the SAIF of that window
+# on the final netlist. The configuration file keeps the trace to the ports.
+# The window tracer writes the format that the build traces, VCD here, and a
+# window from time zero to past the run's end takes the whole run.
+OWN_VIEWS := $(OWN_PROJECT)/build/views
+OWN_PORTS := $(OWN_DIR)/virus-ports
+OWN_PORT_NAMES = $(shell sed -n 's/^ *\(input\|output\) *logic *\(\[[^]]*\]\)\{0,1\} *\([a-z_0-9]*\).*/\3/p' \
+                   $(OWN_PROJECT)/rtl/gpm_array.sv)
+
+virus: $(OWN_POWER)/virus.saif
+	@rm -rf $(OWN_PORTS)
+	@mkdir -p $(OWN_PORTS) $(OWN_VIEWS)
+	@printf '%s\n' '`verilator_config' 'tracing_off -scope "*"' \
+	  $(foreach port,$(OWN_PORT_NAMES),'tracing_on -scope "power_window.bench.dut.$(port)"') > $(OWN_PORTS)/ports.vlt
+	@printf '%s\n' $(addprefix $(OWN_PROJECT)/,$(SIM_SOURCES) $(SIM_MODELS) tb/gpm_array_tb.sv tests/power/power_window.sv) \
+	  > $(OWN_PORTS)/files.f
+	@echo "virus: building the bench on the RTL with the $(words $(OWN_PORT_NAMES)) ports traced"
+	@$(POPPY) verilate --binary --timing --trace -Wno-fatal --threads 1 -O2 -j $(OWN_THREADS) \
+	  --top-module power_window -Mdir $(OWN_PORTS)/obj -o bench $(OWN_PORTS)/ports.vlt -f $(OWN_PORTS)/files.f \
+	  > $(OWN_PORTS)/build.log 2>&1 || \
+	  { tail -20 $(OWN_PORTS)/build.log; echo "virus: FAIL, the bench did not build"; exit 1; }
+	@echo "virus: running the whole virus run into $(OWN_PORTS)/virus.vcd"
+	@$(OWN_PORTS)/obj/bench +seed=1 +period_ns=$(OWN_PERIOD_NS) +test=virus +saif=$(OWN_PORTS)/virus.vcd \
+	  +power_from_ns=0 +power_to_ns=1e9 > $(OWN_PORTS)/virus.log 2>&1; \
+	grep -q '^BENCH PASS' $(OWN_PORTS)/virus.log || \
+	  { echo "virus: FAIL, the RTL run did not pass ($(OWN_PORTS)/virus.log)"; exit 1; }
+	@grep '^FIGURE virus_' $(OWN_PORTS)/virus.log > $(OWN_PORTS)/rtl.window; \
+	grep '^FIGURE virus_' $(OWN_POWER)/virus.log > $(OWN_PORTS)/netlist.window; \
+	if [ -s $(OWN_PORTS)/rtl.window ] && cmp -s $(OWN_PORTS)/rtl.window $(OWN_PORTS)/netlist.window; then \
+	  echo "virus: the RTL run gives the netlist run's window, $$(cut -d' ' -f3 $(OWN_PORTS)/rtl.window | paste -sd' ') ns"; \
+	else \
+	  echo "virus: FAIL, the RTL and netlist runs give different windows"; diff $(OWN_PORTS)/rtl.window $(OWN_PORTS)/netlist.window; exit 1; \
+	fi
+	@traced=$$(grep -c '^ *\$$var ' $(OWN_PORTS)/virus.vcd); \
+	[ "$$traced" = $(words $(OWN_PORT_NAMES)) ] || \
+	  { echo "virus: FAIL, the waveform holds $$traced signals, not the $(words $(OWN_PORT_NAMES)) ports"; exit 1; }
+	@cp $(OWN_PORTS)/virus.vcd $(OWN_VIEWS)/gpm_array_virus_ports.vcd
+	@cp $(OWN_POWER)/virus.saif $(OWN_VIEWS)/gpm_array_virus.saif
+	@echo "virus: wrote $(OWN_VIEWS)/gpm_array_virus_ports.vcd and $(OWN_VIEWS)/gpm_array_virus.saif"
