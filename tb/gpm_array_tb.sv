@@ -295,7 +295,7 @@ package gpm_tb_pkg;
           return clip3(0, 16383, (natural_base(x + cand, y + cand / 2) << 4)
                                  + int'(hash4(seed, cand + 16, x, y) % 96) - 48);
         CONTENT_FLIP: begin
-          value = hash4(seed, cand, row & ~1, i) % 16384;
+          value = hash4(seed, cand, 0, i) % 16384;
           return (row % 2 == 1) ? int'(16383 - value) : int'(value);
         end
         CONTENT_SPLIT: begin
@@ -324,7 +324,7 @@ package gpm_tb_pkg;
                                 + ((noise > 0) ? int'(hash4(seed, 77, row, i) % (2 * noise + 1)) - noise : 0));
         end
         CONTENT_FLIP: begin
-          value = hash4(seed, 15, row & ~1, i) % 1024;
+          value = hash4(seed, 15, 0, i) % 1024;
           return (row % 2 == 1) ? int'(1023 - value) : int'(value);
         end
         default:
