@@ -151,7 +151,7 @@ A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) r
    * - C5
      - The IR figures count the pads over the block's edges, shared with the neighbours, and assume that the block's origin stands on a VSS bump site of the 50 um grid with the VDD array 25 um off. Nothing outside the block guarantees either.
      - medium
-     - Stated as requirements on the chip in the specification's IR section and the integration notes. Without the edge pads the drop at the virus power is 2.26% on VDD and 1.80% on VSS, under the 2.5% limit, so the edge pads are not required. No design change.
+     - Stated as requirements on the chip in the specification's IR section and the integration notes. Without the edge pads the drop at the virus power is 2.27% on VDD and 1.78% on VSS, under the 2.5% limit, so the edge pads are not required. No design change.
      - "IR 02" in the run records (the sign-off command's power and IR checks on a scratch configuration without the edge bumps).
    * - C6
      - No record says which classes of path hold the worst setup and hold slack after routing, or what limits them.

@@ -282,7 +282,7 @@ The requirement allows 3% static drop a rail at 1.2 times the power-virus power.
 
 The grid has M1 and M2 rails, M5 straps every 5.4 um that also catch the SRAMs' M4 supply pins, M6 straps every 5.4 um and M7 straps every 10.8 um, each a pair of VDD and VSS. M8 and M9 carry power only, in straps 1.6 um wide that repeat every 50/9 um (5.556 um) a net. The bumps stand at a 50 um pitch a rail, each rail's array offset by 25 um from the other's. Because 50 um is nine pitches and 25 um an odd number of half pitches, every bump is centred on an M9 strap of its own net, and its pad, taken as 16 um square until the chip's bump map sets it, covers three of them. Sign-off feeds each net on every strap under each pad, at five points 3 um apart. The bump arrays continue past the block's edges, so a pad that reaches over the core feeds the straps under its part inside the core. Such pads are shared with the neighbouring blocks.
 
-The figures rest on three requirements on the chip. The block's origin must stand on a VSS bump site of the chip's 50 um grid, with the VDD array 25 um off in x and y, so that every bump is centred on a strap of its own net. The pads must be at least as large as the 16 um assumed here. The chip's bump map should also place the shared pads over the block's edges (VDD at x = 275 um and y = 225 um, VSS at x = 0 and y = 0). Without them the drop at the virus power is 2.26% on VDD and 1.80% on VSS, still under the limit, so the block does not depend on them.
+The figures rest on three requirements on the chip. The block's origin must stand on a VSS bump site of the chip's 50 um grid, with the VDD array 25 um off in x and y, so that every bump is centred on a strap of its own net. The pads must be at least as large as the 16 um assumed here. The chip's bump map should also place the shared pads over the block's edges (VDD at x = 275 um and y = 225 um, VSS at x = 0 and y = 0). Without them the drop at the virus power is 2.27% on VDD and 1.78% on VSS, still under the limit, so the block does not depend on them.
 
 The first grid had M8 and M9 straps every 10 um a net, fed each bump on the one strap under its centre and left out the pads that reached past the core. It dropped 3.65% on VDD and 2.79% on VSS at the virus power, worst at the east edge over lanes 2 and 3, 57 um from the nearest VDD bump. With the resistance of each group of layers set near zero in turn on that layout, and the edge pads added, M8 and M9 held about half of the remaining drop and M7 little of it. The fix therefore makes M8 and M9 denser over the whole block and adds the edge pads. Local M7 straps over the lanes were not added, because they would take tracks from the broadcast and the lanes' own routing for a small gain.
 
