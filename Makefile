@@ -3,7 +3,7 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views clean
+.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs clean
 
 all: gds
 
@@ -42,6 +42,10 @@ check-placed: place
 routed-check: clock-report
 	python3 flow/routed_check.py
 
+# Proofs that surviving mutants change no output
+proofs:
+	$(MAKE) -C tests/proofs
+
 # The checks of every landing
 ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing equiv
 
@@ -56,6 +60,7 @@ SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
 	$(MAKE) own-checks
+	$(MAKE) proofs
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # IR-drop maps of both rails from the last sign-off run, on the scale of the

@@ -141,13 +141,13 @@ A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) r
    * - C3
      - Three mutants survive: bit 1 of an ``or`` in the logic of ``u_sequencer.cu_load_started_q``, ``write_valid`` stuck at 1 under reset in the weight generator, and a lane's clock-gate enable ``row_valid & active`` stuck at 1.
      - medium
-     - [[C3]]
-     - [[C3 covered]]
+     - None to the design, the sign-off configuration or the draw. The load-started survivor is proved to change no output: the inverted bit is slot 1's flag at a load start, and the next load start of slot 0, which is also when slot 1 becomes the next slot to load, sets it back before the sequencer reads it. The other two are believed unobservable but not proved, so they stay listed. The slice writes one word of its next mask during reset, but every build request clears the complete flag before the sequencer reads it, and a lane reads only words that the build for its pass has just written. The lane with its gate held open clocks its pipeline while idle, but the sequencer changes ``lane_active`` only with ``row_first``, so no row is taken, and every data register loaded then is overwritten by a valid row before it is used. No bench run catches either (seeds 1 to 12 of every run), and a proof of the lane survivor did not finish in 30 minutes.
+     - ``make proofs`` (``tests/proofs``): ``load-started`` proves the sequencer equal to its mutant at every output with every input free, ``load-started-control`` holds the bit at 0 and must give a counterexample, and ``row-control`` proves the row control that the lane argument rests on. The mutants check stays within its bars (27 of 30 and 20 of 20 caught).
    * - C4
      - The second review's case S2 (a core reset after a weight slice has finished its next mask and closed its gate) is reached only by resets that usually land there.
      - medium
-     - [[C4]]
-     - [[C4 covered]]
+     - A directed phase of ``reset_core`` places the reset from the ports. ``CNT_BUSY`` counts read cycles and full passes follow each other with no idle cycle, so one read of it fixes the pass, and a second read checks that no idle cycle came between. ``rst_n`` falls after row 384 of the second of three passes of a 64x64 CU, 124 cycles after every slice has finished the third pass's mask (R / 2 + 4 = 260 cycles) and closed its gate, and 128 before the pass ends. A 64x64 job offered in the first cycle after the reset is checked against the reference model, with the counters and error bits. The phase fails with the rank's reset removed. It does not fail with the slice gate's forced opening removed, because a slice's complete flag and mask select run on the free-running clock, so a stopped slice holds nothing that the reset must clear and case S2 cannot arise in this RTL.
+     - ``reset_core`` (phase "core reset behind closed gates").
    * - C5
      - The IR figures count the pads over the block's edges, shared with the neighbours, and assume that the block's origin stands on a VSS bump site of the 50 um grid with the VDD array 25 um off. Nothing outside the block guarantees either.
      - medium

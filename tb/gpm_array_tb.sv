@@ -2063,19 +2063,21 @@ module gpm_array_tb;
     endtask
 
     // A job offered in the first cycle after the core reset ends
-    task job_after_core_reset(input string where, input int leaves_before);
+    task job_after_core_reset(input string where, input int leaves_before, input int width = 16, input int height = 8,
+                              input int groups = 2, input int limit = 3000);
       gpm_cu cu;
       while (core_leaves == leaves_before) tick();
       job_gap = 0;
       pred_gap = 0;
       src_gap = 0;
       res_mode = RES_HIGH;
-      cu = random_cu({where, " first job"}, 16, 8, 3, rng.chance(50), 2, 1, 8, CONTENT_RANDOM, ORDER_INTERLEAVED);
+      cu = random_cu({where, " first job"}, width, height, 3, rng.chance(50), groups, 1, 8, CONTENT_RANDOM,
+                     ORDER_INTERLEAVED);
       submit(cu);
       tick();
       check(job_valid === 1'b1 && pred_valid === 1'b1 && src_valid === 1'b1,
             {where, ": header and rows not offered in the first cycle after the reset"});
-      wait_quiet(3000, cu.title);
+      wait_quiet(limit, cu.title);
       report_cu(cu);
       $display("RESET %s: reset left at edge %0d, header offered after it was taken at edge %0d", where, core_edge_l,
                cu.header_cycle);
@@ -2128,7 +2130,74 @@ module gpm_array_tb;
         core_reset_release();
         job_after_core_reset(where, leaves);
       end
+      reset_behind_closed_gates();
       $display("RESET checked %0d core edges in reset", closed_core_edges);
+    endtask
+
+    // Core reset late in the second pass of a 64x64 CU, when every weight slice has finished the third pass's mask
+    // and stopped its clock. A slice starts the next pass's mask with the current pass and needs R / 2 + 4 = 260 of
+    // the pass's 512 cycles, so row 384 leaves 124 cycles after the masks are complete and 128 before the pass ends,
+    // far more than the two edges that the reset takes to act. CNT_BUSY counts read cycles and full passes follow
+    // each other with no idle cycle, so one read of it places the pass at the ports.
+    task reset_behind_closed_gates();
+      gpm_cu victim;
+      int modes[$];
+      int target;
+      int leaves;
+      logic [31:0] busy_first;
+      logic [31:0] busy_again;
+      longint edge_first;
+      longint target_edge;
+      string where;
+      where = "core reset behind closed gates";
+      job_gap = 0;
+      pred_gap = 0;
+      src_gap = 0;
+      res_mode = RES_HIGH;
+      clear_counters();
+      victim = new({where, " victim"});
+      for (int g = 0; g < 3; g++) begin
+        random_modes(LANES, modes);
+        add_group(victim, 0, 1, modes);
+      end
+      set_header(victim, 64, 64, 2, 0, rng.range(0, 3000));
+      add_rows(victim, make_content(CONTENT_NATURAL, 64, 64), 2, ORDER_INTERLEAVED);
+      submit(victim);
+
+      // Find the first pass from the read count
+      target = 512 + 384;
+      while (victim.load_done_cycle < 0) tick();
+      do begin
+        read_reg(REG_CNT_BUSY, busy_first);
+        edge_first = axi_read_edge;
+      end while (busy_first == 0 && cycle < victim.load_done_cycle + 200);
+      check(busy_first > 0 && busy_first < target - 64,
+            $sformatf("%s: CNT_BUSY %0d at edge %0d, expected the first pass under way", where, busy_first,
+                      edge_first));
+      target_edge = edge_first + target - busy_first;
+
+      // Confirm that the passes follow each other with no idle cycle
+      while (cycle < target_edge - 24) tick();
+      read_reg(REG_CNT_BUSY, busy_again);
+      check(longint'(busy_again - busy_first) == axi_read_edge - edge_first,
+            $sformatf("%s: CNT_BUSY went from %0d to %0d in %0d cycles", where, busy_first, busy_again,
+                      axi_read_edge - edge_first));
+      $display("RESET %s: CNT_BUSY %0d at edge %0d and %0d at edge %0d, reset aimed at read cycle %0d (edge %0d)",
+               where, busy_first, edge_first, busy_again, axi_read_edge, target, target_edge);
+
+      // Assert the reset in the cycle after the target edge
+      check(cycle < target_edge - 1,
+            $sformatf("%s: at cycle %0d, past the target edge %0d", where, cycle, target_edge));
+      while (cycle < target_edge - 1) tick();
+      leaves = core_leaves;
+      core_reset_assert();
+      check(victim.beats_taken == 0, {where, ": victim results before the reset"});
+      while (core_low_edges < 3) tick();
+      tick(2);
+      check_core_in_reset(where);
+      tick(rng.range(0, 20));
+      core_reset_release();
+      job_after_core_reset(where, leaves, 64, 64, 3, 12000);
     endtask
 
     // AXI reset alone in each cycle of a write and of a read, with core traffic running

@@ -1,0 +1,59 @@
+# Proofs that surviving mutants change no output
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PROOF_DIR ?= $(ROOT)/build/proofs
+SBY ?= sby
+PYTHON ?= python3
+
+PROOFS   := load-started row-control
+CONTROLS := load-started-control
+
+.PHONY: all proofs controls $(PROOFS) $(CONTROLS)
+
+all: proofs controls
+
+proofs: $(PROOFS)
+
+controls: $(CONTROLS)
+
+# Stage a proof in its own folder: $(1) folder, $(2) files from rtl/, $(3) files from here, $(4) the mutant
+# variant, or nothing
+define stage
+	@rm -rf $(PROOF_DIR)/$(1)
+	@mkdir -p $(PROOF_DIR)/$(1)
+	@cp $(addprefix $(ROOT)/rtl/,$(2)) $(addprefix $(ROOT)/tests/proofs/,$(3)) $(PROOF_DIR)/$(1)/
+	$(if $(4),@$(PYTHON) $(ROOT)/tests/proofs/mutants.py $(4) $(ROOT)/rtl $(PROOF_DIR)/$(1))
+endef
+
+# Run a proof that must pass: $(1) folder, $(2) SBY file
+define expect_pass
+	@echo "$(1): running $(2) in $(PROOF_DIR)/$(1)"
+	@cd $(PROOF_DIR)/$(1) && $(SBY) -f $(2) > sby.log 2>&1; status=$$?; \
+	  grep -E 'summary|DONE' $(PROOF_DIR)/$(1)/sby.log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(PROOF_DIR)/$(1)/sby.log; then echo "$(1): PASS"; \
+	  else echo "$(1): FAIL ($(PROOF_DIR)/$(1)/sby.log)"; exit 1; fi
+endef
+
+# Run a control that must fail with a counterexample: $(1) folder, $(2) SBY file
+define expect_fail
+	@echo "$(1): running $(2) in $(PROOF_DIR)/$(1), which must find a counterexample"
+	@cd $(PROOF_DIR)/$(1) && $(SBY) -f $(2) > sby.log 2>&1; status=$$?; \
+	  grep -E 'summary|DONE' $(PROOF_DIR)/$(1)/sby.log | sed 's/^/  /'; \
+	  if [ $$status -eq 2 ] && grep -q 'DONE (FAIL' $(PROOF_DIR)/$(1)/sby.log; then \
+	    echo "$(1): PASS, counterexample found"; \
+	  else echo "$(1): FAIL, no counterexample ($(PROOF_DIR)/$(1)/sby.log)"; exit 1; fi
+endef
+
+# The survivor in the sequencer's load-started flags
+load-started:
+	$(call stage,$@,gpm_sequencer.sv,load_started.sby load_started_miter.sv,survivor)
+	$(call expect_pass,$@,load_started.sby)
+
+load-started-control:
+	$(call stage,$@,gpm_sequencer.sv,load_started.sby load_started_miter.sv,control)
+	$(call expect_fail,$@,load_started.sby)
+
+# The sequencer's row control, which the lane relies on
+row-control:
+	$(call stage,$@,gpm_sequencer.sv,row_control.sby row_control.sv,)
+	$(call expect_pass,$@,row_control.sby)

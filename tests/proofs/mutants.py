@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# Proof copy of the sequencer with its surviving mutant applied
+
+import argparse
+import sys
+from pathlib import Path
+
+
+def replace_once(text, old, new, where):
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"mutants: {where}: expected one '{old.strip().splitlines()[0]}', found {count}")
+    return text.replace(old, new)
+
+
+# Survivor: bit 1 of the OR that sets the load-started flag of the CU being loaded, inverted. The control
+# variant holds that bit at 0, which reopens a loaded CU and must be found by the proof.
+def sequencer(rtl, out, variant):
+    where = "gpm_sequencer.sv"
+    text = (rtl / where).read_text()
+    text = replace_once(text, "module gpm_sequencer #(", "module gpm_sequencer_mutant #(", where)
+    if variant == "survivor":
+        bit_1 = "~(started_after_header[1] | load_cu_q)"
+    else:
+        bit_1 = "1'b0"
+    text = replace_once(text,
+                        "      if (can_load) begin\n"
+                        "        cu_load_started_q[load_cu_q] <= 1'b1;\n"
+                        "      end\n",
+                        "      if (can_load) begin\n"
+                        "        cu_load_started_q[load_cu_q] <= 1'b1;\n"
+                        f"        cu_load_started_q[1] <= {bit_1};\n"
+                        "      end\n", where)
+    text = replace_once(text,
+                        "  // Update the CU descriptors\n",
+                        "  // Flags after a header has cleared its own, the OR's other input\n"
+                        "  logic [1:0] started_after_header;\n\n"
+                        "  always_comb begin\n"
+                        "    started_after_header = cu_load_started_q;\n"
+                        "    if (take_header) begin\n"
+                        "      started_after_header[alloc_cu_q] = 1'b0;\n"
+                        "    end\n"
+                        "  end\n\n"
+                        "  // Update the CU descriptors\n", where)
+    (out / "gpm_sequencer_mutant.sv").write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the sequencer's mutant copy for a proof")
+    parser.add_argument("variant", choices=["survivor", "control"])
+    parser.add_argument("rtl", type=Path)
+    parser.add_argument("out", type=Path)
+    args = parser.parse_args()
+    sequencer(args.rtl, args.out, args.variant)
+    print(f"mutants: {args.variant} copy of the sequencer written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
