@@ -11,7 +11,7 @@ gpm_array,exceptions,9
 gpm_array,hold_slack_ns,0.00692
 gpm_array,max_delays_ns,0.709
 gpm_array,period_ns,0.709
-gpm_array,power_mw,130.766
+gpm_array,power_mw,133.71
 gpm_array,setup_slack_ns,0.019265
 gpm_array,synth_cells,78275
 gpm_array,timed_endpoints,59640

@@ -1,0 +1,604 @@
+GPM search array integration notes
+==================================
+
+The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 87,872 placed cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
+
+Sign-off passed on the layout built from a clean checkout of commit ``6e2dc97`` in both modes at the slow, typical and fast corners. Figures marked "sign-off run 06" come from that run, which the run record "Sign-off 06: closure at the frozen outline" describes. Its routed layout is byte for byte that of commit ``6b7bb58`` on which the port timing and the clock report below were first run. The last section lists what the run leaves out.
+
+Placement
+---------
+
+You must place the block in orientation R0, as it was built. Its west edge then faces motion compensation and its north edge the mode-decision controller. The test ports stand on the south edge, and the east edge has no signal pins. A rotated or mirrored block puts its ports on the wrong edges and its supply straps off the bump grid described below, so no other orientation is supported.
+
+=====================  ==============================================  =============================================
+Item                   Value                                           Source
+=====================  ==============================================  =============================================
+Die                    282.852 x 226.260 um, 63,998 um2                the specification, Outline
+Core                   278.532 x 221.940 um, 2.16 um inside each edge  the specification, Outline
+Rows                   822 rows of 0.27 um, 5,158 sites of 0.054 um    the specification, Outline, and the routed DEF
+Utilization, routed    63.1%                                           sign-off run 06
+Cells                  87,872 placed, 22 SRAM macros                   sign-off run 06
+=====================  ==============================================  =============================================
+
+The block's origin is the lower-left corner of its die, at (0, 0) in its DEF and its abstract. The coordinates in this document count from it. The origin must stand on a VSS bump site of the chip's bump grid.
+
+Power
+-----
+
+Supplies and layers
+~~~~~~~~~~~~~~~~~~~
+
+The block has one supply domain, ``VDD`` and ``VSS``, with no power switches. Its supply pins are its M9 straps, 51 of ``VDD`` and 50 of ``VSS``, each 1.6 um wide and running north to south over the height of the core. The straps of one net repeat every 50/9 um (5.556 um), with those of the other net halfway between. M8 repeats the pattern east to west. The grid below is that of the specification, IR drop, as the routed layout has it.
+
+=====  ==========  ==========  ========================  ==========================================
+Layer  Direction   Width (um)  Pitch of a VDD-VSS pair   Use
+=====  ==========  ==========  ========================  ==========================================
+M1     horizontal  0.018       0.54 um                   rails along the rows
+M2     horizontal  0.018       0.54 um                   rails over the M1 rails
+M5     vertical    0.12        5.4 um                    straps, which also take the SRAMs' M4 pins
+M6     horizontal  0.288       5.4 um                    straps
+M7     vertical    0.544       10.8 um                   straps
+M8     horizontal  1.6         5.556 um                  straps, power only
+M9     vertical    1.6         5.556 um                  straps and supply pins, power only
+=====  ==========  ==========  ========================  ==========================================
+
+Signals use M1 to M7 (the specification, Floorplan), and M8 and M9 carry power only. The specification reserves no tracks over the block for chip routing, so what the chip may route over the block is what the obstructions of the abstract leave free.
+
+At the power virus the block draws 133.7 mW, 38.8 mW of it in the SRAMs at their estimated power (sign-off run 06). The standard cells draw 96.0 mW in the virus and 58.0 mW in the sustained workload (run record "Virus 02: the virus's properties from its activity").
+
+Bump grid
+~~~~~~~~~
+
+The power grid was designed for the bump grid below, and sign-off fed it there. These are requirements on the chip's bump map.
+
+* ``VDD`` and ``VSS`` bumps stand in two arrays at a 50 um pitch in x and in y over the whole block.
+* ``VSS`` bump centres stand at (50i, 50j) um from the block's origin, so that the origin itself is a ``VSS`` bump site.
+* ``VDD`` bump centres stand at (25 + 50i, 25 + 50j) um, 25 um off the ``VSS`` array in x and in y.
+* Each pad is taken as 16 um square until the chip's bump map sets it. Such a pad covers three M9 straps of its net, and sign-off fed each of them at five points 3 um apart. A pad narrower than about 12.7 um covers only the strap under its centre, and that case was not analysed.
+
+These positions follow from the floorplan's bump settings (a pitch of 50 um and an offset of 25 um) and put each bump on the centre of an M9 strap of its net.
+
+===========  =============================  ==========================  =====  ===========
+Net          Bump columns, x (um)           Bump rows, y (um)           Bumps  Feed points
+===========  =============================  ==========================  =====  ===========
+``VDD``      25, 75, 125, 175, 225, 275     25, 75, 125, 175, 225       30     396
+``VSS``      0, 50, 100, 150, 200, 250      0, 50, 100, 150, 200        30     352
+===========  =============================  ==========================  =====  ===========
+
+The bump and feed point counts are those of the run record "IR 01: denser top straps and the edge pads" (layout of commit ``9c765c0`` and later).
+
+Twenty of these pads reach over the die's edge: the ``VDD`` column at x = 275 um (by 0.15 um) and the ``VDD`` row at y = 225 um, and the ``VSS`` column at x = 0 and the ``VSS`` row at y = 0. Each feeds the straps under its part inside the core. Except for the ``VDD`` column at x = 275 um, they also stand over the blocks around this one and carry their current too. Your bump map should place them where the grid expects them. Without any of the twenty, sign-off's static drop at the virus power is 2.27% on ``VDD`` and 1.78% on ``VSS``, still under the limit of 2.5% (run record "IR 02: the drop without the edge pads"), so the block does not depend on them, but its margin on ``VDD`` is then small.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% of static drop a rail at 1.2 times the power-virus power, which is 2.5% at the virus power itself (the specification, IR drop). The SRAMs are taken at their estimated power, so these figures are estimates.
+
+======  ===================  =============  =========================
+Rail    Drop at the virus    Limit          Without the edge pads
+======  ===================  =============  =========================
+VDD     1.32% (9.3 mV)       2.5%           2.27%
+VSS     1.57% (11.0 mV)      2.5%           1.78%
+======  ===================  =============  =========================
+
+The drops are those of sign-off run 06. The hottest areas lie over the lanes (run record "IR 03: the hottest area of the maps after the fix"). Sign-off takes the pads' footprints on M9 as ideal supplies, so the drop of the bumps, the package and any layer above M9 adds to these figures. At 1.2 times the virus power the block takes about 1.6% on ``VDD`` and 1.9% on ``VSS`` of the 3%, and the drop of the chip's network has to fit in the rest.
+
+Pins
+----
+
+Each signal pin is a shape 0.024 um wide that reaches 0.084 um in from the die's edge. The west pins stand on the block's M4 tracks and the north and south pins on its M5 tracks, which run 0.048 um apart from 0.012 um off the origin. Bit 0 of each bus stands nearest the origin. Positions are the pin centres along the edge, from the routed DEF of commit ``6b7bb58``, whose pins are those of the signed-off layout. The supply pins are the M9 straps above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 8 26 20
+
+   * - Pins
+     - Dir
+     - Width
+     - Side
+     - Layer
+     - Position (um)
+     - Clock
+   * - ``pred_valid``
+     - in
+     - 1
+     - west
+     - M4
+     - y = 97.884
+     - ``clk``
+   * - ``pred_ready``
+     - out
+     - 1
+     - west
+     - M4
+     - y = 98.028
+     - ``clk``
+   * - ``pred_data``
+     - in
+     - 128
+     - west
+     - M4
+     - y = 98.172 to 116.460
+     - ``clk``
+   * - ``src_valid``
+     - in
+     - 1
+     - west
+     - M4
+     - y = 116.604
+     - ``clk``
+   * - ``src_ready``
+     - out
+     - 1
+     - west
+     - M4
+     - y = 116.748
+     - ``clk``
+   * - ``src_data``
+     - in
+     - 80
+     - west
+     - M4
+     - y = 116.892 to 128.268
+     - ``clk``
+   * - ``job_valid``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 31.308
+     - ``clk``
+   * - ``job_ready``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 31.788
+     - ``clk``
+   * - ``job_data``
+     - in
+     - 64
+     - north
+     - M5
+     - x = 32.268 to 62.508
+     - ``clk``
+   * - ``res_valid``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 71.868
+     - ``clk``
+   * - ``res_ready``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 72.348
+     - ``clk``
+   * - ``res_data``
+     - out
+     - 64
+     - north
+     - M5
+     - x = 72.828 to 103.068
+     - ``clk``
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - north
+     - M5
+     - x = 110.028 to 115.308
+     - ``s_axi_aclk``
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 115.788
+     - ``s_axi_aclk``
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 116.268
+     - ``s_axi_aclk``
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - north
+     - M5
+     - x = 116.748 to 131.628
+     - ``s_axi_aclk``
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 132.108
+     - ``s_axi_aclk``
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - north
+     - M5
+     - x = 132.588 to 134.028
+     - ``s_axi_aclk``
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 134.508
+     - ``s_axi_aclk``
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 134.988
+     - ``s_axi_aclk``
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - north
+     - M5
+     - x = 135.468 to 135.948
+     - ``s_axi_aclk``
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 136.428
+     - ``s_axi_aclk``
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 138.444
+     - asynchronous, synchronized on ``clk``
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 140.412
+     - core clock
+   * - ``s_axi_aclk``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 142.428
+     - AXI clock
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - north
+     - M5
+     - x = 146.412 to 151.692
+     - ``s_axi_aclk``
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 152.172
+     - asynchronous, synchronized on ``s_axi_aclk``
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 152.652
+     - ``s_axi_aclk``
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 153.132
+     - ``s_axi_aclk``
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - north
+     - M5
+     - x = 153.612 to 168.492
+     - ``s_axi_aclk``
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - north
+     - M5
+     - x = 168.972
+     - ``s_axi_aclk``
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - north
+     - M5
+     - x = 169.452 to 169.932
+     - ``s_axi_aclk``
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - north
+     - M5
+     - x = 170.412
+     - ``s_axi_aclk``
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - M5
+     - x = 8.364 to 273.516, one chain in each sixteenth of the edge
+     - ``clk`` (``scan_clk`` in shift)
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - M5
+     - 0.96 um east of the ``scan_in`` bit of its chain, x = 9.324 to 274.476
+     - ``clk`` (``scan_clk`` in shift)
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 140.460
+     - ``clk`` (``scan_clk`` in shift)
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - M5
+     - x = 142.380
+     - static
+   * - ``VDD``, ``VSS``
+     - inout
+     - 1
+     - top face
+     - M9
+     - straps over the core
+     - none
+
+Pins of a group stand 0.144 um apart on the west edge and 0.48 um apart on the north edge.
+
+Clocks
+------
+
+=============  ==============  ==========  =====  =========================================================
+SDC clock      Port            Period      Mode   Notes
+=============  ==============  ==========  =====  =========================================================
+``clk``        ``clk``         709 ps      func   core clock
+``axi_clk``    ``s_axi_aclk``  1418 ps     func   divided by two from ``clk`` at the chip top
+``scan_clk``   ``clk``         10 ns       shift  scan shift, with the AXI domain clocked from ``clk``
+=============  ==============  ==========  =====  =========================================================
+
+Each rising edge of ``s_axi_aclk`` is aligned with every other rising edge of ``clk``. The two clocks are synchronous, so the paths between them are timed as ordinary paths of one core period and carry no synchronizers (the specification, Clocks and resets). In test mode the AXI domain runs on ``clk``, and ``s_axi_aclk`` is not used.
+
+Trees
+~~~~~
+
+The insertion delay of each tree counts from its clock port and includes the SRAM clock pins.
+
+===========  =============  ==========  =========  ==========  ======
+Tree         Insertion cap  Latest, SS  Skew cap   Skew, SS    Sinks
+===========  =============  ==========  =========  ==========  ======
+``clk``      380 ps         370.8 ps    60 ps      13.1 ps     13,636
+``axi_clk``  450 ps         382.5 ps    60 ps      2.6 ps      127
+===========  =============  ==========  =========  ==========  ======
+
+The caps are those of the specification, Clock tree, and the measured figures those of the clock report on the layout of commit ``6b7bb58``, which has the scripts and RTL of the signed-off layout (run record "Port timing 01: the neighbours' latency and the AXI clock window"). The clock check of sign-off measured 29.6 ps of skew (sign-off run 06).
+
+Port-register arrival
+~~~~~~~~~~~~~~~~~~~~~
+
+Both neighbours trade full-rate registered data with the block. Their port registers launch and capture at the latency that their trees are built to, 380 ps at the slow corner. The block's port registers (568 on ``clk`` and 126 on ``axi_clk``) are therefore brought to a target arrival just under that latency, and the port budgets count from their mean arrival. The target is 365 ps on ``clk`` and 380 ps on ``axi_clk`` at the slow corner, with a tolerance of +15 ps and -25 ps (the specification, Port timing). At the typical and fast corners the target, its tolerance and the neighbours' latency scale with the ratio of the tree's mean arrival at that corner to its mean arrival at the slow corner, which assumes that the neighbours' trees are built of the same kit's cells.
+
+===========  =======  ========  ================  ================  ====================
+Tree         Corner   Target    Tolerated range   Mean, measured    Neighbours' latency
+===========  =======  ========  ================  ================  ====================
+``clk``      SS       365.0 ps  340.0 to 380.0    362.2 ps          380.0 ps
+``clk``      TT       267.2 ps  248.9 to 278.1    268.5 ps          278.1 ps
+``clk``      FF       212.3 ps  197.7 to 221.0    215.7 ps          221.0 ps
+``axi_clk``  SS       380.0 ps  355.0 to 395.0    381.3 ps          380.0 ps
+``axi_clk``  TT       277.2 ps  258.9 to 288.1    278.1 ps          277.2 ps
+``axi_clk``  FF       217.0 ps  202.7 to 225.5    217.7 ps          217.0 ps
+===========  =======  ========  ================  ================  ====================
+
+The targets, ranges and means are those of the clock report, and the neighbours' latency that of the port timing, both on the layout of commit ``6b7bb58``. These arrivals count from an ideal edge at the input of a ``BUFx4_ASAP7_75t_R`` that drives each clock port, as the constraints drive every input. The timing models and the hand-off constraints count from an ideal edge at the block's pin instead, and the same registers then arrive earlier, by the driver's delay and by the effect of its slew on the root of each tree:
+
+============  ==============  ==============  ==============
+Clock         SS              TT              FF
+============  ==============  ==============  ==============
+``clk``       322.2 ps        243.7 ps        199.2 ps
+``axi_clk``   354.0 ps        261.3 ps        206.4 ps
+``scan_clk``  323.9 ps        241.5 ps        195.1 ps
+============  ==============  ==============  ==============
+
+These are the figures that the hand-off constraints publish as ``clk_register_arrival_ps`` and the like (run record "Views 01: timing models against the routed block"). For ``scan_clk`` the figure is the mean over every register, as the shift constraints count it. With your own clock driver the arrival falls between the two sets, according to its slew.
+
+The budgets assume that the chip delivers ``clk`` to this block's port and to the neighbours' clock ports at the same time, and ``s_axi_aclk`` likewise. A difference at the chip top takes from the port slacks of the next section one for one.
+
+Window of s_axi_aclk
+~~~~~~~~~~~~~~~~~~~~
+
+The chip's divider and its two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. The rising edge of ``s_axi_aclk`` at its pin must fall between 30 ps before and 25 ps after the ``clk`` edge that it is aligned with, at all three corners (the specification, Clocks and resets). Hold at the fast corner bounds the window on both sides, on scan connections between the two domains. The routed layout allows 30.2 ps of lead and 27.3 ps of lag, the lesser of two models of the clock pins: driven by a ``BUFx4_ASAP7_75t_R`` as the constraints drive every input, and ideal edges at the pins as the timing models see them. Setup leaves at least 66 ps at the slow corner inside the window (run record "Port timing 01"). The hand-off constraints carry the window as uncertainty on the paths between the two clocks. The offset does not apply in shift mode.
+
+Port budgets
+------------
+
+A budget is the time outside the block, each way, from the neighbour's register to the port for an input, and from the port to the neighbour's register for an output. It counts from the mean port-register arrival above. Sign-off times the paths inside with 21 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. The minimum delay outside is 0 ps on all ports in both modes. Sign-off takes each input as driven by the kit's ``BUFx4_ASAP7_75t_R`` and each port as loaded with 10 fF, so a weaker driver or a larger load is not covered.
+
+=====================  =========================================================  ==============  ====================  ==============
+Interface              Ports                                                      Clock           Budget in ``func``    Budget in shift
+=====================  =========================================================  ==============  ====================  ==============
+West                   ``pred_``, ``src_``                                        ``clk``         320 ps                3 ns
+Jobs                   ``job_``                                                   ``clk``         285 ps                3 ns
+Results                ``res_``                                                   ``clk``         355 ps                3 ns
+AXI4-Lite              ``s_axi_`` channels                                        ``axi_clk``     710 ps                3 ns
+Test                   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``      ``clk``         355 ps                3 ns
+Resets                 ``rst_n``, ``s_axi_aresetn``                               see below       355 ps                3 ns
+=====================  =========================================================  ==============  ====================  ==============
+
+The budgets are those of the specification, Port timing, and of the constraints of each mode. In shift each port has 3 ns of the 10 ns ``scan_clk`` period. The AXI4-Lite ports connect only to registers of the AXI domain, because a path to a ``clk`` register would have 709 ps against 710 ps outside. The reset inputs are asynchronous. Each has a bound of one core period (709 ps) to the first flip-flop of its synchronizer and no hold check.
+
+The port timing times all port paths of ``func`` with the neighbours' clocks at their latency, with 5% on-chip variation on it. Its worst slacks, with the constraints' drivers, leave this much for differences in clock arrival at the chip top (run record "Port timing 01"):
+
+================  ================  ===============
+Ports             Setup slack, SS   Hold slack, FF
+================  ================  ===============
+West inputs       11.6 ps           38.7 ps
+West outputs      70.8 ps           66.7 ps
+Job inputs        35.6 ps           42.4 ps
+Job outputs       109.3 ps          86.0 ps
+Result inputs     7.9 ps            49.1 ps
+Result outputs    52.9 ps           33.8 ps
+AXI inputs        77.3 ps           45.0 ps
+AXI outputs       236.2 ps          41.9 ps
+Test inputs       35.4 ps           33.9 ps
+Reset inputs      127.8 ps          not timed
+================  ================  ===============
+
+From ideal pins the worst setup is 6.9 ps (``res_ready`` at SS) and the worst hold 18.2 ps (the result outputs at FF). The worst port path is ``res_ready`` into the result buffer at the slow corner. The scan outputs have no path in ``func``, because ``test_mode`` holds them low.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low and asserted asynchronously. Each is synchronized inside, at assertion and at release, by two flip-flops on its domain's clock (the interface document, Resets).
+
+==================  ===========  ================  ====================================
+Reset               Domain       Clock             Minimum length
+==================  ===========  ================  ====================================
+``rst_n``           core         ``clk``           2.127 ns, three ``clk`` periods
+``s_axi_aresetn``   AXI          ``s_axi_aclk``    4.254 ns, three ``s_axi_aclk`` periods
+==================  ===========  ================  ====================================
+
+The minimum length counts one edge lost to a pulse that starts in the synchronizer's setup window, two synchronizer edges and the clearing edge, so the domain's clock must run while its reset is low. The reset takes effect at the second rising edge of its clock after the input falls (edge E). Transfers up to and including edge E complete normally. From just after edge E the ready and valid outputs of the domain are low, and at edge E + 1 all registers of the domain are reset, including those behind clock gates, which the reset holds open. After the input rises, the domain leaves reset at the second rising edge of its clock, and its ready outputs rise one cycle later at the earliest. A transfer offered in that first cycle is accepted.
+
+Each reset can be asserted alone at any time, and the other domain keeps running. SRAM contents are not cleared, and nothing reads them before they are written again.
+
+* ``rst_n`` alone resets the banks' load state, the sequencer, the lanes, the weight generator, the rank and result buffer, the counters, ``STATUS`` and ``ERR_STATUS``. It discards the jobs, rows and results that the block holds, including those transferred at or before edge E. Motion compensation and the mode-decision controller must restart their traffic for the CU in progress. While the core domain is in reset, a read of ``STATUS`` returns bit 3 set, and the counters and ``ERR_STATUS`` read 0.
+* ``s_axi_aresetn`` alone resets the AXI4-Lite port, ``CTRL`` and ``SCRATCH``, and abandons any AXI transaction in progress. The AXI manager must be reset with the port. A counter clear that was already accepted still acts.
+
+Test mode
+---------
+
+``test_mode`` must be held low in functional operation. Change it only while ``clk`` and ``s_axi_aclk`` are both low, so that the clock mux of the AXI domain passes no short pulse. With ``test_mode`` high the clock gates are open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, past its synchronizer. With ``scan_en`` also high the 16 chains shift from ``scan_in`` to ``scan_out`` on ``clk`` at the 10 ns ``scan_clk`` period. Each ``scan_out`` is gated by ``test_mode`` and is low in functional operation (the interface document, Test mode).
+
+The chains hold all flip-flops except the four reset synchronizer flip-flops, two per domain, which must not change while a reset is being captured. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output, so a chain of odd length delivers the complement of what entered it.
+
+========  ======================  ==========================
+Chains    Flip-flops per chain    ``scan_out`` against input
+========  ======================  ==========================
+0 to 8    859                     inverted
+9 to 15   858                     true
+========  ======================  ==========================
+
+The 13,737 flip-flops and chain lengths are those of the chain record that the layout build writes to ``build/pnr/scan_chains.txt``, with each chain's flip-flops in order from ``scan_in``. The record's check against the routed netlist of commit ``6b7bb58`` reported ``16 chains of 858 to 859, 13737 flip-flops, record consistent``. The scan shift simulation of the routed netlist passed 1,718 shift cycles at 100 MHz through the 16 chains (sign-off run 06).
+
+SRAM models
+-----------
+
+The 22 SRAMs are the kit's fakeram macros, which have no characterized model and no layout.
+
+=====================  =====  ================  ==============================
+Macro                  Count  Size              Power taken for IR and power
+=====================  =====  ================  ==============================
+``fakeram_256x128``    14     16.72 x 84 um     2.0 mW each at full rate
+``fakeram_256x64``     8      16.72 x 42 um     1.2 mW each at full rate
+=====================  =====  ================  ==============================
+
+The counts and sizes are those of the specification, Memories and Outline, and the power figures those of the specification, IR drop.
+
+* Timing comes from the kit's typical-only Liberty views at all three corners, with a derate of 10% early and late on the macros instead of the 5% of the other cells. The read access is 218 ps before the derate (the specification, Read path).
+* Power is the estimate alone, 37.6 mW in all, because sign-off reads copies of the views without their power groups. Sign-off's 38.8 mW of macro power adds about 1.2 mW of switching on the nets that the macros drive (sign-off run 06).
+* The macros are black boxes in DRC and LVS, and the GDS holds no SRAM layout, only empty cells named after the macros.
+
+The figures that rest on these models are estimates: the timing of paths through the macros, the block's Liberty models, the power at the virus and the IR drop. They need to be repeated with characterized memories and their layout.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed layout into ``build/views/gpm_array/`` and fails if one is missing or empty, and ``make virus`` writes the power-virus vectors and their activity into ``build/views/``. The file ``gpm_array_views.txt`` beside the views lists each view, what it was written from and what could not be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 14 20
+
+   * - View
+     - File
+     - Target
+     - Notes
+   * - Routed database
+     - ``gpm_array.odb``
+     - ``make views``
+     - other tools read the DEF
+   * - Routed layout
+     - ``gpm_array.def``
+     - ``make views``
+     -
+   * - Layout
+     - ``gpm_array.gds``
+     - ``make views``
+     - standard cells merged, SRAM cells empty
+   * - Abstract
+     - ``gpm_array.lef``
+     - ``make views``
+     - pins, M9 supply pins, obstructions
+   * - Timing models of ``func``
+     - ``gpm_array_ss.lib``, ``gpm_array_tt.lib``, ``gpm_array_ff.lib``
+     - ``make views``
+     - one a corner
+   * - Netlist
+     - ``gpm_array.v``
+     - ``make views``
+     - without supply pins
+   * - Netlist with supply pins
+     - ``gpm_array_pg.v``
+     - ``make views``
+     -
+   * - Parasitics
+     - ``gpm_array.spef``
+     - ``make views``
+     -
+   * - Constraints of ``func``
+     - ``gpm_array_func_ss.sdc``, ``gpm_array_func_tt.sdc``, ``gpm_array_func_ff.sdc``
+     - ``make views``
+     - port-register arrival and the window of ``s_axi_aclk``
+   * - Constraints of shift
+     - ``gpm_array_shift_ss.sdc``, ``gpm_array_shift_tt.sdc``, ``gpm_array_shift_ff.sdc``
+     - ``make views``
+     - port-register arrival
+   * - Power-virus vectors
+     - ``gpm_array_virus_ports.vcd``
+     - ``make virus``
+     - waveform at the ports
+   * - Power-virus activity
+     - ``gpm_array_virus.saif``
+     - ``make virus``
+     - SAIF of the busy window
+
+The timing models time every arc from the block's own pins, with no driver on any input, and carry the block's 5% on-chip variation inside their arcs, so do not derate them again. The hand-off constraints name the AXI clock mux inside the block and the SRAMs' Liberty cells, so read them with the netlist and the SPEF, not with the timing model. Each port budget in them counts from the variable ``<clock>_register_arrival_ps`` at the top. There is one SPEF, from the final extraction, for every corner, and the routed database is readable by the layout tool alone, so other tools read the DEF. The GDS holds the standard-cell layouts, and its 22 SRAM instances reference empty cells, because the kit has no SRAM layout.
+
+The busy window of the power virus runs from 737.7 ns to 12,358.9 ns of the run, 16,391 core cycles (sign-off run 06 and the run record "Virus 02"). The timing models are of ``func`` only, and shift has none.
+
+Not signed off or not checked
+-----------------------------
+
+Sign-off passed on the layout of commit ``6e2dc97`` (28 checks passed and the lock compared on its own, run record "Sign-off 06"), and the port timing against the neighbours passed in the same run (run record "Port timing 01"). The points below were not checked, or rest on estimates.
+
+* The IR figures count the 20 pads that reach over the die's edge and take the block's origin on a ``VSS`` bump site. Without those pads the drop is 2.27% on ``VDD`` and 1.78% on ``VSS``. The chip's bump map has to meet the requirements of Bump grid above.
+* The drop of the chip's bumps, package and any layer above M9 is not in the IR figures, and a pad narrower than 12.7 um was not analysed.
+* The SRAM timing, power and layout are estimates or absent, as SRAM models describes.
+* The activity of the power virus and of the workload comes from a two-state simulation without cell delays, so glitch power is not in the power or IR figures.
+* The DRC deck runs on 134 of the die's 667 windows a draw. Four draws (the default and seeds 11 to 13) found no violation, and cover at most 536 windows (run record "DRC 01"). The kit has no antenna rules, so sign-off did not check antennas.
+* The ports were not timed against the neighbours in shift mode. The neighbours' latency at the typical and fast corners is taken to scale like this block's tree and was not measured on a neighbour.
+* Only the scan shift was simulated. A capture cycle (``test_mode`` high, ``scan_en`` low) is a mode of neither set of constraints, so it was not timed, and no test patterns were generated or fault coverage measured.
+* Three mutants of the design survive the bench, within the sign-off bars. One, in the sequencer's load-started flags, is proved to change no output. The other two, a mask write during reset and a lane clock-gate enable held on, are believed unobservable at the ports for the reasons that the design review gives, but are not proved so.
+* In sign-off's comparison of the netlist with the RTL, 78 of the 43,902 compare points rest on 20,000 random cycles rather than a proof.
