@@ -28,6 +28,7 @@ signoff_02_pass.rst, run 05                    full sign-off   +19.3  0         
 port_timing_01.rst                             port timing     +19.3  0         +6.9  n/a                      n/a  n/a             6b7bb58
 ir_02_without_edge_pads.rst                    IR drop         n/a    n/a       n/a   n/a                      n/a  n/a             6b7bb58
 paths_01_worst_by_class.rst                    path classes    +13.8  0         +6.9  n/a                      n/a  n/a             db10627
+views_01_liberty_check.rst                     timing models   n/a    n/a       n/a   n/a                      n/a  n/a             db10627
 drc_01_seeds.rst                               DRC draws       n/a    n/a       n/a   n/a                      0    n/a             6b7bb58
 virus_02_flip_each_row.rst                     virus activity  n/a    n/a       n/a   n/a                      n/a  n/a             2931aa3
 signoff_03_closure.rst, run 06                 full sign-off   +19.3  0         +6.9  0                        0    13,565 (cells)  6e2dc97
