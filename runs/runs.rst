@@ -33,4 +33,5 @@ drc_01_seeds.rst                               DRC draws       n/a    n/a       
 virus_02_flip_each_row.rst                     virus activity  n/a    n/a       n/a   n/a                      n/a  n/a             2931aa3
 signoff_03_closure.rst, run 06                 full sign-off   +19.3  0         +6.9  0                        0    13,565 (cells)  6e2dc97
 ir_03_hot_area.rst                             IR drop         n/a    n/a       n/a   n/a                      n/a  n/a             6e2dc97
+release_1_0.rst                                full sign-off   +19.3  0         +6.9  0                        0    13,565 (cells)  679b66d
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
