@@ -212,7 +212,7 @@ Setup into ``axi_clk`` is worst from the core reset synchronizer into the AXI re
                         0.0  235.0   clock reconvergence pessimism
                               30.2   slack (MET)
 
-A lead of ``s_axi_aclk`` at its port takes slack from the hold of paths into ``clk`` and a lag from the hold of paths into ``axi_clk``, one for one. The figures agree with the window of 30 ps each way that the specification publishes.
+A lead of ``s_axi_aclk`` at its port takes slack from the hold of paths into ``clk`` and a lag from the hold of paths into ``axi_clk``, one for one. The figures agree with the window that the specification publishes (30 ps of lead and 25 ps of lag), whose lag also allows for ideal edges at the clock pins ("Port timing 01").
 
 Agreement with the clock report
 -------------------------------

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``gpm_array`` is the commit that carries this record. Its sign-off run is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``679b66d`` beside the project's shared folder, with an empty build folder and an empty ``HOME``, followed by ``make views``, ``make virus`` and ``make ir-maps IR_MAPS=after`` in the same clone. The run took about 55 minutes. The commit that carries this record changes only documents and records.
+Release 1.0 of ``gpm_array`` is the commit that carries this record. Its sign-off run is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``679b66d``, placed where the lock check finds the locked limits, with an empty build folder and an empty ``HOME``, followed by ``make views``, ``make virus`` and ``make ir-maps IR_MAPS=after`` in the same clone. The run took about 55 minutes. The commit that carries this record changes only documents and records.
 
 Verdict
 -------
