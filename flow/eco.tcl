@@ -118,18 +118,23 @@ if {$changed} {
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
-# The flow repairs under the functional constraints alone. In shift mode the
-# AXI tree comes 30 to 40 ps after the mean of all registers, from which the
-# shift budgets count, so the AXI inputs and scan paths into the AXI domain
-# missed hold by up to 45 ps. Repair hold under the shift constraints too,
-# which take the place of the functional ones for the rest of the session.
+# The flow repairs under the functional constraints alone. In the test
+# modes one clock runs both domains through the AXI clock mux, and the AXI
+# tree comes 20 to 25 ps after the mean of all registers at the slow corner,
+# from which the test budgets count. The AXI inputs and scan paths into the
+# AXI domain missed hold in shift by up to 45 ps before this repair. Repair
+# hold under the shift constraints and then under the capture constraints,
+# which time the functional paths between the domains on that one clock.
+# Each mode takes the place of the one before for the rest of the session.
 set ::clock_tree_built 1
-read_sdc -mode shift $::env(SHIFT_CONSTRAINTS)
-set shift_hold [sta::worst_slack -min]
-puts [format "ECO shift mode: hold %.1f ps (%d ends)" $shift_hold [sta::endpoint_violation_count min]]
-if {$shift_hold < 0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set changed 1
+foreach {mode constraints} [list shift $::env(SHIFT_CONSTRAINTS) capture $::env(CAPTURE_CONSTRAINTS)] {
+  read_sdc -mode $mode $constraints
+  set test_hold [sta::worst_slack -min]
+  puts [format "ECO %s mode: hold %.1f ps (%d ends)" $mode $test_hold [sta::endpoint_violation_count min]]
+  if {$test_hold < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set changed 1
+  }
 }
 
 if {!$changed} {
@@ -182,7 +187,7 @@ if {$violations > $routed} {
   error "ECO: the router left $violations violations against $routed before, see 5_2_eco_drc.rpt"
 }
 
-# Report the slack and trees on the new wires, under the shift constraints,
-# and save the stage
-eco_timing "repaired, shift mode" $spef
+# Report the slack and trees on the new wires, under the capture
+# constraints, and save the stage
+eco_timing "repaired, capture mode" $spef
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -215,42 +215,51 @@ foreach {interface patterns} {pred/src {pred_* src_*} job job_* res res_* s_axi 
     [list "$interface out" {func {max min}} {ports reset} -to [interface_ports $patterns output]]
 }
 
-# Paths between the two functional clocks, to data and to scan inputs.
-# Both classes stay in the list in every mode, so that func fails where
-# its constraints lack either clock.
-foreach {launch capture} {clk axi_clk axi_clk clk} {
-  set launch_cells {}
-  set capture_data {}
-  set capture_scan {}
-  if {[llength [get_clocks -quiet $launch]] && [llength [get_clocks -quiet $capture]]} {
-    set launch_cells [all_registers -clock $launch -cells]
-    foreach pin [all_registers -clock $capture -data_pins] {
+# Paths between the core and AXI domains, to data and to scan inputs. A
+# register belongs to the AXI domain when the AXI clock mux clocks it, so
+# that the classes hold in capture too, where one clock runs both domains.
+# Both classes stay in the list in every mode, so that func and capture fail
+# where the constraints clock either domain from nothing.
+set domain_cells [dict create clk {} axi_clk {}]
+set domain_data [dict create clk {} axi_clk {}]
+set domain_scan [dict create clk {} axi_clk {}]
+dict for {tree pins} [clock_tree_sinks] {
+  foreach clock_pin $pins {
+    set cell [$clock_pin instance]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend domain_cells $tree $cell
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       switch [get_property $pin lib_pin_name] {
         SI {
-          lappend capture_scan $pin
+          dict lappend domain_scan $tree $pin
         }
-        SE {
+        SE - CLK {
         }
         default {
-          lappend capture_data $pin
+          dict lappend domain_data $tree $pin
         }
       }
     }
   }
+}
+foreach {launch capture} {clk axi_clk axi_clk clk} {
   lappend classes \
-    [list "$launch to $capture" {func {max min}} {} -from $launch_cells -to $capture_data] \
-    [list "$launch to $capture scan" {} {} -from $launch_cells -to $capture_scan]
+    [list "$launch to $capture" {func {max min} capture {max min}} {} -from [dict get $domain_cells $launch] \
+      -to [dict get $domain_data $capture]] \
+    [list "$launch to $capture scan" {} {} -from [dict get $domain_cells $launch] -to [dict get $domain_scan $capture]]
 }
 
 lappend classes \
-  [list "reset ports" {func max shift {max min}} reset -from [get_ports {rst_n s_axi_aresetn}]] \
+  [list "reset ports" {func max shift {max min} capture {max min}} reset -from [get_ports {rst_n s_axi_aresetn}]] \
   [list "reset sync" {func {max min}} reset -from [group_members $cells {reset sync}]] \
   [list "scan chain" {shift {max min}} {} -from [all_registers -cells] -to [group_members $scan_pins *]] \
   [list "scan in" {shift {max min}} {ports reset} -from [get_ports scan_in*]] \
   [list "scan out" {shift {max min}} {ports reset} -to [get_ports scan_out*]] \
   [list "clock gate enable" {} {} -to [get_pins -hierarchical */ENA]] \
   [list control {} {} -from [group_members $cells control] -to [group_members $data_pins *]] \
-  [list all {func {max min} shift {max min}} {}]
+  [list all {func {max min} shift {max min} capture {max min}} {}]
 
 # Location of a pin: its instance's centre, or its port's
 proc pin_location {pin} {

@@ -47,8 +47,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # Metal ECO on the routed design, ahead of the fill cells
-export PRE_FILLCELL_TCL  = $(FLOW_DIR)/eco.tcl
-export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/gpm_array_shift.sdc
+export PRE_FILLCELL_TCL    = $(FLOW_DIR)/eco.tcl
+export SHIFT_CONSTRAINTS   = $(PROJECT_DIR)/constraints/gpm_array_shift.sdc
+export CAPTURE_CONSTRAINTS = $(PROJECT_DIR)/constraints/gpm_array_capture.sdc
 
 # The flow clears the repair margins before this stage, so the ECO takes
 # its own. Rerouting after repair moved the worst path by about a

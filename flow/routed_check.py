@@ -25,7 +25,7 @@ else:
         faults.append(f"{after} router violations")
 
 # Take setup and hold slack of each mode and corner
-for mode in ("func", "shift"):
+for mode in ("func", "shift", "capture"):
     for corner in ("slow", "typical", "fast"):
         log = logs / f"clock_report_{mode}_{corner}.log"
         text = log.read_text() if log.exists() else ""

@@ -32,10 +32,10 @@ modes = ["func"]
 period_ns = 1.418
 uncertainty_ns = [0.008, 0.021]
 
-# Scan shift clock on the core clock port
+# Scan clock on the core clock port, in shift and in stuck-at capture
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
 
@@ -93,10 +93,10 @@ output_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Every port during scan shift
+# Every port during scan shift and capture
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"

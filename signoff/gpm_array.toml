@@ -12,7 +12,7 @@ synth = "build/synth/gpm_array.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# Functional mode and scan shift
+# Functional mode, scan shift and scan capture
 [[mode]]
 name = "func"
 sdc = ["constraints/gpm_array_func.sdc"]
@@ -20,6 +20,10 @@ sdc = ["constraints/gpm_array_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gpm_array_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gpm_array_capture.sdc"]
 
 # Typical-only copies of the kit views without their power groups, so that macro power is the estimate alone
 [[macro]]
@@ -40,7 +44,7 @@ reason = "asynchronous reset inputs, each synchronized by two flip-flops on its 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "in test mode the reset inputs bypass the synchronizers and are driven by the tester"
 
 # Scan is stitched after synthesis

@@ -1,13 +1,6 @@
 # GPM search array, scan shift mode, for the hand-off views
 
-# Read the shift constraints without their neighbour drivers, so that the
-# clock arrival that the hand-off constraints publish counts from the
-# block's own clock pin, as in the functional views.
-rename ::set_driving_cell ::views_set_driving_cell
-proc ::set_driving_cell {args} {}
-try {
-  source [file join [file dirname [file normalize [info script]]] .. gpm_array_shift.sdc]
-} finally {
-  rename ::set_driving_cell {}
-  rename ::views_set_driving_cell ::set_driving_cell
-}
+# The mode's constraints without their neighbour drivers
+set views_constraints [file dirname [file normalize [info script]]]
+source [file join $views_constraints without_drivers.tcl]
+source_without_drivers [file join $views_constraints .. gpm_array_shift.sdc]

@@ -40,8 +40,8 @@ set scene [[lindex [sta::scenes] 0] name]
 # Measure the arrival that each clock's port budgets count from, from an
 # ideal edge at the block's clock pin. In the functional mode that is the
 # mean over each tree's port registers, the figure that the specification
-# sets a target for. In shift mode every port counts from the mean over all
-# registers of the shift clock, as its constraints do.
+# sets a target for. In the test modes every port counts from the mean over
+# all registers of the scan clock, as their constraints do.
 set arrivals [dict create]
 if {$mode eq "func"} {
   foreach clock {clk axi_clk} {
@@ -126,7 +126,7 @@ if {$mode eq "func"} {
 }
 
 # Write the hand-off file with its published figures at the top
-set mode_name [dict get {func functional shift "scan shift"} $mode]
+set mode_name [dict get {func functional shift "scan shift" capture "scan capture"} $mode]
 set file_name [file join $::env(VIEWS_DIR) gpm_array_${mode}_$corner.sdc]
 set file [open $file_name w]
 puts $file "# GPM search array, $mode_name mode, hand-off constraints at [string toupper $corner]"
@@ -146,12 +146,12 @@ if {$mode eq "func"} {
   puts $file ""
   puts $file "# Offset window of s_axi_aclk against clk at the block's pins (ps): the AXI"
   puts $file "# clock may reach the block this much before or after the clk edge that it"
-  puts $file "# is aligned with. From [file normalize $clock_offset_file]."
+  puts $file "# is aligned with. From flow/[file tail $clock_offset_file]."
   puts $file "set axi_clock_lead_ps $axi_clock_lead_ps"
   puts $file "set axi_clock_lag_ps $axi_clock_lag_ps"
 } else {
   puts $file ""
-  puts $file "# In shift mode the AXI domain runs on clk, so no offset window applies."
+  puts $file "# In test mode the AXI domain runs on clk, so no offset window applies."
 }
 puts $file ""
 puts $file [join $body "\n"]
