@@ -34,7 +34,11 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
 # database, and make then redoes it and every later stage.
 PNR_FLOW   := $(PNR_PROJECT)/flow
 PNR_STAMPS := $(PNR_WORK)/stamps
-PNR_SDC_FILES := $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard $(dir $(PNR_SDC))*.sdc)) /opt/signoff/sdc.tcl
+# The flow constraints and the functional ones that they source count from
+# synthesis on. The test modes' constraints are read by the ECO alone.
+PNR_TEST_SDC_FILES := $(PNR_PROJECT)/constraints/gpm_array_shift.sdc $(PNR_PROJECT)/constraints/gpm_array_capture.sdc
+PNR_SDC_FILES := $(PNR_SDC) $(filter-out $(PNR_SDC) $(PNR_TEST_SDC_FILES),$(wildcard $(dir $(PNR_SDC))*.sdc)) \
+                 /opt/signoff/sdc.tcl
 PNR_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
               3_3_place_gp 3_4_place_resized 3_5_place_dp
 PNR_INPUTS_1_synth             = $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_VIEWS)
@@ -54,7 +58,7 @@ PNR_STAGES += 4_1_cts 5_1_grt 5_3_fillcell 6_report
 PNR_INPUTS_4_1_cts      = $(PNR_ROUTE_CONFIG) $(PNR_FLOW)/clock_tree_setup.tcl $(PNR_FLOW)/clock_tree.tcl \
                           $(PNR_FLOW)/clock_arrival.tcl
 PNR_INPUTS_5_1_grt      = $(PNR_FLOW)/global_route.tcl
-PNR_INPUTS_5_3_fillcell = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/clock_arrival.tcl
+PNR_INPUTS_5_3_fillcell = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/clock_arrival.tcl $(PNR_TEST_SDC_FILES)
 PNR_INPUTS_6_report     = $(PNR_FLOW)/layer_rc.tcl
 PNR_PRODUCT_6_report    = $(PNR_LOGS)/6_report.log
 
@@ -179,7 +183,7 @@ clock-report: final
 	mkdir -p $(PNR_CLOCK_REPORT)
 	status=0; \
 	for corner in slow typical fast; do \
-	  for mode in func shift; do \
+	  for mode in func shift capture; do \
 	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/clock_report.tcl \
 	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner \
 	      CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
@@ -234,7 +238,7 @@ path-classes: final
 	mkdir -p $(PNR_PATH_CLASSES)
 	status=0; \
 	for corner in slow typical fast; do \
-	  for mode in func shift; do \
+	  for mode in func shift capture; do \
 	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/path_classes.tcl \
 	      RUN_LOG_NAME_STEM=path_classes_$${mode}_$$corner LOG_DIR=$(PNR_PATH_CLASSES) \
 	      PATH_CLASSES_MODE=$$mode PATH_CLASSES_CORNER=$$corner \
