@@ -253,6 +253,8 @@ foreach {launch capture} {clk axi_clk axi_clk clk} {
 
 lappend classes \
   [list "reset ports" {func max shift {max min} capture {max min}} reset -from [get_ports {rst_n s_axi_aresetn}]] \
+  [list "reset bypass" {capture {max min}} reset -from [get_ports {rst_n s_axi_aresetn}] \
+    -through [get_pins {u_rst_sync_core.u_bypass/Y u_rst_sync_axi.u_bypass/Y}]] \
   [list "reset sync" {func {max min}} reset -from [group_members $cells {reset sync}]] \
   [list "scan chain" {shift {max min}} {} -from [all_registers -cells] -to [group_members $scan_pins *]] \
   [list "scan in" {shift {max min}} {ports reset} -from [get_ports scan_in*]] \
