@@ -371,13 +371,14 @@ Pins of a group stand 0.144 um apart on the west edge and 0.48 um apart on the n
 Clocks
 ------
 
-=============  ==============  ==========  =====  =========================================================
-SDC clock      Port            Period      Mode   Notes
-=============  ==============  ==========  =====  =========================================================
-``clk``        ``clk``         709 ps      func   core clock
-``axi_clk``    ``s_axi_aclk``  1418 ps     func   divided by two from ``clk`` at the chip top
-``scan_clk``   ``clk``         10 ns       shift  scan shift, with the AXI domain clocked from ``clk``
-=============  ==============  ==========  =====  =========================================================
+=============  ==============  ==========  =======  =========================================================
+SDC clock      Port            Period      Mode     Notes
+=============  ==============  ==========  =======  =========================================================
+``clk``        ``clk``         709 ps      func     core clock
+``axi_clk``    ``s_axi_aclk``  1418 ps     func     divided by two from ``clk`` at the chip top
+``scan_clk``   ``clk``         10 ns       shift    scan shift, with the AXI domain clocked from ``clk``
+``scan_clk``   ``clk``         10 ns       capture  scan capture, with the AXI domain clocked from ``clk``
+=============  ==============  ==========  =======  =========================================================
 
 Each rising edge of ``s_axi_aclk`` is aligned with every other rising edge of ``clk``. The two clocks are synchronous, so the paths between them are timed as ordinary paths of one core period and carry no synchronizers (the specification, Clocks and resets). In test mode the AXI domain runs on ``clk``, and ``s_axi_aclk`` is not used.
 
@@ -428,25 +429,25 @@ The budgets assume that the chip delivers ``clk`` to this block's port and to th
 Window of s_axi_aclk
 ~~~~~~~~~~~~~~~~~~~~
 
-The chip's divider and its two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. The rising edge of ``s_axi_aclk`` at its pin must fall between 30 ps before and 25 ps after the ``clk`` edge that it is aligned with, at all three corners (the specification, Clocks and resets). Hold at the fast corner bounds the window on both sides, on scan connections between the two domains. The routed layout allows 30.2 ps of lead and 27.3 ps of lag, the lesser of two models of the clock pins: driven by a ``BUFx4_ASAP7_75t_R`` as the constraints drive every input, and ideal edges at the pins as the timing models see them. Setup leaves at least 66 ps at the slow corner inside the window (run record "Port timing 01"). The hand-off constraints carry the window as uncertainty on the paths between the two clocks. The offset does not apply in shift mode.
+The chip's divider and its two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. The rising edge of ``s_axi_aclk`` at its pin must fall between 30 ps before and 25 ps after the ``clk`` edge that it is aligned with, at all three corners (the specification, Clocks and resets). Hold at the fast corner bounds the window on both sides, on scan connections between the two domains. The routed layout allows 30.2 ps of lead and 27.3 ps of lag, the lesser of two models of the clock pins: driven by a ``BUFx4_ASAP7_75t_R`` as the constraints drive every input, and ideal edges at the pins as the timing models see them. Setup leaves at least 66 ps at the slow corner inside the window (run record "Port timing 01"). The hand-off constraints carry the window as uncertainty on the paths between the two clocks. The offset does not apply in shift or capture, where ``clk`` clocks both domains.
 
 Port budgets
 ------------
 
-A budget is the time outside the block, each way, from the neighbour's register to the port for an input, and from the port to the neighbour's register for an output. It counts from the mean port-register arrival above. Sign-off times the paths inside with 21 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. The minimum delay outside is 0 ps on all ports in both modes. Sign-off takes each input as driven by the kit's ``BUFx4_ASAP7_75t_R`` and each port as loaded with 10 fF, so a weaker driver or a larger load is not covered.
+A budget is the time outside the block, each way, from the neighbour's register to the port for an input, and from the port to the neighbour's register for an output. It counts from the mean port-register arrival above. Sign-off times the paths inside with 21 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. The minimum delay outside is 0 ps on all ports in every mode. Sign-off takes each input as driven by the kit's ``BUFx4_ASAP7_75t_R`` and each port as loaded with 10 fF, so a weaker driver or a larger load is not covered.
 
-=====================  =========================================================  ==============  ====================  ==============
-Interface              Ports                                                      Clock           Budget in ``func``    Budget in shift
-=====================  =========================================================  ==============  ====================  ==============
+=====================  =========================================================  ==============  ====================  ==================
+Interface              Ports                                                      Clock           Budget in ``func``    In shift, capture
+=====================  =========================================================  ==============  ====================  ==================
 West                   ``pred_``, ``src_``                                        ``clk``         320 ps                3 ns
 Jobs                   ``job_``                                                   ``clk``         285 ps                3 ns
 Results                ``res_``                                                   ``clk``         355 ps                3 ns
 AXI4-Lite              ``s_axi_`` channels                                        ``axi_clk``     710 ps                3 ns
 Test                   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``      ``clk``         355 ps                3 ns
 Resets                 ``rst_n``, ``s_axi_aresetn``                               see below       355 ps                3 ns
-=====================  =========================================================  ==============  ====================  ==============
+=====================  =========================================================  ==============  ====================  ==================
 
-The budgets are those of the specification, Port timing, and of the constraints of each mode. In shift each port has 3 ns of the 10 ns ``scan_clk`` period. The AXI4-Lite ports connect only to registers of the AXI domain, because a path to a ``clk`` register would have 709 ps against 710 ps outside. The reset inputs are asynchronous. Each has a bound of one core period (709 ps) to the first flip-flop of its synchronizer and no hold check.
+The budgets are those of the specification, Port timing, and of the constraints of each mode. In shift and capture each port has 3 ns of the 10 ns ``scan_clk`` period, and the reset inputs are timed as data that the tester drives. The AXI4-Lite ports connect only to registers of the AXI domain, because a path to a ``clk`` register would have 709 ps against 710 ps outside. In ``func`` the reset inputs are asynchronous. Each has a bound of one core period (709 ps) to the first flip-flop of its synchronizer and no hold check.
 
 The port timing times all port paths of ``func`` with the neighbours' clocks at their latency, with 5% on-chip variation on it. Its worst slacks, with the constraints' drivers, leave this much for differences in clock arrival at the chip top (run record "Port timing 01"):
 
@@ -490,6 +491,8 @@ Test mode
 ---------
 
 ``test_mode`` must be held low in functional operation. Change it only while ``clk`` and ``s_axi_aclk`` are both low, so that the clock mux of the AXI domain passes no short pulse. With ``test_mode`` high the clock gates are open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, past its synchronizer. With ``scan_en`` also high the 16 chains shift from ``scan_in`` to ``scan_out`` on ``clk`` at the 10 ns ``scan_clk`` period. Each ``scan_out`` is gated by ``test_mode`` and is low in functional operation (the interface document, Test mode).
+
+Two test modes are timed, each with its own constraints at every corner. In shift (``scan_en`` high) the chains move one bit a cycle. In capture (``scan_en`` low) every flip-flop takes its functional input for one ``clk`` pulse at the ``scan_clk`` period, with the clock gates open, the AXI domain on ``clk`` through its mux, and the reset inputs applied directly as data. Capture therefore times the functional paths inside each domain, the paths between the domains on one clock, and the reset inputs through their bypass. In capture the AXI tree is clocked 9.2 ps after the mean of the core tree at the fast corner, and the worst hold between the domains is 29.4 ps into the AXI domain and 50.9 ps out of it, with no hold buffer added for capture (run record "Capture 01").
 
 The chains hold all flip-flops except the four reset synchronizer flip-flops, two per domain, which must not change while a reset is being captured. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output, so a chain of odd length delivers the complement of what entered it.
 
@@ -575,6 +578,10 @@ Views
      - ``gpm_array_shift_ss.sdc``, ``gpm_array_shift_tt.sdc``, ``gpm_array_shift_ff.sdc``
      - ``make views``
      - port-register arrival
+   * - Constraints of capture
+     - ``gpm_array_capture_ss.sdc``, ``gpm_array_capture_tt.sdc``, ``gpm_array_capture_ff.sdc``
+     - ``make views``
+     - port-register arrival
    * - Power-virus vectors
      - ``gpm_array_virus_ports.vcd``
      - ``make virus``
@@ -599,6 +606,6 @@ Sign-off passed on the layout of commit ``6e2dc97`` (28 checks passed and the lo
 * The activity of the power virus and of the workload comes from a two-state simulation without cell delays, so glitch power is not in the power or IR figures.
 * The DRC deck runs on 134 of the die's 667 windows a draw. Four draws (the default and seeds 11 to 13) found no violation, and cover at most 536 windows (run record "DRC 01"). The kit has no antenna rules, so sign-off did not check antennas.
 * The ports were not timed against the neighbours in shift mode. The neighbours' latency at the typical and fast corners is taken to scale like this block's tree and was not measured on a neighbour.
-* Only the scan shift was simulated. A capture cycle (``test_mode`` high, ``scan_en`` low) is a mode of neither set of constraints, so it was not timed, and no test patterns were generated or fault coverage measured.
+* Only the scan shift was simulated. Capture is timed at every corner, but no capture cycle was simulated, no test patterns were generated and no fault coverage was measured.
 * Three mutants of the design survive the bench, within the sign-off bars. One, in the sequencer's load-started flags, is proved to change no output. The other two, a mask write during reset and a lane clock-gate enable held on, are believed unobservable at the ports for the reasons that the design review gives, but are not proved so.
 * In sign-off's comparison of the netlist with the RTL, 78 of the 43,902 compare points rest on 20,000 random cycles rather than a proof.

@@ -171,13 +171,15 @@ Clocks and resets
 
 The core clock ``clk`` is 709 ps. The AXI clock ``s_axi_aclk`` (SDC clock ``axi_clk``) is 1418 ps, divided by two from the core clock at the chip top, with each of its rising edges aligned with every other ``clk`` rising edge. The two clocks are synchronous, so paths between them are timed as ordinary paths and carry no synchronizers. A core-domain path into the AXI domain has one core period, and an AXI-domain path into the core domain has one core period.
 
-The chip's divider and the two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. Every path between the clocks meets setup and hold at every corner for any offset of the rising edge of ``s_axi_aclk`` at its pin from 30 ps before to 25 ps after the ``clk`` edge that it is aligned with. The chip must hold the offset inside that window, which is published with the block's timing views. Hold at the fast corner bounds it on both sides, on scan paths between the two domains, while setup leaves at least 66 ps at the slow corner. On the routed layout the paths allow 30.2 ps of lead and 27.3 ps of lag, the least of the two ways the clock pins are modelled (driven like every input, or ideal edges as in the timing views). In shift mode the AXI domain is clocked from ``clk``, so the offset does not apply there.
+The chip's divider and the two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. Every path between the clocks meets setup and hold at every corner for any offset of the rising edge of ``s_axi_aclk`` at its pin from 30 ps before to 25 ps after the ``clk`` edge that it is aligned with. The chip must hold the offset inside that window, which is published with the block's timing views. Hold at the fast corner bounds it on both sides, on scan paths between the two domains, while setup leaves at least 66 ps at the slow corner. On the routed layout the paths allow 30.2 ps of lead and 27.3 ps of lag, the least of the two ways the clock pins are modelled (driven like every input, or ideal edges as in the timing views). In test mode the AXI domain is clocked from ``clk``, so the offset does not apply in shift or capture.
 
 Event counters and error bits run in the core domain, because a one-cycle core event can fall between two AXI edges. ``gpm_regs`` reads them over the synchronous paths. The AXI-domain ``CTRL`` clear and ``ERR_STATUS`` clear are held for one AXI cycle, so the core domain sees each in two consecutive core cycles.
 
 Each domain has a reset synchronizer of two flip-flops (``gpm_reset_sync``). Both assertion and release are synchronized, so every output to a running neighbor changes only from a clock edge. The second flip-flop's output is the domain's reset. It gates every ready and valid output of the domain low from the edge at which it rises, and every register of the domain takes it as a synchronous reset at the next edge, one cycle after the ports have closed. It also forces every clock gate of its domain open, so that registers behind stopped clocks are cleared too. The interface document gives the outcome at the ports and the minimum reset length.
 
 In test mode ``gpm_clock_mux`` clocks the AXI domain from ``clk``, so that shift has one clock and the chains need no lockup latches, and the synchronizers are bypassed. The reset synchronizer flip-flops are the only flip-flops left out of the scan chains, because they must not change while a reset is being captured.
+
+Test mode has two timed modes, both on ``scan_clk``, a 10 ns clock on ``clk``. In shift (``scan_en`` high) every flip-flop takes its scan input, and the chains move one bit a cycle. In capture (``scan_en`` low) every flip-flop takes its functional input, every clock gate is open, and the reset inputs drive the resets directly, so that the tester controls them as data. Capture times the functional paths of both domains on that one clock, including those between the domains, whose AXI end is clocked through the mux. Their hold at the fast corner depends on the skew between the core tree and the mux branch, and it is met without a hold buffer. Each port has 3 ns of the period outside in both test modes.
 
 Clock gates (the kit's ``ICGx`` cells behind ``gpm_clock_gate``, test enable on ``test_mode``) stop idle lanes and idle weight-generator slices.
 
@@ -193,7 +195,7 @@ Interface            Budget outside the block, each way
 ``job_``             285 ps on ``clk``
 ``res_``             355 ps on ``clk``
 ``s_axi_``           710 ps on ``axi_clk``
-test and reset       355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk`` in ``shift``
+test and reset       355 ps in ``func``; every port 3 ns of the 10 ns ``scan_clk`` in shift and capture
 ===================  ==========================================================================
 
 The neighbors launch and capture at their own tree's latency, which they build to the 380 ps cap. A port budget that counts from this block's mean arrival is therefore right only if the block's port registers are clocked at that latency too. The port registers of ``clk`` have a target arrival of 365 ps at the slow corner, with a tolerance of +15 ps and -25 ps, and those of ``axi_clk`` a target of 380 ps with the same tolerance against a 450 ps cap. Both neighbors use the same kit and corners, so the arrival scales alike at the typical and fast corners: there the target is the slow-corner target scaled by the ratio of the tree's mean arrival at that corner to its mean arrival at the slow corner, with the same tolerance. The target is published to the chip integrator with the block's timing views, and a project script measures the mean arrival at the port registers on the routed database at every corner and fails outside the tolerance.
