@@ -1,14 +1,14 @@
 DRC 01: three more draws of the DRC windows
 ===========================================
 
-The kit has no sign-off DRC deck, so the sign-off command runs the flow's KLayout deck on a sample of the die's 10 um windows: 134 of 667, a fifth. Sign-off run 05 judged one draw. This run adds three more, each with a seed of its own and an output folder of its own, on the routed layout built from commit ``6b7bb58`` (the scripts and RTL of the signed-off layout). The draw with the default seed ran once more on the same layout for comparison:
+The kit has no sign-off DRC deck, so the sign-off command runs the flow's KLayout deck on a sample of the die's 10 um windows: 134 of 667, a fifth. Sign-off run 05 judged one draw. This run adds three more, each with a seed of its own and an output folder of its own, on the routed layout built from commit ``6b7bb58`` (the scripts and RTL of the signed-off layout). The draw with the default seed ran once more on the same layout for comparison. The output folders, which lay in a cache folder outside the repository, are given relative to it:
 
 .. code-block:: text
 
-   signoff run signoff/gpm_array.toml --only drc --out /var/cache/ampthill-gpm/c7/default
-   signoff run signoff/gpm_array.toml --only drc --seed 11 --out /var/cache/ampthill-gpm/c7/seed11
-   signoff run signoff/gpm_array.toml --only drc --seed 12 --out /var/cache/ampthill-gpm/c7/seed12
-   signoff run signoff/gpm_array.toml --only drc --seed 13 --out /var/cache/ampthill-gpm/c7/seed13
+   signoff run signoff/gpm_array.toml --only drc --out build/drc_draws/default
+   signoff run signoff/gpm_array.toml --only drc --seed 11 --out build/drc_draws/seed11
+   signoff run signoff/gpm_array.toml --only drc --seed 12 --out build/drc_draws/seed12
+   signoff run signoff/gpm_array.toml --only drc --seed 13 --out build/drc_draws/seed13
 
 =======  =======  =====  ==========  ============  ===========
 Seed     Windows  Rules  Violations  Stock marks   Time (s)

@@ -11,12 +11,12 @@ The signed-off IR figures (1.31% on VDD and 1.59% on VSS at the virus power, sig
    inner_bumps: VDD keeps 300 points, leaves out the bumps at (25, 225), (75, 225), (125, 225), (175, 225), (225, 225), (275, 25), (275, 75), (275, 125), (275, 175), (275, 225)
    inner_bumps: VSS keeps 300 points, leaves out the bumps at (0, 0), (0, 50), (0, 100), (0, 150), (0, 200), (50, 0), (100, 0), (150, 0), (200, 0), (250, 0)
 
-The sign-off command's power and IR checks then ran on it, with an output folder of their own, on the routed layout built from commit ``6b7bb58`` (the scripts and RTL of the signed-off layout). The first run took the power virus as it stood; the second ran from a copy of the tree with the virus that flips every sample on every row (commit ``2931aa3``), which is now the project's:
+The sign-off command's power and IR checks then ran on it, with an output folder of their own, on the routed layout built from commit ``6b7bb58`` (the scripts and RTL of the signed-off layout). The first run took the power virus as it stood; the second ran from a copy of the tree with the virus that flips every sample on every row (commit ``2931aa3``), which is now the project's. The scratch folders, which lay outside the repository, are given relative to it:
 
 .. code-block:: text
 
-   python3 flow/inner_bumps.py --out /var/cache/ampthill-gpm/c5v/cfg
-   signoff run /var/cache/ampthill-gpm/c5v/cfg/gpm_array.toml --only power,ir --out /var/cache/ampthill-gpm/c5v/run
+   python3 flow/inner_bumps.py --out build/inner_bumps/cfg
+   signoff run build/inner_bumps/cfg/gpm_array.toml --only power,ir --out build/inner_bumps/run
 
    PASS  power        4 of 4 items passed, 345 s
    PASS  ir           2 of 2 items passed, 560 s

@@ -39,10 +39,10 @@ Own scripts
    load-started: PASS
    row-control: PASS
    load-started-control: PASS, counterexample found
-   views: PASS, 16 views in /work/release_run/build/views/gpm_array
+   views: PASS, 16 views in build/views/gpm_array
    virus: the RTL run gives the netlist run's window, 737.715 12358.934 ns
 
-The IR maps redrawn from this run are pixel for pixel those committed from run 06.
+The IR maps redrawn from this run are pixel for pixel those committed from run 06. The views line printed the clone's absolute folder, which is given here relative to the repository.
 
 Figures against the README's table
 ----------------------------------

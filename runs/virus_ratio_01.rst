@@ -31,7 +31,7 @@ The same check in ``make signoff`` on the layout of commit ``bfea2d5``, with the
 
 The virus's 92.9 mW agrees with the sign-off command's own power check of the same window (130.7 mW less 38.8 mW of SRAMs). The workload's window includes its load phase (3,071 of its 11,270 cycles), in which the lanes are idle, and its samples are natural content rather than full-swing samples that flip every row.
 
-Seen to fail on bad inputs:
+Seen to fail on bad inputs (the scratch output, written outside the repository, is given relative to it):
 
 .. code-block:: text
 
@@ -39,7 +39,7 @@ Seen to fail on bad inputs:
    virus_ratio: ratio 0.624, limit 1.3
    virus_ratio: ratio 0.624 below 1.3
    virus_ratio: FAIL
-   $ python3 tests/power/saif_activity.py build/own_checks/virus-ratio/virus.saif /tmp/x.act --scope power_window/bench/dut --from-ns 737.715 --to-ns 12000
+   $ python3 tests/power/saif_activity.py build/own_checks/virus-ratio/virus.saif build/x.act --scope power_window/bench/dut --from-ns 737.715 --to-ns 12000
    saif_activity: FAIL, trace ends at 12358.934 ns, not at the window end 12000.000 ns
 
 A first build without the simulator's option to trace names that begin with an underscore left 6,710 cells out of the SAIF file and 32,232 pins without activity; the count of pins without activity, which must be zero, showed it.
