@@ -54,13 +54,14 @@ picture: placed-image
 	convert $(BUILD)/pnr/placed.png -resize 480x doc/images/placed.png
 
 # The whole sign-off: the command on the routed level and the project's own
-# checks. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
-# moves the figures.
+# checks, with the hand-off views and their flat timing. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
 	$(MAKE) own-checks
 	$(MAKE) proofs
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # IR-drop maps of both rails from the last sign-off run, on the scale of the

@@ -50,47 +50,13 @@ foreach {command file} $inputs {
 
 # Check that every driver with a load has parasitics. Outputs that drive
 # nothing, such as unused adder carries and SRAM read bits, have none.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [split [sta::redirect_string_end] "\n"]
-set section ""
-set loaded {}
-foreach line $annotation {
-  set name [string trim $line]
-  if {[regexp {^Found (\d+) unannotated drivers} $name -> unannotated]} {
-    set section unannotated
-    continue
-  }
-  if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
-    set section partial
-    continue
-  }
-  if {$name eq "" || $section ne "unannotated"} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    lappend loaded $name
-    continue
-  }
-  foreach net [get_nets -quiet -of_objects $pin] {
-    if {$net eq "NULL"} {
-      continue
-    }
-    set loads [llength [get_ports -quiet -of_objects $net]]
-    foreach load [get_pins -quiet -of_objects $net] {
-      if {[sta::pin_direction $load] in {input bidirect}} {
-        incr loads
-      }
-    }
-    if {$loads} {
-      lappend loaded $name
-    }
-  }
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+if {[catch {parasitic_annotation} annotation]} {
+  path_classes_fail "the parasitic annotation report cannot be read: $annotation"
 }
-if {![info exists unannotated] || ![info exists partial]} {
-  path_classes_fail "the parasitic annotation report cannot be read"
-}
+set unannotated [dict get $annotation unannotated]
+set partial [dict get $annotation partial]
+set loaded [dict get $annotation loaded]
 if {$partial || [llength $loaded]} {
   path_classes_fail "parasitics are missing: $partial drivers partly annotated, [llength $loaded] of $unannotated\
     unannotated drivers with loads or not found, [join [lrange $loaded 0 2] {, }] among them"
