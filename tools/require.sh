@@ -3,7 +3,7 @@
 set -u
 
 missing=0
-for tool in gatesyn laypnr poppy eqcheck signoff openroad verilator python3 make sha256sum bc; do
+for tool in gatesyn laypnr poppy eqcheck signoff openroad sta verilator python3 make sha256sum bc; do
   if command -v "$tool" >/dev/null; then
     echo "found $tool"
   else
