@@ -163,3 +163,33 @@ A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) r
      - low
      - Three more draws of the sign-off command's DRC check (seeds 11, 12 and 13) and the default draw again, 134 windows each, all with no violation. Nothing needed a fix. The draws overlap, so they cover at most 536 of the 667 windows.
      - "DRC 01" in the run records.
+
+Review of the release 1.0 hand-off
+----------------------------------
+
+A reading of the release 1.0 hand-off from the chip's side (commit ``9880dd5``, rebuilt from a clean checkout) raised the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Scan capture (``test_mode`` high, ``scan_en`` low) was timed by no mode. In capture the paths between the core and AXI domains run on one clock whose AXI branch passes the clock mux, and the reset inputs drive the resets past the synchronizers, so a hold miss there would fail a stuck-at pattern set on the tester.
+     - high
+     - The mode ``capture`` (``constraints/gpm_array_capture.sdc``: ``scan_clk`` on ``clk``, ``test_mode`` 1, ``scan_en`` 0, the margins and derates of the other modes, 3 ns on every port, the resets as tester-driven inputs, no exception between the domains) is timed by sign-off at SS, TT and FF, repaired by the ECO after shift, reported by the clock report and the path classes, and written as hand-off constraints at each corner. Hold was met without a repair, so the layout did not change: 29.4 ps into the AXI domain and 50.9 ps out of it at FF, 8.4 ps from the reset ports and 81.6 ps through the bypass, with the AXI branch 9.2 ps after the core tree's mean.
+     - Sign-off's ``slack`` in capture at every corner, the routed check in CI, ``make path-classes``, and "Capture 01" in the run records.
+   * - D2
+     - The delivered netlist, SPEF and constraints had never been timed together. The SPEF, written with ``*DIVIDER /``, kept a bare ``/`` inside flat names, OpenROAD could not annotate it on the DEF, and OpenSTA reported 1,449 drivers without parasitics that nothing listed or checked.
+     - medium
+     - The hand-off SPEF and DEF escape every divider inside a name (``flow/views/spef_names.py``, ``def_names.py``); one SPEF serves all corners. ``make flat-timing``, the last step of ``make views`` and so of ``make signoff``, times the delivered netlist, SPEF and hand-off constraints of each mode at SS, TT and FF in OpenSTA alone, fails on a loaded driver without parasitics or an untimed endpoint, lists the unconnected outputs by cell pin (1,449, none loaded), reads the SPEF on the DEF in OpenROAD, and prints each worst slack beside the layout tool's. Each difference over 2 ps comes from the hand-off constraints (ideal clock pins and the published window of ``s_axi_aclk``), path by path in the record; with the sign-off constraints the two tools agree within 0.5 ps but on one reset path whose common clock credit differs. OpenSTA disables the clock gates' ``CLK`` to ``GCLK`` arc with ``SE`` held at 1, which left 21,848 registers untimed in the test modes, so the flat timing reads the gates with the condition of that arc removed.
+     - ``make flat-timing``, shown failing on a SPEF without 40 lane nets and on the flow's DEF, and "Flat timing 01" in the run records.
+   * - D3
+     - A run record printed an absolute folder of the build machine, and the README named the machine rather than the tools that the build needs.
+     - low
+     - The records give folders relative to the repository, and the README names the tools with their versions and points to ``tools/README.rst``, which lists every tool and the version that the build ran with.
+     - The README and the run records.

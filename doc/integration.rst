@@ -545,7 +545,7 @@ Views
    * - Routed layout
      - ``gpm_array.def``
      - ``make views``
-     -
+     - dividers inside names escaped
    * - Layout
      - ``gpm_array.gds``
      - ``make views``
@@ -569,7 +569,7 @@ Views
    * - Parasitics
      - ``gpm_array.spef``
      - ``make views``
-     -
+     - one for all corners, dividers inside names escaped
    * - Constraints of ``func``
      - ``gpm_array_func_ss.sdc``, ``gpm_array_func_tt.sdc``, ``gpm_array_func_ff.sdc``
      - ``make views``
@@ -591,7 +591,14 @@ Views
      - ``make virus``
      - SAIF of the busy window
 
-The timing models time every arc from the block's own pins, with no driver on any input, and carry the block's 5% on-chip variation inside their arcs, so do not derate them again. The hand-off constraints name the AXI clock mux inside the block and the SRAMs' Liberty cells, so read them with the netlist and the SPEF, not with the timing model. Each port budget in them counts from the variable ``<clock>_register_arrival_ps`` at the top. There is one SPEF, from the final extraction, for every corner, and the routed database is readable by the layout tool alone, so other tools read the DEF. The GDS holds the standard-cell layouts, and its 22 SRAM instances reference empty cells, because the kit has no SRAM layout.
+The timing models time every arc from the block's own pins, with no driver on any input, and carry the block's 5% on-chip variation inside their arcs, so do not derate them again. The hand-off constraints name the AXI clock mux inside the block and the SRAMs' Liberty cells, so read them with the netlist and the SPEF, not with the timing model. Each port budget in them counts from the variable ``<clock>_register_arrival_ps`` at the top. There is one SPEF, from the final extraction, for every corner, because the kit has one set of RC rules, and the routed database is readable by the layout tool alone, so other tools read the DEF.
+
+The block is flat, but its instance and net names keep the RTL's hierarchy, such as ``g_lane[0].u_lane/_00001_``, in which the ``/`` is a character of the name. The hand-off DEF and SPEF escape every such ``/`` (``g_lane\[0\].u_lane\/_00001_``), as the netlist's escaped identifiers do, so that a reader that splits names at the divider finds them. ``make flat-timing``, the last step of ``make views``, reads the views as you would and fails on a loaded net without parasitics (run record "Flat timing 01"):
+
+* OpenSTA (``sta``), one mode and one corner a session: the kit's libraries of the corner, the SRAM views, ``gpm_array.v``, ``gpm_array.spef`` and the hand-off constraints of each mode. Every driver with a load is annotated. The 1,449 drivers without parasitics are unconnected outputs (unused adder carries and sums, SRAM read bits that nothing reads, and 307 buffers and inverters that the timing repair left without a load). The worst slack is printed beside the layout tool's, and each difference over 2 ps is explained in the run record. All come from the hand-off constraints, which count the ports from ideal edges and carry the window of ``s_axi_aclk``.
+* OpenROAD (``openroad``): the kit's LEFs and typical libraries, the SRAM views, ``gpm_array.def`` and ``gpm_array.spef``. Every driver with a load is annotated. With the netlist in place of the DEF the result is the same.
+
+If you time shift or capture with OpenSTA or OpenROAD and the kit's sequential libraries as they are, the 21,848 registers behind the integrated clock gates are not timed, because with ``SE`` held at 1 these tools disable the gate's unconditional arc from ``CLK`` to ``GCLK``. Remove the condition ``(ENA) + (!ENA * SE)`` from the falling ``GCLK`` arc of the ``ICGx`` cells in a copy of the libraries first, as ``make flat-timing`` does. The block's timing models, ``gpm_array_pg.v`` in a timing tool and any commercial reader were not tried. The GDS holds the standard-cell layouts, and its 22 SRAM instances reference empty cells, because the kit has no SRAM layout.
 
 The busy window of the power virus runs from 737.7 ns to 12,358.9 ns of the run, 16,391 core cycles (sign-off run 06 and the run record "Virus 02"). The timing models are of ``func`` only, and shift has none.
 
