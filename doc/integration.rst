@@ -3,7 +3,7 @@ GPM search array integration notes
 
 The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 87,872 placed cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
 
-Sign-off passed on the layout built from a clean checkout of commit ``6e2dc97`` in both modes at the slow, typical and fast corners. Figures marked "sign-off run 06" come from that run, which the run record "Sign-off 06: closure at the frozen outline" describes. Its routed layout is byte for byte that of commit ``6b7bb58`` on which the port timing and the clock report below were first run. The last section lists what the run leaves out.
+Sign-off passed on the layout built from a clean checkout of commit ``e197461`` in the functional, scan shift and scan capture modes at the slow, typical and fast corners (release 1.1, run record "Release 1.1"). That layout is byte for byte the one that sign-off run 06 passed in the functional and shift modes from commit ``6e2dc97``. Figures marked "sign-off run 06" come from that run, which the run record "Sign-off 06: closure at the frozen outline" describes, and the release 1.1 run gave the same. Its routed layout is byte for byte that of commit ``6b7bb58`` on which the port timing and the clock report below were first run. The last section lists what the run leaves out.
 
 Placement
 ---------
@@ -605,7 +605,7 @@ The busy window of the power virus runs from 737.7 ns to 12,358.9 ns of the run,
 Not signed off or not checked
 -----------------------------
 
-Sign-off passed on the layout of commit ``6e2dc97`` (28 checks passed and the lock compared on its own, run record "Sign-off 06"), and the port timing against the neighbours passed in the same run (run record "Port timing 01"). The points below were not checked, or rest on estimates.
+Sign-off passed on the layout of commit ``e197461`` in all three modes (29 checks passed, run record "Release 1.1"), and the port timing against the neighbours and the flat timing of the views passed in the same run. The points below were not checked, or rest on estimates.
 
 * The IR figures count the 20 pads that reach over the die's edge and take the block's origin on a ``VSS`` bump site. Without those pads the drop is 2.27% on ``VDD`` and 1.78% on ``VSS``. The chip's bump map has to meet the requirements of Bump grid above.
 * The drop of the chip's bumps, package and any layer above M9 is not in the IR figures, and a pad narrower than 12.7 um was not analysed.
