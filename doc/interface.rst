@@ -194,7 +194,7 @@ The registers are 32 bits wide at word-aligned addresses. ``s_axi_awready`` and 
 =========  ====================  ======  ===========================================================================
 Offset     Name                  Access  Description
 =========  ====================  ======  ===========================================================================
-``0x000``  ``ID``                RO      ``0x47504D01``
+``0x000``  ``ID``                RO      ``0x47504D02``
 ``0x004``  ``CONFIG``            RO      ``[3:0]`` LANES
 ``0x008``  ``CTRL``              RW      ``[0]`` write 1 to clear every counter, reads 0
 ``0x00C``  ``STATUS``            RO      ``[0]`` loading, ``[1]`` evaluating, ``[2]`` result beats waiting, ``[3]`` core domain in reset
@@ -206,6 +206,7 @@ Offset     Name                  Access  Description
 ``0x02C``  ``CNT_RES_BEATS``     RO      Result beats taken on ``res_``
 ``0x030``  ``CNT_BUSY``          RO      Core cycles in which a pass read a row
 ``0x034``  ``CNT_JOB_ERRORS``    RO      Jobs with at least one error
+``0x038``  ``CNT_RES_STALL``     RO      Core cycles in which ``res_valid`` is high and ``res_ready`` is low
 =========  ====================  ======  ===========================================================================
 
 The counters count core-clock events, wrap at 2^32 and are cleared by their domain's reset.

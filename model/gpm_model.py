@@ -537,6 +537,8 @@ class GpmArray:
         self.lag_passes = lag_passes
         self.banks = [dict() for _ in range(MAX_CANDIDATES)]
         self.err_status = 0
+        # CNT_RES_STALL is left out because it follows the back-pressure on
+        # res_ready, which the model does not see
         self.counters = {"CNT_CU": 0, "CNT_HYP_DONE": 0, "CNT_HYP_STOPPED": 0,
                          "CNT_RES_BEATS": 0, "CNT_JOB_ERRORS": 0}
 

@@ -310,6 +310,7 @@ module gpm_array #(
     .ev_hyp_done       (cost_valid),
     .ev_hyp_stopped    (lane_stopped),
     .ev_res_beat       (ev_res_beat),
+    .ev_res_valid      (res_valid),
     .ev_busy           (rd_en),
     .ev_job_error      (ev_job_error),
     .err_set           ({err_count, err_tag, err_group, err_header_field, err_header_type}),

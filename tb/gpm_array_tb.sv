@@ -17,8 +17,9 @@ package gpm_tb_pkg;
   localparam logic [11:0] REG_CNT_RES_BEATS   = 12'h02C;
   localparam logic [11:0] REG_CNT_BUSY        = 12'h030;
   localparam logic [11:0] REG_CNT_JOB_ERRORS  = 12'h034;
+  localparam logic [11:0] REG_CNT_RES_STALL   = 12'h038;
 
-  localparam logic [31:0] ID_VALUE    = 32'h47504D01;
+  localparam logic [31:0] ID_VALUE    = 32'h47504D02;
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
@@ -718,6 +719,7 @@ module gpm_array_tb;
   localparam int RES_HIGH = 0;
   localparam int RES_LOW = 1;
   localparam int RES_RANDOM = 2;
+  localparam int RES_PARITY = 3;
   localparam int ERROR_LIMIT = 20;
 
   // Ports
@@ -903,6 +905,7 @@ module gpm_array_tb;
   int src_gap;
   int res_mode;
   int res_percent;
+  int res_low_parity;
   bit job_flush;
   bit pred_flush;
   bit src_flush;
@@ -918,6 +921,19 @@ module gpm_array_tb;
   int count_job_errors;
   int beats_odd;
   int beats_even;
+
+  // Stall cycles on res_. A counter clear acts at the core edges up to the next AXI edge after its write, stalled
+  // or not, so clear_active zeroes the count there and clear_counts leaves it alone. stall_register holds the
+  // count that a read accepted at the current edge returns.
+  int count_stall;
+  int stall_register;
+  bit clear_active;
+  int stalls_odd;
+  int stalls_even;
+  int stall_repeats;
+  bit res_stalled;
+  bit res_stalled_last;
+  longint stall_start_edge;
 
   function automatic void clear_counts();
     count_cu = 0;
@@ -942,6 +958,7 @@ module gpm_array_tb;
   bit core_started;
   bit monitor_on;
   longint core_edge_l;
+  longint core_edge_e;
   longint axi_edge_l;
   int closed_core_edges;
   int closed_axi_edges;
@@ -1003,6 +1020,7 @@ module gpm_array_tb;
     model.err_status = 0;
     model.err_dontcare = 0;
     clear_counts();
+    count_stall = 0;
   endfunction
 
   // Sample every port at the rising edge of clk
@@ -1069,9 +1087,26 @@ module gpm_array_tb;
     end
     if (res_taken) take_result();
 
+    // Count a stall, then let a clear in progress win over it
+    stall_register = count_stall;
+    res_stalled = core_started && !core_closed && res_valid === 1'b1 && res_ready === 1'b0;
+    if (res_stalled) begin
+      count_stall++;
+      if (cycle % 2 == 1) stalls_odd++;
+      else stalls_even++;
+      if (res_stalled_last) stall_repeats++;
+      else stall_start_edge = cycle;
+    end
+    res_stalled_last = res_stalled;
+    if (clear_active) begin
+      count_stall = 0;
+      if (axi_clock_edge) clear_active = 0;
+    end
+
     // Leave or discard on the core reset edges
     if (!rst_n && core_low_edges == 2) begin
       core_up = 0;
+      core_edge_e = cycle;
       core_discard();
     end
     if (rst_n && core_low_edges >= 2 && core_high_edges == 2) begin
@@ -1202,9 +1237,10 @@ module gpm_array_tb;
     #(drive_ns);
     if (!core_started) res_ready = 0;
     else case (res_mode)
-      RES_HIGH: res_ready = 1;
-      RES_LOW:  res_ready = 0;
-      default:  res_ready = rng_res.chance(res_percent);
+      RES_HIGH:   res_ready = 1;
+      RES_LOW:    res_ready = 0;
+      RES_PARITY: res_ready = (cycle + 1) % 2 != res_low_parity;
+      default:    res_ready = rng_res.chance(res_percent);
     endcase
   end
 
@@ -1223,6 +1259,7 @@ module gpm_array_tb;
   int axi_stall_min;
   longint axi_write_edge;
   longint axi_read_edge;
+  int axi_read_stall;
 
   // Requests to the AXI4-Lite manager, which runs as one process
   bit axi_req_write;
@@ -1293,6 +1330,7 @@ module gpm_array_tb;
           if (smp_awready === 1'b1 && smp_wready === 1'b1) begin
             write_state = 2;
             axi_write_edge = cycle;
+            if (axi_req_waddr == REG_CTRL && axi_req_wdata[0]) clear_active = 1;
           end
         end else if (write_state == 2) begin
           write_edges++;
@@ -1313,6 +1351,7 @@ module gpm_array_tb;
           if (smp_arready === 1'b1) begin
             read_state = 2;
             axi_read_edge = cycle;
+            axi_read_stall = stall_register;
           end
         end else if (read_state == 2) begin
           read_edges++;
@@ -1443,22 +1482,24 @@ module gpm_array_tb;
 
     // Counters against the bench's own counts
     task check_counters(input string where);
-      logic [31:0] values[6];
+      logic [31:0] values[7];
       logic [31:0] cus;
       logic [31:0] done;
       logic [31:0] stopped;
       logic [31:0] beats;
       logic [31:0] busy;
       logic [31:0] job_errors;
-      for (int k = 0; k < 6; k++) read_reg(12'(REG_CNT_CU + 4 * k), values[k]);
+      logic [31:0] stalls;
+      for (int k = 0; k < 7; k++) read_reg(12'(REG_CNT_CU + 4 * k), values[k]);
       cus = values[0];
       done = values[1];
       stopped = values[2];
       beats = values[3];
       busy = values[4];
       job_errors = values[5];
-      $display("COUNTERS %s: cu %0d hyp_done %0d hyp_stopped %0d res_beats %0d busy %0d job_errors %0d", where, cus,
-               done, stopped, beats, busy, job_errors);
+      stalls = values[6];
+      $display("COUNTERS %s: cu %0d hyp_done %0d hyp_stopped %0d res_beats %0d busy %0d job_errors %0d res_stall %0d",
+               where, cus, done, stopped, beats, busy, job_errors, stalls);
       check(cus == count_cu, $sformatf("%s: CNT_CU %0d, expected %0d", where, cus, count_cu));
       check(done + stopped == count_hyp,
             $sformatf("%s: CNT_HYP_DONE %0d + CNT_HYP_STOPPED %0d, expected %0d hypotheses", where, done, stopped,
@@ -1471,6 +1512,17 @@ module gpm_array_tb;
             $sformatf("%s: CNT_BUSY %0d outside %0d to %0d", where, busy, count_busy_min, count_busy_max));
       check(job_errors == count_job_errors,
             $sformatf("%s: CNT_JOB_ERRORS %0d, expected %0d", where, job_errors, count_job_errors));
+      check(int'(stalls) == axi_read_stall,
+            $sformatf("%s: CNT_RES_STALL %0d, bench counted %0d at the read's edge %0d", where, stalls, axi_read_stall,
+                      axi_read_edge));
+    endtask
+
+    // Read CNT_RES_STALL and compare it with the bench's count at the edge that accepted the read
+    task check_stall_count(input string where, output logic [31:0] value);
+      read_reg(REG_CNT_RES_STALL, value);
+      check(int'(value) == axi_read_stall,
+            $sformatf("%s: CNT_RES_STALL %0d at edge %0d, bench counted %0d", where, value, axi_read_edge,
+                      axi_read_stall));
     endtask
 
     task check_err_status(input string where);
@@ -1967,6 +2019,8 @@ module gpm_array_tb;
       gpm_cu cus[3];
       logic [31:0] status;
       logic [31:0] value;
+      logic [31:0] stall_first;
+      longint stall_first_edge;
       int hold;
       watchdog_limit = 30000;
       start_bench(10, 5);
@@ -1986,10 +2040,15 @@ module gpm_array_tb;
                            ORDER_CANDIDATE);
         foreach (cus[n]) submit(cus[n]);
 
-        // Hold res_ready low for thousands of cycles
+        // Hold res_ready low for thousands of cycles, and read the stall count once CU 0's results wait
         hold = rng.range(2000, 3000);
+        stall_first_edge = -1;
         for (int waited = 0; waited < hold; waited += 40) begin
           read_reg(REG_STATUS, status);
+          if (status[2] === 1'b1 && stall_first_edge < 0) begin
+            check_stall_count($sformatf("round %0d, results waiting", round), stall_first);
+            stall_first_edge = axi_read_edge;
+          end
           tick(30);
         end
         read_reg(REG_STATUS, status);
@@ -2010,6 +2069,14 @@ module gpm_array_tb;
         $display("STALLS round %0d: held res_ready low %0d cycles, CU 1 loaded at %0d", round, hold,
                  cus[1].load_done_cycle);
 
+        // Check that the count grew by one every core cycle of the held stall
+        check_stall_count($sformatf("round %0d, end of the hold", round), value);
+        check(stall_first_edge >= 0 && longint'(value - stall_first) == axi_read_edge - stall_first_edge,
+              $sformatf("round %0d: CNT_RES_STALL went from %0d at edge %0d to %0d at edge %0d", round, stall_first,
+                        stall_first_edge, value, axi_read_edge));
+        $display("STALLS round %0d: CNT_RES_STALL %0d at edge %0d and %0d at edge %0d", round, stall_first,
+                 stall_first_edge, value, axi_read_edge);
+
         // Release with random ready
         res_mode = RES_RANDOM;
         res_percent = 40;
@@ -2017,6 +2084,159 @@ module gpm_array_tb;
         foreach (cus[n]) report_cu(cus[n]);
         check_counters($sformatf("stall round %0d", round));
       end
+      job_gap = 0;
+      pred_gap = 0;
+      src_gap = 0;
+      axi_bready_stall = 0;
+      axi_rready_stall = 0;
+      stall_single_cycles();
+      stall_clear();
+      stall_core_reset();
+    endtask
+
+    // Stalls of one core cycle, with res_ready low only on odd core edges and then only on even ones
+    task stall_single_cycles();
+      string where;
+      for (int parity = 1; parity >= 0; parity--) begin
+        where = (parity == 1) ? "single stalls on odd cycles" : "single stalls on even cycles";
+        res_mode = RES_HIGH;
+        clear_counters();
+        stalls_odd = 0;
+        stalls_even = 0;
+        stall_repeats = 0;
+        res_low_parity = parity;
+        res_mode = RES_PARITY;
+        for (int n = 0; n < 3; n++)
+          submit(random_cu($sformatf("%s CU %0d", where, n), 8, 8, 2, 0, 1, 1, 4, CONTENT_RANDOM, ORDER_INTERLEAVED));
+        wait_quiet(4000, where);
+        $display("STALLS %s: %0d odd and %0d even stall cycles, %0d following another", where, stalls_odd,
+                 stalls_even, stall_repeats);
+        check(((parity == 1) ? stalls_odd : stalls_even) > 0, {where, ": no stall cycle"});
+        check(((parity == 1) ? stalls_even : stalls_odd) == 0 && stall_repeats == 0,
+              {where, ": res_ready pattern did not give single stalls"});
+        check_counters(where);
+      end
+      res_mode = RES_HIGH;
+    endtask
+
+    // Counter clear during a held stall. The read accepted with the clear returns the count from before it, and
+    // the count then restarts at the third core edge after the clear's edge.
+    task stall_clear();
+      gpm_cu cu;
+      logic [31:0] value;
+      logic [31:0] count_before;
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      logic [31:0] status;
+      bit completed;
+      longint clear_edge;
+      string where;
+      where = "clear during a stall";
+      res_mode = RES_HIGH;
+      clear_counters();
+      res_mode = RES_LOW;
+      cu = random_cu({where, " CU"}, 8, 8, 2, 0, 1, 1, 4, CONTENT_RANDOM, ORDER_CANDIDATE);
+      submit(cu);
+      do read_reg(REG_STATUS, status); while (status[2] !== 1'b1 && cycle < watchdog_limit);
+      tick(rng.range(20, 60));
+      check_stall_count({where, ", before the clear"}, count_before);
+      check(count_before > 0, {where, ": no stall counted before the clear"});
+
+      // Write the clear and read the count at one edge
+      axi_access(1, REG_CTRL, 32'h1, 1, REG_CNT_RES_STALL, write_resp, value, read_resp, completed);
+      clear_edge = axi_write_edge;
+      clear_counts();
+      check(completed && write_resp === RESP_OKAY && read_resp === RESP_OKAY && axi_read_edge == clear_edge,
+            $sformatf("%s: clear and read not taken at one edge (write at %0d, read at %0d)", where, clear_edge,
+                      axi_read_edge));
+      check(int'(value) == axi_read_stall && value > count_before,
+            $sformatf("%s: read with the clear gives %0d, bench counted %0d, %0d before", where, value,
+                      axi_read_stall, count_before));
+      $display("STALLS %s: CNT_RES_STALL %0d before the clear, %0d read with the clear at edge %0d", where,
+               count_before, value, clear_edge);
+
+      // Read the count as the stall goes on, then write it, which must change nothing
+      for (int k = 0; k < 4; k++) begin
+        tick(rng.range(2, 40));
+        if (k == 3) begin
+          write_reg(REG_CNT_RES_STALL, 32'h0);
+          write_reg(REG_CNT_RES_STALL, 32'hFFFFFFFF);
+        end
+        check_stall_count(where, value);
+        $display("STALLS %s: clear at edge %0d, CNT_RES_STALL %0d at edge %0d", where, clear_edge, value,
+                 axi_read_edge);
+        check(longint'(value) == axi_read_edge - clear_edge - 3,
+              $sformatf("%s: CNT_RES_STALL %0d at edge %0d, expected %0d stall cycles after the clear at %0d",
+                        where, value, axi_read_edge, axi_read_edge - clear_edge - 3, clear_edge));
+      end
+      expect_reg(REG_STATUS, 32'h4, 32'h6, {where, ": results still waiting"});
+      expect_reg(REG_CTRL, 32'h0, 32'hFFFFFFFF, {where, ": CTRL after writes to CNT_RES_STALL"});
+      expect_reg(REG_SCRATCH, 32'h0, 32'hFFFFFFFF, {where, ": SCRATCH after writes to CNT_RES_STALL"});
+
+      res_mode = RES_HIGH;
+      wait_quiet(1000, where);
+      check_counters(where);
+    endtask
+
+    // Core reset during a held stall. A read accepted at the edge at which the reset clears the registers reads 0,
+    // as do the reads in reset, and the count starts from 0 at the next stall.
+    task stall_core_reset();
+      gpm_cu cu;
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      bit completed;
+      int leaves;
+      string where;
+      where = "core reset during a stall";
+      res_mode = RES_HIGH;
+      clear_counters();
+      res_mode = RES_LOW;
+      cu = random_cu({where, " victim"}, 8, 8, 2, 0, 1, 1, 4, CONTENT_RANDOM, ORDER_INTERLEAVED);
+      submit(cu);
+      do read_reg(REG_STATUS, status); while (status[2] !== 1'b1 && cycle < watchdog_limit);
+      tick(rng.range(20, 60));
+      check_stall_count({where, ", before the reset"}, value);
+      check(value > 0, {where, ": no stall counted before the reset"});
+
+      // Assert rst_n after a core edge that falls between AXI edges. The reset then takes effect two core edges
+      // later, between AXI edges again, and clears the registers at the next AXI edge, which takes the read.
+      while (axi_busy) tick();
+      axi_tick();
+      tick();
+      leaves = core_leaves;
+      #(period_ns * 0.5);
+      rst_n = 0;
+      $display("RESET core asserted at %0.3f ns (cycle %0d)", $realtime, cycle);
+      axi_tick();
+      axi_access(0, 12'h0, 32'h0, 1, REG_CNT_RES_STALL, write_resp, value, read_resp, completed, 1);
+      check(completed && read_resp === RESP_OKAY && axi_read_edge == core_edge_e + 1,
+            $sformatf("%s: read at edge %0d, expected at edge %0d after the reset took effect at %0d", where,
+                      axi_read_edge, core_edge_e + 1, core_edge_e));
+      check(value === 32'h0, $sformatf("%s: CNT_RES_STALL reads %0d at the reset's clearing edge", where, value));
+      $display("STALLS %s: reset took effect at edge %0d, CNT_RES_STALL %0d read at edge %0d", where, core_edge_e,
+               value, axi_read_edge);
+      while (core_low_edges < 3) tick();
+      check_core_in_reset(where);
+      tick(rng.range(0, 20));
+      core_reset_release();
+      while (core_leaves == leaves) tick();
+
+      // Stall again from an empty result port
+      cu = random_cu({where, " after"}, 8, 8, 2, 0, 1, 1, 4, CONTENT_RANDOM, ORDER_INTERLEAVED);
+      submit(cu);
+      do read_reg(REG_STATUS, status); while (status[2] !== 1'b1 && cycle < watchdog_limit);
+      tick(rng.range(10, 40));
+      check_stall_count({where, ", after the reset"}, value);
+      $display("STALLS %s: reset left at edge %0d, stall from edge %0d, CNT_RES_STALL %0d at edge %0d", where,
+               core_edge_l, stall_start_edge, value, axi_read_edge);
+      check(stall_start_edge > core_edge_l && longint'(value) == axi_read_edge - stall_start_edge,
+            $sformatf("%s: CNT_RES_STALL %0d at edge %0d, expected %0d from the stall at edge %0d", where, value,
+                      axi_read_edge, axi_read_edge - stall_start_edge, stall_start_edge));
+      res_mode = RES_HIGH;
+      wait_quiet(1000, where);
+      check_counters(where);
     endtask
 
     // Rows offered long before their CU's header
@@ -2051,14 +2271,15 @@ module gpm_array_tb;
 
     // Registers of the core domain as seen over AXI while it is in reset
     task check_core_in_reset(input string where);
-      logic [11:0] addresses[8];
-      logic [31:0] expected[8];
-      logic [31:0] masks[8];
+      logic [11:0] addresses[9];
+      logic [31:0] expected[9];
+      logic [31:0] masks[9];
       addresses = '{REG_STATUS, REG_ERR_STATUS, REG_CNT_CU, REG_CNT_HYP_DONE, REG_CNT_HYP_STOPPED, REG_CNT_RES_BEATS,
-                    REG_CNT_BUSY, REG_CNT_JOB_ERRORS};
-      expected = '{32'h8, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
-      masks = '{32'h8, 32'h1F, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF};
-      for (int k = 0; k < 8; k++)
+                    REG_CNT_BUSY, REG_CNT_JOB_ERRORS, REG_CNT_RES_STALL};
+      expected = '{32'h8, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      masks = '{32'h8, 32'h1F, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF,
+                32'hFFFFFFFF};
+      for (int k = 0; k < 9; k++)
         expect_reg(addresses[k], expected[k], masks[k], {where, ": core domain register in reset"});
     endtask
 
@@ -2649,7 +2870,7 @@ module gpm_array_tb;
       scratch = patterns[5];
 
       // Unmapped addresses
-      unmapped = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+      unmapped = '{12'h018, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
       foreach (unmapped[k]) begin
         axi_read(unmapped[k], read_data, read_resp);
         check(read_resp === RESP_SLVERR && read_data === 32'h0,
@@ -2688,7 +2909,7 @@ module gpm_array_tb;
       write_reg(REG_ID, 32'h0);
       write_reg(REG_CONFIG, 32'hFFFFFFFF);
       write_reg(REG_STATUS, 32'hFFFFFFFF);
-      for (int k = 0; k < 6; k++) write_reg(12'(REG_CNT_CU + 4 * k), 32'h0);
+      for (int k = 0; k < 7; k++) write_reg(12'(REG_CNT_CU + 4 * k), 32'h0);
       expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
       expect_reg(REG_CONFIG, LANES, 32'hF, "CONFIG after a write");
       check_counters("after writes to counters");
@@ -2716,6 +2937,8 @@ module gpm_array_tb;
       src_gap = 20;
       beats_odd = 0;
       beats_even = 0;
+      stalls_odd = 0;
+      stalls_even = 0;
       for (int n = 0; n < 8; n++)
         submit(random_cu($sformatf("axi counters CU %0d", n), (n % 2 == 1) ? 16 : 8, (n % 4 < 2) ? 8 : 16, 2 + n % 5,
                          n % 2 == 1, rng.range(1, 3), 1, 8, CONTENT_RANDOM, n % 3));
@@ -2728,6 +2951,8 @@ module gpm_array_tb;
       wait_quiet(8000, "axi counters");
       $display("AXI result beats taken on %0d odd and %0d even core cycles", beats_odd, beats_even);
       check(beats_odd > 0 && beats_even > 0, "result beats not taken on both odd and even core cycles");
+      $display("AXI result port stalled on %0d odd and %0d even core cycles", stalls_odd, stalls_even);
+      check(stalls_odd > 0 && stalls_even > 0, "result port not stalled on both odd and even core cycles");
       check_counters("counters against the bench");
       check_err_status("counters");
 
@@ -2974,6 +3199,7 @@ module gpm_array_tb;
       check(value == 3 * cus.size(), $sformatf("CNT_RES_BEATS %0d after %0d cases", value, cus.size()));
       read_reg(REG_CNT_JOB_ERRORS, value);
       check(value == count_job_errors, $sformatf("CNT_JOB_ERRORS %0d, expected %0d", value, count_job_errors));
+      check_stall_count("cases", value);
     endtask
 
   endclass
@@ -3038,6 +3264,7 @@ module gpm_array_tb;
     core_leaves = 0;
     axi_leaves = 0;
     core_edge_l = 0;
+    core_edge_e = 0;
     axi_edge_l = 0;
     closed_core_edges = 0;
     closed_axi_edges = 0;
@@ -3049,6 +3276,17 @@ module gpm_array_tb;
     axi_read_edge = 0;
     beats_odd = 0;
     beats_even = 0;
+    count_stall = 0;
+    stall_register = 0;
+    clear_active = 0;
+    stalls_odd = 0;
+    stalls_even = 0;
+    stall_repeats = 0;
+    res_stalled = 0;
+    res_stalled_last = 0;
+    stall_start_edge = 0;
+    res_low_parity = 0;
+    axi_read_stall = 0;
     cu_serial = 0;
     watchdog_limit = 100000;
     clear_counts();

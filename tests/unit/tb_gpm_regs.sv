@@ -53,7 +53,8 @@ module tb_gpm_regs;
   logic             ev_cu;
   logic [LANES-1:0] ev_hyp_done;
   logic [LANES-1:0] ev_hyp_stopped;
-  logic             ev_res_beat;
+  logic             ev_res_beat = 1'b0;
+  logic             ev_res_valid = 1'b0;
   logic             ev_busy;
   logic             ev_job_error;
   logic [4:0]       err_set;
@@ -89,6 +90,7 @@ module tb_gpm_regs;
     .ev_hyp_done       (ev_hyp_done),
     .ev_hyp_stopped    (ev_hyp_stopped),
     .ev_res_beat       (ev_res_beat),
+    .ev_res_valid      (ev_res_valid),
     .ev_busy           (ev_busy),
     .ev_job_error      (ev_job_error),
     .err_set           (err_set),
@@ -100,7 +102,7 @@ module tb_gpm_regs;
   int errors = 0;
 
   // Reference model of the core-domain state
-  logic [31:0] model_cnt [6];
+  logic [31:0] model_cnt [7];
   logic [4:0]  model_err;
   logic [31:0] model_scratch;
   realtime     clear_time = -100.0;
@@ -115,7 +117,7 @@ module tb_gpm_regs;
 
   always @(posedge clk) begin
     if (rst || in_clear_window(clear_time)) begin
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 7; i++) begin
         model_cnt[i] <= '0;
       end
     end else begin
@@ -125,6 +127,7 @@ module tb_gpm_regs;
       model_cnt[3] <= model_cnt[3] + 32'(ev_res_beat);
       model_cnt[4] <= model_cnt[4] + 32'(ev_busy);
       model_cnt[5] <= model_cnt[5] + 32'(ev_job_error);
+      model_cnt[6] <= model_cnt[6] + 32'(ev_res_valid && !ev_res_beat);
     end
     if (rst) begin
       model_err <= '0;
@@ -141,7 +144,11 @@ module tb_gpm_regs;
     ev_cu             = ($urandom_range(0, 99) < event_percent);
     ev_hyp_done       = LANES'($urandom) & {LANES{$urandom_range(0, 99) < event_percent}};
     ev_hyp_stopped    = LANES'($urandom) & {LANES{$urandom_range(0, 99) < event_percent}};
-    ev_res_beat       = ($urandom_range(0, 99) < event_percent);
+    // Offer a new result beat only after the last one was taken, and take it when ready is high
+    if (!ev_res_valid || ev_res_beat) begin
+      ev_res_valid    = ($urandom_range(0, 99) < event_percent);
+    end
+    ev_res_beat       = ev_res_valid && ($urandom_range(0, 99) < 50);
     ev_busy           = ($urandom_range(0, 99) < 50);
     ev_job_error      = ($urandom_range(0, 99) < event_percent);
     err_set           = ($urandom_range(0, 99) < event_percent / 3) ? 5'($urandom) : 5'b0;
@@ -156,7 +163,7 @@ module tb_gpm_regs;
     logic [1:0]  resp;
     resp = 2'b00;
     case (addr)
-      12'h000: value = 32'h47504D01;
+      12'h000: value = 32'h47504D02;
       12'h004: value = 32'(LANES);
       12'h008: value = '0;
       12'h00C: value = {28'h0, rst, rst ? 3'b000 : {st_result_waiting, st_evaluating, st_loading}};
@@ -168,6 +175,7 @@ module tb_gpm_regs;
       12'h02C: value = rst ? '0 : model_cnt[3];
       12'h030: value = rst ? '0 : model_cnt[4];
       12'h034: value = rst ? '0 : model_cnt[5];
+      12'h038: value = rst ? '0 : model_cnt[6];
       default: begin
         value = '0;
         resp  = 2'b10;
@@ -178,7 +186,7 @@ module tb_gpm_regs;
 
   function automatic bit listed(logic [11:0] addr);
     return (addr inside {12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
-                         12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034});
+                         12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038});
   endfunction
 
   // Protocol monitor and scoreboard on the AXI clock
@@ -451,17 +459,19 @@ module tb_gpm_regs;
     axi_read(12'h008);
     axi_read(12'h018);
     axi_read(12'h01C);
-    axi_read(12'h038);
+    axi_read(12'h03C);
     axi_read(12'hFFC);
     axi_read(12'h016);
     axi_write(12'h018, 32'h5555_5555, 0);
     axi_write(12'h016, 32'h5555_5555, 0);
     axi_read(12'h014);
+    axi_write(12'h038, 32'hFFFF_FFFF, 0);
+    axi_read(12'h038);
 
     // Counters, status and error bits under random events
     $display("[tb_gpm_regs] counters and status");
     for (int i = 0; i < 200; i++) begin
-      axi_read(12'(12'h020 + 4 * $urandom_range(0, 5)));
+      axi_read(12'(12'h020 + 4 * $urandom_range(0, 6)));
       if (i % 10 == 0) begin
         axi_read(12'h00C);
         axi_read(12'h010);
@@ -473,7 +483,7 @@ module tb_gpm_regs;
     event_percent = 90;
     for (int i = 0; i < 30; i++) begin
       axi_write(12'h008, 32'h1, int'($urandom_range(0, 4)) - 2);
-      axi_read(12'(12'h020 + 4 * $urandom_range(0, 5)));
+      axi_read(12'(12'h020 + 4 * $urandom_range(0, 6)));
       axi_write(12'h010, 32'(5'($urandom)), 0);
       axi_read(12'h010);
     end
@@ -505,16 +515,17 @@ module tb_gpm_regs;
       end
     join
     axi_read(12'h024);
+    axi_read(12'h038);
     axi_read(12'h00C);
 
     // A read in the first cycle of a core reset, before the counters have cleared
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       repeat (30) @(posedge clk);
       @(posedge axi_clk);
       @(posedge clk);
       #0.1;
       rst     = 1'b1;
-      araddr  = (i == 5) ? 12'h010 : 12'(12'h020 + 4 * i);
+      araddr  = (i == 7) ? 12'h010 : 12'(12'h020 + 4 * i);
       arvalid = 1'b1;
       rready  = 1'b1;
       @(posedge axi_clk);
@@ -582,6 +593,7 @@ module tb_gpm_regs;
     axi_rst = 1'b0;
     axi_read(12'h000);
     axi_read(12'h02C);
+    axi_read(12'h038);
 
     repeat (4) @(posedge axi_clk);
     $display("[tb_gpm_regs] %0d reads and %0d writes checked", reads_checked, writes_checked);

@@ -1,0 +1,1 @@
+564234e004356358a74bd1b8f226a66442e1d14198ddd31f403a49b02a39eb04
