@@ -14,10 +14,13 @@ EQUIV_LAYOUT_WORK = $(EQUIV_DIR)/layout
 EQUIV_THREADS = 4
 EQUIV_WALL_S  = 600
 
-# Netlists under test
+# Netlists under test: the netlist of the frozen RTL against its own
+# reference, and the ECO'd layout against the design's RTL with the stages
+# of its synthesis as hints
 EQUIV_SYNTH_NETLIST   = $(SYNTH_DIR)/gpm_array.v
 EQUIV_SYNTH_REFERENCE = $(SYNTH_DIR)/gpm_array.ref.v
 EQUIV_STAGES          = $(SYNTH_DIR)/stages
+EQUIV_LAYOUT_STAGES   = $(ECO_SYNTH_DIR)/stages
 
 # Last database of the layout flow and the target that makes it
 EQUIV_LAYOUT_DB   = $(PNR_RESULTS)/6_final.odb
@@ -94,7 +97,7 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST) $(VIEWS)
 
 # Layout netlist against the RTL in functional mode. scan_en is held low, so
 # every scan flip-flop takes its D input and the shift path is not compared.
-equiv: $(EQUIV_SYNTH_NETLIST) $(EQUIV_LAYOUT_STEP) $(VIEWS)
+equiv: $(ECO_SYNTH_DIR)/gpm_array.v $(EQUIV_LAYOUT_STEP) $(VIEWS)
 	@echo "equiv: $(EQUIV_LAYOUT_DB) against the RTL"
 	rm -rf $(EQUIV_LAYOUT_WORK)
 	mkdir -p $(EQUIV_LAYOUT_WORK)/inputs
@@ -117,7 +120,7 @@ equiv: $(EQUIV_SYNTH_NETLIST) $(EQUIV_LAYOUT_STEP) $(VIEWS)
 	$(GATESYN) ref --top gpm_array --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --remove-port scan_out -o $(EQUIV_LAYOUT_WORK)/inputs/gpm_array.ref.v $(SYNTH_SOURCES) \
 	  > $(EQUIV_LAYOUT_WORK)/reference.log 2>&1 || { cat $(EQUIV_LAYOUT_WORK)/reference.log; exit 1; }
-	cp -r $(EQUIV_STAGES) $(EQUIV_LAYOUT_WORK)/inputs/stages
+	cp -r $(EQUIV_LAYOUT_STAGES) $(EQUIV_LAYOUT_WORK)/inputs/stages
 
 # Write the job and run it
 	printf '%s\n' "$$EQUIV_JOB_KEYS" "constants: {scan_en: 0}" > $(EQUIV_LAYOUT_WORK)/job.yaml

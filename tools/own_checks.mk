@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 OWN_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OWN_DIR     := $(OWN_PROJECT)/build/own_checks
-OWN_PLACED  := $(OWN_PROJECT)/build/pnr/results/asap7/gpm_array/base
+OWN_PLACED  := $(PNR_RESULTS)
 OWN_THREADS := 4
 
 # Design under check, the placed one unless told otherwise (for the routed
@@ -15,7 +15,7 @@ OWN_THREADS := 4
 # is written from DB, once in every make run.
 DB         ?= $(OWN_PLACED)/6_final.odb
 DEF        ?= $(OWN_PROJECT)/build/pnr/final.def
-CHAIN_FILE ?= $(OWN_PROJECT)/build/pnr/scan_chains.txt
+CHAIN_FILE ?= $(OWN_PROJECT)/build/pnr/scan_chains_final.txt
 ifeq ($(origin NETLIST),undefined)
 NETLIST          := $(OWN_DIR)/netlist/$(basename $(notdir $(DB))).v
 OWN_NETLIST_RULE := $(NETLIST)

@@ -3,8 +3,15 @@
 PNR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PNR_CONFIG  := $(PNR_PROJECT)/flow/config.mk
 PNR_WORK    := $(PNR_PROJECT)/build/pnr
-PNR_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/base
-PNR_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/base
+PNR_BASE_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/base
+PNR_BASE_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/base
+
+# The functional ECO of release 1.2 runs as the flow variant eco on the
+# routed database of release 1.1, and its results are the final layout
+PNR_VARIANT := eco
+PNR_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_VARIANT)
+PNR_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_VARIANT)
+PNR_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$(PNR_VARIANT)
 
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/gpm_array.v
 PNR_SDC     ?= $(PNR_PROJECT)/constraints/gpm_array_flow.sdc
@@ -16,14 +23,14 @@ PNR_VIEWS   := $(PNR_PROJECT)/build/views/fakeram_256x128.lib \
 PNR_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
-  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+  -o $(PNR_BASE_RESULTS)/1_2_yosys.v -o $(PNR_BASE_RESULTS)/1_2_yosys.sdc
 PNR_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_CONFIG)
 
 # The flow's run target pipes into tee, so pipefail keeps a failed script failing
 PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 # The placed design as DEF, which sign-off and OpenROAD read
-PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
+PLACED_DEF := $(PNR_BASE_RESULTS)/3_place.odb.def
 
 .PHONY: pnr-stamps floorplan place placed-image placed-timing scan-swap-proof clean-pnr \
         cts global-route route eco final gds clock-report port-timing path-classes
@@ -60,12 +67,12 @@ PNR_INPUTS_4_1_cts      = $(PNR_ROUTE_CONFIG) $(PNR_FLOW)/clock_tree_setup.tcl $
 PNR_INPUTS_5_1_grt      = $(PNR_FLOW)/global_route.tcl
 PNR_INPUTS_5_3_fillcell = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/clock_arrival.tcl $(PNR_TEST_SDC_FILES)
 PNR_INPUTS_6_report     = $(PNR_FLOW)/layer_rc.tcl
-PNR_PRODUCT_6_report    = $(PNR_LOGS)/6_report.log
+PNR_PRODUCT_6_report    = $(PNR_BASE_LOGS)/6_report.log
 
 # A new netlist or SDC also renews the flow's copies of them. The SDC is
 # sourced where it lies, so that the files it sources are found.
 pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
-	@mkdir -p $(PNR_RESULTS) $(PNR_STAMPS)
+	@mkdir -p $(PNR_BASE_RESULTS) $(PNR_STAMPS)
 	@set -e; \
 	$(foreach stage,$(PNR_STAGES), \
 	  for input in $(PNR_INPUTS_$(stage)); do \
@@ -73,12 +80,12 @@ pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
 	  done; \
 	  sum=$$(cat $(PNR_INPUTS_$(stage)) | sha256sum | cut -d' ' -f1); \
 	  if [ "$$sum" != "$$(cat $(PNR_STAMPS)/$(stage).sha256 2>/dev/null)" ] || \
-	     [ ! -f $(PNR_RESULTS)/1_2_yosys.v ]; then \
+	     [ ! -f $(PNR_BASE_RESULTS)/1_2_yosys.v ]; then \
 	    echo "pnr: inputs of $(stage) changed, redoing it"; \
-	    rm -f $(or $(PNR_PRODUCT_$(stage)),$(PNR_RESULTS)/$(stage).odb); \
+	    rm -f $(or $(PNR_PRODUCT_$(stage)),$(PNR_BASE_RESULTS)/$(stage).odb); \
 	    if [ $(stage) = 1_synth ]; then \
-	      cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; \
-	      echo "source $(PNR_SDC)" > $(PNR_RESULTS)/1_2_yosys.sdc; \
+	      cp $(PNR_NETLIST) $(PNR_BASE_RESULTS)/1_2_yosys.v; \
+	      echo "source $(PNR_SDC)" > $(PNR_BASE_RESULTS)/1_2_yosys.sdc; \
 	    fi; \
 	    echo $$sum > $(PNR_STAMPS)/$(stage).sha256; \
 	  fi;)
@@ -98,7 +105,7 @@ IMAGE_PIXELS ?= 1200
 placed-image: place
 	QT_QPA_PLATFORM=offscreen $(PNR_RUN) OPENROAD_EXE=$$(command -v openroad) \
 	  RUN_SCRIPT=$(PNR_PROJECT)/flow/save_image.tcl RUN_LOG_NAME_STEM=placed_image \
-	  IMAGE_DEF=$(PNR_RESULTS)/3_place.odb.def IMAGE_FILE=$(PNR_WORK)/placed.png IMAGE_PIXELS=$(IMAGE_PIXELS)
+	  IMAGE_DEF=$(PNR_BASE_RESULTS)/3_place.odb.def IMAGE_FILE=$(PNR_WORK)/placed.png IMAGE_PIXELS=$(IMAGE_PIXELS)
 
 # Slack, cells and the worst paths by kind on the placed design
 placed-timing: place
@@ -108,7 +115,7 @@ placed-timing: place
 # Floorplan and scan targets on the placed design, for a check-placed
 # target (CHECK_DEF=file checks a DEF in place of the database)
 CHECK_PLACED = $(PNR_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
-  PLACED_DB=$(PNR_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
+  PLACED_DB=$(PNR_BASE_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
   SCAN_CHAIN_FILE=$(PNR_WORK)/scan_chains.txt \
   LIMITS_FILE=$(PNR_PROJECT)/signoff/gpm_array.limits.toml
 
@@ -126,8 +133,8 @@ scan-swap-proof: floorplan
 	$(PNR_MAKE) 2_1_floorplan.odb.v
 	rm -rf $(PNR_PROOF)
 	mkdir -p $(PNR_PROOF)/inputs
-	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
-	cp $(PNR_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
+	cp $(PNR_BASE_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
+	cp $(PNR_BASE_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
 	printf '%s\n' \
 	  "input_paths: [$(PNR_PROOF)/inputs/golden.v, $(PNR_PROOF)/inputs/candidate.v]" \
 	  "verilog_design1_top: gpm_array" \
@@ -147,7 +154,9 @@ scan-swap-proof: floorplan
 PNR_ROUTE_CONFIG := $(PNR_PROJECT)/flow/route.mk
 
 PNR_ROUTE_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_ROUTE_CONFIG)
-PNR_ROUTE_RUN  = $(PNR_ROUTE_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+
+# Reports and checks read the final layout, which is the ECO's variant
+PNR_ROUTE_RUN  = $(PNR_ROUTE_MAKE) FLOW_VARIANT=$(PNR_VARIANT) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 cts: place
 	$(PNR_ROUTE_MAKE) cts
@@ -162,15 +171,62 @@ route: global-route
 eco: route
 	$(PNR_ROUTE_MAKE) 5_3_fillcell
 
-# Final report with extracted parasitics, and the views that sign-off reads
-final: eco
-	$(PNR_ROUTE_MAKE) $(PNR_LOGS)/6_report.log
+# Final report of the release 1.1 layout, the start of the functional ECO.
+# Its routed DEF must be that release's, byte for byte.
+PNR_START_DEF := $(PNR_WORK)/start.def
+
+start: eco
+	$(PNR_ROUTE_MAKE) $(PNR_BASE_LOGS)/6_report.log
+	cp $(PNR_BASE_RESULTS)/6_final.def $(PNR_START_DEF)
+	@echo "$$(cat $(PNR_PROJECT)/eco/start_def.sha256)  $(PNR_START_DEF)" | sha256sum --quiet -c - || \
+	  { echo "start: the routed DEF is not that of release 1.1"; exit 1; }
+	@echo "start: the routed DEF is that of release 1.1"
+
+# Functional ECO on the start database, then the final report and GDS of
+# the variant. The stage is redone when the content of an input changes.
+PNR_ECO_INPUTS = $(PNR_START_DEF) $(PNR_PROJECT)/flow/functional_eco.tcl $(PNR_PROJECT)/build/eco_patch/cells.tcl \
+                 $(PNR_PROJECT)/eco/gpm_regs_patch_taps.tcl $(PNR_PROJECT)/build/synth_eco/gpm_array.v \
+                 $(PNR_WORK)/scan_chains.txt $(PNR_PROJECT)/constraints/gpm_array_func.sdc $(PNR_ROUTE_CONFIG)
+PNR_ECO_STAMP  = $(PNR_STAMPS)/functional_eco.sha256
+PNR_ECO_RUN    = $(PNR_ROUTE_MAKE) FLOW_VARIANT=$(PNR_VARIANT) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
+PNR_ECO_THREADS = 8
+
+.PHONY: start functional-eco eco-stamp
+
+eco-stamp: start eco-patch synth-eco
+	@mkdir -p $(PNR_STAMPS)
+	@sum=$$(cat $(PNR_ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$sum" != "$$(cat $(PNR_ECO_STAMP) 2>/dev/null)" ] || [ ! -f $(PNR_RESULTS)/6_final.odb ]; then \
+	  echo "functional ECO: inputs changed, redoing it"; \
+	  rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS); \
+	  echo $$sum > $(PNR_ECO_STAMP); \
+	fi
+
+functional-eco: eco-stamp
+	@if [ ! -f $(PNR_RESULTS)/6_final.odb ]; then \
+	  set -e; \
+	  mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS); \
+	  $(PNR_ECO_RUN) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/functional_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_functional_eco \
+	    ECO_START_DB=$(PNR_BASE_RESULTS)/6_final.odb ECO_START_SPEF=$(PNR_BASE_RESULTS)/6_final.spef \
+	    ECO_CONSTRAINTS=$(PNR_PROJECT)/constraints/gpm_array_func.sdc \
+	    ECO_CELLS=$(PNR_PROJECT)/build/eco_patch/cells.tcl ECO_TAPS=$(PNR_PROJECT)/eco/gpm_regs_patch_taps.tcl \
+	    ECO_SYNTH_NETLIST=$(PNR_PROJECT)/build/synth_eco/gpm_array.v \
+	    ECO_CHAINS_IN=$(PNR_WORK)/scan_chains.txt ECO_CHAINS_OUT=$(PNR_RESULTS)/scan_chains.txt \
+	    ECO_SUMMARY=$(PNR_RESULTS)/eco_summary.txt ECO_REPLACED_FILL=$(PNR_RESULTS)/replaced_fill.txt; \
+	  cp $(PNR_BASE_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_1_fill.sdc; \
+	  $(PNR_ECO_RUN) do-6_report; \
+	fi
+
+# Views that sign-off reads, from the ECO'd layout
+final: functional-eco
 	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/final.def
 	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
+	cp $(PNR_RESULTS)/scan_chains.txt $(PNR_WORK)/scan_chains_final.txt
 
 # KLayout merges the GDS
 gds: final
-	$(PNR_ROUTE_MAKE) gds
+	$(PNR_ECO_RUN) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
 
 # Insertion delay, skew and port-register arrival of each tree, in each mode

@@ -19,15 +19,35 @@ views: $(VIEWS)
 $(VIEWS) &: flow/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 	$(PYTHON) flow/sram_views.py --out $(VIEWS_DIR)
 
-# Netlist at the RTL's own LANES
+# RTL as frozen for the layout of release 1.1, made by reversing the
+# release 1.2 change on a copy of rtl/ and checked file by file
+START_DIR = build/start
+START_PATCH = eco/rtl_1_2.patch
+START_SUMS = eco/start_rtl.sha256
+START_SOURCES = $(patsubst rtl/%,$(START_DIR)/rtl/%,$(SYNTH_SOURCES))
+START_STAMP = $(START_DIR)/inputs.sha256
+
+$(START_STAMP): FORCE
+	@rm -rf $(START_DIR)/rtl
+	@mkdir -p $(START_DIR)/rtl
+	@cp $(SYNTH_SOURCES) $(START_DIR)/rtl/
+	@patch -R -p1 -s -d $(START_DIR) < $(START_PATCH)
+	@cd $(START_DIR) && sha256sum --quiet --strict -c $(abspath $(START_SUMS)) || \
+	  { echo "start RTL: the reversed change does not give the frozen RTL"; exit 1; }
+	@sha256sum $(START_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(START_SOURCES): $(START_STAMP) ;
+
+# Netlist of the frozen RTL, from which the layout of release 1.1 is built
 synth: $(SYNTH_DIR)/gpm_array.v
 
 # Resynthesize when the content of an input changes, not its date
 SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
 
-$(SYNTH_STAMP): FORCE $(VIEWS)
+$(SYNTH_STAMP): $(START_STAMP) FORCE $(VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS) > $@.new
+	@sha256sum $(START_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -36,7 +56,45 @@ FORCE:
 $(SYNTH_DIR)/gpm_array.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	bash -o pipefail -c '$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log'
+	bash -o pipefail -c 'SYNTH_RTL_DIR=$(START_DIR)/rtl $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log'
+
+# Netlist of the design's RTL (release 1.2), against which the ECO'd
+# layout is proved
+ECO_SYNTH_DIR = build/synth_eco
+ECO_SYNTH_STAMP = $(ECO_SYNTH_DIR)/inputs.sha256
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH_DIR)/gpm_array.v
+
+$(ECO_SYNTH_STAMP): FORCE $(VIEWS)
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_DIR)/gpm_array.v: $(ECO_SYNTH_STAMP)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	mkdir -p $(ECO_SYNTH_DIR)
+	bash -o pipefail -c '$(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
+
+# Cells of the register-map patch, made with the block's libraries and
+# settings, and their Tcl lists for the ECO
+ECO_PATCH_DIR = build/eco_patch
+ECO_PATCH_STAMP = $(ECO_PATCH_DIR)/inputs.sha256
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH_DIR)/cells.tcl
+
+$(ECO_PATCH_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/gpm_regs_patch.sv eco/gpm_regs_patch.sdc tools/synth_patch.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PATCH_DIR)/gpm_regs_patch.v: $(ECO_PATCH_STAMP)
+	rm -rf $(ECO_PATCH_DIR)/stages
+	bash -o pipefail -c '$(GATESYN) --run-record $(ECO_PATCH_DIR)/run.json tools/synth_patch.tcl $(ECO_PATCH_DIR) 2>&1 | tee $(ECO_PATCH_DIR)/synth.log'
+
+$(ECO_PATCH_DIR)/cells.tcl: $(ECO_PATCH_DIR)/gpm_regs_patch.v flow/eco_cells.py
+	$(PYTHON) flow/eco_cells.py $< gpm_regs_patch $@
 
 # Trial netlist at another LANES (make synth-trial LANES=3), never used by the layout
 LANES ?= 4

@@ -1,8 +1,13 @@
 # Synthesis of gpm_array
 
-# Arguments: output folder, then LANES for a trial build
+# Arguments: output folder, then LANES for a trial build. SYNTH_RTL_DIR names the folder of the RTL
+# (default rtl/), so that the RTL as frozen for the layout is built from a copy.
 set out_dir [lindex $argv 0]
 set lanes [lindex $argv 1]
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)]} {
+  set rtl_dir $::env(SYNTH_RTL_DIR)
+}
 if {$out_dir eq ""} {
   error "usage: gatesyn tools/synth.tcl OUT_DIR ?LANES?"
 }
@@ -42,10 +47,10 @@ set_design_rules -same_polarity
 
 # Design
 if {$lanes eq ""} {
-  read_rtl -top gpm_array [glob rtl/*.sv]
+  read_rtl -top gpm_array [lsort [glob $rtl_dir/*.sv]]
 } else {
   puts "trial build with LANES = $lanes"
-  read_rtl -top gpm_array -parameter LANES=$lanes [glob rtl/*.sv]
+  read_rtl -top gpm_array -parameter LANES=$lanes [lsort [glob $rtl_dir/*.sv]]
 }
 read_sdc -read_dir /opt/signoff constraints/gpm_array_func.sdc
 
