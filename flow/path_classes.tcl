@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 # Stop on an input or a report that cannot be read, since the figures
 # would then prove nothing
 proc path_classes_fail {message} {
-  puts "Path classes: FAIL, $message"
+  foreach line [split $message "\n"] {
+    puts "Path classes: FAIL, $line"
+  }
   exit 1
 }
 
@@ -52,16 +54,9 @@ foreach {command file} $inputs {
 # nothing, such as unused adder carries and SRAM read bits, have none.
 source [file join [file dirname [info script]] parasitic_annotation.tcl]
 if {[catch {parasitic_annotation} annotation]} {
-  path_classes_fail "the parasitic annotation report cannot be read: $annotation"
+  path_classes_fail $annotation
 }
-set unannotated [dict get $annotation unannotated]
-set partial [dict get $annotation partial]
-set loaded [dict get $annotation loaded]
-if {$partial || [llength $loaded]} {
-  path_classes_fail "parasitics are missing: $partial drivers partly annotated, [llength $loaded] of $unannotated\
-    unannotated drivers with loads or not found, [join [lrange $loaded 0 2] {, }] among them"
-}
-puts "Path classes: parasitics on every loaded net, $unannotated unconnected drivers without"
+puts "Path classes: parasitics on every loaded net, [dict get $annotation unannotated] unconnected drivers without"
 
 # Read the mode's constraints with the tree built
 set sdc $::env(PATH_CLASSES_SDC)

@@ -15,7 +15,9 @@ set clock_log $::env(FLAT_TIMING_CLOCK_LOG)
 puts "Flat timing: $corner $mode with $netlist, $spef and $sdc"
 
 proc flat_timing_fail {message} {
-  puts "Flat timing: $::corner $::mode FAIL, $message"
+  foreach line [split $message "\n"] {
+    puts "Flat timing: $::corner $::mode FAIL, $line"
+  }
   exit 1
 }
 
@@ -81,24 +83,16 @@ if {[catch {read_spef $spef} message]} {
   flat_timing_fail "read_spef $spef: $message"
 }
 
-# Report the annotation and keep the drivers without parasitics
+# Report the annotation, keep the drivers without parasitics, and fail on
+# a driver with a load but without parasitics
 report_parasitic_annotation
 source [file join [file dirname [file dirname [file normalize [info script]]]] parasitic_annotation.tcl]
-if {[catch {parasitic_annotation} annotation]} {
+if {[catch {parasitic_annotation [file join $out_dir unannotated_${mode}_$corner.txt]} annotation]} {
   flat_timing_fail $annotation
 }
-set loaded [dict get $annotation loaded]
 set unconnected [dict get $annotation unconnected]
 puts "Flat timing: $corner $mode [dict get $annotation unannotated] drivers without parasitics,\
   [dict get $annotation partial] with parasitics on part of their net"
-set file [open [file join $out_dir unannotated_${mode}_$corner.txt] w]
-foreach name $loaded {
-  puts $file "loaded $name"
-}
-foreach name $unconnected {
-  puts $file "unconnected $name"
-}
-close $file
 
 # Count the unconnected outputs by cell and pin, with the bits of a bus pin
 # together
@@ -122,15 +116,6 @@ foreach key [lsort [dict keys $counts]] {
     set range " (bits [lindex $sorted 0] to [lindex $sorted end])"
   }
   puts "Flat timing: $corner $mode   $key: [dict get $counts $key]$range"
-}
-
-# Fail on a driver with a load but without parasitics
-if {[dict get $annotation partial] || [llength $loaded]} {
-  foreach name [lrange $loaded 0 9] {
-    puts "Flat timing: $corner $mode   without parasitics: $name"
-  }
-  flat_timing_fail "[llength $loaded] drivers with a load have no parasitics and\
-    [dict get $annotation partial] have them on part of their net"
 }
 puts "Flat timing: $corner $mode parasitics on every driver with a load"
 
