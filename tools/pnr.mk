@@ -229,6 +229,38 @@ gds: final
 	$(PNR_ECO_RUN) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
 
+# Cells that the ECO added, the worst paths through them in each mode at
+# each corner, and a picture of the layout with them marked
+PNR_ECO_CELLS := $(PNR_WORK)/eco_added.txt
+PNR_ECO_PATHS := $(PNR_WORK)/eco_paths
+PNR_IMAGE_LEFS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+.PHONY: eco-added eco-paths eco-picture
+
+eco-added: final
+	python3 $(PNR_PROJECT)/flow/eco_added.py $(PNR_START_DEF) $(PNR_WORK)/final.def --names $(PNR_ECO_CELLS)
+
+eco-paths: eco-added
+	rm -rf $(PNR_ECO_PATHS)
+	mkdir -p $(PNR_ECO_PATHS)
+	status=0; \
+	for corner in slow typical fast; do \
+	  for mode in func shift capture; do \
+	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$${mode}_$$corner \
+	      ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_CELLS=$(PNR_ECO_CELLS) \
+	      ECO_PATHS_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc > $(PNR_ECO_PATHS)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^ECO paths:' $(PNR_ECO_PATHS)/$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco-paths: FAIL"; else echo "eco-paths: PASS"; fi; \
+	exit $$status
+
+eco-picture: eco-added
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(PNR_ECO_CELLS) $(PNR_WORK)/eco_cells.ppm \
+	  --lef $(PNR_IMAGE_LEFS)
+	convert $(PNR_WORK)/eco_cells.ppm $(PNR_PROJECT)/doc/images/eco_cells.png
+
 # Insertion delay, skew and port-register arrival of each tree, in each mode
 # and at each corner, on the final design and its extracted parasitics.
 # The slow corner runs first, since the others scale its target.
