@@ -59,6 +59,7 @@ picture: placed-image
 SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
+	$(MAKE) eco-paths
 	$(MAKE) own-checks
 	$(MAKE) proofs
 	$(MAKE) views

@@ -1,0 +1,68 @@
+# Worst slack of the paths through the ECO's cells
+
+# One mode at one corner a session, as sign-off times them. The added paths
+# must keep release 1.1's worst setup at SS and hold at FF (ps).
+set setup_floor 19.3
+set hold_floor 6.9
+set mode $::env(ECO_PATHS_MODE)
+set corner $::env(ECO_PATHS_CORNER)
+set kit_corner [dict get {slow WC typical TC fast BC} $corner]
+foreach library [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_PATHS_SDC)
+
+# Output pins of the added cells, and the input pins of the added flip-flops
+set file [open $::env(ECO_PATHS_CELLS)]
+set names [split [string trim [read $file]] "\n"]
+close $file
+set through {}
+set ends {}
+foreach name $names {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      lappend through $pin
+    } elseif {[get_property [get_cells $name] is_sequential] && [get_property $pin is_clock] == 0} {
+      lappend ends $pin
+    }
+  }
+}
+if {![llength $through] || ![llength $ends]} {
+  puts "ECO paths: FAIL, no added cells found from $::env(ECO_PATHS_CELLS)"
+  exit 1
+}
+
+# Worst path through an added cell or into an added flip-flop, each side
+set status 0
+foreach side {max min} {
+  set worst ""
+  foreach paths [list [find_timing_paths -through $through -path_delay $side -group_path_count 1] \
+                      [find_timing_paths -to $ends -path_delay $side -group_path_count 1]] {
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_path $path
+      }
+    }
+  }
+  if {$worst eq ""} {
+    puts "ECO paths: FAIL, $mode $corner has no timed $side path through the added cells"
+    exit 1
+  }
+  set label [dict get {max setup min hold} $side]
+  set floor [dict get [list max $setup_floor min $hold_floor] $side]
+  set verdict PASS
+  if {($side eq "max" && $corner eq "slow" || $side eq "min" && $corner eq "fast") && $worst < $floor} {
+    set verdict FAIL
+    set status 1
+  }
+  puts [format "ECO paths: %s %s %s %s slack %.1f ps, %s to %s" $verdict $mode $corner $label $worst \
+    [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
+}
+puts [format "ECO paths: %s %s block setup %.1f ps, hold %.1f ps" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+exit $status
