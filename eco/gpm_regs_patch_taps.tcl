@@ -2,10 +2,10 @@
 
 # Each patch port: output INSTANCE PIN (the net on that driver pin), input
 # INSTANCE PIN (the net now on that load pin), port NAME (the net behind
-# the port's buffer), tree INSTANCE PIN (each load on the nearest net of
-# the buffers below that pin), clock PATTERN (each load on the nearest leaf
-# net of that name), or drive INSTANCE PIN (a new net in place of the
-# pin's net)
+# the port's buffer), wire NAME (that net without a tap buffer), tree
+# INSTANCE PIN (the buffers below that pin), clock PATTERN (the leaf nets of
+# that name), or drive INSTANCE PIN (a new net in place of the pin's net).
+# Every net but a wire is tapped through a buffer beside its driver.
 set eco_taps [dict create]
 
 # Clock and resets
@@ -28,10 +28,14 @@ dict set eco_taps aw_held_n  {output {u_regs.aw_held_q$_SDFF_PP0_} QN}
 dict set eco_taps w_held_n   {output {u_regs.w_held_q$_SDFF_PP0_} QN}
 for {set bit 0} {$bit < 12} {incr bit} {
   dict set eco_taps aw_addr_n\[$bit\] [list output "u_regs.aw_addr_q\[$bit\]\$_SDFFE_PP0P_" QN]
-  dict set eco_taps s_axi_araddr\[$bit\] [list port "s_axi_araddr\[$bit\]"]
+  dict set eco_taps s_axi_araddr\[$bit\] [list wire "s_axi_araddr\[$bit\]"]
   dict set eco_taps s_axi_awaddr\[$bit\] [list port "s_axi_awaddr\[$bit\]"]
 }
 dict set eco_taps s_axi_arvalid {port s_axi_arvalid}
+
+# The read address reaches only the read data and response registers, which
+# the patch drives, so it is tapped without a buffer, which would lengthen
+# the new read paths
 dict set eco_taps s_axi_awvalid {port s_axi_awvalid}
 dict set eco_taps s_axi_wvalid  {port s_axi_wvalid}
 

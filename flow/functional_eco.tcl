@@ -203,6 +203,7 @@ foreach port $::eco_ports {
     output  { dict set port_nets $name [tap_buffer $name [pin_net $target $pin]] }
     input   { dict set port_nets $name [pin_net $target $pin] }
     port    { dict set port_nets $name [tap_buffer $name [port_net $target]] }
+    wire    { dict set port_nets $name [port_net $target] }
     tree    { dict set port_trees $name [tree_nets $target $pin] }
     clock   {
       set leaves {}
@@ -342,9 +343,24 @@ foreach inst $new_cells {
     $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
   }
 }
+# The gates that drive a register's D input stand beside that register, so
+# that the old next state keeps its short wire
+set pinned [dict create]
+foreach driven $driven_pins {
+  lassign $driven target pin net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set pinned [[$iterm getInst] getName] [centre [$block findInst $target]]
+    }
+  }
+}
 set seeding 0
 for {set pass 0} {$pass < 30} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $pinned [$inst getName]]} {
+      $inst setLocation {*}[dict get $pinned [$inst getName]]
+      continue
+    }
     set places [pin_places $inst $fixed]
     set sum_x 0
     set sum_y 0
@@ -399,11 +415,9 @@ foreach inst $new_cells {
   }
 }
 
-# Hang each tree load on the nearest net of its tree: the new flip-flops
-# on the core tree's nearest leaf, the patch's reset inputs on the nearest
-# net of the reset buffers
+# Hang the new flip-flops on the core tree's nearest leaves
 # A leaf takes at most ECO_LEAF_SINKS new flip-flops, so that no leaf's
-# delay moves the registers that it clocks already.
+# delay moves the registers that it clocks already
 proc nearest_nets {nets inst} {
   lassign [centre $inst] x y
   set ranked {}
@@ -419,6 +433,7 @@ proc nearest_nets {nets inst} {
 }
 
 set leaf_sinks [dict create]
+set tree_groups [dict create]
 foreach load $tree_loads {
   lassign $load iterm port
   set kind [lindex [dict get $::eco_taps $port] 0]
@@ -429,10 +444,38 @@ foreach load $tree_loads {
         break
       }
     }
+    $iterm connect $net
   } else {
-    set net [nearest_net [dict get $port_trees $port] [$iterm getInst]]
+    dict lappend tree_groups $port $iterm
   }
-  $iterm connect $net
+}
+
+# The other trees are resets, whose nets also gate the ready and valid
+# outputs. Each tree's loads in the patch hang on one tap buffer, fed from
+# the tree's net nearest to their centre.
+dict for {port iterms} $tree_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  set best ""
+  foreach net [dict get $port_trees $port] {
+    lassign [driver_centre $net] dx dy
+    set distance [expr {abs($dx - $sum_x / $count) + abs($dy - $sum_y / $count)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set output [tap_buffer $port $best]
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  report "tree $port: $count patch loads on a tap buffer from [$best getName]"
 }
 report "new flip-flops on [dict size $leaf_sinks] core leaves: [join [lsort [dict keys $leaf_sinks]] {, }]"
 
