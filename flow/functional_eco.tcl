@@ -253,6 +253,11 @@ foreach cell $::eco_cells {
     if {[string first "\\$name " $synthesized] < 0} {
       fail "register $name is not in the netlist of the changed RTL"
     }
+
+    # The database keeps the brackets of names read from the netlist
+    # escaped, and the new registers' names must match theirs in the DEF
+    # and SPEF
+    set name [string map {[ \\[ ] \\]} $name]
     set scan 1
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
     fail "patch cell $name is a $master, which the ECO does not place"
@@ -599,14 +604,12 @@ foreach chain $order {
   $next_input connect $previous
   set names {}
   foreach flop $group {
-    lappend names [$flop getName]
+    lappend names [string map {\\[ [ \\] ]} [$flop getName]]
   }
   set flops [linsert $flops [expr {$best + 1}] {*}$names]
   dict set chains $chain [list [expr {$length + $per_chain}] [expr {($parity + $per_chain) % 2}] $flops]
-  if {1} {
-    report [format "chain %s: %s after %s, %.1f um away%s" $chain [join $names {, }] [lindex $flops $best] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [expr {$buffered ? ", buffered" : ""}]]
-  }
+  report [format "chain %s: %s after %s, %.1f um away%s" $chain [join $names {, }] [lindex $flops $best] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [expr {$buffered ? ", buffered" : ""}]]
 }
 set file [open $::env(ECO_CHAINS_OUT) w]
 puts $file [join $chain_header "\n"]
@@ -754,12 +757,15 @@ foreach chain $order {
 # Every other timing endpoint is the start's, which repair leaves alone: in
 # its session they are false paths, so that it works on the new paths only
 set start_endpoints {}
-set new_endpoint_names [dict create]
-foreach name $endpoints {
-  dict set new_endpoint_names $name 1
+set new_endpoint_pins [dict create]
+foreach pin [get_pins $endpoints] {
+  dict set new_endpoint_pins $pin 1
+}
+if {[dict size $new_endpoint_pins] != [llength $endpoints]} {
+  fail "found [dict size $new_endpoint_pins] of the [llength $endpoints] new endpoints"
 }
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {
-  if {![dict exists $new_endpoint_names [get_full_name $pin]]} {
+  if {![dict exists $new_endpoint_pins $pin]} {
     lappend start_endpoints $pin
   }
 }
