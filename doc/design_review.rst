@@ -193,3 +193,38 @@ A reading of the release 1.0 hand-off from the chip's side (commit ``9880dd5``, 
      - low
      - The records give folders relative to the repository, and the README names the tools with their versions and points to ``tools/README.rst``, which lists every tool and the version that the build ran with.
      - The README and the run records.
+
+Review of release 1.1
+---------------------
+
+A reading of release 1.1, rebuilt from a clean checkout of commit ``75f8290``, raised the cases below, and the first late change to the block came with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - When the annotation report lists partially annotated drivers, the annotation check failed with "counts N and lists M" (5,687 and 59,924 on the flow's own DEF) and named none of them, so the reader of a failure could not tell which nets lack parasitics.
+     - low
+     - ``flow/parasitic_annotation.tcl`` reads each partially annotated driver with the loads listed under it, and fails naming the first ten drivers of each kind with the counts. It raises the failure for the flat timing, the DEF annotation and the path classes alike.
+     - "Flat timing 02" in the run records: the message on the flow's DEF, and the flat timing and path classes passing on the delivered views.
+   * - E2
+     - 307 buffers and inverters left by the timing repair (213 ``BUFx2``, 94 ``INVx1``) drive no load.
+     - low
+     - They stay in the start database while the layout of release 1.1 is the start of an ECO, and stay listed. The ECO adds none: it fails on an added cell that drives no load.
+     - ``signoff/pending``, the ECO stage's own check, and "ECO 01" in the run records.
+   * - E3
+     - The flow's final report printed a static drop of 3.91% on ``VDD`` and 3.56% on ``VSS`` at 329 mW, above the 3% limit, beside sign-off's 1.32% and 1.57%, and no record said what it assumed.
+     - low
+     - The report fed each rail at every node of its M9 pins and took the slow corner's power at the default activity without the SRAMs. Its drop analysis is left out of the flow (``flow/layer_rc.tcl``), and sign-off's ``ir`` check is the drop figure.
+     - "IR 04" in the run records.
+   * - E4
+     - Chip performance analysis cannot see how long the mode-decision controller holds off the result beats, and software cannot tell this revision from the last.
+     - change
+     - ``CNT_RES_STALL`` at ``0x038`` and ``ID`` ``0x47504D02``, as a functional ECO on the routed layout of release 1.1 (the specification, RTL freeze). The build makes the frozen RTL from a patch and rebuilds release 1.1's routed DEF byte for byte, and ``flow/functional_eco.tcl`` adds the synthesized patch without moving a start cell.
+     - The bench's ``stalls`` run and every run that reads the counters, the mutants, sign-off's ``frozen``, ``equiv`` and ``rtl``, "ECO 01" and "Release 1.2" in the run records.

@@ -3,7 +3,68 @@ GPM search array integration notes
 
 The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 87,872 placed cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
 
-Sign-off passed on the layout built from a clean checkout of commit ``e197461`` in the functional, scan shift and scan capture modes at the slow, typical and fast corners (release 1.1, run record "Release 1.1"). That layout is byte for byte the one that sign-off run 06 passed in the functional and shift modes from commit ``6e2dc97``. Figures marked "sign-off run 06" come from that run, which the run record "Sign-off 06: closure at the frozen outline" describes, and the release 1.1 run gave the same. Its routed layout is byte for byte that of commit ``6b7bb58`` on which the port timing and the clock report below were first run. The last section lists what the run leaves out.
+This is release 1.2, a functional ECO of release 1.1 that adds the register ``CNT_RES_STALL`` and a new ``ID`` (the specification, RTL freeze). Its sign-off run is described in the run record "Release 1.2", and the ECO in "ECO 01". The next section lists what changed for a chip that has integrated release 1.1. Elsewhere these notes keep the figures of release 1.1, whose sign-off passed on the layout built from a clean checkout of commit ``e197461`` in the functional, scan shift and scan capture modes at the slow, typical and fast corners (run record "Release 1.1"). That layout is byte for byte the one that sign-off run 06 passed in the functional and shift modes from commit ``6e2dc97``. Figures marked "sign-off run 06" come from that run, which the run record "Sign-off 06: closure at the frozen outline" describes, and the release 1.1 run gave the same. Its routed layout is byte for byte that of commit ``6b7bb58`` on which the port timing and the clock report below were first run. The last section lists what the runs leave out.
+
+Changes in release 1.2
+----------------------
+
+Registers
+~~~~~~~~~
+
+``CNT_RES_STALL`` (``0x038``, read-only) counts the core cycles in which ``res_valid`` is high and ``res_ready`` is low, and behaves as the other counters: it wraps at 2^32, ``CTRL[0]`` clears it, the core reset clears it, and it reads 0 while the core domain is in reset. A write to ``0x038`` now gets ``OKAY`` instead of ``SLVERR``. ``ID`` reads ``0x47504D02`` instead of ``0x47504D01``, and software that checks it must accept the new value. Nothing else in the register map, the ports or the beats changed (the GPM search array interface document, Registers).
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The die, the core, the pins and the supply straps are unchanged. ``flow/views/compare_views.py`` compared the abstract of release 1.2 with that of release 1.1:
+
+.. code-block:: text
+
+   LEF macro gpm_array: CLASS BLOCK, SIZE 282.852 BY 226.26, 490 pins in old and 490 in new
+   LEF: identical
+   LEF pin order: same (490 PIN statements)
+   LEF OBS: identical
+
+Sign-off's ``frozen`` check holds the placement of every start cell, the pins, their order, the outline and the clock tree against the routed DEF of release 1.1 ("Release 1.2").
+
+Timing models
+~~~~~~~~~~~~~
+
+``res_ready`` keeps its input capacitance at every corner (4.4145 fF at SS, 4.6074 fF at TT, 4.9081 fF at FF), and its setup and hold arcs moved by at most 1.02 ps:
+
+======  ==================  ======================  ======================
+Corner  Capacitance         Setup arcs, largest     Hold arcs, largest
+======  ==================  ======================  ======================
+SS      unchanged           -0.79 ps                +0.60 ps
+TT      unchanged           -0.56 ps                under 0.5 ps
+FF      unchanged           -1.02 ps                under 0.5 ps
+======  ==================  ======================  ======================
+
+The arcs that moved by more than 0.5 ps, or the capacitances by more than 0.01 fF, are these, with the largest change at any point of their tables (a positive change is a later output or a longer setup or hold requirement):
+
+===========================================================  ===========================  ========  ========  ========
+Pins                                                         Quantity                     SS        TT        FF
+===========================================================  ===========================  ========  ========  ========
+``s_axi_araddr``                                             setup and hold arcs          +80.0 ps  +51.1 ps  +34.5 ps
+``s_axi_awaddr``                                             setup and hold arcs          +45.6 ps  +26.6 ps  +15.8 ps
+``s_axi_wvalid``, ``s_axi_arvalid``, ``s_axi_awvalid``       setup and hold arcs          +33.8 ps  +22.3 ps  +15.3 ps
+``s_axi_rdata``                                              clock to output              +12.1 ps  +7.6 ps   +5.1 ps
+``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``       clock to output              +10.1 ps  +6.8 ps   +4.5 ps
+``s_axi_rvalid``, ``s_axi_bvalid``                           clock to output              +6.8 ps   +3.8 ps   +2.7 ps
+``res_valid``, ``job_ready``, ``pred_ready``, ``src_ready``  clock to output              +6.8 ps   +4.8 ps   +3.6 ps
+``rst_n``                                                    setup arc                    -7.4 ps   -4.9 ps   -3.4 ps
+``s_axi_aclk``, ``clk``                                      clock tree and period arcs   +8.1 ps   +5.2 ps   +3.9 ps
+``job_data``, ``s_axi_wdata``, ``res_data`` and others       setup, hold and output arcs  2.3 ps    1.5 ps    1.1 ps
+``s_axi_rdata``                                              capacitance                  +1.99 fF  +1.99 fF  +1.99 fF
+``s_axi_araddr``, ``s_axi_awaddr``                           capacitance                  0.26 fF   0.26 fF   0.26 fF
+===========================================================  ===========================  ========  ========  ========
+
+The AXI inputs now also feed the new read decode and the write listing of ``0x038``, and the ready and valid outputs are gated by reset nets that also feed the new count. The block's own port timing against the neighbours at 380 ps still passes every group, with ``res_ready`` the worst at 7.7 ps of setup from ideal pins, and the window of ``s_axi_aclk`` keeps the published 30 ps of lead and 25 ps of lag (the paths allow 31.3 and 27.5 ps). The port timing of each group before and after is in "ECO 01".
+
+Views to read again
+~~~~~~~~~~~~~~~~~~~
+
+Read every view again except the abstract LEF, which is unchanged: the netlists (new cells and nets), the routed DEF and database, the GDS, the SPEF, the timing models, the hand-off constraints (their published register arrivals moved by at most 0.5 ps) and the power-virus vectors, whose netlist run now includes the new cells.
 
 Placement
 ---------

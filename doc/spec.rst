@@ -292,3 +292,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``b1fe3ab``, the last change to ``rtl/``, with ``LANES`` = 4 and 22 SRAMs. The throughput goal for the frozen count is ``ceil(64 / LANES) * 512 + 108`` = 8,300 cycles of ``cu64_cycles`` (review finding R7), the goal set for four lanes, and the outline above is frozen with the RTL. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/`` with that reason.
+
+One change has been made since, in release 1.2, as a functional ECO on the routed layout of release 1.1. Chip performance analysis needs to know how long the mode-decision controller holds off the result beats, and software needs to tell the revision from the last, so the register map gained ``CNT_RES_STALL`` at ``0x038`` and ``ID`` reads ``0x47504D02`` (the GPM search array interface document, Registers). Only ``gpm_regs`` and its port list in ``gpm_array`` changed. The register counts the cycles with a result beat offered (``res_valid`` high) and is read less ``CNT_RES_BEATS``, the beats taken, so ``res_ready`` gains no load and no register, and the count follows the clear and reset rules of the other counters exactly. The layout of release 1.1 is rebuilt from the RTL as frozen at ``b1fe3ab``, which the build makes by reversing ``eco/rtl_1_2.patch`` on a copy of ``rtl/``, and the ECO adds the change's cells to it without moving a cell (run record "ECO 01"). The outline and the pins are unchanged.
