@@ -382,9 +382,23 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Fail at the step that moves a start cell
+proc check_start {label} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name]} {
+      lassign [dict get $::start_cells $name] master location orient
+      if {[$inst getLocation] ne $location} {
+        fail "$label moved start cell $name ([$inst getPlacementStatus]) from $location to [$inst getLocation]"
+      }
+    }
+  }
+}
+
 # Legalize the added cells alone: every start cell is locked meanwhile, and
-# gets its own status back
-proc place_added {} {
+# gets its own status back. Repair too shifted start cells by a site to make
+# room for a larger new cell, unless they were locked.
+proc lock_start {} {
   set held {}
   foreach inst [$::block getInsts] {
     set status [$inst getPlacementStatus]
@@ -393,11 +407,21 @@ proc place_added {} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  return $held
+}
+
+proc unlock_start {held} {
   foreach entry $held {
     lassign $entry inst status
     $inst setPlacementStatus $status
   }
+}
+
+proc place_added {} {
+  set held [lock_start]
+  detailed_placement
+  unlock_start $held
+  check_start "legalization"
 }
 
 # Take out the fill, hold every start cell and legalize the new cells alone
@@ -536,6 +560,60 @@ proc scan_buffer {name input near} {
   [$inst findITerm Y] connect $output
   return $output
 }
+# The new flip-flops take the scan enable through a tap buffer, fed from the
+# enable's net nearest to their centre. Hung on that net directly, their
+# wires took its slew to 418 ps at SS against the 320 ps limit.
+set sum_x 0
+set sum_y 0
+foreach flop $new_flops {
+  lassign [centre $flop] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $new_flops]}]
+set centre_y [expr {$sum_y / [llength $new_flops]}]
+set best ""
+foreach net $scan_enables {
+  lassign [driver_centre $net] dx dy
+  set distance [expr {abs($dx - $centre_x) + abs($dy - $centre_y)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best $net
+    set best_distance $distance
+  }
+}
+set scan_enable_root [tap_buffer scan_en $best]
+
+# The enable is held by case analysis in every mode but shift, so repair
+# leaves its nets alone. A buffer for each four new flip-flops, at their
+# centre, keeps the wires short.
+set scan_enable_of [dict create]
+set by_place [lsort -command {apply {{a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  expr {$ax != $bx ? $ax - $bx : $ay - $by}
+}}} $new_flops]
+for {set index 0} {$index < [llength $by_place]} {incr index 4} {
+  set group [lrange $by_place $index [expr {$index + 3}]]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $group {
+    lassign [centre $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name ${prefix}scan_en_[expr {$index / 4}]
+  set inst [odb::dbInst_create $block [$db findMaster $::env(SCAN_BUFFER)] $name]
+  $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $scan_enable_root
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $net
+  foreach flop $group {
+    dict set scan_enable_of [$flop getName] $net
+  }
+}
+report "scan enable: [llength $new_flops] new flip-flops on [expr {([llength $new_flops] + 3) / 4}] buffers behind a tap buffer from [$best getName]"
+
 set remaining [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $new_flops]
 foreach chain $order {
   lassign [dict get $chains $chain] length parity flops
@@ -590,7 +668,7 @@ foreach chain $order {
   }
   foreach flop $group {
     [$flop findITerm SI] connect $previous
-    [$flop findITerm SE] connect [nearest_net $scan_enables $flop]
+    [$flop findITerm SE] connect [dict get $scan_enable_of [$flop getName]]
     set previous [[$flop findITerm QN] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block [$flop getName]_qn]
@@ -662,9 +740,14 @@ proc repair_added {} {
   hold_start 1
   report "repair: start held"
   set_false_path -to $::start_endpoints
+  set held [lock_start]
   repair_design
+  check_start "repair_design"
   repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again
-  repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves
+  check_start "setup repair"
+  repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -skip_placing_again
+  unlock_start $held
+  check_start "hold repair"
   report "repair: done"
   unset_path_exceptions -to $::start_endpoints
   hold_start 0
