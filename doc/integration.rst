@@ -30,36 +30,38 @@ Sign-off's ``frozen`` check holds the placement of every start cell, the pins, t
 Timing models
 ~~~~~~~~~~~~~
 
-``res_ready`` keeps its input capacitance at every corner (4.4145 fF at SS, 4.6074 fF at TT, 4.9081 fF at FF), and its setup and hold arcs moved by at most 1.02 ps:
+``res_ready`` keeps its input capacitance at every corner (4.4145 fF at SS, 4.6074 fF at TT, 4.9081 fF at FF), and its setup and hold arcs moved by at most 1.53 ps:
 
-======  ==================  ======================  ======================
-Corner  Capacitance         Setup arcs, largest     Hold arcs, largest
-======  ==================  ======================  ======================
-SS      unchanged           -0.79 ps                +0.60 ps
-TT      unchanged           -0.56 ps                under 0.5 ps
-FF      unchanged           -1.02 ps                under 0.5 ps
-======  ==================  ======================  ======================
+======  ===========  ======================  ======================
+Corner  Capacitance  Setup arcs, largest     Hold arcs, largest
+======  ===========  ======================  ======================
+SS      unchanged    under 0.5 ps            +0.51 ps
+TT      unchanged    under 0.5 ps            under 0.5 ps
+FF      unchanged    -1.53 ps                under 0.5 ps
+======  ===========  ======================  ======================
 
-The arcs that moved by more than 0.5 ps, or the capacitances by more than 0.01 fF, are these, with the largest change at any point of their tables (a positive change is a later output or a longer setup or hold requirement):
+The arcs that moved by more than 0.5 ps, or the capacitances by more than 0.01 fF, are these, with the largest change at any point of their tables (a positive change is a later output or a longer setup or hold requirement). ``flow/views/compare_views.py`` lists each of them:
 
-===========================================================  ===========================  ========  ========  ========
-Pins                                                         Quantity                     SS        TT        FF
-===========================================================  ===========================  ========  ========  ========
-``s_axi_araddr``                                             setup and hold arcs          +80.0 ps  +51.1 ps  +34.5 ps
-``s_axi_awaddr``                                             setup and hold arcs          +45.6 ps  +26.6 ps  +15.8 ps
-``s_axi_wvalid``, ``s_axi_arvalid``, ``s_axi_awvalid``       setup and hold arcs          +33.8 ps  +22.3 ps  +15.3 ps
-``s_axi_rdata``                                              clock to output              +12.1 ps  +7.6 ps   +5.1 ps
-``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``       clock to output              +10.1 ps  +6.8 ps   +4.5 ps
-``s_axi_rvalid``, ``s_axi_bvalid``                           clock to output              +6.8 ps   +3.8 ps   +2.7 ps
-``res_valid``, ``job_ready``, ``pred_ready``, ``src_ready``  clock to output              +6.8 ps   +4.8 ps   +3.6 ps
-``rst_n``                                                    setup arc                    -7.4 ps   -4.9 ps   -3.4 ps
-``s_axi_aclk``, ``clk``                                      clock tree and period arcs   +8.1 ps   +5.2 ps   +3.9 ps
-``job_data``, ``s_axi_wdata``, ``res_data`` and others       setup, hold and output arcs  2.3 ps    1.5 ps    1.1 ps
-``s_axi_rdata``                                              capacitance                  +1.99 fF  +1.99 fF  +1.99 fF
-``s_axi_araddr``, ``s_axi_awaddr``                           capacitance                  0.26 fF   0.26 fF   0.26 fF
-===========================================================  ===========================  ========  ========  ========
+===========================================================  ===========================  =============  =============  =============
+Pins                                                         Quantity                     SS             TT             FF
+===========================================================  ===========================  =============  =============  =============
+``s_axi_araddr``                                             setup and hold arcs          +76.6 ps       +49.0 ps       +35.5 ps
+``s_axi_awaddr``                                             setup and hold arcs          +47.0 ps       +27.9 ps       +16.1 ps
+``s_axi_wvalid``, ``s_axi_arvalid``, ``s_axi_awvalid``       setup and hold arcs          +33.6 ps       +22.2 ps       +15.3 ps
+``s_axi_rdata``                                              clock to output              +12.6 ps       +7.9 ps        -5.5 ps
+``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``       clock to output              +9.9 ps        +6.7 ps        +4.4 ps
+``s_axi_rvalid``, ``s_axi_bvalid``                           clock to output              +6.5 ps        +3.7 ps        +2.6 ps
+``res_valid``, ``job_ready``, ``pred_ready``, ``src_ready``  clock to output              +6.6 ps        +4.6 ps        +3.5 ps
+``job_data``                                                 setup and hold arcs          +7.6 ps        +5.1 ps        +3.7 ps
+``rst_n``                                                    setup arc                    -6.1 ps        -3.8 ps        -2.5 ps
+``s_axi_aclk``, ``clk``                                      clock tree and period arcs   +7.9 ps        +5.1 ps        +3.8 ps
+``res_data``, ``s_axi_wdata`` and others                     setup, hold and output arcs  2.9 ps         1.8 ps         1.2 ps
+``s_axi_rdata``                                              capacitance                  +2.11 fF       +2.11 fF       +2.11 fF
+``s_axi_wdata``                                              capacitance                  +0.57 fF       +0.57 fF       +0.57 fF
+``s_axi_araddr``, ``s_axi_awaddr``                           capacitance                  up to 0.28 fF  up to 0.28 fF  up to 0.28 fF
+===========================================================  ===========================  =============  =============  =============
 
-The AXI inputs now also feed the new read decode and the write listing of ``0x038``, and the ready and valid outputs are gated by reset nets that also feed the new count. The block's own port timing against the neighbours at 380 ps still passes every group, with ``res_ready`` the worst at 7.7 ps of setup from ideal pins, and the window of ``s_axi_aclk`` keeps the published 30 ps of lead and 25 ps of lag (the paths allow 31.3 and 27.5 ps). The port timing of each group before and after is in "ECO 01".
+The AXI inputs now also feed the new read decode and the write listing of ``0x038``, and the ready and valid outputs are gated by reset nets that also feed the new count. The block's own port timing against the neighbours at 380 ps still passes every group, with ``res_ready`` the worst at 6.8 ps of setup from ideal pins, and the window of ``s_axi_aclk`` keeps the published 30 ps of lead and 25 ps of lag (the paths allow 31.1 and 27.4 ps). The port timing of each group before and after is in "ECO 01".
 
 Views to read again
 ~~~~~~~~~~~~~~~~~~~

@@ -39,5 +39,5 @@ flat_timing_01.rst                             flat timing     +16.5  0         
 release_1_1.rst                                full sign-off   +19.3  0         +6.9  0                        0    13,565 (cells)  e197461
 flat_timing_02.rst                             flat timing     +16.5  0         +1.6  n/a                      n/a  n/a             working tree on 75f8290
 ir_04_flow_report.rst                          final report    n/a    n/a       n/a   n/a                      n/a  n/a             working tree on 75f8290
-eco_01.rst                                     functional ECO  +14.2  0         +6.9  n/a                      0    n/a             08cb606
+eco_01.rst                                     functional ECO  +13.4  0         +6.9  n/a                      0    n/a             48a6515
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
