@@ -40,4 +40,5 @@ release_1_1.rst                                full sign-off   +19.3  0         
 flat_timing_02.rst                             flat timing     +16.5  0         +1.6  n/a                      n/a  n/a             working tree on 75f8290
 ir_04_flow_report.rst                          final report    n/a    n/a       n/a   n/a                      n/a  n/a             working tree on 75f8290
 eco_01.rst                                     functional ECO  +13.4  0         +6.9  n/a                      0    n/a             48a6515
+release_1_2.rst                                full sign-off   +18.7  0         +6.8  0                        0    13,618 (cells)  48a6515
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
