@@ -171,21 +171,22 @@ proc nearest_net {nets inst} {
   return $best
 }
 
+# Buffer NAME of MASTER from net INPUT, placed at PLACE; returns its output net
+proc add_buffer {name master input place} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
 # A buffer beside the driver of a tapped net, so that the wire to the patch
 # loads the new buffer and not the net's own paths
 proc tap_buffer {name net} {
-  set label $::prefix[string map {[ _ ] {}} $name]_tap
-  set inst [odb::dbInst_create $::block [$::db findMaster $::env(ECO_TAP_BUFFER)] $label]
-  lassign [driver_centre $net] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $::block ${label}_net]
-  [$inst findITerm Y] connect $output
-  lappend ::tap_buffers $inst
-  return $output
+  add_buffer $::prefix[string map {[ _ ] {}} $name]_tap $::env(ECO_TAP_BUFFER) $net [driver_centre $net]
 }
-set tap_buffers {}
 
 # Resolve each patch port to a layout net. Outputs get a new net, which
 # takes the place of the old one on the pin that they drive.
@@ -549,17 +550,6 @@ foreach net [tree_nets {*}$::env(ECO_AXI_CLOCK)] {
 
 set scan_enables [tree_nets {*}$::env(ECO_SCAN_ENABLE)]
 
-# Scan buffer NAME from net INPUT, seeded at the instance NEAR; returns its output net
-proc scan_buffer {name input near} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $::env(SCAN_BUFFER)] $name]
-  lassign [centre $near] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block ${name}_net]
-  [$inst findITerm Y] connect $output
-  return $output
-}
 # The new flip-flops take the scan enable through a tap buffer, fed from the
 # enable's net nearest to their centre. Hung on that net directly, their
 # wires took its slew to 418 ps at SS against the 320 ps limit.
@@ -601,13 +591,8 @@ for {set index 0} {$index < [llength $by_place]} {incr index 4} {
     incr sum_x $x
     incr sum_y $y
   }
-  set name ${prefix}scan_en_[expr {$index / 4}]
-  set inst [odb::dbInst_create $block [$db findMaster $::env(SCAN_BUFFER)] $name]
-  $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $scan_enable_root
-  set net [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm Y] connect $net
+  set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set net [add_buffer ${prefix}scan_en_[expr {$index / 4}] $::env(SCAN_BUFFER) $scan_enable_root $place]
   foreach flop $group {
     dict set scan_enable_of [$flop getName] $net
   }
@@ -664,7 +649,7 @@ foreach chain $order {
   set next_input [$next findITerm SI]
   set previous [$next_input getNet]
   if {$buffered} {
-    set previous [scan_buffer ${prefix}scan_in_$chain $previous $next]
+    set previous [add_buffer ${prefix}scan_in_$chain $::env(SCAN_BUFFER) $previous [centre $next]]
   }
   foreach flop $group {
     [$flop findITerm SI] connect $previous
@@ -676,7 +661,7 @@ foreach chain $order {
     }
   }
   if {$buffered} {
-    set previous [scan_buffer ${prefix}scan_out_$chain $previous [lindex $group end]]
+    set previous [add_buffer ${prefix}scan_out_$chain $::env(SCAN_BUFFER) $previous [centre [lindex $group end]]]
   }
   $next_input disconnect
   $next_input connect $previous
