@@ -156,19 +156,27 @@ proc driver_centre {net} {
   fail "net [$net getName] has no driver"
 }
 
-proc nearest_net {nets inst} {
-  lassign [centre $inst] x y
-  set best ""
-  set best_distance 0
+proc mean_centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# Nets by the distance of their drivers from PLACE, nearest first. Nets at
+# the same distance keep their given order.
+proc nearest_nets {nets place} {
+  lassign $place x y
+  set ranked {}
   foreach net $nets {
     lassign [driver_centre $net] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
   }
-  return $best
+  lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}
 }
 
 # Buffer NAME of MASTER from net INPUT, placed at PLACE; returns its output net
@@ -448,27 +456,13 @@ foreach inst $new_cells {
 # Hang the new flip-flops on the core tree's nearest leaves
 # A leaf takes at most ECO_LEAF_SINKS new flip-flops, so that no leaf's
 # delay moves the registers that it clocks already
-proc nearest_nets {nets inst} {
-  lassign [centre $inst] x y
-  set ranked {}
-  foreach net $nets {
-    lassign [driver_centre $net] dx dy
-    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
-  }
-  set nets {}
-  foreach entry [lsort -integer -index 0 $ranked] {
-    lappend nets [lindex $entry 1]
-  }
-  return $nets
-}
-
 set leaf_sinks [dict create]
 set tree_groups [dict create]
 foreach load $tree_loads {
   lassign $load iterm port
   set kind [lindex [dict get $::eco_taps $port] 0]
   if {$kind eq "clock"} {
-    foreach net [nearest_nets [dict get $port_trees $port] [$iterm getInst]] {
+    foreach net [nearest_nets [dict get $port_trees $port] [centre [$iterm getInst]]] {
       if {![dict exists $leaf_sinks [$net getName]] || [dict get $leaf_sinks [$net getName]] < $::env(ECO_LEAF_SINKS)} {
         dict incr leaf_sinks [$net getName]
         break
@@ -484,28 +478,13 @@ foreach load $tree_loads {
 # outputs. Each tree's loads in the patch hang on one tap buffer, fed from
 # the tree's net nearest to their centre.
 dict for {port iterms} $tree_groups {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [centre [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $iterms]
-  set best ""
-  foreach net [dict get $port_trees $port] {
-    lassign [driver_centre $net] dx dy
-    set distance [expr {abs($dx - $sum_x / $count) + abs($dy - $sum_y / $count)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  set loads [lmap iterm $iterms {$iterm getInst}]
+  set best [lindex [nearest_nets [dict get $port_trees $port] [mean_centre $loads]] 0]
   set output [tap_buffer $port $best]
   foreach iterm $iterms {
     $iterm connect $output
   }
-  report "tree $port: $count patch loads on a tap buffer from [$best getName]"
+  report "tree $port: [llength $iterms] patch loads on a tap buffer from [$best getName]"
 }
 report "new flip-flops on [dict size $leaf_sinks] core leaves: [join [lsort [dict keys $leaf_sinks]] {, }]"
 
@@ -553,24 +532,7 @@ set scan_enables [tree_nets {*}$::env(ECO_SCAN_ENABLE)]
 # The new flip-flops take the scan enable through a tap buffer, fed from the
 # enable's net nearest to their centre. Hung on that net directly, their
 # wires took its slew to 418 ps at SS against the 320 ps limit.
-set sum_x 0
-set sum_y 0
-foreach flop $new_flops {
-  lassign [centre $flop] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set centre_x [expr {$sum_x / [llength $new_flops]}]
-set centre_y [expr {$sum_y / [llength $new_flops]}]
-set best ""
-foreach net $scan_enables {
-  lassign [driver_centre $net] dx dy
-  set distance [expr {abs($dx - $centre_x) + abs($dy - $centre_y)}]
-  if {$best eq "" || $distance < $best_distance} {
-    set best $net
-    set best_distance $distance
-  }
-}
+set best [lindex [nearest_nets $scan_enables [mean_centre $new_flops]] 0]
 set scan_enable_root [tap_buffer scan_en $best]
 
 # The enable is held by case analysis in every mode but shift, so repair
@@ -584,15 +546,7 @@ set by_place [lsort -command {apply {{a b} {
 }}} $new_flops]
 for {set index 0} {$index < [llength $by_place]} {incr index 4} {
   set group [lrange $by_place $index [expr {$index + 3}]]
-  set sum_x 0
-  set sum_y 0
-  foreach flop $group {
-    lassign [centre $flop] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-  set net [add_buffer ${prefix}scan_en_[expr {$index / 4}] $::env(SCAN_BUFFER) $scan_enable_root $place]
+  set net [add_buffer ${prefix}scan_en_[expr {$index / 4}] $::env(SCAN_BUFFER) $scan_enable_root [mean_centre $group]]
   foreach flop $group {
     dict set scan_enable_of [$flop getName] $net
   }
