@@ -1,18 +1,10 @@
 # Clock tree report
 
-# One mode at one corner a session, as sign-off times them. The corner's
-# libraries come first, then the final design, its extracted parasitics and
-# the mode's constraints with the tree built.
+# One mode at one corner a session, as sign-off times them
 set mode $::env(CLOCK_REPORT_MODE)
 set corner $::env(CLOCK_REPORT_CORNER)
-set kit_corner [dict get {slow WC typical TC fast BC} $corner]
-foreach library [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_REPORT_SDC)
+set constraints $::env(CLOCK_REPORT_SDC)
+source [file join [file dirname [info script]] read_final.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set scene [[lindex [sta::scenes] 0] name]
 puts "Clock report: mode $mode, corner $corner"

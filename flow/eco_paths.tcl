@@ -6,14 +6,8 @@ set setup_floor 19.3
 set hold_floor 6.9
 set mode $::env(ECO_PATHS_MODE)
 set corner $::env(ECO_PATHS_CORNER)
-set kit_corner [dict get {slow WC typical TC fast BC} $corner]
-foreach library [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set ::clock_tree_built 1
-read_sdc $::env(ECO_PATHS_SDC)
+set constraints $::env(ECO_PATHS_SDC)
+source [file join [file dirname [info script]] read_final.tcl]
 
 # Output pins of the added cells, and the input pins of the added flip-flops
 set file [open $::env(ECO_PATHS_CELLS)]
