@@ -9,6 +9,7 @@ SYNTH_DIR = build/synth
 VIEWS_DIR = build/views
 SYNTH_SOURCES = $(wildcard rtl/*.sv)
 SYNTH_CONSTRAINTS = constraints/gpm_array_func.sdc
+SYNTH_SCRIPTS = tools/synth.tcl tools/synth_setup.tcl
 VIEWS = $(VIEWS_DIR)/fakeram_256x128.lib $(VIEWS_DIR)/fakeram_256x64.lib
 
 .PHONY: views synth synth-trial
@@ -47,7 +48,7 @@ SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_STAMP): $(START_STAMP) FORCE $(VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(START_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS) > $@.new
+	@sha256sum $(START_SOURCES) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -68,7 +69,7 @@ synth-eco: $(ECO_SYNTH_DIR)/gpm_array.v
 
 $(ECO_SYNTH_STAMP): FORCE $(VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS) > $@.new
+	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SYNTH_DIR)/gpm_array.v: $(ECO_SYNTH_STAMP)
@@ -86,7 +87,7 @@ eco-patch: $(ECO_PATCH_DIR)/cells.tcl
 
 $(ECO_PATCH_STAMP): FORCE
 	@mkdir -p $(@D)
-	@sha256sum eco/gpm_regs_patch.sv eco/gpm_regs_patch.sdc tools/synth_patch.tcl > $@.new
+	@sha256sum eco/gpm_regs_patch.sv eco/gpm_regs_patch.sdc tools/synth_patch.tcl tools/synth_setup.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_PATCH_DIR)/gpm_regs_patch.v: $(ECO_PATCH_STAMP)
@@ -102,7 +103,7 @@ TRIAL_DIR = $(SYNTH_DIR)/trial_lanes_$(LANES)
 
 synth-trial: $(TRIAL_DIR)/gpm_array.v
 
-$(TRIAL_DIR)/gpm_array.v: $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(VIEWS)
+$(TRIAL_DIR)/gpm_array.v: $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS)
 	rm -rf $(TRIAL_DIR)/stages
 	mkdir -p $(TRIAL_DIR)
 	bash -o pipefail -c '$(GATESYN) --run-record $(TRIAL_DIR)/run.json tools/synth.tcl $(TRIAL_DIR) $(LANES) 2>&1 | tee $(TRIAL_DIR)/synth.log'

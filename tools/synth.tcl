@@ -14,36 +14,13 @@ if {$out_dir eq ""} {
 file mkdir $out_dir/reports
 puts "synthesizing gpm_array into $out_dir"
 
-set_thread_count 4
-
-# Slow-corner cells, then the SRAM views. LVT comes first and gives the flops, which gave 4% fewer cells
-# than RVT flops at about the same slack.
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set flavours {LVT RVT SLVT}
-foreach flavour $flavours {
-  foreach family {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $kit/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*]
-  }
-}
+# Cells, cell choices and register rules, then the SRAM views
+source [file join [file dirname [info script]] synth_setup.tcl]
 read_liberty build/views/fakeram_256x128.lib
 read_liberty build/views/fakeram_256x64.lib
 
-# Keep out the platform's thin cells, flops without a scan twin, scan flops and latches
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL*}
-
-# Take every flop from the first flavour
-foreach flavour [lrange $flavours 1 end] {
-  set suffix [dict get {RVT R LVT L SLVT SL} $flavour]
-  set_dont_use [list DFF*_ASAP7_75t_$suffix]
-}
-
-# Registers keep their names and stored values, so that sign-off can pair them with the RTL
-set_register_policy keep
-
 # Lanes and weight slices stay whole, so that the floorplan can find and group their cells
 set_keep_hierarchy gpm_lane gpm_weight_gen
-set_keep_registers
-set_design_rules -same_polarity
 
 # Design
 if {$lanes eq ""} {
