@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# Spare cell figures of the routed layout
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_check as check
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP|ECO_FILLER)")
+UNITS = ["u_regs", "u_sequencer", "u_rank", "u_buffers",
+         "g_lane[0].u_lane", "g_lane[1].u_lane", "g_lane[2].u_lane", "g_lane[3].u_lane",
+         "g_lane[0].u_weight", "g_lane[1].u_weight", "g_lane[2].u_weight", "g_lane[3].u_weight"]
+SIZE = re.compile(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.MULTILINE | re.DOTALL)
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for block in re.split(r"(?=^MACRO\s)", Path(path).read_text(), flags=re.MULTILINE):
+            match = SIZE.match(block)
+            if match:
+                sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    return sizes
+
+
+def unit_of(name):
+    plain = name.replace("\\", "")
+    for unit in UNITS:
+        if plain.startswith(unit + ".") or plain.startswith(unit + "/"):
+            return unit
+    return None
+
+
+def centre(design, sizes, name):
+    master, where = design["components"][name]
+    if where is None:
+        raise check.DefError(f"{name} is not placed")
+    width, height = sizes[master]
+    units = design["units"]
+    return where[0] / units + width / 2, where[1] / units + height / 2
+
+
+def die_core(path):
+    text = Path(path).read_text()
+    die = re.search(r"DIEAREA\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)", text)
+    if not die:
+        raise check.DefError("no DIEAREA")
+    return [int(value) for value in die.groups()]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="report the spare cells of a routed DEF")
+    parser.add_argument("def_file")
+    parser.add_argument("chains", help="scan chain file of the layout")
+    parser.add_argument("--core-margin", type=float, default=2.16)
+    arguments = parser.parse_args()
+
+    try:
+        print(f"spare_report: reading {arguments.def_file}")
+        lefs = check.default_lefs()
+        masters = check.read_lefs(lefs)
+        sizes = read_sizes(lefs)
+        design = check.read_def(arguments.def_file)
+        units = design["units"]
+        die = die_core(arguments.def_file)
+    except (check.DefError, OSError) as error:
+        print(f"spare_report: FAIL, {error}")
+        return 1
+
+    # Count and area of the spares by kind and group
+    spares = {}
+    logic_cells = 0
+    logic_area = 0.0
+    macro_area = 0.0
+    tap_area = 0.0
+    for name, (master, where) in design["components"].items():
+        if master not in sizes:
+            print(f"spare_report: FAIL, no size for {master}")
+            return 1
+        width, height = sizes[master]
+        if master.startswith("fakeram"):
+            macro_area += width * height
+        elif master.startswith("TAPCELL"):
+            tap_area += width * height
+        elif not PHYSICAL.match(master) and not PHYSICAL.match(name):
+            logic_cells += 1
+            logic_area += width * height
+            spare = check.spare_of(name)
+            if spare:
+                spares[name] = (int(spare[0]), spare[1], master, width * height)
+    if not spares:
+        print("spare_report: FAIL, the DEF has no spare cells")
+        return 1
+
+    by_kind = defaultdict(lambda: [0, 0.0, ""])
+    for group, kind, master, area in spares.values():
+        entry = by_kind[kind]
+        entry[0] += 1
+        entry[1] += area
+        entry[2] = master
+    spare_area = sum(entry[1] for entry in by_kind.values())
+    print("spare_report: spares by kind")
+    print(f"  {'kind':8s} {'master':22s} {'count':>6s} {'area um2':>9s}")
+    for kind, (count, area, master) in sorted(by_kind.items()):
+        print(f"  {kind:8s} {master:22s} {count:6d} {area:9.2f}")
+    print(f"  {'total':8s} {'':22s} {len(spares):6d} {spare_area:9.2f}")
+    print(f"spare_report: {len(spares)} spare cells of {logic_cells} logic cells ({100.0 * len(spares) / logic_cells:.2f}%), "
+          f"{spare_area:.1f} of {logic_area:.1f} um2 ({100.0 * spare_area / logic_area:.2f}%)")
+
+    # Utilization of the core with and without the spares
+    margin = arguments.core_margin
+    core_area = ((die[2] - die[0]) / units - 2 * margin) * ((die[3] - die[1]) / units - 2 * margin)
+    used = logic_area + macro_area + tap_area
+    print(f"spare_report: core {core_area:.0f} um2, utilization {100.0 * used / core_area:.2f}% with the spares, "
+          f"{100.0 * (used - spare_area) / core_area:.2f}% without")
+
+    # Groups, their place and the unit of the nearest register
+    flops = defaultdict(list)
+    for name, (master, where) in design["components"].items():
+        if master.startswith("SDFH") and not check.spare_of(name):
+            unit = unit_of(name)
+            if unit:
+                flops[unit].append(centre(design, sizes, name))
+    groups = defaultdict(list)
+    for name, (group, kind, master, area) in spares.items():
+        groups[group].append((name, kind, centre(design, sizes, name)))
+    regions = Counter()
+    region_cells = Counter()
+    region_flops = Counter()
+    print("spare_report: groups")
+    for group in sorted(groups):
+        members = groups[group]
+        x = sum(point[0] for _, _, point in members) / len(members)
+        y = sum(point[1] for _, _, point in members) / len(members)
+        nearest = min(((math.hypot(fx - x, fy - y), unit) for unit, points in flops.items() for fx, fy in points))
+        flop_count = sum(1 for _, kind, _ in members if kind.endswith("flop"))
+        regions[nearest[1]] += 1
+        region_cells[nearest[1]] += len(members)
+        region_flops[nearest[1]] += flop_count
+        print(f"  group {group:02d} at {x:6.1f} {y:6.1f} um, {len(members)} cells, {flop_count} flip-flops, "
+              f"nearest register of {nearest[1]} at {nearest[0]:.1f} um")
+    print("spare_report: groups by the unit of their nearest register")
+    for unit in UNITS:
+        print(f"  {unit:20s} {regions[unit]:3d} groups {region_cells[unit]:4d} cells {region_flops[unit]:3d} flip-flops")
+
+    # Distance from each unit's registers to the nearest spare of each kind
+    kinds = sorted(by_kind)
+    points = {kind: [point for name, (group, spare_kind, master, area) in spares.items() if spare_kind == kind
+                     for point in [centre(design, sizes, name)]] for kind in kinds}
+    points["flop"] = points.get("flop", []) + points.get("axiflop", [])
+    print("spare_report: distance from a unit's registers to the nearest spare, mean and worst (um, Manhattan)")
+    shown = [kind for kind in kinds if kind not in ("tielo", "tiehi", "axiflop")]
+    print("  " + f"{'unit':20s}" + "".join(f"{kind:>12s}" for kind in shown))
+    for unit in UNITS:
+        cells = []
+        for kind in shown:
+            distances = [min(abs(fx - sx) + abs(fy - sy) for sx, sy in points[kind]) for fx, fy in flops[unit]]
+            cells.append(f"{sum(distances) / len(distances):5.1f}/{max(distances):5.1f}")
+        print("  " + f"{unit:20s}" + "".join(f"{cell:>12s}" for cell in cells))
+
+    # Clocks of the spare flip-flops and the leaves that carry them
+    leaves = Counter()
+    clocks = Counter()
+    for name, (group, kind, master, area) in spares.items():
+        if kind.endswith("flop"):
+            net = design["pin_net"].get((name, "CLK"))
+            root, _ = check.trace_root(design, masters, net, True)
+            clocks[root] += 1
+            leaves[net] += 1
+    sinks = {net: sum(1 for instance, pin in design["nets"][net] if pin == "CLK") for net in leaves}
+    print(f"spare_report: spare flip-flops by clock root: {dict(clocks)}")
+    print(f"spare_report: {len(leaves)} leaf nets carry spare flip-flops, "
+          f"at most {max(leaves.values())} on one; those leaves drive {sum(sinks.values())} clock pins in all")
+
+    # Scan chain lengths
+    lengths = []
+    for line in Path(arguments.chains).read_text().splitlines():
+        match = re.match(r"^chain\s+(\d+)\s+(\d+)\s", line)
+        if match:
+            lengths.append(int(match.group(2)))
+    if len(lengths) != 16:
+        print(f"spare_report: FAIL, {len(lengths)} chains in {arguments.chains}")
+        return 1
+    print(f"spare_report: 16 chains of {min(lengths)} to {max(lengths)} flip-flops")
+    print("spare_report: done")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
