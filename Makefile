@@ -3,7 +3,8 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs clean
+.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
+        spare-check spare-check-bad-inputs spare-list
 
 all: gds
 
@@ -15,8 +16,9 @@ include tools/equiv.mk
 include tools/own_checks.mk
 include tools/views.mk
 
-# The layout names the netlist by its full path; it is the same file that synthesis makes
+# The layout names the netlists by their full paths; they are the files that synthesis makes
 $(CURDIR)/$(SYNTH_DIR)/gpm_array.v: $(SYNTH_DIR)/gpm_array.v ;
+$(CURDIR)/$(RTL_SYNTH_DIR)/gpm_array.v: $(RTL_SYNTH_DIR)/gpm_array.v ;
 
 # Reference model and its own tests
 test-model:
@@ -46,8 +48,46 @@ routed-check: clock-report
 proofs:
 	$(MAKE) -C tests/proofs
 
+# Spare cells of the final layout, and every other cell's load. SPARE_DEF=file
+# checks another DEF without building the layout.
+ifeq ($(origin SPARE_DEF),undefined)
+SPARE_DEF      := $(BUILD)/pnr/final.def
+SPARE_DEF_RULE := final
+endif
+SPARE_WORK  := $(BUILD)/spare_check
+SPARE_CASES := spare-output-loaded spare-input-untied buffer-unloaded
+
+spare-check: $(SPARE_DEF_RULE)
+	python3 flow/spare_check.py $(SPARE_DEF) --expect-spares
+
+# Altered copies of the DEF, each of which the check must fail with the
+# violation that was put in
+spare-check-bad-inputs: $(SPARE_DEF_RULE)
+	rm -rf $(SPARE_WORK)
+	python3 flow/spare_check_bad.py $(SPARE_DEF) $(SPARE_WORK)
+	@status=0; \
+	for case in $(SPARE_CASES); do \
+	  python3 flow/spare_check.py $(SPARE_WORK)/$$case.def --expect-spares --violations $(SPARE_WORK)/$$case.violations \
+	    > $(SPARE_WORK)/$$case.log 2>&1; \
+	  result=$$?; \
+	  expected="$$(cat $(SPARE_WORK)/$$case.expected)"; \
+	  if [ $$result -eq 1 ] && [ -n "$$expected" ] && grep -qF -- "$$expected" $(SPARE_WORK)/$$case.violations; then \
+	    echo "spare-check-bad-inputs: $$case fails with: $$(grep -F -- "$$expected" $(SPARE_WORK)/$$case.violations | head -1)"; \
+	  else \
+	    echo "spare-check-bad-inputs: FAIL, $$case exits $$result without '$$expected' ($(SPARE_WORK)/$$case.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "spare-check-bad-inputs: FAIL"; else echo "spare-check-bad-inputs: PASS"; fi; \
+	exit $$status
+
+# Spare cell list for the chip's ECO work
+spare-list: $(SPARE_DEF_RULE)
+	python3 flow/views/spare_list.py $(SPARE_DEF) $(BUILD)/views/gpm_array/gpm_array_spares.txt
+
 # The checks of every landing
-ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing equiv
+ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
+    equiv spare-check spare-check-bad-inputs release-1-2
 
 # Small layout picture for the README, from the placed design
 picture: placed-image
@@ -59,7 +99,8 @@ picture: placed-image
 SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
-	$(MAKE) eco-paths
+	$(MAKE) release-1-2
+	$(MAKE) spare-check spare-check-bad-inputs
 	$(MAKE) own-checks
 	$(MAKE) proofs
 	$(MAKE) views
@@ -75,6 +116,13 @@ ir-maps:
 	python3 flow/ir_map.py $(BUILD)/signoff/gpm_array/ir/VSS.voltage.csv $(BUILD)/ir/VSS.ppm --supply 0 --scale-mv 25
 	convert $(BUILD)/ir/VDD.ppm -scale 200% doc/images/ir_$(IR_MAPS)_vdd.png
 	convert $(BUILD)/ir/VSS.ppm -scale 200% doc/images/ir_$(IR_MAPS)_vss.png
+
+# Power and IR drop of the routed layout without the bumps whose pads reach
+# over the die's edge, which the neighbouring blocks share, after a sign-off run
+ir-without-edge-pads:
+	rm -rf $(BUILD)/inner_bumps
+	python3 flow/inner_bumps.py --out $(BUILD)/inner_bumps/cfg
+	signoff run $(BUILD)/inner_bumps/cfg/gpm_array.toml --only power,ir --out $(BUILD)/inner_bumps/run
 
 clean:
 	rm -rf $(BUILD)/*

@@ -135,7 +135,10 @@ proc clock_tree_root_loads {tree} {
   return $loads
 }
 
-# Put a delay cell in front of some loads of a clock net, at their centre
+# Put a delay cell in front of some loads of a clock net, at their centre,
+# or beside the net's driver where CLOCK_DELAY_AT_SOURCE is set. A root far
+# from the port then hangs on the cell and not on the port, whose net also
+# feeds the AXI clock mux.
 proc clock_tree_delay {loads master name} {
   set x 0
   set y 0
@@ -145,8 +148,30 @@ proc clock_tree_delay {loads master name} {
     incr y $pin_y
   }
   set count [llength $loads]
-  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  if {[info exists ::env(CLOCK_DELAY_AT_SOURCE)] && $::env(CLOCK_DELAY_AT_SOURCE)} {
+    lassign [clock_tree_source_place [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] x y
+  }
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   insert_buffer -buffer_cell $master -load_pins $loads -location $location -buffer_name $name -net_name $name
+}
+
+# Place of a net's driver inside the core: its port or its driving cell
+proc clock_tree_source_place {net} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    return [list $x $y]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "clock tree: net [$net getName] has no driver"
 }
 
 # Take a delay cell out again
@@ -192,7 +217,54 @@ proc clock_tree_trim {tree sinks ports scene target ceiling refresh prefix} {
     eval $refresh
     lassign [clock_tree_figures $sinks $ports $scene] earliest latest port_mean
   }
+  if {[info exists ::env(CLOCK_TRIM_RESIZE)] && $::env(CLOCK_TRIM_RESIZE)} {
+    lassign [clock_tree_resize $tree $sinks $ports $scene $target $ceiling $refresh] earliest latest port_mean
+  }
   puts [format "Clock tree: %s %d delay cells at the root, %.1f to %.1f ps, port registers at %.1f ps (%s)" \
     $tree [llength $added] $earliest $latest $port_mean $scene]
   return $added
+}
+
+# Steps of a whole delay cell are coarse on the routed wires (16 ps at the
+# core tree's root). Resize the tree's delay cells, one at a time, while that
+# brings its port registers nearer their target and keeps its latest sink
+# under the ceiling, or brings a latest sink over the ceiling under it.
+proc clock_tree_resize {tree sinks ports scene target ceiling refresh} {
+  set cells [get_cells -quiet [list ${tree}_root_delay_* ${tree}_eco_delay_*]]
+  lassign [clock_tree_figures $sinks $ports $scene] earliest latest port_mean
+  set resized 0
+  while {1} {
+    set best ""
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set original [[$inst getMaster] getName]
+      foreach master $::env(CLOCK_DELAY_CELLS) {
+        if {$master eq $original} {
+          continue
+        }
+        replace_cell $cell $master
+        eval $refresh
+        lassign [clock_tree_figures $sinks $ports $scene] trial_earliest trial_latest trial_mean
+        replace_cell $cell $original
+        eval $refresh
+        set fits [expr {$trial_latest <= $ceiling}]
+        set nearer [expr {abs($trial_mean - $target) < abs($port_mean - $target)}]
+        if {($fits && ($nearer || $latest > $ceiling)) &&
+            ($best eq "" || abs($trial_mean - $target) < abs([lindex $best 2] - $target))} {
+          set best [list $cell $master $trial_mean]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    replace_cell [lindex $best 0] [lindex $best 1]
+    [sta::sta_to_db_inst [lindex $best 0]] setPlacementStatus PLACED
+    eval $refresh
+    incr resized
+    lassign [clock_tree_figures $sinks $ports $scene] earliest latest port_mean
+  }
+  puts [format "Clock tree: %s %d delay cells resized, %.1f to %.1f ps, port registers at %.1f ps (%s)" \
+    $tree $resized $earliest $latest $port_mean $scene]
+  list $earliest $latest $port_mean
 }

@@ -21,6 +21,13 @@ set test_input [[$block findInst $::clock_tree_axi_mux] findITerm $::clock_tree_
 $test_input disconnect
 $test_input connect [[$block findBTerm clk] getNet]
 
+# Keep the spare flip-flops as they are, now that the tree is built
+set spare_flops [get_cells -quiet spare_*flop_*]
+if {[llength $spare_flops]} {
+  set_dont_touch $spare_flops
+  puts "Clock tree: [llength $spare_flops] spare flip-flops kept from repair"
+}
+
 # Time the tree as built
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

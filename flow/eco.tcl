@@ -68,9 +68,13 @@ if {[llength $standing]} {
 }
 set sinks [clock_tree_sinks]
 set delay_cells {}
+set limits $::env(CLOCK_LIMITS)
+if {[info exists ::env(CLOCK_ECO_LIMITS)]} {
+  set limits $::env(CLOCK_ECO_LIMITS)
+}
 foreach {tree target} $::env(CLOCK_TARGETS) {
   lappend delay_cells {*}[clock_tree_trim $tree [dict get $sinks $tree] [clock_port_registers $tree] $corner \
-    $target [dict get $::env(CLOCK_LIMITS) $tree] {} ${tree}_eco_delay]
+    $target [dict get $limits $tree] {} ${tree}_eco_delay]
 }
 if {[llength $standing] || [llength $delay_cells]} {
   set_dont_touch [concat $standing $delay_cells]
@@ -112,10 +116,37 @@ foreach port $port_nets {
     }
   }
 }
-# Repair on the extracted wires, after the port buffers so that repair times them
+# Repair on the extracted wires, after the port buffers so that repair times
+# them, with the repair settings of ECO_REPAIR_SETTINGS where it is given
 set changed [expr {[llength $delay_cells] || $port_buffers || $setup < 0 || $hold < 0}]
+if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
+  source $::env(ECO_REPAIR_SETTINGS)
+}
 if {$changed} {
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Hold repair in a test mode cannot see functional setup, and its buffers on a
+# shared input net took 38 ps from res_ready's paths. Where ECO_SETUP_GUARD is
+# set, the nets of the functional paths within that slack of failing setup are
+# kept from it.
+set guarded {}
+if {[info exists ::env(ECO_SETUP_GUARD)]} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_GUARD) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {[llength $net]} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  set guarded [dict values $nets]
+  if {[llength $guarded]} {
+    set_dont_touch $guarded
+  }
+  puts "ECO: [llength $guarded] nets of paths within $::env(ECO_SETUP_GUARD) ps of failing setup kept from test-mode repair"
 }
 
 # The flow repairs under the functional constraints alone. In the test
@@ -135,6 +166,9 @@ foreach {mode constraints} [list shift $::env(SHIFT_CONSTRAINTS) capture $::env(
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     set changed 1
   }
+}
+if {[llength $guarded]} {
+  unset_dont_touch $guarded
 }
 
 if {!$changed} {
@@ -156,38 +190,87 @@ foreach name $locked {
 check_placement -verbose
 
 # Wires of the nets whose pins changed or moved go, and those nets are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $shapes $name] || [dict get $shapes $name] ne [eco_net_shape $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc eco_route_changed {shapes label} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    incr rerouted
+    set name [$net getName]
+    if {![dict exists $shapes $name] || [dict get $shapes $name] ne [eco_net_shape $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $label, $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  if {![design_is_routed]} {
+    error "ECO: nets are left unrouted"
+  }
+
+  # The ECO may not add router violations to those of the routed design
+  set violations [detailed_route_num_drvs]
+  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set routed [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "ECO: $violations router violations, $routed after detailed routing"
+  if {$violations > $routed} {
+    error "ECO: the router left $violations violations against $routed before, see 5_2_eco_drc.rpt"
   }
 }
-puts "ECO: [llength $delay_cells] delay cells at the roots, $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {![design_is_routed]} {
-  error "ECO: nets are left unrouted"
-}
-
-# The ECO may not add router violations to those of the routed design
-set violations [detailed_route_num_drvs]
-set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set routed [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "ECO: $violations router violations, $routed after detailed routing"
-if {$violations > $routed} {
-  error "ECO: the router left $violations violations against $routed before, see 5_2_eco_drc.rpt"
-}
+eco_route_changed $shapes "[llength $delay_cells] delay cells at the roots"
 
 # Report the slack and trees on the new wires, under the capture
 # constraints, and save the stage
 eco_timing "repaired, capture mode" $spef
+
+# The routes of the changed root nets can take a tree's latest sink past the
+# ceiling of the trim (7 ps was seen). Where CLOCK_ECO_LIMITS is set, resize
+# the delay cells once more on the new extraction and route their nets again.
+if {[info exists ::env(CLOCK_ECO_LIMITS)]} {
+  set sinks [clock_tree_sinks]
+  set over {}
+  foreach {tree target} $::env(CLOCK_TARGETS) {
+    lassign [clock_tree_figures [dict get $sinks $tree] [clock_port_registers $tree] $corner] earliest latest port_mean
+    if {$latest > [dict get $limits $tree]} {
+      lappend over $tree $target
+    }
+  }
+  if {[llength $over]} {
+    set shapes [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set shapes [$net getName] [eco_net_shape $net]
+      }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+      }
+    }
+    global_route -start_incremental
+    set standing [get_cells -quiet {*_root_delay_* *_eco_delay_*}]
+    unset_dont_touch $standing
+    foreach {tree target} $over {
+      clock_tree_resize $tree [dict get $sinks $tree] [clock_port_registers $tree] $corner $target [dict get $limits $tree] {}
+    }
+    set_dont_touch $standing
+    detailed_placement
+    foreach name $locked {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    eco_route_changed $shapes "delay cells resized for the ceiling"
+    eco_timing "trimmed again, capture mode" $spef
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

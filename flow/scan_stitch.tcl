@@ -3,6 +3,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
+
+# Spare cells join the chains and the scan enable tree
+if {[info exists ::env(SPARE_PITCH)]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 
 proc attach {inst pin net} {
@@ -128,7 +133,11 @@ if {$count < $chains} {
 # the east half, so that it starts and ends near its ports on the south edge.
 set order [lsort -integer -index 1 $flops]
 set first 0
-set file [open $::env(WORK_HOME)/scan_chains.txt w]
+set chain_file $::env(WORK_HOME)/scan_chains.txt
+if {[info exists ::env(SCAN_CHAIN_FILE)]} {
+  set chain_file $::env(SCAN_CHAIN_FILE)
+}
+set file [open $chain_file w]
 puts $file "# Each chain: its number, length and inversions from scan_in to scan_out (modulo 2),"
 puts $file "# then its flip-flops from scan_in on, named as in the netlist (escaped identifiers)"
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -197,4 +206,45 @@ while {[llength $loads] > 16} {
 }
 foreach load $loads {
   [lindex $load 0] connect $source
+}
+
+# Placement's timing repair buffered the scan enable and the scan inputs, which
+# the flip-flops held on their own outputs until now. Those buffers drive
+# nothing once the chains are stitched, and nor do the cells that fed only them.
+if {[info exists ::env(SCAN_PRUNE_UNLOADED)] && $::env(SCAN_PRUNE_UNLOADED)} {
+  set pruned [dict create]
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+          set loaded 1
+        }
+      }
+      if {$outputs && !$loaded} {
+        dict incr pruned [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            odb::dbNet_destroy $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        set found 1
+      }
+    }
+  }
+  set total [tcl::mathop::+ 0 {*}[dict values $pruned]]
+  puts "Scan stitch: $total cells without a load removed: $pruned"
 }

@@ -8,16 +8,15 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/synth_eco/gpm_array.v"
+synth = "build/synth_rtl/gpm_array.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# The functional ECO of release 1.2 against the routed layout of release 1.1
+# The chip has integrated the abstract of release 1.2, whose routed DEF the
+# build makes again and checks byte for byte
 [frozen]
-start = "build/pnr/start.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.cnt_res_valid_q*"]
-reason = "the 32 flip-flops of the new result-stall count are new sinks of the core tree, each on a leaf near it"
+start = "build/pnr/release_1_2.def"
+keep = ["pins", "pin_order", "outline"]
 
 # Functional mode, scan shift and scan capture
 [[mode]]

@@ -1,0 +1,1 @@
+da1e3de962ddb591948c37fa117a087cbeac97166a7e0d57ad7d2aeda0b24f7e
