@@ -20,7 +20,7 @@ EQUIV_WALL_S  = 600
 EQUIV_SYNTH_NETLIST   = $(SYNTH_DIR)/gpm_array.v
 EQUIV_SYNTH_REFERENCE = $(SYNTH_DIR)/gpm_array.ref.v
 EQUIV_STAGES          = $(SYNTH_DIR)/stages
-EQUIV_LAYOUT_STAGES   = $(ECO_SYNTH_DIR)/stages
+EQUIV_LAYOUT_STAGES   = $(RTL_SYNTH_DIR)/stages
 
 # Last database of the layout flow and the target that makes it
 EQUIV_LAYOUT_DB   = $(PNR_RESULTS)/6_final.odb
@@ -97,7 +97,7 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST) $(VIEWS)
 
 # Layout netlist against the RTL in functional mode. scan_en is held low, so
 # every scan flip-flop takes its D input and the shift path is not compared.
-equiv: $(ECO_SYNTH_DIR)/gpm_array.v $(EQUIV_LAYOUT_STEP) $(VIEWS)
+equiv: $(RTL_SYNTH_DIR)/gpm_array.v $(EQUIV_LAYOUT_STEP) $(VIEWS)
 	@echo "equiv: $(EQUIV_LAYOUT_DB) against the RTL"
 	rm -rf $(EQUIV_LAYOUT_WORK)
 	mkdir -p $(EQUIV_LAYOUT_WORK)/inputs

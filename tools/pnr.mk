@@ -7,8 +7,15 @@ PNR_BASE_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/base
 PNR_BASE_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/base
 
 # The functional ECO of release 1.2 runs as the flow variant eco on the
-# routed database of release 1.1, and its results are the final layout
-PNR_VARIANT := eco
+# routed database of release 1.1, and both are rebuilt as the reference of
+# the frozen pins and outline
+PNR_ECO_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/eco
+PNR_ECO_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/eco
+PNR_ECO_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/eco
+
+# The whole layout of the design's RTL with spare cells, the flow variant
+# spare, is the final layout
+PNR_VARIANT := spare
 PNR_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_VARIANT)
 PNR_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$(PNR_VARIANT)
@@ -30,10 +37,10 @@ PNR_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_CONFIG)
 PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 # The placed design as DEF, which sign-off and OpenROAD read
-PLACED_DEF := $(PNR_BASE_RESULTS)/3_place.odb.def
+PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
 
-.PHONY: pnr-stamps floorplan place placed-image placed-timing scan-swap-proof clean-pnr \
-        cts global-route route eco final gds clock-report port-timing path-classes
+.PHONY: pnr-stamps spare-stamps floorplan start-place place placed-image placed-timing scan-swap-proof clean-pnr \
+        cts global-route route eco final gds clock-report port-timing path-classes release-1-2
 
 # Inputs of each stage beyond the stage before it. The flow tracks neither
 # settings nor hooks, and make goes by dates, so each stage keeps a stamp with
@@ -70,32 +77,38 @@ PNR_INPUTS_6_report     = $(PNR_FLOW)/layer_rc.tcl
 PNR_PRODUCT_6_report    = $(PNR_BASE_LOGS)/6_report.log
 
 # A new netlist or SDC also renews the flow's copies of them. The SDC is
-# sourced where it lies, so that the files it sources are found.
-pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
-	@mkdir -p $(PNR_BASE_RESULTS) $(PNR_STAMPS)
+# sourced where it lies, so that the files it sources are found. Arguments:
+# the results folder, the stamp folder, the netlist, the prefix of the input
+# lists and that of the products.
+define pnr_stamp
+	@mkdir -p $(1) $(2)
 	@set -e; \
 	$(foreach stage,$(PNR_STAGES), \
-	  for input in $(PNR_INPUTS_$(stage)); do \
+	  for input in $($(4)_$(stage)); do \
 	    [ -f $$input ] || { echo "pnr: $(stage) input $$input is missing"; exit 1; }; \
 	  done; \
-	  sum=$$(cat $(PNR_INPUTS_$(stage)) | sha256sum | cut -d' ' -f1); \
-	  if [ "$$sum" != "$$(cat $(PNR_STAMPS)/$(stage).sha256 2>/dev/null)" ] || \
-	     [ ! -f $(PNR_BASE_RESULTS)/1_2_yosys.v ]; then \
+	  sum=$$(cat $($(4)_$(stage)) | sha256sum | cut -d' ' -f1); \
+	  if [ "$$sum" != "$$(cat $(2)/$(stage).sha256 2>/dev/null)" ] || \
+	     [ ! -f $(1)/1_2_yosys.v ]; then \
 	    echo "pnr: inputs of $(stage) changed, redoing it"; \
-	    rm -f $(or $(PNR_PRODUCT_$(stage)),$(PNR_BASE_RESULTS)/$(stage).odb); \
+	    rm -f $(or $($(5)_$(stage)),$(1)/$(stage).odb); \
 	    if [ $(stage) = 1_synth ]; then \
-	      cp $(PNR_NETLIST) $(PNR_BASE_RESULTS)/1_2_yosys.v; \
-	      echo "source $(PNR_SDC)" > $(PNR_BASE_RESULTS)/1_2_yosys.sdc; \
+	      cp $(3) $(1)/1_2_yosys.v; \
+	      echo "source $(PNR_SDC)" > $(1)/1_2_yosys.sdc; \
 	    fi; \
-	    echo $$sum > $(PNR_STAMPS)/$(stage).sha256; \
+	    echo $$sum > $(2)/$(stage).sha256; \
 	  fi;)
+endef
+
+pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
+	$(call pnr_stamp,$(PNR_BASE_RESULTS),$(PNR_STAMPS),$(PNR_NETLIST),PNR_INPUTS,PNR_PRODUCT)
 
 # Floorplan, macros, taps and power grid, each stage saved
-floorplan: pnr-stamps
-	$(PNR_MAKE) floorplan
+floorplan: spare-stamps
+	$(PNR_SPARE_MAKE) floorplan
 
-# Global placement, repair and detailed placement
-place: pnr-stamps
+# Global placement, repair and detailed placement of release 1.1's layout
+start-place: pnr-stamps
 	$(PNR_MAKE) place
 	$(PNR_MAKE) 3_place.odb.def
 
@@ -105,18 +118,18 @@ IMAGE_PIXELS ?= 1200
 placed-image: place
 	QT_QPA_PLATFORM=offscreen $(PNR_RUN) OPENROAD_EXE=$$(command -v openroad) \
 	  RUN_SCRIPT=$(PNR_PROJECT)/flow/save_image.tcl RUN_LOG_NAME_STEM=placed_image \
-	  IMAGE_DEF=$(PNR_BASE_RESULTS)/3_place.odb.def IMAGE_FILE=$(PNR_WORK)/placed.png IMAGE_PIXELS=$(IMAGE_PIXELS)
+	  IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(PNR_WORK)/placed.png IMAGE_PIXELS=$(IMAGE_PIXELS)
 
 # Slack, cells and the worst paths by kind on the placed design
 placed-timing: place
-	$(PNR_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	$(PNR_SPARE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	  PATH_COUNT=50 TIMING_FILE=$(PNR_WORK)/placed_timing.txt
 
 # Floorplan and scan targets on the placed design, for a check-placed
 # target (CHECK_DEF=file checks a DEF in place of the database)
-CHECK_PLACED = $(PNR_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
-  PLACED_DB=$(PNR_BASE_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
-  SCAN_CHAIN_FILE=$(PNR_WORK)/scan_chains.txt \
+CHECK_PLACED = $(PNR_SPARE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+  PLACED_DB=$(PNR_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
+  SCAN_CHAIN_FILE=$(PNR_SPARE_CHAINS) \
   LIMITS_FILE=$(PNR_PROJECT)/signoff/gpm_array.limits.toml
 
 # Equivalence of the netlist before and after the scan swap, register by
@@ -130,11 +143,11 @@ PNR_COMMA := ,
 PNR_SPACE := $() $()
 
 scan-swap-proof: floorplan
-	$(PNR_MAKE) 2_1_floorplan.odb.v
+	$(PNR_SPARE_MAKE) 2_1_floorplan.odb.v
 	rm -rf $(PNR_PROOF)
 	mkdir -p $(PNR_PROOF)/inputs
-	cp $(PNR_BASE_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
-	cp $(PNR_BASE_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
+	cp $(PNR_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
 	printf '%s\n' \
 	  "input_paths: [$(PNR_PROOF)/inputs/golden.v, $(PNR_PROOF)/inputs/candidate.v]" \
 	  "verilog_design1_top: gpm_array" \
@@ -155,27 +168,19 @@ PNR_ROUTE_CONFIG := $(PNR_PROJECT)/flow/route.mk
 
 PNR_ROUTE_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_ROUTE_CONFIG)
 
-# Reports and checks read the final layout, which is the ECO's variant
+# Reports and checks read the final layout, which is the variant with spares
 PNR_ROUTE_RUN  = $(PNR_ROUTE_MAKE) FLOW_VARIANT=$(PNR_VARIANT) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
-cts: place
-	$(PNR_ROUTE_MAKE) cts
-
-global-route: cts
-	$(PNR_ROUTE_MAKE) grt
-
-route: global-route
-	$(PNR_ROUTE_MAKE) 5_2_route
-
-# The ECO runs ahead of the fill cells, in the same stage
-eco: route
-	$(PNR_ROUTE_MAKE) 5_3_fillcell
-
-# Final report of the release 1.1 layout, the start of the functional ECO.
-# Its routed DEF must be that release's, byte for byte.
+# Clock tree, routing, metal ECO and fill of release 1.1's layout, then its
+# final report, the start of the functional ECO. Its routed DEF must be that
+# release's, byte for byte.
 PNR_START_DEF := $(PNR_WORK)/start.def
 
-start: eco
+start: start-place
+	$(PNR_ROUTE_MAKE) cts
+	$(PNR_ROUTE_MAKE) grt
+	$(PNR_ROUTE_MAKE) 5_2_route
+	$(PNR_ROUTE_MAKE) 5_3_fillcell
 	$(PNR_ROUTE_MAKE) $(PNR_BASE_LOGS)/6_report.log
 	cp $(PNR_BASE_RESULTS)/6_final.def $(PNR_START_DEF)
 	@echo "$$(cat $(PNR_PROJECT)/eco/start_def.sha256)  $(PNR_START_DEF)" | sha256sum --quiet -c - || \
@@ -188,7 +193,7 @@ PNR_ECO_INPUTS = $(PNR_START_DEF) $(PNR_PROJECT)/flow/functional_eco.tcl $(PNR_P
                  $(PNR_PROJECT)/eco/gpm_regs_patch_taps.tcl $(PNR_PROJECT)/build/synth_eco/gpm_array.v \
                  $(PNR_WORK)/scan_chains.txt $(PNR_PROJECT)/constraints/gpm_array_func.sdc $(PNR_ROUTE_CONFIG)
 PNR_ECO_STAMP  = $(PNR_STAMPS)/functional_eco.sha256
-PNR_ECO_RUN    = $(PNR_ROUTE_MAKE) FLOW_VARIANT=$(PNR_VARIANT) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
+PNR_ECO_RUN    = $(PNR_ROUTE_MAKE) FLOW_VARIANT=eco SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 PNR_ECO_THREADS = 8
 
 .PHONY: start functional-eco eco-stamp
@@ -196,41 +201,100 @@ PNR_ECO_THREADS = 8
 eco-stamp: start eco-patch synth-eco
 	@mkdir -p $(PNR_STAMPS)
 	@sum=$$(cat $(PNR_ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ "$$sum" != "$$(cat $(PNR_ECO_STAMP) 2>/dev/null)" ] || [ ! -f $(PNR_RESULTS)/6_final.odb ]; then \
+	if [ "$$sum" != "$$(cat $(PNR_ECO_STAMP) 2>/dev/null)" ] || [ ! -f $(PNR_ECO_RESULTS)/6_final.odb ]; then \
 	  echo "functional ECO: inputs changed, redoing it"; \
-	  rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS); \
+	  rm -rf $(PNR_ECO_RESULTS) $(PNR_ECO_LOGS) $(PNR_ECO_REPORTS); \
 	  echo $$sum > $(PNR_ECO_STAMP); \
 	fi
 
 functional-eco: eco-stamp
-	@if [ ! -f $(PNR_RESULTS)/6_final.odb ]; then \
+	@if [ ! -f $(PNR_ECO_RESULTS)/6_final.odb ]; then \
 	  set -e; \
-	  mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS); \
+	  mkdir -p $(PNR_ECO_RESULTS) $(PNR_ECO_LOGS) $(PNR_ECO_REPORTS); \
 	  $(PNR_ECO_RUN) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/functional_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_functional_eco \
 	    ECO_START_DB=$(PNR_BASE_RESULTS)/6_final.odb ECO_START_SPEF=$(PNR_BASE_RESULTS)/6_final.spef \
 	    ECO_CONSTRAINTS=$(PNR_PROJECT)/constraints/gpm_array_func.sdc \
 	    ECO_CELLS=$(PNR_PROJECT)/build/eco_patch/cells.tcl ECO_TAPS=$(PNR_PROJECT)/eco/gpm_regs_patch_taps.tcl \
 	    ECO_SYNTH_NETLIST=$(PNR_PROJECT)/build/synth_eco/gpm_array.v \
-	    ECO_CHAINS_IN=$(PNR_WORK)/scan_chains.txt ECO_CHAINS_OUT=$(PNR_RESULTS)/scan_chains.txt \
-	    ECO_SUMMARY=$(PNR_RESULTS)/eco_summary.txt ECO_REPLACED_FILL=$(PNR_RESULTS)/replaced_fill.txt; \
-	  cp $(PNR_BASE_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_1_fill.sdc; \
+	    ECO_CHAINS_IN=$(PNR_WORK)/scan_chains.txt ECO_CHAINS_OUT=$(PNR_ECO_RESULTS)/scan_chains.txt \
+	    ECO_SUMMARY=$(PNR_ECO_RESULTS)/eco_summary.txt ECO_REPLACED_FILL=$(PNR_ECO_RESULTS)/replaced_fill.txt; \
+	  cp $(PNR_BASE_RESULTS)/6_1_fill.sdc $(PNR_ECO_RESULTS)/6_1_fill.sdc; \
 	  $(PNR_ECO_RUN) do-6_report; \
 	fi
 
-# Views that sign-off reads, from the ECO'd layout
-final: functional-eco
+# Routed DEF of release 1.2, against which the pins and outline are frozen.
+# It must be that release's, byte for byte.
+PNR_RELEASE_1_2_DEF := $(PNR_WORK)/release_1_2.def
+
+release-1-2: functional-eco
+	cp $(PNR_ECO_RESULTS)/6_final.def $(PNR_RELEASE_1_2_DEF)
+	@echo "$$(cat $(PNR_PROJECT)/eco/release_1_2_def.sha256)  $(PNR_RELEASE_1_2_DEF)" | sha256sum --quiet -c - || \
+	  { echo "release-1-2: the routed DEF is not that of release 1.2"; exit 1; }
+	@echo "release-1-2: the routed DEF is that of release 1.2"
+
+# The layout of release 2.0: the design's RTL from synthesis to fill with
+# spare cells, at the frozen outline. Its stages keep stamps of their own.
+PNR_SPARE_NETLIST := $(PNR_PROJECT)/build/synth_rtl/gpm_array.v
+PNR_SPARE_CONFIG  := $(PNR_PROJECT)/flow/spare.mk
+PNR_SPARE_STAMPS  := $(PNR_STAMPS)/spare
+PNR_SPARE_CHAINS  := $(PNR_RESULTS)/scan_chains.txt
+PNR_SPARE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_VARIANT) \
+  ECO_REPAIR_SETTINGS=$(PNR_PROJECT)/tools/eco_repair_settings.tcl \
+  SYNTH_NETLIST_FILES=$(PNR_SPARE_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$(PNR_SPARE_CONFIG) \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+PNR_SPARE_RUN = $(PNR_SPARE_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+
+# Inputs of each stage of the variant. Its settings file includes those of
+# the other stages, so that any setting redoes the variant from the floorplan.
+PNR_SPARE_INPUTS_1_synth             = $(PNR_SPARE_NETLIST) $(PNR_SDC_FILES) $(PNR_VIEWS)
+PNR_SPARE_INPUTS_2_1_floorplan       = $(PNR_INPUTS_2_1_floorplan) $(PNR_ROUTE_CONFIG) $(PNR_SPARE_CONFIG)
+PNR_SPARE_INPUTS_2_2_floorplan_macro = $(PNR_INPUTS_2_2_floorplan_macro)
+PNR_SPARE_INPUTS_2_4_floorplan_pdn   = $(PNR_INPUTS_2_4_floorplan_pdn)
+PNR_SPARE_INPUTS_3_3_place_gp        = $(PNR_INPUTS_3_3_place_gp) $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/clock_arrival.tcl
+PNR_SPARE_INPUTS_3_4_place_resized   = $(PNR_INPUTS_3_4_place_resized)
+PNR_SPARE_INPUTS_3_5_place_dp        = $(PNR_INPUTS_3_5_place_dp)
+PNR_SPARE_INPUTS_4_1_cts             = $(PNR_INPUTS_4_1_cts)
+PNR_SPARE_INPUTS_5_1_grt             = $(PNR_INPUTS_5_1_grt)
+PNR_SPARE_INPUTS_5_3_fillcell        = $(PNR_INPUTS_5_3_fillcell) $(PNR_PROJECT)/tools/eco_repair_settings.tcl
+PNR_SPARE_INPUTS_6_report            = $(PNR_INPUTS_6_report)
+PNR_SPARE_PRODUCT_6_report           = $(PNR_LOGS)/6_report.log
+
+spare-stamps: $(PNR_SPARE_NETLIST) $(PNR_VIEWS)
+	$(call pnr_stamp,$(PNR_RESULTS),$(PNR_SPARE_STAMPS),$(PNR_SPARE_NETLIST),PNR_SPARE_INPUTS,PNR_SPARE_PRODUCT)
+
+place: spare-stamps
+	$(PNR_SPARE_MAKE) place
+	$(PNR_SPARE_MAKE) 3_place.odb.def
+
+cts: place
+	$(PNR_SPARE_MAKE) cts
+
+global-route: cts
+	$(PNR_SPARE_MAKE) grt
+
+route: global-route
+	$(PNR_SPARE_MAKE) 5_2_route
+
+# The metal ECO runs ahead of the fill cells, in the same stage
+eco: route
+	$(PNR_SPARE_MAKE) 5_3_fillcell
+
+# Views that sign-off reads, from the final report of the variant
+final: eco
+	$(PNR_SPARE_MAKE) $(PNR_LOGS)/6_report.log
 	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/final.def
 	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
-	cp $(PNR_RESULTS)/scan_chains.txt $(PNR_WORK)/scan_chains_final.txt
+	cp $(PNR_SPARE_CHAINS) $(PNR_WORK)/scan_chains_final.txt
 
 # KLayout merges the GDS
 gds: final
-	$(PNR_ECO_RUN) do-gds
+	$(PNR_SPARE_MAKE) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
 
-# Cells that the ECO added, the worst paths through them in each mode at
-# each corner, and a picture of the layout with them marked
+# Cells that the ECO of release 1.2 added, the worst paths through them in
+# each mode at each corner, and a picture of that layout with them marked
 PNR_ECO_CELLS := $(PNR_WORK)/eco_added.txt
 PNR_ECO_PATHS := $(PNR_WORK)/eco_paths
 PNR_IMAGE_LEFS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -238,8 +302,8 @@ PNR_IMAGE_LEFS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7
 
 .PHONY: eco-added eco-paths eco-picture
 
-eco-added: final
-	python3 $(PNR_PROJECT)/flow/eco_added.py $(PNR_START_DEF) $(PNR_WORK)/final.def --names $(PNR_ECO_CELLS)
+eco-added: release-1-2
+	python3 $(PNR_PROJECT)/flow/eco_added.py $(PNR_START_DEF) $(PNR_RELEASE_1_2_DEF) --names $(PNR_ECO_CELLS)
 
 eco-paths: eco-added
 	rm -rf $(PNR_ECO_PATHS)
@@ -247,7 +311,7 @@ eco-paths: eco-added
 	status=0; \
 	for corner in slow typical fast; do \
 	  for mode in func shift capture; do \
-	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$${mode}_$$corner \
+	    $(PNR_ECO_RUN) run RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$${mode}_$$corner \
 	      ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_CELLS=$(PNR_ECO_CELLS) \
 	      ECO_PATHS_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc > $(PNR_ECO_PATHS)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^ECO paths:' $(PNR_ECO_PATHS)/$${mode}_$$corner.log || status=1; \
@@ -257,9 +321,23 @@ eco-paths: eco-added
 	exit $$status
 
 eco-picture: eco-added
-	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(PNR_ECO_CELLS) $(PNR_WORK)/eco_cells.ppm \
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_RELEASE_1_2_DEF) $(PNR_ECO_CELLS) $(PNR_WORK)/eco_cells.ppm \
 	  --lef $(PNR_IMAGE_LEFS)
 	convert $(PNR_WORK)/eco_cells.ppm $(PNR_PROJECT)/doc/images/eco_cells.png
+
+# Picture of the final layout with the spare cells marked, and the figures
+# of the spares that the record of the spare cells gives
+.PHONY: spare-picture spare-report
+
+spare-picture: final
+	python3 $(PNR_PROJECT)/flow/views/spare_list.py $(PNR_WORK)/final.def $(PNR_WORK)/spare_list.txt
+	awk '!/^#/ && $$1 != "name" {print $$1}' $(PNR_WORK)/spare_list.txt > $(PNR_WORK)/spare_names.txt
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(PNR_WORK)/spare_names.txt $(PNR_WORK)/spare_cells.ppm \
+	  --lef $(PNR_IMAGE_LEFS)
+	convert $(PNR_WORK)/spare_cells.ppm $(PNR_PROJECT)/doc/images/spare_cells.png
+
+spare-report: final
+	python3 $(PNR_PROJECT)/flow/spare_report.py $(PNR_WORK)/final.def $(PNR_WORK)/scan_chains_final.txt
 
 # Insertion delay, skew and port-register arrival of each tree, in each mode
 # and at each corner, on the final design and its extracted parasitics.

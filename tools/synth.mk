@@ -77,6 +77,25 @@ $(ECO_SYNTH_DIR)/gpm_array.v: $(ECO_SYNTH_STAMP)
 	mkdir -p $(ECO_SYNTH_DIR)
 	bash -o pipefail -c '$(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
 
+# Netlist of the design's RTL for the layout of release 2.0, made with the
+# port margins of its layout flow
+RTL_SYNTH_DIR = build/synth_rtl
+RTL_SYNTH_STAMP = $(RTL_SYNTH_DIR)/inputs.sha256
+RTL_SYNTH_CONSTRAINTS = constraints/gpm_array_synth.sdc constraints/gpm_array_flow_ports.sdc
+
+.PHONY: synth-rtl
+synth-rtl: $(RTL_SYNTH_DIR)/gpm_array.v
+
+$(RTL_SYNTH_STAMP): FORCE $(VIEWS)
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RTL_SYNTH_DIR)/gpm_array.v: $(RTL_SYNTH_STAMP)
+	rm -rf $(RTL_SYNTH_DIR)/stages
+	mkdir -p $(RTL_SYNTH_DIR)
+	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(RTL_SYNTH_DIR)/run.json tools/synth.tcl $(RTL_SYNTH_DIR) 2>&1 | tee $(RTL_SYNTH_DIR)/synth.log'
+
 # Cells of the register-map patch, made with the block's libraries and
 # settings, and their Tcl lists for the ECO
 ECO_PATCH_DIR = build/eco_patch

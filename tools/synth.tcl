@@ -29,7 +29,11 @@ if {$lanes eq ""} {
   puts "trial build with LANES = $lanes"
   read_rtl -top gpm_array -parameter LANES=$lanes [lsort [glob $rtl_dir/*.sv]]
 }
-read_sdc -read_dir /opt/signoff constraints/gpm_array_func.sdc
+set constraints constraints/gpm_array_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # Synthesis does not follow case analysis through the test bypass of the reset synchronizers, so it would time
 # the reset inputs into every register. In functional mode they reach only the first synchronizer flop.

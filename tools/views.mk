@@ -16,6 +16,7 @@ VIEWS_RUN = $(PNR_ROUTE_RUN) NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_OUT) V
 
 # Every view that the target promises, and what it is written from
 VIEWS_FILES := gpm_array.odb gpm_array.def gpm_array.gds gpm_array.lef gpm_array.v gpm_array_pg.v gpm_array.spef \
+               gpm_array_spares.txt \
                $(foreach corner,$(VIEWS_CORNERS),gpm_array_$(corner).lib) \
                $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),gpm_array_$(mode)_$(corner).sdc))
 VIEWS_FROM_gpm_array.odb    := routed database, a copy of 6_final.odb, which only the layout tool reads
@@ -24,6 +25,7 @@ VIEWS_FROM_gpm_array.gds    := layout with the standard cells merged, a copy of 
 VIEWS_FROM_gpm_array.lef    := abstract from 6_final.odb: pins, supply straps on M9, M1 to M8 blocked
 VIEWS_FROM_gpm_array.v      := netlist from 6_final.odb without supply pins, taps, fill and decap
 VIEWS_FROM_gpm_array_pg.v   := netlist from 6_final.odb with supply pins and every cell
+VIEWS_FROM_gpm_array_spares.txt := spare cells with master, place, group and clock, from 6_final.def
 VIEWS_FROM_gpm_array.spef   := parasitics of 6_final.spef from the final report's extraction, with the dividers inside names escaped
 $(foreach corner,$(VIEWS_CORNERS),$(eval VIEWS_FROM_gpm_array_$(corner).lib := functional timing model at $(corner), from 6_final.odb and 6_final.spef))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval VIEWS_FROM_gpm_array_$(mode)_$(corner).sdc := $(mode) constraints at $(corner) with the published clock arrival, from 6_final.odb and 6_final.spef)))
@@ -47,6 +49,7 @@ views: gds
 	python3 $(VIEWS_SCRIPTS)/def_names.py $(PNR_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array.def || status=1; \
 	cp $(PNR_RESULTS)/6_final.gds $(VIEWS_OUT)/gpm_array.gds || status=1; \
 	python3 $(VIEWS_SCRIPTS)/spef_names.py $(PNR_RESULTS)/6_final.spef $(VIEWS_OUT)/gpm_array.spef || status=1; \
+	python3 $(VIEWS_SCRIPTS)/spare_list.py $(PNR_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array_spares.txt || status=1; \
 	echo "views: writing the abstract and the netlists"; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_abstract || status=1; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/netlist.tcl RUN_LOG_NAME_STEM=views_netlist || status=1; \
