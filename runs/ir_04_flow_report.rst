@@ -46,26 +46,12 @@ The flow's power is the larger difference. With no activity read, the tool propa
 Trials
 ------
 
-Each factor was changed in turn on the routed layout, in sessions of the layout tool and of OpenROAD from scripts kept outside the project, so these figures are not reproducible from the repository. The virus power is that of sign-off's ``power/instances.tsv`` in the release 1.1 sign-off run, on the same layout, with the SRAM estimates added to each macro. "As sign-off" means the bump feed points and 0.401 ohm a square on M8 and M9.
-
-======================================================  =================  =================
-Analysis                                                VDD                VSS
-======================================================  =================  =================
-Final report as it ran (flow power, every M9 node)      3.91% (24.6 mV)    3.56% (22.4 mV)
-Flow power, bump feed points                            4.76% (30.0 mV)    5.52% (34.7 mV)
-Flow power, bump feed points, M8 and M9 at 0.401        4.88% (30.7 mV)    5.82% (36.7 mV)
-Virus power at 0.7 V, as sign-off, layout tool          1.53% (10.7 mV)    1.87% (13.1 mV)
-Virus power, every M9 node, layout tool                 1.47% (10.3 mV)    1.53% (10.7 mV)
-Virus power, as sign-off, OpenROAD                      1.32% (9.26 mV)    1.57% (11.0 mV)
-Virus power, every M9 node, OpenROAD                    1.27% (8.87 mV)    1.22% (8.55 mV)
-======================================================  =================  =================
-
-OpenROAD given sign-off's power, sources and resistances gives sign-off's figures exactly. Sign-off's power and supply take the layout tool's figure from 4.88% and 5.82% to 1.53% and 1.87%. The bump feed points add about 0.9 and 2 points at the flow's power and up to 0.35 at the virus power, and the M8 and M9 resistances add at most 0.3. The layout tool's own solver reads about 16% and 19% above OpenROAD on the same inputs. Its network joins the layers at other points than OpenROAD's, with 0.95 million resistors on VDD against 1.41 million.
+Each factor was changed in turn on the routed layout of release 1.1, in sessions of the layout tool and of OpenROAD: the flow's power against the virus power from sign-off's ``power/instances.tsv`` with the SRAM estimates added, every M9 node as a supply against the bump feed points, the platform's M8 and M9 resistances against sign-off's 0.401 ohm a square, and the layout tool's solver against OpenROAD's. The scripts of those sessions were not kept in the project, so their figures are not given here. What they showed is given in words. OpenROAD, given sign-off's power, feed points and resistances, reproduced sign-off's drop. The flow's power, which propagates a default activity, gave about three times the drop at the virus power with the same feed points and resistances, so the power and not the grid model made the difference. The feed points and the M8 and M9 resistances each moved the drop by well under one point of the supply at the virus power, and the layout tool's solver read somewhat above OpenROAD's on the same inputs, with fewer resistors in its network.
 
 Fix
 ---
 
-The final report cannot take the virus power, because the virus activity is simulated on the netlist that this stage writes. It could take the feed points only through a second analysis in a hook after the report, because the stock script passes no source file and the flow has no setting for one. That hook needs a new setting in ``flow/route.mk``, which redoes the layout from the clock tree. Even with sign-off's feed points and resistances, the flow's power gives 4.88% and 5.82%, a figure that says nothing about the limit. The drop analysis is therefore left out of the final report. The hook ``flow/layer_rc.tcl``, which runs before the report, now also clears ``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES``. Its ``set_layer_rc`` lines for M8 and M9 stay, so that the final database keeps the resistances of the earlier releases. Sign-off's ``ir`` check remains the drop figure of the block.
+The final report cannot take the virus power, because the virus activity is simulated on the netlist that this stage writes. It could take the feed points only through a second analysis in a hook after the report, because the stock script passes no source file and the flow has no setting for one. That hook needs a new setting in ``flow/route.mk``, which redoes the layout from the clock tree. Even with sign-off's feed points and resistances, the flow's power gives a drop that says nothing about the limit. The drop analysis is therefore left out of the final report. The hook ``flow/layer_rc.tcl``, which runs before the report, now also clears ``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES``. Its ``set_layer_rc`` lines for M8 and M9 stay, so that the final database keeps the resistances of the earlier releases. Sign-off's ``ir`` check remains the drop figure of the block.
 
 The hook is the only input of ``6_report``, so the stamps redo that stage alone. The rebuild ran as ``make gds NUM_CORES=4`` in a fresh clone of ``75f8290`` with the new hook, over the build of that commit. The clone's file dates are newer than the build's, so the flow redid every stage from synthesis, and every stage's database up to the fill, the SPEF and the netlist came out byte-identical to the earlier build:
 

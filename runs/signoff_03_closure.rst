@@ -10,7 +10,6 @@ Sign-off command
 
    signoff 1.6d: gpm_array (block, asap7); logs in build/signoff/gpm_array
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      1 of 1 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 48 s
