@@ -214,6 +214,36 @@ The floorplan follows the data flow: rows enter on the west edge, are written in
 
 The plan's four lane columns did not fit the outline. Seven bank pairs with channels for cells take 199 um of the 283 um core width, which left about 21 um for each lane against the 40 um that a lane needs at a sensible density, and the placer spread the lanes over the die.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a fix found after the base layers are made can be done by changing the metal and via masks alone. Two kinds of change are expected. The common one is a one-bit fix: an enable of the wrong polarity, a missed clear, or a gate added in a next-state cone of the sequencer, the rank unit or a lane's control, which takes one to four gates and sometimes a flip-flop near the registers it touches. The larger one is a register-map addition like the result-stall count of release 1.2, which took 32 flip-flops, about 330 gates and about 130 buffers, all in the register block's neighbourhood.
+
+The spares stand in groups. A coarse grid with a pitch of 22 um covers the standard-cell area, the bank array's street and the strips beside the macros, and places a group at every point where a group fits clear of the macros and their row halo. A fine grid over each of the register block (9 um), the sequencer (12 um) and the rank unit (14 um) adds a group at the centre of the unit's flip-flops in every square that holds at least six of them. Groups inside a lane block join that lane's placement region. Each group has the cells below, in the order of the table, placed in a block about 9 um wide:
+
+=======================  ========================  ===  =====  =================================================================
+Kind                     Cell                      Vt   Count  Use
+=======================  ========================  ===  =====  =================================================================
+Scan flip-flop           ``SDFHx1``                RVT  2      a new register or a retimed one; 4 in the register block's groups
+Two-input NAND, NOR      ``NAND2x1``, ``NOR2x1``   RVT  1, 1   gating an enable or a clear
+AOI and OAI              ``AOI21x1``, ``OAI21x1``  RVT  1, 1   a term added to a next state
+Two-by-two AOI and OAI   ``AOI22x1``, ``OAI22x1``  RVT  1, 1   a two-way select
+AND-OR                   ``AO21x1``                RVT  1      the most common gate of the release 1.2 patch
+AND, OR                  ``AND2x2``, ``OR2x2``     RVT  1, 1   a gate without an inverter behind it
+XOR, XNOR                ``XOR2x1``, ``XNOR2x1``   RVT  1, 1   a polarity fix or a compare bit
+Full adder               ``FAx1``                  RVT  1      one bit of a counter or an incrementer
+Inverter                 ``INVx1``                 RVT  2      polarity
+Buffer                   ``BUFx2``                 RVT  2      a tap buffer or a hold buffer
+Fast NAND and inverter   ``NAND2x1``, ``INVx1``    LVT  1, 1   a fix on a path with little setup slack
+Tie cells                ``TIELOx1``, ``TIEHIx1``  RVT  1, 1   the group's own ties
+=======================  ========================  ===  =====  =================================================================
+
+The gates and flip-flops are RVT, the block's most common flavour (54% of its cells) and the middle one in leakage, because the spares leak for the life of the part and a metal-only change cannot change a cell's threshold voltage. One LVT NAND and one LVT inverter in every group serve a fix on a critical path. ``SDFHx1`` is the block's most common flip-flop. The low tie cell drives every input of the group's gates and the D input of its flip-flops, and the high tie cell is left unconnected as the source of a constant one for a fix. Gate outputs are left unconnected by design.
+
+The spare flip-flops are clocked and chained now, so that using one touches no clock tree and no scan chain later. Their clock pins hang on the nearest leaves of the core tree (``clk``), and in the two register-block groups nearest the AXI registers on the AXI tree (``axi_clk``). Their scan enables hang on the scan-enable tree, and they stand in the 16 scan chains, which stay balanced within one flip-flop. Each spare's name starts with ``spare_g`` and the number of its group. Gates and tie cells are kept from every repair from the moment they are made, after global placement, and the flip-flops once the clock tree is built, because the tree builder stops on a flip-flop that repair may not touch.
+
+With about 22 cells a group, the 89 groups are about 2% of the block's cells and 1.5% of its cell area. That share holds a one-bit fix within a few microns of any register of the control units, and within about 25 um of any lane register, and gives the register block's neighbourhood more flip-flops than release 1.2's patch needed. A change of that patch's size would still need its logic mapped onto the spares' functions and gates from groups up to about 30 um away. A check (``make spare-check``) fails when a spare's output drives anything but its place in a scan chain, when a spare's input is not tied by its own group, or when a cell that is not a spare drives no load.
+
 Derived sizes and margins
 -------------------------
 
