@@ -65,6 +65,17 @@ dict for {tree pins} [clock_tree_sinks] {
   set port_times [lmap pin [clock_port_registers $tree] {clock_pin_arrival $pin $scene}]
   set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
 
+  # Where the spare flip-flops stand on the tree, for the record
+  set spare_times [lmap entry $times {
+    if {![string match spare_* [lindex [split [lindex $entry 1] /] 0]]} continue
+    lindex $entry 0
+  }]
+  if {[llength $spare_times]} {
+    puts [format "Clock report: %s %s %s spare flip-flops: %d sinks, %.1f to %.1f ps, mean %.1f ps" $mode $corner $tree \
+      [llength $spare_times] [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] \
+      [expr {[tcl::mathop::+ {*}$spare_times] / [llength $spare_times]}]]
+  }
+
   # Limits at this corner
   set cap [dict get $::env(CLOCK_LIMITS) $tree]
   set target [dict get $::env(CLOCK_TARGETS) $tree]

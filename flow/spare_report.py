@@ -58,6 +58,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("chains", help="scan chain file of the layout")
     parser.add_argument("--core-margin", type=float, default=2.16)
+    parser.add_argument("--near", default="u_regs.cnt_",
+                        help="registers whose centre the spares within reach are counted from")
+    parser.add_argument("--fix", default="u_sequencer.queue_count_q[0]",
+                        help="a register, by the start of its name, whose nearest spare of each kind is listed")
     arguments = parser.parse_args()
 
     try:
@@ -176,6 +180,47 @@ def main():
     print(f"spare_report: spare flip-flops by clock root: {dict(clocks)}")
     print(f"spare_report: {len(leaves)} leaf nets carry spare flip-flops, "
           f"at most {max(leaves.values())} on one; those leaves drive {sum(sinks.values())} clock pins in all")
+
+    # Spares within reach of a group of registers, as a larger change would take them
+    spare_points = {name: (kind, centre(design, sizes, name))
+                    for name, (group, kind, master, area) in spares.items()}
+    near = [centre(design, sizes, name) for name, (master, where) in design["components"].items()
+            if master.startswith("SDFH") and name.replace("\\", "").startswith(arguments.near)]
+    if not near:
+        print(f"spare_report: FAIL, no registers named {arguments.near}*")
+        return 1
+    near_x = sum(point[0] for point in near) / len(near)
+    near_y = sum(point[1] for point in near) / len(near)
+    print(f"spare_report: {len(near)} registers {arguments.near}* centred at {near_x:.1f}, {near_y:.1f} um")
+    for reach in (20, 40, 60):
+        counts = Counter(kind for kind, (x, y) in spare_points.values()
+                         if abs(x - near_x) + abs(y - near_y) <= reach)
+        flops_near = counts["flop"] + counts["axiflop"]
+        gates_near = sum(count for kind, count in counts.items() if kind not in ("flop", "axiflop", "tielo", "tiehi"))
+        print(f"  within {reach} um: {flops_near} flip-flops, {gates_near} gates: "
+              + ", ".join(f"{kind} {counts[kind]}" for kind in sorted(counts)))
+
+    # Nearest spare of each kind to one register, as a one-bit fix would take it
+    fixed = sorted(name for name in design["components"] if name.replace("\\", "").startswith(arguments.fix))
+    if not fixed:
+        print(f"spare_report: FAIL, no cell {arguments.fix}")
+        return 1
+    fix_x, fix_y = centre(design, sizes, fixed[0])
+    print(f"spare_report: nearest spares to {arguments.fix} at {fix_x:.1f}, {fix_y:.1f} um")
+    for kind in sorted(by_kind):
+        name, (spare_kind, (x, y)) = min(((name, value) for name, value in spare_points.items() if value[0] == kind),
+                                         key=lambda item: abs(item[1][1][0] - fix_x) + abs(item[1][1][1] - fix_y))
+        print(f"  {kind:8s} {name:22s} {abs(x - fix_x) + abs(y - fix_y):5.1f} um")
+
+    # Layers of the routed tie nets, which a change rewires first
+    layers = Counter()
+    text = Path(arguments.def_file).read_text()
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    for block in re.split(r"\n\s*- ", nets):
+        if re.match(r"spare_g\d+_tie_lo\b", block):
+            layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", block))
+    print("spare_report: wire pieces of the spare tie nets by layer: "
+          + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
 
     # Scan chain lengths
     lengths = []
