@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--core-margin", type=float, default=2.16)
     parser.add_argument("--near", default="u_regs.cnt_",
                         help="registers whose centre the spares within reach are counted from")
+    parser.add_argument("--power", help="instance power table of a sign-off run (instances.tsv)")
     parser.add_argument("--fix", default="u_sequencer.queue_count_q[0]",
                         help="a register, by the start of its name, whose nearest spare of each kind is listed")
     arguments = parser.parse_args()
@@ -221,6 +222,30 @@ def main():
             layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", block))
     print("spare_report: wire pieces of the spare tie nets by layer: "
           + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
+
+    # Power of the spares in a sign-off run's instance table
+    if arguments.power and not Path(arguments.power).is_file():
+        print(f"spare_report: no power figures, {arguments.power} is missing (run the sign-off command first)")
+    elif arguments.power:
+        totals = Counter()
+        spare_totals = Counter()
+        found = 0
+        with open(arguments.power) as table:
+            header = table.readline().rstrip("\n").split("\t")
+            columns = [name for name in header if name.endswith("_w")]
+            if not columns:
+                print(f"spare_report: FAIL, no power columns in {arguments.power}")
+                return 1
+            for line in table:
+                fields = dict(zip(header, line.rstrip("\n").split("\t")))
+                values = {name: float(fields[name]) for name in columns}
+                totals.update(values)
+                if check.spare_of(fields["instance"]):
+                    spare_totals.update(values)
+                    found += 1
+        print(f"spare_report: power of {found} spares in {arguments.power}: "
+              + ", ".join(f"{name[:-2]} {1000.0 * spare_totals[name]:.4f} of {1000.0 * totals[name]:.3f} mW"
+                          for name in columns))
 
     # Scan chain lengths
     lengths = []
