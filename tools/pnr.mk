@@ -337,7 +337,8 @@ spare-picture: final
 	convert $(PNR_WORK)/spare_cells.ppm $(PNR_PROJECT)/doc/images/spare_cells.png
 
 spare-report: final
-	python3 $(PNR_PROJECT)/flow/spare_report.py $(PNR_WORK)/final.def $(PNR_WORK)/scan_chains_final.txt
+	python3 $(PNR_PROJECT)/flow/spare_report.py $(PNR_WORK)/final.def $(PNR_WORK)/scan_chains_final.txt \
+	  --power $(PNR_PROJECT)/build/signoff/gpm_array/power/instances.tsv
 
 # Insertion delay, skew and port-register arrival of each tree, in each mode
 # and at each corner, on the final design and its extracted parasitics.
