@@ -228,3 +228,48 @@ A reading of release 1.1, rebuilt from a clean checkout of commit ``75f8290``, r
      - change
      - ``CNT_RES_STALL`` at ``0x038`` and ``ID`` ``0x47504D02``, as a functional ECO on the routed layout of release 1.1 (the specification, RTL freeze). The build makes the frozen RTL from a patch and rebuilds release 1.1's routed DEF byte for byte, and ``flow/functional_eco.tcl`` adds the synthesized patch without moving a start cell.
      - The bench's ``stalls`` run and every run that reads the counters, the mutants, sign-off's ``frozen``, ``equiv`` and ``rtl``, "ECO 01" and "Release 1.2" in the run records.
+
+Review of release 1.2
+---------------------
+
+A reading of release 1.2, rebuilt from a clean checkout of commit ``81d891a`` with an empty build folder and an empty ``HOME``, raised the cases below. The rebuild gave release 1.1's start DEF byte for byte, and ``frozen``, ``equiv`` and ``rtl`` passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``signoff/pending``'s ``res_ready_margin`` row gave 7.7 and 8.7 ps, figures of an ECO trial, where the release run gave 6.8 and 7.8 ps.
+     - low
+     - Every row of ``signoff/pending`` now carries the figure of the release run of release 2.0, and names it. ``res_ready`` has 34.7 ps of setup from ideal pins on the layout of release 2.0 in its release run, so the row is gone, as is E2's row of unloaded cells.
+     - ``signoff/pending`` and "Release 2.0" in the run records.
+   * - G2
+     - The README gave 78,275 synthesized cells, the synthesis of the frozen RTL, where the release run's ``synth_cells`` was 77,993.
+     - low
+     - Each cell figure in the README and the records names its netlist and the run that the table names: the synthesized netlist of the design's RTL, the placed cells and the routed cells of the release run.
+     - The README's table and "Release 2.0".
+   * - G3
+     - The trials table of the record of the flow's drop figure came from scripts kept outside the project.
+     - low
+     - The figures are taken out, and the record says in words what the trials showed. The trials of release 2.0's layout ran with the project's make targets, and their record names the settings of each.
+     - "IR 04" and "Route 08" in the run records.
+   * - G4
+     - The IR maps, the drop without the shared edge pads and the power-virus vectors were not made again on the ECO'd layout.
+     - low
+     - All three are made on the layout of release 2.0 from its release run: ``make ir-maps``, ``make ir-without-edge-pads`` (now a target) and ``make virus``.
+     - "Release 2.0" in the run records and the pictures in ``doc/images``.
+   * - G5
+     - A closure record quoted a sign-off line that named the folder of the locked limits outside the repository.
+     - low
+     - The quote is cut to what the repository holds.
+     - "Sign-off 03" in the run records.
+   * - G6
+     - The block had no spare cells, so a fix after the base layers needed new masks for every layer. 307 unloaded repair cells (E2) stayed in it, and the ECO left 4 ps under the core tree's 380 ps cap.
+     - medium
+     - Release 2.0 is a whole new layout with 89 groups of spare cells (the specification, Floorplan, Spare cells). The scan stitch removes the cells that placement's repair left without a load, and the flow trims the core tree to a latest sink of 365.0 ps. ``make spare-check`` fails on a spare that drives anything, an untied spare input, or any other cell without a load.
+     - ``make spare-check`` and ``make spare-check-bad-inputs``, "Spares 01", "Route 08" and "Release 2.0" in the run records.

@@ -1,9 +1,56 @@
 GPM search array integration notes
 ==================================
 
-The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 87,872 placed cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
+The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 94,093 placed cells, 1,992 of them spare cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
 
-This is release 1.2, a functional ECO of release 1.1 that adds the register ``CNT_RES_STALL`` and a new ``ID`` (the specification, RTL freeze). Its sign-off run is described in the run record "Release 1.2", and the ECO in "ECO 01". The next section lists what changed for a chip that has integrated release 1.1. Elsewhere these notes keep the figures of release 1.1, whose sign-off passed on the layout built from a clean checkout of commit ``e197461`` in the functional, scan shift and scan capture modes at the slow, typical and fast corners (run record "Release 1.1"). That layout is byte for byte the one that sign-off run 06 passed in the functional and shift modes from commit ``6e2dc97``. Figures marked "sign-off run 06" come from that run, which the run record "Sign-off 06: closure at the frozen outline" describes, and the release 1.1 run gave the same. Its routed layout is byte for byte that of commit ``6b7bb58`` on which the port timing and the clock report below were first run. The last section lists what the runs leave out.
+This is release 2.0, a whole new layout of the design's RTL (release 1.2's, with ``LANES`` = 4) at the frozen outline, with spare cells for later metal-only changes. Its sign-off run is described in the run record "Release 2.0", the spare cells in "Spares 01" and the closure of the layout in "Route 08". The next section lists what changed for a chip that has integrated release 1.2. Figures elsewhere in these notes that name no run are those of release 1.1 and 1.2 and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what the runs leave out.
+
+Changes in release 2.0
+----------------------
+
+Netlist and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the registers, the ports and the beats are those of release 1.2. The netlist is a new synthesis of that RTL, and every cell is placed and routed anew: 94,093 logic cells after routing (88,367 in release 1.2), of which 1,992 are spare cells, and 22 SRAM macros in the same places. Instance and net names of the logic differ from release 1.2's, so nothing that names them (constraints on internal pins, back-annotation, probes) carries over.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 89 groups of spare cells (the GPM search array specification, Floorplan, Spare cells), whose names start with ``spare_g``. The hand-off view ``gpm_array_spares.txt`` lists each with its cell, place, group and clock. Their outputs are unconnected by design, and their inputs are tied through their group's own tie cells. A netlist lint at the chip that flags unconnected outputs or constant inputs should waive the cells named ``spare_g*``. The 212 spare flip-flops are clocked (204 on ``clk``, 8 on ``axi_clk``), on the scan enable, and in the 16 scan chains, which now hold 873 or 874 flip-flops each (860 or 861 in release 1.2). A chip's scan patterns must be generated again for the new chains. The spares draw leakage and, at their flip-flops, clock power, which the power figures below include.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The die, the core, the pins, their order and the supply straps are unchanged. ``flow/views/compare_views.py`` compared the abstract of release 2.0 with that of release 1.2:
+
+.. code-block:: text
+
+   LEF macro gpm_array: CLASS BLOCK, SIZE 282.852 BY 226.26, 490 pins in old and 490 in new
+   LEF: identical
+   LEF pin order: same (490 PIN statements)
+   LEF OBS: identical
+
+Sign-off's ``frozen`` check holds the pins, their order and the outline against the routed DEF of release 1.2, which the build makes again and checks byte for byte.
+
+Timing models
+~~~~~~~~~~~~~
+
+Every timing model changed, since every path was laid out anew. The comparison finds about 5,200 to 5,400 differences a corner over 0.01 fF or 0.5 ps. The largest at any point of the tables:
+
+======  ==================  ===================  ====================  ===================  ============================
+Corner  Setup arcs          Hold arcs            Clock to output       Pin capacitance      ``clk`` tree, latest path
+======  ==================  ===================  ====================  ===================  ============================
+SS      -120.9 to +113.7    -105.8 to +97.2 ps   -209.6 to +146.7 ps   -15.75 to +13.61 fF  389.4 to 369.0 ps
+TT      -75.6 to +80.6 ps   -77.3 to +62.4 ps    -109.9 to +88.7 ps    -15.75 to +13.61 fF  294.2 to 277.7 ps
+FF      -57.0 to +57.7 ps   -61.0 to +41.0 ps    -72.4 to +73.6 ps     -15.75 to +13.61 fF  237.9 to 226.8 ps
+======  ==================  ===================  ====================  ===================  ============================
+
+The largest changes are on the AXI read data, whose outputs and inputs now have other paths, and on the job and west inputs. The core tree's latency, which a chip tree that balances against the block reads from the model, fell by 11 to 20 ps; ``s_axi_aclk``'s by 3 to 8 ps. The block's own port timing against the neighbours at 380 ps passes every group in the release run, and the published window of ``s_axi_aclk`` (30 ps lead, 25 ps lag) holds ("Release 2.0").
+
+Views to read again
+~~~~~~~~~~~~~~~~~~~
+
+Read every view again except the abstract LEF, which is unchanged: the netlists, the routed DEF and database, the GDS, the SPEF, the timing models of every corner, the hand-off constraints of every mode and corner, the power-virus vectors and the new spare list.
 
 Changes in release 1.2
 ----------------------
@@ -79,8 +126,8 @@ Item                   Value                                           Source
 Die                    282.852 x 226.260 um, 63,998 um2                the specification, Outline
 Core                   278.532 x 221.940 um, 2.16 um inside each edge  the specification, Outline
 Rows                   822 rows of 0.27 um, 5,158 sites of 0.054 um    the specification, Outline, and the routed DEF
-Utilization, routed    63.1%                                           sign-off run 06
-Cells                  87,872 placed, 22 SRAM macros                   sign-off run 06
+Utilization, routed    64.0%                                           release run of 2.0, spare report
+Cells                  94,093 placed, 22 SRAM macros                   release run of 2.0
 =====================  ==============================================  =============================================
 
 The block's origin is the lower-left corner of its die, at (0, 0) in its DEF and its abstract. The coordinates in this document count from it. The origin must stand on a VSS bump site of the chip's bump grid.
@@ -107,7 +154,7 @@ M9     vertical    1.6         5.556 um                  straps and supply pins,
 
 Signals use M1 to M7 (the specification, Floorplan), and M8 and M9 carry power only. The specification reserves no tracks over the block for chip routing, so what the chip may route over the block is what the obstructions of the abstract leave free.
 
-At the power virus the block draws 133.7 mW, 38.8 mW of it in the SRAMs at their estimated power (sign-off run 06). The standard cells draw 96.0 mW in the virus and 58.0 mW in the sustained workload (run record "Virus 02: the virus's properties from its activity").
+At the power virus the block draws 135.9 mW, 38.6 mW of it in the SRAMs at their estimated power, and 0.36 mW in the spare cells (release run of 2.0). The standard cells draw 98.4 mW in the virus and 59.8 mW in the sustained workload (the virus ratio of the same run).
 
 Bump grid
 ~~~~~~~~~
@@ -130,7 +177,7 @@ Net          Bump columns, x (um)           Bump rows, y (um)           Bumps  F
 
 The bump and feed point counts are those of the run record "IR 01: denser top straps and the edge pads" (layout of commit ``9c765c0`` and later).
 
-Twenty of these pads reach over the die's edge: the ``VDD`` column at x = 275 um (by 0.15 um) and the ``VDD`` row at y = 225 um, and the ``VSS`` column at x = 0 and the ``VSS`` row at y = 0. Each feeds the straps under its part inside the core. Except for the ``VDD`` column at x = 275 um, they also stand over the blocks around this one and carry their current too. Your bump map should place them where the grid expects them. Without any of the twenty, sign-off's static drop at the virus power is 2.27% on ``VDD`` and 1.78% on ``VSS``, still under the limit of 2.5% (run record "IR 02: the drop without the edge pads"), so the block does not depend on them, but its margin on ``VDD`` is then small.
+Twenty of these pads reach over the die's edge: the ``VDD`` column at x = 275 um (by 0.15 um) and the ``VDD`` row at y = 225 um, and the ``VSS`` column at x = 0 and the ``VSS`` row at y = 0. Each feeds the straps under its part inside the core. Except for the ``VDD`` column at x = 275 um, they also stand over the blocks around this one and carry their current too. Your bump map should place them where the grid expects them. Without any of the twenty, sign-off's static drop at the virus power is 1.94% on ``VDD`` and 1.09% on ``VSS``, still under the limit of 2.5% (``make ir-without-edge-pads`` on the release run of 2.0, as run record "IR 02: the drop without the edge pads" describes), so the block does not depend on them.
 
 IR drop
 ~~~~~~~
@@ -140,11 +187,11 @@ The specification allows 3% of static drop a rail at 1.2 times the power-virus p
 ======  ===================  =============  =========================
 Rail    Drop at the virus    Limit          Without the edge pads
 ======  ===================  =============  =========================
-VDD     1.32% (9.3 mV)       2.5%           2.27%
-VSS     1.57% (11.0 mV)      2.5%           1.78%
+VDD     1.13% (7.9 mV)       2.5%           1.94%
+VSS     1.09% (7.6 mV)       2.5%           1.09%
 ======  ===================  =============  =========================
 
-The drops are those of sign-off run 06. The hottest areas lie over the lanes (run record "IR 03: the hottest area of the maps after the fix"). Sign-off takes the pads' footprints on M9 as ideal supplies, so the drop of the bumps, the package and any layer above M9 adds to these figures. At 1.2 times the virus power the block takes about 1.6% on ``VDD`` and 1.9% on ``VSS`` of the 3%, and the drop of the chip's network has to fit in the rest.
+The drops are those of the release run of release 2.0, whose maps are ``doc/images/ir_release_2_0_vdd.png`` and ``ir_release_2_0_vss.png``. On release 1.1's layout the hottest areas lay over the lanes (run record "IR 03: the hottest area of the maps after the fix"). Sign-off takes the pads' footprints on M9 as ideal supplies, so the drop of the bumps, the package and any layer above M9 adds to these figures. At 1.2 times the virus power the block takes about 1.4% on ``VDD`` and 1.3% on ``VSS`` of the 3%, and the drop of the chip's network has to fit in the rest.
 
 Pins
 ----
@@ -453,11 +500,11 @@ The insertion delay of each tree counts from its clock port and includes the SRA
 ===========  =============  ==========  =========  ==========  ======
 Tree         Insertion cap  Latest, SS  Skew cap   Skew, SS    Sinks
 ===========  =============  ==========  =========  ==========  ======
-``clk``      380 ps         370.8 ps    60 ps      13.1 ps     13,636
-``axi_clk``  450 ps         382.5 ps    60 ps      2.6 ps      127
+``clk``      380 ps         365.0 ps    60 ps      14.1 ps     13,872
+``axi_clk``  450 ps         380.9 ps    60 ps      6.6 ps      135
 ===========  =============  ==========  =========  ==========  ======
 
-The caps are those of the specification, Clock tree, and the measured figures those of the clock report on the layout of commit ``6b7bb58``, which has the scripts and RTL of the signed-off layout (run record "Port timing 01: the neighbours' latency and the AXI clock window"). The clock check of sign-off measured 29.6 ps of skew (sign-off run 06).
+The caps are those of the specification, Clock tree, and the measured figures those of the clock report in the release run of release 2.0. The sinks include the 212 spare flip-flops. The clock check of sign-off measured 36.5 ps of skew in the same run. The flow keeps the core tree's latest sink 12 ps under the cap, so that a later change on the spares has room on the tree.
 
 Port-register arrival
 ~~~~~~~~~~~~~~~~~~~~~
@@ -467,32 +514,32 @@ Both neighbours trade full-rate registered data with the block. Their port regis
 ===========  =======  ========  ================  ================  ====================
 Tree         Corner   Target    Tolerated range   Mean, measured    Neighbours' latency
 ===========  =======  ========  ================  ================  ====================
-``clk``      SS       365.0 ps  340.0 to 380.0    362.2 ps          380.0 ps
-``clk``      TT       267.2 ps  248.9 to 278.1    268.5 ps          278.1 ps
-``clk``      FF       212.3 ps  197.7 to 221.0    215.7 ps          221.0 ps
-``axi_clk``  SS       380.0 ps  355.0 to 395.0    381.3 ps          380.0 ps
-``axi_clk``  TT       277.2 ps  258.9 to 288.1    278.1 ps          277.2 ps
-``axi_clk``  FF       217.0 ps  202.7 to 225.5    217.7 ps          217.0 ps
+``clk``      SS       365.0 ps  340.0 to 380.0    359.0 ps          380.0 ps
+``clk``      TT       269.3 ps  250.8 to 280.4    266.2 ps          280.4 ps
+``clk``      FF       216.1 ps  201.3 to 224.9    214.0 ps          225.0 ps
+``axi_clk``  SS       380.0 ps  355.0 to 395.0    377.0 ps          380.0 ps
+``axi_clk``  TT       275.7 ps  257.5 to 286.6    273.5 ps          275.6 ps
+``axi_clk``  FF       215.6 ps  201.4 to 224.1    213.9 ps          215.6 ps
 ===========  =======  ========  ================  ================  ====================
 
-The targets, ranges and means are those of the clock report, and the neighbours' latency that of the port timing, both on the layout of commit ``6b7bb58``. These arrivals count from an ideal edge at the input of a ``BUFx4_ASAP7_75t_R`` that drives each clock port, as the constraints drive every input. The timing models and the hand-off constraints count from an ideal edge at the block's pin instead, and the same registers then arrive earlier, by the driver's delay and by the effect of its slew on the root of each tree:
+The targets, ranges and means are those of the clock report, and the neighbours' latency that of the port timing, both in the release run of release 2.0. These arrivals count from an ideal edge at the input of a ``BUFx4_ASAP7_75t_R`` that drives each clock port, as the constraints drive every input. The timing models and the hand-off constraints count from an ideal edge at the block's pin instead, and the same registers then arrive earlier, by the driver's delay and by the effect of its slew on the root of each tree:
 
 ============  ==============  ==============  ==============
 Clock         SS              TT              FF
 ============  ==============  ==============  ==============
-``clk``       322.2 ps        243.7 ps        199.2 ps
-``axi_clk``   354.0 ps        261.3 ps        206.4 ps
-``scan_clk``  323.9 ps        241.5 ps        195.1 ps
+``clk``       320.2 ps        242.2 ps        198.0 ps
+``axi_clk``   349.1 ps        256.3 ps        202.3 ps
+``scan_clk``  320.2 ps        240.7 ps        196.3 ps
 ============  ==============  ==============  ==============
 
-These are the figures that the hand-off constraints publish as ``clk_register_arrival_ps`` and the like (run record "Views 01: timing models against the routed block"). For ``scan_clk`` the figure is the mean over every register, as the shift constraints count it. With your own clock driver the arrival falls between the two sets, according to its slew.
+These are the figures that the hand-off constraints of release 2.0 publish as ``clk_register_arrival_ps`` and the like (run record "Views 01: timing models against the routed block" describes how they are measured). For ``scan_clk`` the figure is the mean over every register, as the shift constraints count it. With your own clock driver the arrival falls between the two sets, according to its slew.
 
 The budgets assume that the chip delivers ``clk`` to this block's port and to the neighbours' clock ports at the same time, and ``s_axi_aclk`` likewise. A difference at the chip top takes from the port slacks of the next section one for one.
 
 Window of s_axi_aclk
 ~~~~~~~~~~~~~~~~~~~~
 
-The chip's divider and its two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. The rising edge of ``s_axi_aclk`` at its pin must fall between 30 ps before and 25 ps after the ``clk`` edge that it is aligned with, at all three corners (the specification, Clocks and resets). Hold at the fast corner bounds the window on both sides, on scan connections between the two domains. The routed layout allows 30.2 ps of lead and 27.3 ps of lag, the lesser of two models of the clock pins: driven by a ``BUFx4_ASAP7_75t_R`` as the constraints drive every input, and ideal edges at the pins as the timing models see them. Setup leaves at least 66 ps at the slow corner inside the window (run record "Port timing 01"). The hand-off constraints carry the window as uncertainty on the paths between the two clocks. The offset does not apply in shift or capture, where ``clk`` clocks both domains.
+The chip's divider and its two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. The rising edge of ``s_axi_aclk`` at its pin must fall between 30 ps before and 25 ps after the ``clk`` edge that it is aligned with, at all three corners (the specification, Clocks and resets). Hold at the fast corner bounds the window on both sides, on scan connections between the two domains. The routed layout of release 2.0 allows 64.8 ps of lead and 47.7 ps of lag, the lesser over the corners of two models of the clock pins: driven by a ``BUFx4_ASAP7_75t_R`` as the constraints drive every input, and ideal edges at the pins as the timing models see them. Setup leaves at least 62 ps at the slow corner inside the window (port timing of the release run). Its flow repairs the paths between the clocks against the window, which release 1.1's layout, with 30.2 ps and 27.3 ps, did not (run record "Route 08"). The hand-off constraints carry the window as uncertainty on the paths between the two clocks. The offset does not apply in shift or capture, where ``clk`` clocks both domains.
 
 Port budgets
 ------------
@@ -512,24 +559,24 @@ Resets                 ``rst_n``, ``s_axi_aresetn``                             
 
 The budgets are those of the specification, Port timing, and of the constraints of each mode. In shift and capture each port has 3 ns of the 10 ns ``scan_clk`` period, and the reset inputs are timed as data that the tester drives. The AXI4-Lite ports connect only to registers of the AXI domain, because a path to a ``clk`` register would have 709 ps against 710 ps outside. In ``func`` the reset inputs are asynchronous. Each has a bound of one core period (709 ps) to the first flip-flop of its synchronizer and no hold check.
 
-The port timing times all port paths of ``func`` with the neighbours' clocks at their latency, with 5% on-chip variation on it. Its worst slacks, with the constraints' drivers, leave this much for differences in clock arrival at the chip top (run record "Port timing 01"):
+The port timing times all port paths of ``func`` with the neighbours' clocks at their latency, with 5% on-chip variation on it. Its worst slacks, with the constraints' drivers, leave this much for differences in clock arrival at the chip top (port timing of the release run of release 2.0):
 
 ================  ================  ===============
 Ports             Setup slack, SS   Hold slack, FF
 ================  ================  ===============
-West inputs       11.6 ps           38.7 ps
-West outputs      70.8 ps           66.7 ps
-Job inputs        35.6 ps           42.4 ps
-Job outputs       109.3 ps          86.0 ps
-Result inputs     7.9 ps            49.1 ps
-Result outputs    52.9 ps           33.8 ps
-AXI inputs        77.3 ps           45.0 ps
-AXI outputs       236.2 ps          41.9 ps
-Test inputs       35.4 ps           33.9 ps
-Reset inputs      127.8 ps          not timed
+West inputs       49.6 ps           40.0 ps
+West outputs      76.2 ps           57.1 ps
+Job inputs        52.1 ps           43.7 ps
+Job outputs       67.3 ps           76.8 ps
+Result inputs     37.0 ps           39.5 ps
+Result outputs    72.2 ps           36.5 ps
+AXI inputs        88.6 ps           34.8 ps
+AXI outputs       250.4 ps          37.6 ps
+Test inputs       43.1 ps           41.0 ps
+Reset inputs      88.6 ps           not timed
 ================  ================  ===============
 
-From ideal pins the worst setup is 6.9 ps (``res_ready`` at SS) and the worst hold 18.2 ps (the result outputs at FF). The worst port path is ``res_ready`` into the result buffer at the slow corner. The scan outputs have no path in ``func``, because ``test_mode`` holds them low.
+From ideal pins the worst setup is 34.7 ps (``res_ready`` at SS) and the worst hold 21.3 ps (the result outputs at FF). Release 1.2 had 6.8 ps and 18.5 ps there: the layout of release 2.0 is repaired against the neighbours' latency ("Route 08"). The scan outputs have no path in ``func``, because ``test_mode`` holds them low.
 
 Resets
 ------
@@ -562,11 +609,11 @@ The chains hold all flip-flops except the four reset synchronizer flip-flops, tw
 ========  ======================  ==========================
 Chains    Flip-flops per chain    ``scan_out`` against input
 ========  ======================  ==========================
-0 to 8    859                     inverted
-9 to 15   858                     true
+0 to 12   874                     true
+13 to 15  873                     inverted
 ========  ======================  ==========================
 
-The 13,737 flip-flops and chain lengths are those of the chain record that the layout build writes to ``build/pnr/scan_chains.txt``, with each chain's flip-flops in order from ``scan_in``. The record's check against the routed netlist of commit ``6b7bb58`` reported ``16 chains of 858 to 859, 13737 flip-flops, record consistent``. The scan shift simulation of the routed netlist passed 1,718 shift cycles at 100 MHz through the 16 chains (sign-off run 06).
+The 13,981 flip-flops, the 212 spare flip-flops among them, and the chain lengths are those of the chain record that the layout build writes (``build/pnr/scan_chains_final.txt``), with each chain's flip-flops in order from ``scan_in``. The record's check against the routed netlist of the release run of release 2.0 reported ``16 chains of 873 to 874, 13981 flip-flops, record consistent``, and the scan shift simulation of that netlist passed 1,748 shift cycles at 100 MHz through the 16 chains.
 
 SRAM models
 -----------

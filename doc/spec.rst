@@ -242,7 +242,7 @@ The gates and flip-flops are RVT, the block's most common flavour (54% of its ce
 
 The spare flip-flops are clocked and chained now, so that using one touches no clock tree and no scan chain later. Their clock pins hang on the nearest leaves of the core tree (``clk``), and in the two register-block groups nearest the AXI registers on the AXI tree (``axi_clk``). Their scan enables hang on the scan-enable tree, and they stand in the 16 scan chains, which stay balanced within one flip-flop. Each spare's name starts with ``spare_g`` and the number of its group. Gates and tie cells are kept from every repair from the moment they are made, after global placement, and the flip-flops once the clock tree is built, because the tree builder stops on a flip-flop that repair may not touch.
 
-With about 22 cells a group, the 89 groups are about 2% of the block's cells and 1.5% of its cell area. That share holds a one-bit fix within a few microns of any register of the control units, and within about 25 um of any lane register, and gives the register block's neighbourhood more flip-flops than release 1.2's patch needed. A change of that patch's size would still need its logic mapped onto the spares' functions and gates from groups up to about 30 um away. A check (``make spare-check``) fails when a spare's output drives anything but its place in a scan chain, when a spare's input is not tied by its own group, or when a cell that is not a spare drives no load.
+With about 22 cells a group, the 89 groups are about 2% of the block's cells and 1.5% of its cell area. That share puts a spare of every kind within about 18 um of any register of the sequencer, the register block and the rank unit, and within about 35 um of the registers of lane 0 and the bank array. The lanes' far ends, beside their mask macros, have no room for a group, and the weight slices of lanes 1 and 3 lie up to about 74 um from the nearest spare. The register block's neighbourhood holds 42 spare flip-flops within 40 um, more than the 32 of release 1.2's patch, but a change of that patch's size would need its logic mapped onto the spares' functions and gates from groups up to about 60 um away. A check (``make spare-check``) fails when a spare's output drives anything but its place in a scan chain, when a spare's input is not tied by its own group, or when a cell that is not a spare drives no load.
 
 Derived sizes and margins
 -------------------------
