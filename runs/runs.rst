@@ -41,4 +41,9 @@ flat_timing_02.rst                             flat timing     +16.5  0         
 ir_04_flow_report.rst                          final report    n/a    n/a       n/a   n/a                      n/a  n/a             working tree on 75f8290
 eco_01.rst                                     functional ECO  +13.4  0         +6.9  n/a                      0    n/a             48a6515
 release_1_2.rst                                full sign-off   +18.7  0         +6.8  0                        0    13,618 (cells)  48a6515
+route_08_spare_layout.rst, trial 1             ECO and GDS     +19.0  0         n/a   0                        0    n/a             working tree, before 27d35b3
+route_08_spare_layout.rst, trial 13            ECO and GDS     +13.1  0         +6.9  0                        0    n/a             working tree, before 27d35b3
+route_08_spare_layout.rst, trial 18            ECO and GDS     +22.0  0         +7.1  0                        0    14,158 (cells)  working tree, before 27d35b3
+release_2_0.rst                                full sign-off   +26.9  0         +6.9  0                        0    14,158 (cells)  5218193
+spares_01.rst                                  spare cells     +22.0  0         +7.1  n/a                      n/a  252 (spares)    5218193, reports of b089a37
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
