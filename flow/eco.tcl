@@ -41,21 +41,43 @@ proc eco_net_shape {net} {
 set_propagated_clock [all_clocks]
 lassign [eco_timing routed $spef] setup hold
 
+# Pins of every routed net, to find the nets to route again
+proc eco_routed_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set shapes [$net getName] [eco_net_shape $net]
+    }
+  }
+  return $shapes
+}
+
+# Lock every placed cell, and release the ones that are left
+proc eco_lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
+}
+
+proc eco_release {locked} {
+  set block [ord::get_db_block]
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Record the routed nets and hold every placed cell where it stands, so
 # that only the cells that the ECO adds or resizes move
-set shapes [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    dict set shapes [$net getName] [eco_net_shape $net]
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
+set shapes [eco_routed_shapes]
+set locked [eco_lock_placed]
 
 # Trim each tree at its root toward its port-register target on the
 # extracted wires. Only a few short nets at the root are left to route, so
@@ -173,20 +195,13 @@ if {[llength $guarded]} {
 
 if {!$changed} {
   global_route -end_incremental
-  foreach name $locked {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
+  eco_release $locked
   puts "ECO: timing and trees are met on the routed design, nothing to change"
   orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
   return
 }
 detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+eco_release $locked
 check_placement -verbose
 
 # Wires of the nets whose pins changed or moved go, and those nets are routed again
@@ -242,19 +257,8 @@ if {[info exists ::env(CLOCK_ECO_LIMITS)]} {
     }
   }
   if {[llength $over]} {
-    set shapes [dict create]
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        dict set shapes [$net getName] [eco_net_shape $net]
-      }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
-      }
-    }
+    set shapes [eco_routed_shapes]
+    set locked [eco_lock_placed]
     global_route -start_incremental
     set standing [get_cells -quiet {*_root_delay_* *_eco_delay_*}]
     unset_dont_touch $standing
@@ -263,12 +267,7 @@ if {[info exists ::env(CLOCK_ECO_LIMITS)]} {
     }
     set_dont_touch $standing
     detailed_placement
-    foreach name $locked {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-      }
-    }
+    eco_release $locked
     eco_route_changed $shapes "delay cells resized for the ceiling"
     eco_timing "trimmed again, capture mode" $spef
   }
