@@ -197,7 +197,7 @@ Offset     Name                  Access  Description
 ``0x000``  ``ID``                RO      ``0x47504D02``
 ``0x004``  ``CONFIG``            RO      ``[3:0]`` LANES
 ``0x008``  ``CTRL``              RW      ``[0]`` write 1 to clear every counter, reads 0
-``0x00C``  ``STATUS``            RO      ``[0]`` loading, ``[1]`` evaluating, ``[2]`` result beats waiting, ``[3]`` core domain in reset
+``0x00C``  ``STATUS``            RO      ``[0]`` loading, ``[1]`` evaluating, ``[2]`` result beats waiting, ``[3]`` core domain in reset, ``[4]`` errors pending
 ``0x010``  ``ERR_STATUS``        W1C     Sticky error bits 0 to 4 (see "Errors")
 ``0x014``  ``SCRATCH``           RW      Free for software
 ``0x020``  ``CNT_CU``            RO      CUs whose result beats were loaded into the result buffer
@@ -211,12 +211,16 @@ Offset     Name                  Access  Description
 
 The counters count core-clock events, wrap at 2^32 and are cleared by their domain's reset.
 
+``STATUS`` bit 4 (errors pending) is 1 while any bit of ``ERR_STATUS`` is 1, so that software can poll one register for both state and errors. Like ``ERR_STATUS``, it reads 0 while the core domain is in reset. Like the other bits, it is sampled at the AXI edge at which the read is accepted.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 * A read accepted at the edge at which a write to the same register takes effect returns the value from before the write.
 * A counter clear and a counted event in the same core cycle: the clear wins and the event is not counted. A clear acts in both core cycles of the AXI cycle that follows the write, so events in those two core cycles are not counted.
 * A ``ERR_STATUS`` write that clears a bit and a new error of that bit in the same core cycle: the bit stays set.
+* A read of ``STATUS`` accepted at the edge at which a write to ``ERR_STATUS`` that clears the last set bit takes effect returns bit 4 set, the value from before the write. The clear acts at the next core edge, so a read accepted at the next AXI edge or later returns bit 4 clear.
+* A write that clears the last set bit of ``ERR_STATUS`` and a new error of that bit in the same core cycle leave the bit set, so ``STATUS`` bit 4 stays 1. A new error of another bit sets that bit and keeps bit 4 at 1 too.
 * A read of a counter returns its value at the AXI edge at which the read was accepted.
 * Two prediction rows with the same candidate and row in one CU: the later row is kept. Both count toward the candidate's ``R`` rows, so its last-marked row then sets ``ERR_STATUS`` bit 4.
 * The order in which ``pred_`` and ``src_`` rows arrive relative to each other is free.
