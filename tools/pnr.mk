@@ -13,9 +13,13 @@ PNR_ECO_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/eco
 PNR_ECO_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/eco
 PNR_ECO_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/eco
 
-# The whole layout of the design's RTL with spare cells, the flow variant
-# spare, is the final layout
-PNR_VARIANT := spare
+# The whole layout of release 2.0's RTL with spare cells is the flow variant
+# spare. The metal ECO of release 2.1 on it, the variant metal_eco, is the
+# final layout.
+PNR_SPARE_VARIANT := spare
+PNR_SPARE_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_SPARE_VARIANT)
+PNR_SPARE_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_SPARE_VARIANT)
+PNR_VARIANT := metal_eco
 PNR_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_VARIANT)
 PNR_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$(PNR_VARIANT)
@@ -37,7 +41,7 @@ PNR_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_CONFIG)
 PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 # The placed design as DEF, which sign-off and OpenROAD read
-PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
+PLACED_DEF := $(PNR_SPARE_RESULTS)/3_place.odb.def
 
 .PHONY: pnr-stamps spare-stamps floorplan start-place place placed-image placed-timing scan-swap-proof clean-pnr \
         cts global-route route eco final gds clock-report port-timing path-classes release-1-2
@@ -128,7 +132,7 @@ placed-timing: place
 # Floorplan and scan targets on the placed design, for a check-placed
 # target (CHECK_DEF=file checks a DEF in place of the database)
 CHECK_PLACED = $(PNR_SPARE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
-  PLACED_DB=$(PNR_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
+  PLACED_DB=$(PNR_SPARE_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
   SCAN_CHAIN_FILE=$(PNR_SPARE_CHAINS) \
   LIMITS_FILE=$(PNR_PROJECT)/signoff/gpm_array.limits.toml
 
@@ -146,8 +150,8 @@ scan-swap-proof: floorplan
 	$(PNR_SPARE_MAKE) 2_1_floorplan.odb.v
 	rm -rf $(PNR_PROOF)
 	mkdir -p $(PNR_PROOF)/inputs
-	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
-	cp $(PNR_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
+	cp $(PNR_SPARE_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
+	cp $(PNR_SPARE_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
 	printf '%s\n' \
 	  "input_paths: [$(PNR_PROOF)/inputs/golden.v, $(PNR_PROOF)/inputs/candidate.v]" \
 	  "verilog_design1_top: gpm_array" \
@@ -238,12 +242,12 @@ release-1-2: functional-eco
 PNR_SPARE_NETLIST := $(PNR_PROJECT)/build/synth_rtl/gpm_array.v
 PNR_SPARE_CONFIG  := $(PNR_PROJECT)/flow/spare.mk
 PNR_SPARE_STAMPS  := $(PNR_STAMPS)/spare
-PNR_SPARE_CHAINS  := $(PNR_RESULTS)/scan_chains.txt
+PNR_SPARE_CHAINS  := $(PNR_SPARE_RESULTS)/scan_chains.txt
 PNR_SPARE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_VARIANT) \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_SPARE_VARIANT) \
   ECO_REPAIR_SETTINGS=$(PNR_PROJECT)/tools/eco_repair_settings.tcl \
   SYNTH_NETLIST_FILES=$(PNR_SPARE_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$(PNR_SPARE_CONFIG) \
-  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+  -o $(PNR_SPARE_RESULTS)/1_2_yosys.v -o $(PNR_SPARE_RESULTS)/1_2_yosys.sdc
 PNR_SPARE_RUN = $(PNR_SPARE_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 # Inputs of each stage of the variant. Its settings file includes those of
@@ -259,10 +263,10 @@ PNR_SPARE_INPUTS_4_1_cts             = $(PNR_INPUTS_4_1_cts)
 PNR_SPARE_INPUTS_5_1_grt             = $(PNR_INPUTS_5_1_grt)
 PNR_SPARE_INPUTS_5_3_fillcell        = $(PNR_INPUTS_5_3_fillcell) $(PNR_PROJECT)/tools/eco_repair_settings.tcl
 PNR_SPARE_INPUTS_6_report            = $(PNR_INPUTS_6_report)
-PNR_SPARE_PRODUCT_6_report           = $(PNR_LOGS)/6_report.log
+PNR_SPARE_PRODUCT_6_report           = $(PNR_SPARE_LOGS)/6_report.log
 
 spare-stamps: $(PNR_SPARE_NETLIST) $(PNR_VIEWS)
-	$(call pnr_stamp,$(PNR_RESULTS),$(PNR_SPARE_STAMPS),$(PNR_SPARE_NETLIST),PNR_SPARE_INPUTS,PNR_SPARE_PRODUCT)
+	$(call pnr_stamp,$(PNR_SPARE_RESULTS),$(PNR_SPARE_STAMPS),$(PNR_SPARE_NETLIST),PNR_SPARE_INPUTS,PNR_SPARE_PRODUCT)
 
 place: spare-stamps
 	$(PNR_SPARE_MAKE) place
@@ -281,16 +285,147 @@ route: global-route
 eco: route
 	$(PNR_SPARE_MAKE) 5_3_fillcell
 
-# Views that sign-off reads, from the final report of the variant
-final: eco
-	$(PNR_SPARE_MAKE) $(PNR_LOGS)/6_report.log
+# Routed DEF of release 2.0, from the final report of the variant, on
+# which the metal ECO starts. It must be that release's, byte for byte.
+PNR_RELEASE_2_0_DEF := $(PNR_WORK)/release_2_0.def
+
+.PHONY: release-2-0 metal-eco-patch metal-eco-map metal-eco
+
+release-2-0: eco
+	$(PNR_SPARE_MAKE) $(PNR_SPARE_LOGS)/6_report.log
+	cp $(PNR_SPARE_RESULTS)/6_final.def $(PNR_RELEASE_2_0_DEF)
+	@echo "$$(cat $(PNR_PROJECT)/eco/release_2_0_def.sha256)  $(PNR_RELEASE_2_0_DEF)" | sha256sum --quiet -c - || \
+	  { echo "release-2-0: the routed DEF is not that of release 2.0"; exit 1; }
+	@echo "release-2-0: the routed DEF is that of release 2.0"
+
+# Patch of release 2.1, synthesized onto the masters of the free spares
+METAL_ECO_WORK  := $(PNR_WORK)/metal_eco
+METAL_ECO_PATCH := $(PNR_PROJECT)/eco/gpm_regs_2_1_patch.sv
+METAL_ECO_TOP   := gpm_regs_2_1_patch
+METAL_ECO_BIND  := $(PNR_PROJECT)/eco/gpm_regs_2_1_patch.bind
+METAL_ECO_LAYERS := M2-M4
+
+metal-eco-patch: release-2-0
+	@mkdir -p $(METAL_ECO_WORK)/patch
+	python3 $(PNR_PROJECT)/flow/metal_eco_map.py --masters $(PNR_RELEASE_2_0_DEF) > $(METAL_ECO_WORK)/patch/spare_masters.new
+	@sum=$$(cat $(METAL_ECO_WORK)/patch/spare_masters.new $(METAL_ECO_PATCH) $(PNR_PROJECT)/tools/synth_spare_patch.tcl | sha256sum); \
+	if [ "$$sum" != "$$(cat $(METAL_ECO_WORK)/patch/inputs.sha256 2>/dev/null)" ] || [ ! -f $(METAL_ECO_WORK)/patch/$(METAL_ECO_TOP).v ]; then \
+	  set -e; \
+	  mv $(METAL_ECO_WORK)/patch/spare_masters.new $(METAL_ECO_WORK)/patch/spare_masters.txt; \
+	  rm -rf $(METAL_ECO_WORK)/patch/stages; \
+	  bash -o pipefail -c '$(GATESYN) --run-record $(METAL_ECO_WORK)/patch/run.json $(PNR_PROJECT)/tools/synth_spare_patch.tcl \
+	    $(METAL_ECO_WORK)/patch $(METAL_ECO_PATCH) $(METAL_ECO_TOP) 2>&1 | tee $(METAL_ECO_WORK)/patch/synth.log'; \
+	  echo "$$sum" > $(METAL_ECO_WORK)/patch/inputs.sha256; \
+	fi
+
+# Changed registers, the nets that the patch's inputs take, and the nearest
+# free spare for each of its cells
+METAL_ECO_MAP_INPUTS = $(PNR_SPARE_RESULTS)/6_final.v $(PNR_RELEASE_2_0_DEF) $(PNR_PROJECT)/build/synth_rtl/gpm_array.v \
+  $(PNR_PROJECT)/build/synth_2_1/gpm_array.v $(METAL_ECO_WORK)/patch/$(METAL_ECO_TOP).v $(METAL_ECO_BIND) \
+  $(PNR_PROJECT)/flow/metal_eco_map.py $(PNR_PROJECT)/flow/netlist_sim.py $(PNR_PROJECT)/flow/spare_check.py $(PNR_VIEWS)
+
+metal-eco-map: metal-eco-patch synth-rtl synth-new
+	@sum=$$(cat $(METAL_ECO_MAP_INPUTS) | sha256sum); \
+	if [ "$$sum" != "$$(cat $(METAL_ECO_WORK)/map/inputs.sha256 2>/dev/null)" ] || [ ! -f $(METAL_ECO_WORK)/map/edits.tcl ]; then \
+	  set -e; \
+	  rm -rf $(METAL_ECO_WORK)/map; \
+	  python3 $(PNR_PROJECT)/flow/metal_eco_map.py --base-netlist $(PNR_SPARE_RESULTS)/6_final.v \
+	    --base-def $(PNR_RELEASE_2_0_DEF) --old-synth $(PNR_PROJECT)/build/synth_rtl/gpm_array.v \
+	    --new-synth $(PNR_PROJECT)/build/synth_2_1/gpm_array.v --patch $(METAL_ECO_WORK)/patch/$(METAL_ECO_TOP).v \
+	    --patch-top $(METAL_ECO_TOP) --bind $(METAL_ECO_BIND) --views $(PNR_VIEWS) --prefix eco_2_1_ \
+	    --layers $(METAL_ECO_LAYERS) --out $(METAL_ECO_WORK)/map; \
+	  echo "$$sum" > $(METAL_ECO_WORK)/map/inputs.sha256; \
+	fi
+
+# The edits and the route of the changed nets on the base DEF, spliced into
+# it, and the final report of the variant
+PNR_METAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_VARIANT) \
+  SYNTH_NETLIST_FILES=$(PNR_SPARE_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$(PNR_SPARE_CONFIG) \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+PNR_METAL_RUN = $(PNR_METAL_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+PNR_METAL_THREADS = 8
+METAL_ECO_INPUTS = $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/map/edits.tcl $(METAL_ECO_WORK)/map/changed_nets.txt \
+  $(PNR_PROJECT)/flow/metal_eco.tcl $(PNR_PROJECT)/flow/metal_eco_splice.py $(PNR_PROJECT)/flow/metal_eco_db.tcl \
+  $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_SPARE_CONFIG) $(PNR_ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_INPUTS_6_report)
+
+metal-eco: metal-eco-map
+	@mkdir -p $(PNR_STAMPS)
+	@sum=$$(cat $(METAL_ECO_INPUTS) | sha256sum); \
+	if [ "$$sum" != "$$(cat $(PNR_STAMPS)/metal_eco.sha256 2>/dev/null)" ] || [ ! -f $(PNR_RESULTS)/6_final.odb ]; then \
+	  set -e; \
+	  echo "metal ECO: inputs changed, redoing it"; \
+	  rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(METAL_ECO_WORK)/route; \
+	  mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(METAL_ECO_WORK)/route; \
+	  $(PNR_METAL_RUN) NUM_CORES=$(PNR_METAL_THREADS) RUN_SCRIPT=$(PNR_PROJECT)/flow/metal_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_metal_eco METAL_ECO_START_DEF=$(PNR_RELEASE_2_0_DEF) \
+	    METAL_ECO_EDITS=$(METAL_ECO_WORK)/map/edits.tcl METAL_ECO_CHANGED_NETS=$(METAL_ECO_WORK)/map/changed_nets.txt \
+	    METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_DIR=$(METAL_ECO_WORK)/route; \
+	  python3 $(PNR_PROJECT)/flow/metal_eco_splice.py $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/route/scratch.def \
+	    $(METAL_ECO_WORK)/map/changed_nets.txt $(METAL_ECO_WORK)/route/spliced.def --layers $(METAL_ECO_LAYERS) \
+	    --report $(METAL_ECO_WORK)/route/layers.txt; \
+	  $(PNR_METAL_RUN) NUM_CORES=$(PNR_METAL_THREADS) RUN_SCRIPT=$(PNR_PROJECT)/flow/metal_eco_db.tcl \
+	    RUN_LOG_NAME_STEM=6_0_metal_eco_db METAL_ECO_DEF=$(METAL_ECO_WORK)/route/spliced.def; \
+	  cp $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_1_fill.sdc; \
+	  cp $(PNR_SPARE_CHAINS) $(PNR_RESULTS)/scan_chains.txt; \
+	  $(PNR_METAL_MAKE) NUM_CORES=$(PNR_METAL_THREADS) do-6_report; \
+	  echo "$$sum" > $(PNR_STAMPS)/metal_eco.sha256; \
+	fi
+
+# Worst paths through the spares that the metal ECO used, in each mode at
+# each corner, against release 2.0's worst setup at SS and hold at FF less
+# the 2 ps that the change may cost
+METAL_ECO_PATHS := $(PNR_WORK)/metal_eco_paths
+METAL_ECO_FLOORS := 24.9 4.9
+
+.PHONY: metal-eco-paths
+
+metal-eco-paths: final
+	rm -rf $(METAL_ECO_PATHS)
+	mkdir -p $(METAL_ECO_PATHS)
+	awk '$$1 == "used" {print $$2}' $(METAL_ECO_WORK)/map/spare_map.txt | sort -u > $(METAL_ECO_PATHS)/cells.txt
+	status=0; \
+	for corner in slow typical fast; do \
+	  for mode in func shift capture; do \
+	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=metal_eco_paths_$${mode}_$$corner \
+	      ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_CELLS=$(METAL_ECO_PATHS)/cells.txt \
+	      ECO_PATHS_FLOORS='$(METAL_ECO_FLOORS)' ECO_PATHS_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
+	      > $(METAL_ECO_PATHS)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^ECO paths:' $(METAL_ECO_PATHS)/$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "metal-eco-paths: FAIL"; else echo "metal-eco-paths: PASS"; fi; \
+	exit $$status
+
+# Pictures of the final layout with the used spares marked and the changed
+# nets drawn, whole and in a window around the change
+METAL_ECO_PICTURE := $(METAL_ECO_WORK)/picture
+METAL_ECO_WINDOW  := 123 118 172 226
+PNR_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: metal-eco-picture
+
+metal-eco-picture: final
+	mkdir -p $(METAL_ECO_PICTURE)
+	awk '$$1 == "used" {print $$2}' $(METAL_ECO_WORK)/map/spare_map.txt | sort -u > $(METAL_ECO_PICTURE)/used_spares.txt
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(METAL_ECO_PICTURE)/used_spares.txt \
+	  $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
+	  --nets $(METAL_ECO_WORK)/map/changed_nets.txt --pixels-per-um 2.12
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(METAL_ECO_PICTURE)/used_spares.txt \
+	  $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
+	  --nets $(METAL_ECO_WORK)/map/changed_nets.txt --window $(METAL_ECO_WINDOW) --pixels-per-um 16.3
+	convert $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1.png
+	convert $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1_close.png
+
+# Views that sign-off reads, from the final report of the metal ECO
+final: metal-eco
 	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/final.def
 	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
-	cp $(PNR_SPARE_CHAINS) $(PNR_WORK)/scan_chains_final.txt
+	cp $(PNR_RESULTS)/scan_chains.txt $(PNR_WORK)/scan_chains_final.txt
 
 # KLayout merges the GDS
 gds: final
-	$(PNR_SPARE_MAKE) do-gds
+	$(PNR_METAL_MAKE) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
 
 # Cells that the ECO of release 1.2 added, the worst paths through them in

@@ -20,18 +20,39 @@ views: $(VIEWS)
 $(VIEWS) &: flow/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 	$(PYTHON) flow/sram_views.py --out $(VIEWS_DIR)
 
+# RTL of release 2.0, whose layout the metal ECO of release 2.1 starts from,
+# made by reversing the release 2.1 change on a copy of rtl/ and checked
+# file by file
+BASE_DIR = build/rtl_2_0
+BASE_PATCH = eco/rtl_2_1.patch
+BASE_SUMS = eco/rtl_2_0.sha256
+BASE_SOURCES = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(SYNTH_SOURCES))
+BASE_STAMP = $(BASE_DIR)/inputs.sha256
+
+$(BASE_STAMP): FORCE
+	@rm -rf $(BASE_DIR)/rtl
+	@mkdir -p $(BASE_DIR)/rtl
+	@cp $(SYNTH_SOURCES) $(BASE_DIR)/rtl/
+	@patch -R -p1 -s -d $(BASE_DIR) < $(BASE_PATCH)
+	@cd $(BASE_DIR) && sha256sum --quiet --strict -c $(abspath $(BASE_SUMS)) || \
+	  { echo "release 2.0 RTL: the reversed change does not give release 2.0's RTL"; exit 1; }
+	@sha256sum $(BASE_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_SOURCES): $(BASE_STAMP) ;
+
 # RTL as frozen for the layout of release 1.1, made by reversing the
-# release 1.2 change on a copy of rtl/ and checked file by file
+# release 1.2 change on a copy of release 2.0's RTL and checked file by file
 START_DIR = build/start
 START_PATCH = eco/rtl_1_2.patch
 START_SUMS = eco/start_rtl.sha256
 START_SOURCES = $(patsubst rtl/%,$(START_DIR)/rtl/%,$(SYNTH_SOURCES))
 START_STAMP = $(START_DIR)/inputs.sha256
 
-$(START_STAMP): FORCE
+$(START_STAMP): $(BASE_STAMP) FORCE
 	@rm -rf $(START_DIR)/rtl
 	@mkdir -p $(START_DIR)/rtl
-	@cp $(SYNTH_SOURCES) $(START_DIR)/rtl/
+	@cp $(BASE_SOURCES) $(START_DIR)/rtl/
 	@patch -R -p1 -s -d $(START_DIR) < $(START_PATCH)
 	@cd $(START_DIR) && sha256sum --quiet --strict -c $(abspath $(START_SUMS)) || \
 	  { echo "start RTL: the reversed change does not give the frozen RTL"; exit 1; }
@@ -59,26 +80,26 @@ $(SYNTH_DIR)/gpm_array.v: $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	bash -o pipefail -c 'SYNTH_RTL_DIR=$(START_DIR)/rtl $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
-# Netlist of the design's RTL (release 1.2), against which the ECO'd
-# layout is proved
+# Netlist of release 1.2's RTL, which release 2.0 kept, against which
+# release 1.2's layout is proved
 ECO_SYNTH_DIR = build/synth_eco
 ECO_SYNTH_STAMP = $(ECO_SYNTH_DIR)/inputs.sha256
 
 .PHONY: synth-eco
 synth-eco: $(ECO_SYNTH_DIR)/gpm_array.v
 
-$(ECO_SYNTH_STAMP): FORCE $(VIEWS)
+$(ECO_SYNTH_STAMP): $(BASE_STAMP) FORCE $(VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
+	@sha256sum $(BASE_SOURCES) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SYNTH_DIR)/gpm_array.v: $(ECO_SYNTH_STAMP)
 	rm -rf $(ECO_SYNTH_DIR)/stages
 	mkdir -p $(ECO_SYNTH_DIR)
-	bash -o pipefail -c '$(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
+	bash -o pipefail -c 'SYNTH_RTL_DIR=$(BASE_DIR)/rtl $(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
 
-# Netlist of the design's RTL for the layout of release 2.0, made with the
-# port margins of its layout flow
+# Netlist of release 2.0's RTL for its layout, made with the port margins
+# of its layout flow
 RTL_SYNTH_DIR = build/synth_rtl
 RTL_SYNTH_STAMP = $(RTL_SYNTH_DIR)/inputs.sha256
 RTL_SYNTH_CONSTRAINTS = constraints/gpm_array_synth.sdc constraints/gpm_array_flow_ports.sdc
@@ -86,15 +107,34 @@ RTL_SYNTH_CONSTRAINTS = constraints/gpm_array_synth.sdc constraints/gpm_array_fl
 .PHONY: synth-rtl
 synth-rtl: $(RTL_SYNTH_DIR)/gpm_array.v
 
-$(RTL_SYNTH_STAMP): FORCE $(VIEWS)
+$(RTL_SYNTH_STAMP): $(BASE_STAMP) FORCE $(VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
+	@sha256sum $(BASE_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(RTL_SYNTH_DIR)/gpm_array.v: $(RTL_SYNTH_STAMP)
 	rm -rf $(RTL_SYNTH_DIR)/stages
 	mkdir -p $(RTL_SYNTH_DIR)
-	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(RTL_SYNTH_DIR)/run.json tools/synth.tcl $(RTL_SYNTH_DIR) 2>&1 | tee $(RTL_SYNTH_DIR)/synth.log'
+	bash -o pipefail -c 'SYNTH_RTL_DIR=$(BASE_DIR)/rtl SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(RTL_SYNTH_DIR)/run.json tools/synth.tcl $(RTL_SYNTH_DIR) 2>&1 | tee $(RTL_SYNTH_DIR)/synth.log'
+
+# Netlist of the design's RTL (release 2.1) with the same script and
+# constraints, from which the metal ECO takes the changed registers' cones
+# and against which the final layout is proved
+NEW_SYNTH_DIR = build/synth_2_1
+NEW_SYNTH_STAMP = $(NEW_SYNTH_DIR)/inputs.sha256
+
+.PHONY: synth-new
+synth-new: $(NEW_SYNTH_DIR)/gpm_array.v
+
+$(NEW_SYNTH_STAMP): FORCE $(VIEWS)
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NEW_SYNTH_DIR)/gpm_array.v: $(NEW_SYNTH_STAMP)
+	rm -rf $(NEW_SYNTH_DIR)/stages
+	mkdir -p $(NEW_SYNTH_DIR)
+	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(NEW_SYNTH_DIR)/run.json tools/synth.tcl $(NEW_SYNTH_DIR) 2>&1 | tee $(NEW_SYNTH_DIR)/synth.log'
 
 # Cells of the register-map patch, made with the block's libraries and
 # settings, and their Tcl lists for the ECO
