@@ -50,24 +50,32 @@ proofs:
 
 # Spare cells of the final layout, and every other cell's load. SPARE_DEF=file
 # checks another DEF without building the layout.
+# The final layout's DEF is read with the metal ECO's map of used and
+# reclaimed spares. SPARE_MAP=file gives another map, or none when empty.
 ifeq ($(origin SPARE_DEF),undefined)
 SPARE_DEF      := $(BUILD)/pnr/final.def
 SPARE_DEF_RULE := final
+SPARE_MAP      ?= $(BUILD)/pnr/metal_eco/map/spare_map.txt
 endif
+SPARE_MAP   ?=
 SPARE_WORK  := $(BUILD)/spare_check
 SPARE_CASES := spare-output-loaded spare-input-untied buffer-unloaded
+ifneq ($(SPARE_MAP),)
+SPARE_CASES += used-spare-unlisted used-spare-miswired reclaimed-loaded reclaimed-untied
+endif
 
 spare-check: $(SPARE_DEF_RULE)
-	python3 flow/spare_check.py $(SPARE_DEF) --expect-spares
+	python3 flow/spare_check.py $(SPARE_DEF) --expect-spares $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
 # Altered copies of the DEF, each of which the check must fail with the
 # violation that was put in
 spare-check-bad-inputs: $(SPARE_DEF_RULE)
 	rm -rf $(SPARE_WORK)
-	python3 flow/spare_check_bad.py $(SPARE_DEF) $(SPARE_WORK)
+	python3 flow/spare_check_bad.py $(SPARE_DEF) $(SPARE_WORK) $(if $(SPARE_MAP),--map $(SPARE_MAP))
 	@status=0; \
 	for case in $(SPARE_CASES); do \
-	  python3 flow/spare_check.py $(SPARE_WORK)/$$case.def --expect-spares --violations $(SPARE_WORK)/$$case.violations \
+	  python3 flow/spare_check.py $(SPARE_WORK)/$$case.def --expect-spares $(if $(SPARE_MAP),--map $(SPARE_WORK)/$$case.map) \
+	    --violations $(SPARE_WORK)/$$case.violations \
 	    > $(SPARE_WORK)/$$case.log 2>&1; \
 	  result=$$?; \
 	  expected="$$(cat $(SPARE_WORK)/$$case.expected)"; \
@@ -83,7 +91,7 @@ spare-check-bad-inputs: $(SPARE_DEF_RULE)
 
 # Spare cell list for the chip's ECO work
 spare-list: $(SPARE_DEF_RULE)
-	python3 flow/views/spare_list.py $(SPARE_DEF) $(BUILD)/views/gpm_array/gpm_array_spares.txt
+	python3 flow/views/spare_list.py $(SPARE_DEF) $(BUILD)/views/gpm_array/gpm_array_spares.txt $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
 # The checks of every landing
 ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \

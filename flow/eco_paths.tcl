@@ -1,15 +1,19 @@
 # Worst slack of the paths through the ECO's cells
 
 # One mode at one corner a session, as sign-off times them. The added paths
-# must keep release 1.1's worst setup at SS and hold at FF (ps).
+# must keep the start's worst setup at SS and hold at FF (ps), release 1.1's
+# unless ECO_PATHS_FLOORS gives others.
 set setup_floor 19.3
 set hold_floor 6.9
+if {[info exists ::env(ECO_PATHS_FLOORS)]} {
+  lassign $::env(ECO_PATHS_FLOORS) setup_floor hold_floor
+}
 set mode $::env(ECO_PATHS_MODE)
 set corner $::env(ECO_PATHS_CORNER)
 set constraints $::env(ECO_PATHS_SDC)
 source [file join [file dirname [info script]] read_final.tcl]
 
-# Output pins of the added cells, and the input pins of the added flip-flops
+# Output pins of the added or used cells, and the input pins of added flip-flops
 set file [open $::env(ECO_PATHS_CELLS)]
 set names [split [string trim [read $file]] "\n"]
 close $file
@@ -25,7 +29,7 @@ foreach name $names {
     }
   }
 }
-if {![llength $through] || ![llength $ends]} {
+if {![llength $through]} {
   puts "ECO paths: FAIL, no added cells found from $::env(ECO_PATHS_CELLS)"
   exit 1
 }
@@ -34,8 +38,11 @@ if {![llength $through] || ![llength $ends]} {
 set status 0
 foreach side {max min} {
   set worst ""
-  foreach paths [list [find_timing_paths -through $through -path_delay $side -group_path_count 1] \
-                      [find_timing_paths -to $ends -path_delay $side -group_path_count 1]] {
+  set searches [list [find_timing_paths -through $through -path_delay $side -group_path_count 1]]
+  if {[llength $ends]} {
+    lappend searches [find_timing_paths -to $ends -path_delay $side -group_path_count 1]
+  }
+  foreach paths $searches {
     foreach path $paths {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {

@@ -15,9 +15,15 @@ PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)
 LEF_MACRO = re.compile(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", re.MULTILINE | re.DOTALL)
 LEF_PIN = re.compile(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", re.MULTILINE | re.DOTALL)
 SHOWN = 50
+MAP_STATES = ("used", "reclaimed")
+UNLISTED = ", a used spare that the map does not list"
 
 
 class DefError(Exception):
+    pass
+
+
+class MapError(DefError):
     pass
 
 
@@ -162,6 +168,35 @@ def read_def(path):
     return design
 
 
+def read_map(path):
+    """Used and reclaimed cells of a metal ECO, each with its master, group and the net of every pin listed."""
+    if not Path(path).is_file():
+        raise MapError(f"map {path} is missing")
+    cells = {}
+    problems = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = f"{path}:{number}"
+        if len(words) != 6 or words[0] not in MAP_STATES or not words[3].isdigit():
+            problems.append(f"{where}: cannot read '{line.strip()[:80]}'")
+            continue
+        state, name, master, group, pin, net = words
+        entry = cells.setdefault(name, {"state": state, "master": master, "group": group, "pins": {}, "line": number})
+        if (entry["state"], entry["master"], int(entry["group"])) != (state, master, int(group)):
+            problems.append(f"{where}: {name} listed as {state} {master} {group}, "
+                            f"line {entry['line']} as {entry['state']} {entry['master']} {entry['group']}")
+        elif pin in entry["pins"]:
+            problems.append(f"{where}: {name} {pin} listed twice")
+        else:
+            entry["pins"][pin] = None if net == "-" else net
+    if problems:
+        raise MapError(f"{len(problems)} map line{'s' * (len(problems) != 1)} cannot be read: "
+                       + "; ".join(problems[:5]))
+    return cells
+
+
 def spare_of(name):
     match = SPARE.match(name)
     return (match.group(1), match.group(2)) if match else None
@@ -259,8 +294,10 @@ def tie_group(design, masters, net):
     return spare[0] if spare and cell_class(masters, master) == "tie" else None
 
 
-def tied_input(design, masters, pair, group):
-    """Whether a pin on a tie net is an input that its group may tie."""
+def tied_input(design, masters, pair, group, listed=None):
+    """Whether a pin on a tie net is an input that its group may tie, or one that the map puts there."""
+    if listed and pair in listed:
+        return True
     spare = spare_of(pair[0]) if pair[0] != "PIN" else None
     if spare is None or spare[0] != group or pin_direction(design, masters, *pair) != "INPUT":
         return False
@@ -291,30 +328,35 @@ def scan_link_end(design, masters, others):
     return False
 
 
-def check_spare(design, masters, name, group, kind, violations):
+def check_spare(design, masters, name, group, kind, violations, eco_map=None):
+    """Hold a spare to the rules of a free spare. With a map, an unlisted spare that is wired in is named as used."""
     master = design["components"][name][0]
     what = cell_class(masters, master)
     if what != kind_class(kind) or (what == "tie" and not master.startswith(kind.upper())):
         violations.append(("name", f"{name} ({master}): spare kind {kind} on a {what} cell"))
+    if eco_map and name in eco_map["cells"]:
+        return
+    unlisted = UNLISTED if eco_map else ""
 
     # Check what each output drives
     for pin in signal_pins(masters, master, "OUTPUT"):
         net = design["pin_net"].get((name, pin))
         others = [pair for pair in design["nets"].get(net, []) if pair != (name, pin)]
         if what == "gate" and others:
-            violations.append(("output", f"{name} {pin}: spare output drives {describe(others)}"))
+            violations.append(("output", f"{name} {pin}: spare output drives {describe(others)}{unlisted}"))
         elif what == "tie":
-            wrong = [pair for pair in others if not tied_input(design, masters, pair, group)]
+            listed = eco_map["tied"].get(net) if eco_map else None
+            wrong = [pair for pair in others if not tied_input(design, masters, pair, group, listed)]
             if wrong:
                 violations.append(("output", f"{name} {pin}: spare output drives {describe(wrong)}, "
-                                             f"not inputs of group {group}"))
+                                             f"not inputs of group {group}{unlisted}"))
         elif what == "flop":
             scan_link = scan_link_end(design, masters, others)
             if not others:
                 violations.append(("output", f"{name} {pin}: spare output is in no scan chain"))
             elif not scan_link:
                 violations.append(("output", f"{name} {pin}: spare output drives {describe(others)}, "
-                                             "not one scan input"))
+                                             f"not one scan input{unlisted}"))
     if what == "tie":
         return
 
@@ -324,7 +366,8 @@ def check_spare(design, masters, name, group, kind, violations):
         if what == "gate" or pin == "D":
             if tie_group(design, masters, net) != group:
                 source = describe(drivers(design, masters, net)) if net else ""
-                violations.append(("input", f"{name} {pin}: spare input not tied by group {group} "
+                used = unlisted if net and tie_group(design, masters, net) is None else ""
+                violations.append(("input", f"{name} {pin}: spare input not tied by group {group}{used} "
                                             f"(driven by {source or 'nothing'})"))
         elif pin == "CLK":
             root, _ = trace_root(design, masters, net, True) if net else ("nothing", 0)
@@ -343,6 +386,56 @@ def check_spare(design, masters, name, group, kind, violations):
                 violations.append(("input", f"{name} SI: spare scan input not on a scan chain (from {root})"))
         else:
             violations.append(("input", f"{name} {pin}: spare flop input of no known use"))
+
+
+def check_map(design, masters, cells, violations):
+    """Hold each cell of the map to its listed connections, and a reclaimed one to tied inputs and unloaded outputs."""
+    for name, entry in sorted(cells.items()):
+        state = entry["state"]
+        if name not in design["components"]:
+            violations.append(("map", f"{name}: the map lists a {state} cell that the DEF does not have"))
+            continue
+        master = design["components"][name][0]
+        if entry["master"] != master:
+            violations.append(("map", f"{name}: the map lists {entry['master']}, the DEF places {master}"))
+            continue
+        spare = spare_of(name)
+        label = "used spare" if state == "used" else "reclaimed cell"
+        if state == "used" and not spare:
+            violations.append(("map", f"{name} ({master}): the map lists it as used, but it is no spare"))
+        elif state == "used" and int(spare[0]) != int(entry["group"]):
+            violations.append(("map", f"{name}: the map lists group {entry['group']}, the name gives {spare[0]}"))
+        elif state == "reclaimed" and spare:
+            violations.append(("map", f"{name}: the map lists a spare as reclaimed"))
+
+        # Compare every signal pin with its map line
+        pins = sorted(pin for pin, (_, use) in masters[master].items() if use not in ("POWER", "GROUND"))
+        for pin in sorted(set(entry["pins"]) - set(pins)):
+            violations.append(("map", f"{name} {pin}: the map lists a pin that {master} does not have"))
+        for pin in pins:
+            actual = design["pin_net"].get((name, pin))
+            if pin not in entry["pins"]:
+                violations.append(("map", f"{name} {pin}: the map has no line for this pin (on net {actual or '-'})"))
+            elif entry["pins"][pin] != actual:
+                violations.append(("map", f"{name} {pin}: {label} pin on net {actual or '-'}, "
+                                          f"the map lists {entry['pins'][pin] or '-'}"))
+        if state == "used":
+            continue
+
+        # Tie the inputs of a reclaimed cell and leave its outputs unloaded
+        group = entry["group"]
+        for pin in signal_pins(masters, master, "INPUT"):
+            net = design["pin_net"].get((name, pin))
+            tied = tie_group(design, masters, net)
+            if tied is None or int(tied) != int(group):
+                source = describe(drivers(design, masters, net)) if net else ""
+                violations.append(("map", f"{name} {pin}: reclaimed cell input not tied by group {group} "
+                                          f"(driven by {source or 'nothing'})"))
+        for pin in signal_pins(masters, master, "OUTPUT"):
+            net = design["pin_net"].get((name, pin))
+            sinks = [pair for pair in loads(design, masters, net) if pair[0] != name] if net else []
+            if sinks:
+                violations.append(("map", f"{name} {pin}: reclaimed cell output drives {describe(sinks)}"))
 
 
 def unloaded(design, masters, name):
@@ -364,6 +457,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=None, help="cell LEFs, the kit's standard cells and SRAMs by default")
     parser.add_argument("--expect-spares", action="store_true", help="fail when the DEF has no spare cells")
     parser.add_argument("--violations", help="write every violation here, one a line")
+    parser.add_argument("--map", help="map of the spares that a metal ECO used and the cells that it reclaimed")
     arguments = parser.parse_args()
 
     lefs = arguments.lef or default_lefs()
@@ -377,6 +471,17 @@ def main():
             raise DefError(f"{len(unknown)} masters are in no LEF: {', '.join(unknown[:5])}")
         print(f"spare_check: {len(design['components'])} cells, {len(design['nets'])} nets, "
               f"{len(design['ports'])} ports")
+        eco_map = None
+        if arguments.map:
+            print(f"spare_check: reading {arguments.map}")
+            cells = read_map(arguments.map)
+            tied = defaultdict(set)
+            for name, entry in cells.items():
+                for pin, net in entry["pins"].items():
+                    tied[net].add((name, pin))
+            eco_map = {"cells": cells, "tied": tied}
+            states = Counter(entry["state"] for entry in cells.values())
+            print(f"spare_check: the map lists {states['used']} used spares and {states['reclaimed']} reclaimed cells")
 
         # Count the spares by group and kind
         spares = {}
@@ -398,19 +503,25 @@ def main():
             print(f"spare_check:   group {group}: "
                   + ", ".join(f"{kind} {count}" for kind, count in sorted(groups[group].items())))
 
+        reclaimed = set()
+        if eco_map:
+            print("spare_check: checking the map's cells against the DEF")
+            check_map(design, masters, eco_map["cells"], violations)
+            reclaimed = {name for name, entry in eco_map["cells"].items() if entry["state"] == "reclaimed"}
+
         print("spare_check: checking the spare cells")
         for name in sorted(spares):
-            check_spare(design, masters, name, *spares[name], violations)
+            check_spare(design, masters, name, *spares[name], violations, eco_map)
 
         print("spare_check: checking the loads of the other cells")
         without_load = Counter()
         for name, (master, _) in sorted(design["components"].items()):
-            if name not in spares and unloaded(design, masters, name):
+            if name not in spares and name not in reclaimed and unloaded(design, masters, name):
                 without_load[master] += 1
                 violations.append(("load", f"{name} ({master}): no output drives a load"))
     except DefError as error:
         print(f"spare_check: {error}")
-        print("Spare check: FAIL, the design could not be read")
+        print(f"Spare check: FAIL, {'the map' if isinstance(error, MapError) else 'the design'} could not be read")
         return 1
 
     if without_load:
@@ -428,13 +539,18 @@ def main():
     if arguments.expect_spares and not spares:
         failures.append("no spare cells in the DEF")
     if violations:
+        against_map = f", {counts['map']} against the map" if eco_map else ""
         failures.append(f"{len(violations)} violation{'s' * (len(violations) != 1)} "
                         f"({counts['output']} at spare outputs, {counts['input']} at spare inputs, "
-                        f"{counts['name']} in spare names, {counts['load']} cells without a load)")
+                        f"{counts['name']} in spare names, {counts['load']} cells without a load{against_map})")
     if failures:
         print("Spare check: FAIL, " + " and ".join(failures))
         return 1
-    print(f"Spare check: PASS, {len(spares)} spare cells in {len(groups)} groups, "
+    by_map = ""
+    if eco_map:
+        used = sum(1 for entry in eco_map["cells"].values() if entry["state"] == "used")
+        by_map = f", {used} used and {len(reclaimed)} reclaimed by the map"
+    print(f"Spare check: PASS, {len(spares)} spare cells in {len(groups)} groups{by_map}, "
           f"every other cell with an output drives a load")
     return 0
 

@@ -8,15 +8,17 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/synth_rtl/gpm_array.v"
+synth = "build/synth_2_1/gpm_array.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# The chip has integrated the abstract of release 1.2, whose routed DEF the
-# build makes again and checks byte for byte
+# Release 2.1 is a metal-only ECO on the routed layout of release 2.0, whose
+# DEF the build makes again and checks byte for byte. The change is wired on
+# M2 to M4 and the vias between M1 and M4, so every other layer stays.
 [frozen]
-start = "build/pnr/release_1_2.def"
-keep = ["pins", "pin_order", "outline"]
+start = "build/pnr/release_2_0.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # Functional mode, scan shift and scan capture
 [[mode]]

@@ -1,0 +1,1 @@
+9b252d27ee0e6934f700292730c40d8b6dac46573120c8954e94f6df061cc700

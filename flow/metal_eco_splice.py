@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# Splice the metal ECO's routed nets into the base DEF
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def fail(message):
+    print(f"Metal ECO splice: FAIL, {message}")
+    sys.exit(1)
+
+
+def read_sections(path):
+    """Lines of a DEF, and the first and last line of each section"""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    sections = {}
+    for index, line in enumerate(lines):
+        match = re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS)\s+(\d+)\s*;", line)
+        if match:
+            sections[match.group(1)] = [index, None, int(match.group(2))]
+        match = re.match(r"^END\s+(COMPONENTS|PINS|NETS|SPECIALNETS)\b", line)
+        if match and match.group(1) in sections:
+            sections[match.group(1)][1] = index
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in sections or sections[name][1] is None:
+            fail(f"{path} has no whole {name} section")
+    return lines, sections
+
+
+def statements(lines, section):
+    """The statements of a section in order, as (name, lines)"""
+    start, end, declared = section
+    found = []
+    for line in lines[start + 1:end]:
+        if re.match(r"^\s*- ", line):
+            found.append([line.split()[1], [line]])
+        elif found:
+            found[-1][1].append(line)
+        elif line.strip():
+            fail(f"line outside a statement: {line[:80]}")
+    if len(found) != declared:
+        fail(f"section declares {declared} statements, {len(found)} read")
+    for name, body in found:
+        if not body[-1].rstrip().endswith(";"):
+            fail(f"statement of {name} does not end with ;")
+    return found
+
+
+# Wire pieces and vias of a net's routing, by layer
+def wiring(body):
+    text = " ".join(body)
+    routing = re.split(r"\+\s+ROUTED\b", text, maxsplit=1)
+    pieces = Counter()
+    if len(routing) < 2:
+        return pieces
+    paths = re.split(r"\bNEW\b", routing[1].split(";")[0])
+    for path in paths:
+        path = re.sub(r"\+\s+\w+.*$", "", path.strip())
+        words = path.replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        layer = words[0]
+        if layer not in LAYER_ORDER:
+            fail(f"unknown layer {layer} in '{path[:80]}'")
+        points = []
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word == "(":
+                close = words.index(")", index)
+                coordinates = words[index + 1:close]
+                if len(coordinates) < 2:
+                    fail(f"cannot read point in '{path[:80]}'")
+                x, y = coordinates[0], coordinates[1]
+                if points:
+                    x = points[-1][0] if x == "*" else x
+                    y = points[-1][1] if y == "*" else y
+                points.append((x, y))
+                index = close + 1
+            elif word == "RECT":
+                close = words.index(")", index + 2)
+                pieces[(layer, "rect", points[-1] if points else None, tuple(words[index + 2:close]))] += 1
+                index = close + 1
+            elif word in ("MASK", "TAPER", "TAPERRULE", "STYLE", "VIRTUAL"):
+                index += 2
+            else:
+                pieces[(f"via {word}", "via", points[-1] if points else None)] += 1
+                index += 1
+        for first, second in zip(points, points[1:]):
+            pieces[(layer, "wire", tuple(sorted([first, second])))] += 1
+    return pieces
+
+
+# The base wiring of a net with the ECO's branch and connections
+def join_branch(name, base_body, eco_body):
+    base_text = "\n".join(base_body)
+    eco_text = "\n".join(eco_body)
+    base_parts = re.split(r"\+\s+ROUTED\b", base_text, maxsplit=1)
+    if len(base_parts) != 2:
+        fail(f"branched net {name} has no base wiring")
+    base_routing = base_parts[1].rstrip().rstrip(";").rstrip()
+    eco_parts = re.split(r"\+\s+ROUTED\b", eco_text, maxsplit=1)
+    if len(eco_parts) != 2:
+        fail(f"branched net {name} got no branch from the router")
+    if re.search(r"\+\s+(?!ROUTED)\w+", eco_parts[1]) or re.search(r"\+\s+(?!ROUTED)\w+", base_parts[1]):
+        fail(f"net {name} has a property after its wiring")
+    eco_routing = eco_parts[1].rstrip().rstrip(";").rstrip()
+    joined = eco_parts[0].rstrip() + "\n      + ROUTED" + base_routing + "\n      NEW" + eco_routing + " ;"
+    return joined.split("\n")
+
+
+def layer_of(piece):
+    name = piece[0]
+    if name.startswith("via "):
+        match = re.search(r"(\d)(\d)", name)
+        return f"V{match.group(1)}{match.group(2)}" if match else name
+    return name
+
+
+def main():
+    parser = argparse.ArgumentParser(description="splice the metal ECO's routed nets into the base DEF")
+    parser.add_argument("base_def")
+    parser.add_argument("scratch_def")
+    parser.add_argument("changed_nets")
+    parser.add_argument("out_def")
+    parser.add_argument("--branched", help="nets whose base wiring stays, joined by the ECO's branch")
+    parser.add_argument("--layers", default="M2-M4", help="layers on which the ECO may change wiring")
+    parser.add_argument("--report", help="file for the changed pieces by layer")
+    arguments = parser.parse_args()
+
+    base_lines, base_sections = read_sections(arguments.base_def)
+    scratch_lines, scratch_sections = read_sections(arguments.scratch_def)
+    changed = set(open(arguments.changed_nets).read().split())
+    if not changed:
+        fail("no changed nets listed")
+    branched = set(open(arguments.branched).read().split()) if arguments.branched else set()
+    if branched - changed:
+        fail(f"branched nets that are not changed: {', '.join(sorted(branched - changed))}")
+
+    # The ECO adds, moves and removes no cell and no port
+    for section in ("COMPONENTS", "PINS"):
+        base = statements(base_lines, base_sections[section])
+        scratch = statements(scratch_lines, scratch_sections[section])
+        if [(name, [line.strip() for line in body]) for name, body in base] != \
+           [(name, [line.strip() for line in body]) for name, body in scratch]:
+            fail(f"{section} differ between the base and the routed ECO")
+    print(f"metal_eco_splice: COMPONENTS and PINS are those of the base")
+
+    # Take the changed nets from the ECO, every other net from the base
+    base_nets = statements(base_lines, base_sections["NETS"])
+    scratch_nets = {name: body for name, body in statements(scratch_lines, scratch_sections["NETS"])}
+    missing = sorted(name for name in changed if name not in scratch_nets)
+    if missing:
+        fail(f"changed nets missing from the routed ECO: {', '.join(missing[:5])}")
+    out_nets = []
+    before = Counter()
+    after = Counter()
+    base_names = set()
+    for name, body in base_nets:
+        base_names.add(name)
+        if name in branched:
+            out_nets.append(join_branch(name, body, scratch_nets[name]))
+            before.update({(name, piece): count for piece, count in wiring(body).items()})
+            after.update({(name, piece): count for piece, count in wiring(out_nets[-1]).items()})
+        elif name in changed:
+            out_nets.append(scratch_nets[name])
+            before.update({(name, piece): count for piece, count in wiring(body).items()})
+            after.update({(name, piece): count for piece, count in wiring(scratch_nets[name]).items()})
+        else:
+            out_nets.append(body)
+    added = sorted(name for name in changed if name not in base_names)
+    for name in added:
+        out_nets.append(scratch_nets[name])
+        after.update({(name, piece): count for piece, count in wiring(scratch_nets[name]).items()})
+
+    # Count the pieces that went and came, by layer
+    removed = before - after
+    new = after - before
+    by_layer = {}
+    for label, pieces in (("removed", removed), ("added", new)):
+        for (name, piece), count in pieces.items():
+            key = (layer_of(piece), piece[1])
+            by_layer.setdefault(key, Counter())[label] += count
+    low, high = arguments.layers.split("-")
+    # Wires on the ECO's layers, vias from the layer below them to the top one
+    allowed = LAYER_ORDER[LAYER_ORDER.index(low):LAYER_ORDER.index(high) + 1]
+    reach = LAYER_ORDER[LAYER_ORDER.index(low) - 1:LAYER_ORDER.index(high) + 1]
+    allowed_vias = {f"V{a[1]}{b[1]}" for a, b in zip(reach, reach[1:])}
+    outside = []
+    lines = []
+    for (layer, kind), counts in sorted(by_layer.items()):
+        lines.append(f"{layer:4s} {kind:5s} removed {counts['removed']:4d} added {counts['added']:4d}")
+        if layer not in allowed and layer not in allowed_vias:
+            outside.append(layer)
+    report = "\n".join(lines)
+    print("metal_eco_splice: wire pieces and vias of the changed nets that changed, by layer")
+    print(report)
+    if arguments.report:
+        with open(arguments.report, "w") as out:
+            out.write(report + "\n")
+
+    # Write the spliced DEF
+    start, end, _ = base_sections["NETS"]
+    text = base_lines[:start] + [f"NETS {len(out_nets)} ;"]
+    for body in out_nets:
+        text += body
+    text += base_lines[end:]
+    with open(arguments.out_def, "w") as out:
+        out.write("\n".join(text))
+    print(f"metal_eco_splice: wrote {arguments.out_def}, {len(changed)} nets from the ECO, {len(added)} of them new")
+    if outside:
+        fail(f"wiring changed outside {arguments.layers} and its vias: {', '.join(sorted(set(outside)))}")
+    print(f"Metal ECO splice: PASS, wiring changed on {', '.join(sorted({layer for layer, _ in by_layer})) or 'no layer'} only")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
