@@ -178,10 +178,12 @@ if {[info exists ::env(ECO_SETUP_GUARD)]} {
 # AXI domain missed hold in shift by up to 45 ps before this repair. Repair
 # hold under the shift constraints and then under the capture constraints,
 # which time the functional paths between the domains on that one clock.
-# Each mode takes the place of the one before for the rest of the session.
+# read_sdc -mode leaves the commands on the mode that they had, so each mode
+# is made the timed one with set_mode.
 set ::clock_tree_built 1
 foreach {mode constraints} [list shift $::env(SHIFT_CONSTRAINTS) capture $::env(CAPTURE_CONSTRAINTS)] {
   read_sdc -mode $mode $constraints
+  set_mode $mode
   set test_hold [sta::worst_slack -min]
   puts [format "ECO %s mode: hold %.1f ps (%d ends)" $mode $test_hold [sta::endpoint_violation_count min]]
   if {$test_hold < 0} {
@@ -189,6 +191,11 @@ foreach {mode constraints} [list shift $::env(SHIFT_CONSTRAINTS) capture $::env(
     set changed 1
   }
 }
+
+# The steps below timed the shift constraints before each test mode was
+# timed in its own right, and they still do, so that the layouts already
+# released are made again as they were
+set_mode shift
 if {[llength $guarded]} {
   unset_dont_touch $guarded
 }
@@ -240,9 +247,9 @@ proc eco_route_changed {shapes label} {
 }
 eco_route_changed $shapes "[llength $delay_cells] delay cells at the roots"
 
-# Report the slack and trees on the new wires, under the capture
+# Report the slack and trees on the new wires, under the shift
 # constraints, and save the stage
-eco_timing "repaired, capture mode" $spef
+eco_timing "repaired, shift mode" $spef
 
 # The routes of the changed root nets can take a tree's latest sink past the
 # ceiling of the trim (7 ps was seen). Where CLOCK_ECO_LIMITS is set, resize
@@ -269,7 +276,7 @@ if {[info exists ::env(CLOCK_ECO_LIMITS)]} {
     detailed_placement
     eco_release $locked
     eco_route_changed $shapes "delay cells resized for the ceiling"
-    eco_timing "trimmed again, capture mode" $spef
+    eco_timing "trimmed again, shift mode" $spef
   }
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
