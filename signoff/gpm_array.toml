@@ -14,11 +14,12 @@ gds = "build/pnr/final.gds"
 
 # Release 2.1 is a metal-only ECO on the routed layout of release 2.0, whose
 # DEF the build makes again and checks byte for byte. The change is wired on
-# M2 to M4 and the vias between M1 and M4, so every other layer stays.
+# M2 to M4, with vias from M1 up to M4, which sign-off counts on M1 to M3,
+# so M5 and every layer above it stay.
 [frozen]
 start = "build/pnr/release_2_0.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # Functional mode, scan shift and scan capture
 [[mode]]
