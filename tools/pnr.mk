@@ -377,6 +377,7 @@ metal-eco: metal-eco-map
 # the 2 ps that the change may cost
 METAL_ECO_PATHS := $(PNR_WORK)/metal_eco_paths
 METAL_ECO_FLOORS := 24.9 4.9
+METAL_ECO_FROM := address s_axi_araddr* errors u_regs.err_status_q*
 
 .PHONY: metal-eco-paths
 
@@ -389,7 +390,8 @@ metal-eco-paths: final
 	  for mode in func shift capture; do \
 	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=metal_eco_paths_$${mode}_$$corner \
 	      ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_CELLS=$(METAL_ECO_PATHS)/cells.txt \
-	      ECO_PATHS_FLOORS='$(METAL_ECO_FLOORS)' ECO_PATHS_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
+	      ECO_PATHS_FLOORS='$(METAL_ECO_FLOORS)' ECO_PATHS_FROM='$(METAL_ECO_FROM)' \
+	      ECO_PATHS_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
 	      > $(METAL_ECO_PATHS)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^ECO paths:' $(METAL_ECO_PATHS)/$${mode}_$$corner.log || status=1; \
 	  done; \
