@@ -2,9 +2,12 @@
 # Each line gives an input and its function in functional and test modes,
 # over ports (port), register states (reg) and pins of named cells (pin).
 # The ECO takes the nearest net of exactly that function, or with dnet the
-# D net of a register itself.
-rdata_next_0     dnet("u_regs.rdata_q[0]$_SDFFE_PP0P_")
-rdata_next_4     dnet("u_regs.rdata_q[4]$_SDFFE_PP0P_")
+# D net of a register itself. The read-data registers' old D nets are taken
+# in front of their hold buffers, which the patch gate's own delay replaces
+# and the ECO reclaims, because behind them the paths from the core domain
+# lost 24 ps of the published window's lead.
+rdata_next_0     dnet("u_regs.rdata_q[0]$_SDFFE_PP0P_", "before buffers")
+rdata_next_4     dnet("u_regs.rdata_q[4]$_SDFFE_PP0P_", "before buffers")
 read_take        port("s_axi_arvalid") & port("s_axi_arready")
 id_read          port("s_axi_arvalid") & port("s_axi_arready") & equals("s_axi_araddr", 0x000)
 status_selected  equals("s_axi_araddr", 0x00C)

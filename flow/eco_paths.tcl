@@ -65,5 +65,27 @@ foreach side {max min} {
   puts [format "ECO paths: %s %s %s %s slack %.1f ps, %s to %s" $verdict $mode $corner $label $worst \
     [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
 }
+# Worst path of each kind of start that ECO_PATHS_FROM names, a label and a
+# pattern of ports or register cells each
+if {[info exists ::env(ECO_PATHS_FROM)]} {
+  foreach {label pattern} $::env(ECO_PATHS_FROM) {
+    set starts [concat [get_ports -quiet $pattern] [get_pins -quiet $pattern/CLK]]
+    if {![llength $starts]} {
+      puts "ECO paths: FAIL, no start matches $pattern"
+      exit 1
+    }
+    foreach side {max min} {
+      set paths [find_timing_paths -from $starts -through $through -path_delay $side -group_path_count 1]
+      if {![llength $paths]} {
+        puts "ECO paths: FAIL, $mode $corner has no timed $side path from $label through the used cells"
+        exit 1
+      }
+      set worst_path [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
+      puts [format "ECO paths: %s %s %s from %s slack %.1f ps, %s to %s" $mode $corner [dict get {max setup min hold} $side] \
+        $label [get_property $worst_path slack] [get_full_name [get_property $worst_path startpoint]] \
+        [get_full_name [get_property $worst_path endpoint]]]
+    }
+  }
+}
 puts [format "ECO paths: %s %s block setup %.1f ps, hold %.1f ps" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 exit $status

@@ -91,6 +91,26 @@ def upper_wired(path, names, layers):
     return found
 
 
+# The net in front of the buffers that feed only a register's D net
+def buffer_chain(design, masters, net):
+    skipped = []
+    while True:
+        pairs = design["nets"].get(net, [])
+        drivers = [pair for pair in pairs
+                   if pair[0] != "PIN" and spare_check.pin_direction(design, masters, *pair) == "OUTPUT"]
+        loads = [pair for pair in pairs
+                 if pair[0] != "PIN" and spare_check.pin_direction(design, masters, *pair) == "INPUT"]
+        if len(drivers) != 1 or len(loads) != 1 or any(pair[0] == "PIN" for pair in pairs):
+            return net, skipped
+        buffer = drivers[0][0]
+        master = design["components"][buffer][0]
+        inputs = spare_check.signal_pins(masters, master, "INPUT")
+        if spare_check.spare_of(buffer) or not re.match(r"^(BUF|HB)", master) or len(inputs) != 1:
+            return net, skipped
+        skipped.append(buffer)
+        net = design["pin_net"][(buffer, inputs[0])]
+
+
 # Masters of the spares that a patch may use, for its synthesis
 def print_masters(path):
     masters = set()
@@ -217,12 +237,13 @@ def main():
     namespace = {"port": lambda n: Signal(port(n)), "equals": lambda n, v: Signal(equals(n, v)),
                  "reg": lambda n: Signal(reg(n)), "pin": lambda c, p: Signal(pin(c, p))}
     # An input that names a register's D net takes that net itself, so that
-    # the path keeps the hold buffers in front of the register
+    # the path keeps the hold buffers in front of the register, or with
+    # "before buffers" the net in front of the buffers that feed only it
     fixed_nets = {}
     for name, expression in list(inputs.items()):
-        match = re.match(r'^dnet\("([^"]+)"\)$', expression)
+        match = re.match(r'^dnet\("([^"]+)"(\s*,\s*"before buffers")?\)$', expression)
         if match:
-            fixed_nets[name] = match.group(1)
+            fixed_nets[name] = (match.group(1), bool(match.group(2)))
             inputs[name] = f'pin("{match.group(1)}", "D")'
     wanted = {}
     for name, expression in inputs.items():
@@ -268,14 +289,21 @@ def main():
         by_value[value].append(bit)
     bound = {}
     summary = []
+    reclaimed_buffers = []
     for name in sorted(inputs):
         if name in fixed_nets:
-            register = def_names.get(fixed_nets[name])
+            register_name, before = fixed_nets[name]
+            register = def_names.get(register_name)
             net = design["pin_net"].get((register, "D")) if register else None
             if net is None:
-                fail(f"no D net at {fixed_nets[name]}")
+                fail(f"no D net at {register_name}")
+            skipped = []
+            if before:
+                net, skipped = buffer_chain(design, masters, net)
+                reclaimed_buffers += skipped
             bound[name] = net
-            summary.append(f"input {name}: net {net}, the D net of {fixed_nets[name]}")
+            summary.append(f"input {name}: net {net}, the D net of {register_name}"
+                           + (f" in front of {', '.join(skipped)}" if skipped else ""))
             log(summary[-1])
             continue
         candidates = []
@@ -446,7 +474,34 @@ def main():
         edits.append(f"eco_connect {{{def_register}}} D {{{arguments.prefix}{label}}}")
         summary.append(f"register {register}: D from {old_net} to {arguments.prefix}{label}")
 
-    # Cells that the change leaves without a load are reclaimed
+    # Buffers left without a load are reclaimed: each input goes to the tie
+    # net of the nearest group, and the output keeps its net without a load
+    tie_cells = {}
+    for cell_name, (master, where) in design["components"].items():
+        spare = spare_check.spare_of(cell_name)
+        if spare and spare[1] == "tielo" and spare[0] in tie_low:
+            tie_cells[spare[0]] = (where[0] / units, where[1] / units)
+    reclaimed_outputs = set()
+    for buffer in reclaimed_buffers:
+        master = design["components"][buffer][0]
+        x, y = place(buffer.replace("\\", ""))
+        group = min(tie_cells, key=lambda g: abs(tie_cells[g][0] - x) + abs(tie_cells[g][1] - y))
+        tie_net = tie_low[group]
+        for pin_name in spare_check.signal_pins(masters, master, "INPUT"):
+            old_net = design["pin_net"][(buffer, pin_name)]
+            changed_nets.update([old_net, tie_net])
+            edits.append(f"eco_disconnect {{{buffer}}} {pin_name}")
+            edits.append(f"eco_connect {{{buffer}}} {pin_name} {{{tie_net}}}")
+            spare_map.append(f"reclaimed {buffer} {master} {group} {pin_name} {tie_net}")
+        for pin_name in spare_check.signal_pins(masters, master, "OUTPUT"):
+            out_net = design["pin_net"][(buffer, pin_name)]
+            changed_nets.add(out_net)
+            reclaimed_outputs.add(out_net)
+            spare_map.append(f"reclaimed {buffer} {master} {group} {pin_name} {out_net}")
+        summary.append(f"reclaimed {buffer} ({master}): inputs to {tie_net} of group {group}")
+        log(summary[-1])
+
+    # Every other net that lost a load must keep one
     reclaimed = []
     loads_left = defaultdict(int)
     for net in changed_nets:
@@ -459,12 +514,17 @@ def main():
         for pin_name, bit in cell_nets[name].items():
             if patch.cells[name].get("port_directions", {}).get(pin_name) == "input":
                 loads_left[net_name[bit]] += 1
+    for buffer in reclaimed_buffers:
+        for pin_name in spare_check.signal_pins(masters, design["components"][buffer][0], "INPUT"):
+            loads_left[design["pin_net"][(buffer, pin_name)]] -= 1
     for net, count in sorted(loads_left.items()):
-        if count <= 0 and not net.startswith("spare_g") and not net.startswith(arguments.prefix):
+        if count <= 0 and net not in reclaimed_outputs and not net.startswith("spare_g") \
+                and not net.startswith(arguments.prefix):
             reclaimed.append(net)
     if reclaimed:
-        fail(f"the change leaves nets without a load ({', '.join(reclaimed)}); reclaiming their drivers is not scripted")
-    summary.append("reclaimed cells: none, every net that lost a load keeps another")
+        fail(f"the change leaves nets without a load that no reclaimed buffer drives: {', '.join(reclaimed)}")
+    if not reclaimed_buffers:
+        summary.append("reclaimed cells: none, every net that lost a load keeps another")
 
     with open(os.path.join(arguments.out, "edits.tcl"), "w") as out:
         out.write("# Connection edits of the metal ECO, written by flow/metal_eco_map.py\n")
