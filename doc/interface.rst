@@ -194,7 +194,7 @@ The registers are 32 bits wide at word-aligned addresses. ``s_axi_awready`` and 
 =========  ====================  ======  ===========================================================================
 Offset     Name                  Access  Description
 =========  ====================  ======  ===========================================================================
-``0x000``  ``ID``                RO      ``0x47504D02``
+``0x000``  ``ID``                RO      ``0x47504D03``
 ``0x004``  ``CONFIG``            RO      ``[3:0]`` LANES
 ``0x008``  ``CTRL``              RW      ``[0]`` write 1 to clear every counter, reads 0
 ``0x00C``  ``STATUS``            RO      ``[0]`` loading, ``[1]`` evaluating, ``[2]`` result beats waiting, ``[3]`` core domain in reset, ``[4]`` errors pending
@@ -218,9 +218,8 @@ Requests that meet
 
 * A read accepted at the edge at which a write to the same register takes effect returns the value from before the write.
 * A counter clear and a counted event in the same core cycle: the clear wins and the event is not counted. A clear acts in both core cycles of the AXI cycle that follows the write, so events in those two core cycles are not counted.
-* A ``ERR_STATUS`` write that clears a bit and a new error of that bit in the same core cycle: the bit stays set.
-* A read of ``STATUS`` accepted at the edge at which a write to ``ERR_STATUS`` that clears the last set bit takes effect returns bit 4 set, the value from before the write. The clear acts at the next core edge, so a read accepted at the next AXI edge or later returns bit 4 clear.
-* A write that clears the last set bit of ``ERR_STATUS`` and a new error of that bit in the same core cycle leave the bit set, so ``STATUS`` bit 4 stays 1. A new error of another bit sets that bit and keeps bit 4 at 1 too.
+* A write to ``ERR_STATUS`` clears its bits at both core edges of the AXI cycle that follows the write, as a counter clear does. A read of ``STATUS`` accepted at the edge at which a write that clears the last set bit takes effect returns bit 4 set, the value from before the write. A read accepted at the next AXI edge or later returns bit 4 clear, unless a new error has set a bit.
+* A new error of a bit that is being cleared stays set if it sets the bit at the second core edge of that AXI cycle, and is lost if it sets the bit at the first, because the clear acts again at the second. A read accepted at the next AXI edge, which is that second core edge, still returns the lost error's bit and ``STATUS`` bit 4 set, and a later read returns them clear. A new error of a bit that is not being cleared always stays set and keeps bit 4 at 1. Software that must not miss an error compares ``CNT_JOB_ERRORS`` before and after the clear, because the count takes every job with an error. An error of bit 0 outside a job is not counted.
 * A read of a counter returns its value at the AXI edge at which the read was accepted.
 * Two prediction rows with the same candidate and row in one CU: the later row is kept. Both count toward the candidate's ``R`` rows, so its last-marked row then sets ``ERR_STATUS`` bit 4.
 * The order in which ``pred_`` and ``src_`` rows arrive relative to each other is free.
@@ -239,7 +238,7 @@ Each reset is asserted asynchronously and synchronized inside, in both direction
 
 The minimum reset pulse is three periods of the domain's own clock: 2.127 ns for ``rst_n`` and 4.254 ns for ``s_axi_aresetn``. That covers one edge lost to a pulse that starts within the synchronizer's setup window, two synchronizer edges, and the clearing edge.
 
-A core reset alone discards every job, row and result that the block holds. A job beat, row or result beat that completed at or before edge ``E`` counts as transferred and is discarded. The mode-decision controller and motion compensation must restart their traffic for the CU in progress. While the core domain is in reset, an AXI read of ``STATUS`` returns bit 3 set, and counters and ``ERR_STATUS`` read 0.
+A core reset alone discards every job, row and result that the block holds. A job beat, row or result beat that completed at or before edge ``E`` counts as transferred and is discarded. The mode-decision controller and motion compensation must restart their traffic for the CU in progress. While the core domain is in reset, an AXI read of ``STATUS`` returns bit 3 set and its other bits clear, and counters and ``ERR_STATUS`` read 0.
 
 An AXI reset alone abandons any AXI transaction in progress. The AXI manager must be reset with the port. A counter clear already accepted still acts.
 

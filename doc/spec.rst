@@ -242,7 +242,7 @@ The gates and flip-flops are RVT, the block's most common flavour (54% of its ce
 
 The spare flip-flops are clocked and chained now, so that using one touches no clock tree and no scan chain later. Their clock pins hang on the nearest leaves of the core tree (``clk``), and in the two register-block groups nearest the AXI registers on the AXI tree (``axi_clk``). Their scan enables hang on the scan-enable tree, and they stand in the 16 scan chains, which stay balanced within one flip-flop. Each spare's name starts with ``spare_g`` and the number of its group. Gates and tie cells are kept from every repair from the moment they are made, after global placement, and the flip-flops once the clock tree is built, because the tree builder stops on a flip-flop that repair may not touch.
 
-With about 22 cells a group, the 89 groups are about 2% of the block's cells and 1.5% of its cell area. That share puts a spare of every kind within about 18 um of any register of the sequencer, the register block and the rank unit, and within about 35 um of the registers of lane 0 and the bank array. The lanes' far ends, beside their mask macros, have no room for a group, and the weight slices of lanes 1 and 3 lie up to about 74 um from the nearest spare. The register block's neighbourhood holds 42 spare flip-flops within 40 um, more than the 32 of release 1.2's patch, but a change of that patch's size would need its logic mapped onto the spares' functions and gates from groups up to about 60 um away. A check (``make spare-check``) fails when a spare's output drives anything but its place in a scan chain, when a spare's input is not tied by its own group, or when a cell that is not a spare drives no load.
+With about 22 cells a group, the 89 groups are about 2% of the block's cells and 1.5% of its cell area. That share puts a spare of every kind within about 18 um of any register of the sequencer, the register block and the rank unit, and within about 35 um of the registers of lane 0 and the bank array. The lanes' far ends, beside their mask macros, have no room for a group, because groups stand only on grid points: the weight slices of lanes 1 and 3 and the east registers of lanes 2 and 3 lie up to about 74 um from the nearest spare, and the strip of standard cells east of the mask macros has no group. A fix there needs a long route or a cell from the lane's nearest group. A metal-only release cannot add cells, so this gap stays until the next whole layout, which is to place groups off the grid wherever a region lies beyond the grid's reach. The register block's neighbourhood holds 42 spare flip-flops within 40 um, more than the 32 of release 1.2's patch, but a change of that patch's size would need its logic mapped onto the spares' functions and gates from groups up to about 60 um away. A check (``make spare-check``) fails when a spare's output drives anything but its place in a scan chain, when a spare's input is not tied by its own group, or when a cell that is not a spare drives no load. After a metal-only change the check reads the change's map of used and reclaimed spares, and fails as well on a used spare that the map does not list and on a listed one whose connections differ from the map.
 
 Derived sizes and margins
 -------------------------
@@ -323,4 +323,6 @@ RTL freeze
 
 The RTL is frozen at commit ``b1fe3ab``, the last change to ``rtl/``, with ``LANES`` = 4 and 22 SRAMs. The throughput goal for the frozen count is ``ceil(64 / LANES) * 512 + 108`` = 8,300 cycles of ``cu64_cycles`` (review finding R7), the goal set for four lanes, and the outline above is frozen with the RTL. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/`` with that reason.
 
-One change has been made since, in release 1.2, as a functional ECO on the routed layout of release 1.1. Chip performance analysis needs to know how long the mode-decision controller holds off the result beats, and software needs to tell the revision from the last, so the register map gained ``CNT_RES_STALL`` at ``0x038`` and ``ID`` reads ``0x47504D02`` (the GPM search array interface document, Registers). Only ``gpm_regs`` and its port list in ``gpm_array`` changed. The register counts the cycles with a result beat offered (``res_valid`` high) and is read less ``CNT_RES_BEATS``, the beats taken, so ``res_ready`` gains no load and no register, and the count follows the clear and reset rules of the other counters exactly. The layout of release 1.1 is rebuilt from the RTL as frozen at ``b1fe3ab``, which the build makes by reversing ``eco/rtl_1_2.patch`` on a copy of ``rtl/``, and the ECO adds the change's cells to it without moving a cell (run record "ECO 01"). The outline and the pins are unchanged.
+A first change was made in release 1.2, as a functional ECO on the routed layout of release 1.1. Chip performance analysis needs to know how long the mode-decision controller holds off the result beats, and software needs to tell the revision from the last, so the register map gained ``CNT_RES_STALL`` at ``0x038`` and ``ID`` reads ``0x47504D02`` (the GPM search array interface document, Registers). Only ``gpm_regs`` and its port list in ``gpm_array`` changed. The register counts the cycles with a result beat offered (``res_valid`` high) and is read less ``CNT_RES_BEATS``, the beats taken, so ``res_ready`` gains no load and no register, and the count follows the clear and reset rules of the other counters exactly. The layout of release 1.1 is rebuilt from the RTL as frozen at ``b1fe3ab``, which the build makes by reversing ``eco/rtl_1_2.patch`` on a copy of ``rtl/``, and the ECO adds the change's cells to it without moving a cell (run record "ECO 01"). The outline and the pins are unchanged.
+
+A second change came in release 2.1, as a metal-only ECO on the spare cells of release 2.0's layout. Software polls ``STATUS`` for the state of a job and had to read ``ERR_STATUS`` as well to learn of an error, so ``STATUS`` bit 4 now reads 1 while any error bit is set, and ``ID`` reads ``0x47504D03`` (the GPM search array interface document, Registers). Only the read multiplexer of ``gpm_regs`` changed, at bits 0 and 4 of its read-data register. The layout of release 2.0 is rebuilt from its RTL, which the build makes by reversing ``eco/rtl_2_1.patch`` on a copy of ``rtl/``, and the ECO wires seven spare gates into it on M2 to M4, with no cell added, moved or resized (run record "Metal ECO 01"). The base layers, the layers from M5 up and the pins are unchanged.
