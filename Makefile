@@ -4,7 +4,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
 .PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
-        spare-check spare-check-bad-inputs spare-list
+        spare-check spare-check-bad-inputs spare-list buffer-classes
 
 all: gds
 
@@ -96,6 +96,18 @@ spare-list: $(SPARE_DEF_RULE)
 # The checks of every landing
 ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
     equiv spare-check spare-check-bad-inputs release-1-2
+
+# Buffers, delay cells and added inverters by the path class that they sit
+# on, in the routed layouts of releases 1.2 and 2.0
+BUFFER_CLASSES := $(BUILD)/buffer_classes
+
+buffer-classes: release-1-2 release-2-0
+	rm -rf $(BUFFER_CLASSES)
+	mkdir -p $(BUFFER_CLASSES)
+	python3 flow/buffer_classes.py --def 1.2 $(BUILD)/pnr/release_1_2.def \
+	  --netlist 1.2 $(BUILD)/pnr/results/asap7/gpm_array/eco/6_final.v \
+	  --def 2.0 $(BUILD)/pnr/release_2_0.def --netlist 2.0 $(BUILD)/pnr/results/asap7/gpm_array/spare/6_final.v \
+	  --rst $(BUFFER_CLASSES)/tables.rst --cells $(BUFFER_CLASSES)/cells
 
 # Small layout picture for the README, from the placed design
 picture: placed-image
