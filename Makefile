@@ -4,7 +4,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
 .PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
-        spare-check spare-check-bad-inputs spare-list buffer-classes
+        spare-check spare-check-bad-inputs spare-list buffer-classes metal-eco-compare
 
 all: gds
 
@@ -93,9 +93,15 @@ spare-check-bad-inputs: $(SPARE_DEF_RULE)
 spare-list: $(SPARE_DEF_RULE)
 	python3 flow/views/spare_list.py $(SPARE_DEF) $(BUILD)/views/gpm_array/gpm_array_spares.txt $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
+# Every net of the final layout against release 2.0's DEF: only the nets
+# that the metal ECO lists may differ, and the pieces that did, by layer
+metal-eco-compare: final release-2-0
+	python3 flow/metal_eco_splice.py compare $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
+	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt
+
 # The checks of every landing
 ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
-    equiv spare-check spare-check-bad-inputs release-1-2
+    equiv spare-check spare-check-bad-inputs metal-eco-compare release-1-2
 
 # Buffers, delay cells and added inverters by the path class that they sit
 # on, in the routed layouts of releases 1.2 and 2.0
@@ -120,7 +126,7 @@ SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
 	$(MAKE) release-1-2
-	$(MAKE) spare-check spare-check-bad-inputs
+	$(MAKE) spare-check spare-check-bad-inputs metal-eco-compare metal-eco-paths
 	$(MAKE) own-checks
 	$(MAKE) proofs
 	$(MAKE) views

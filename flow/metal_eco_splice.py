@@ -124,7 +124,48 @@ def layer_of(piece):
     return name
 
 
+# Compare every net's wiring of two routed DEFs, by layer, and fail on a
+# changed net that the ECO did not list
+def compare(arguments):
+    base_lines, base_sections = read_sections(arguments.base_def)
+    final_lines, final_sections = read_sections(arguments.final_def)
+    changed = set(open(arguments.changed_nets).read().split())
+    base_nets = {name: body for name, body in statements(base_lines, base_sections["NETS"])}
+    final_nets = {name: body for name, body in statements(final_lines, final_sections["NETS"])}
+    differing = []
+    by_layer = {}
+    for name in sorted(set(base_nets) | set(final_nets)):
+        before = wiring(base_nets.get(name, []))
+        after = wiring(final_nets.get(name, []))
+        pins_before = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", base_nets.get(name, [""])[0])
+        pins_after = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", final_nets.get(name, [""])[0])
+        if before == after and pins_before == pins_after and (name in base_nets) == (name in final_nets):
+            continue
+        differing.append(name)
+        for label, pieces in (("removed", before - after), ("added", after - before)):
+            for piece, count in pieces.items():
+                by_layer.setdefault((layer_of(piece), piece[1]), Counter())[label] += count
+    print(f"metal_eco_splice: {len(base_nets)} nets in the base, {len(final_nets)} in the final DEF, "
+          f"{len(differing)} with other wiring or pins")
+    for (layer, kind), counts in sorted(by_layer.items()):
+        print(f"{layer:4s} {kind:5s} removed {counts['removed']:4d} added {counts['added']:4d}")
+    unlisted = [name for name in differing if name not in changed]
+    if unlisted:
+        fail(f"{len(unlisted)} nets changed that the ECO did not list: {', '.join(unlisted[:5])}")
+    missing = sorted(changed - set(differing))
+    print(f"Metal ECO compare: PASS, {len(differing)} nets changed, all listed by the ECO"
+          + (f"; listed but unchanged: {', '.join(missing)}" if missing else ""))
+    return 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "compare":
+        parser = argparse.ArgumentParser(description="compare the wiring of two routed DEFs by layer")
+        parser.add_argument("command")
+        parser.add_argument("base_def")
+        parser.add_argument("final_def")
+        parser.add_argument("changed_nets")
+        return compare(parser.parse_args())
     parser = argparse.ArgumentParser(description="splice the metal ECO's routed nets into the base DEF")
     parser.add_argument("base_def")
     parser.add_argument("scratch_def")
