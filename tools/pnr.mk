@@ -400,7 +400,8 @@ metal-eco-paths: final
 	exit $$status
 
 # Pictures of the final layout with the used spares marked and the changed
-# nets drawn, whole and in a window around the change
+# nets drawn, whole and in a window around the change. The reclaimed
+# buffers' output nets have no wire left.
 METAL_ECO_PICTURE := $(METAL_ECO_WORK)/picture
 METAL_ECO_WINDOW  := 123 118 172 226
 PNR_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -410,12 +411,14 @@ PNR_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 metal-eco-picture: final
 	mkdir -p $(METAL_ECO_PICTURE)
 	awk '$$1 == "used" {print $$2}' $(METAL_ECO_WORK)/map/spare_map.txt | sort -u > $(METAL_ECO_PICTURE)/used_spares.txt
+	awk 'NR == FNR {if ($$1 == "reclaimed" && $$5 == "Y") kept[$$6] = 1; next} !($$1 in kept)' \
+	  $(METAL_ECO_WORK)/map/spare_map.txt $(METAL_ECO_WORK)/map/changed_nets.txt > $(METAL_ECO_PICTURE)/nets.txt
 	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(METAL_ECO_PICTURE)/used_spares.txt \
 	  $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
-	  --nets $(METAL_ECO_WORK)/map/changed_nets.txt --pixels-per-um 2.12
+	  --nets $(METAL_ECO_PICTURE)/nets.txt --pixels-per-um 2.12
 	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(METAL_ECO_PICTURE)/used_spares.txt \
 	  $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
-	  --nets $(METAL_ECO_WORK)/map/changed_nets.txt --window $(METAL_ECO_WINDOW) --pixels-per-um 16.3
+	  --nets $(METAL_ECO_PICTURE)/nets.txt --window $(METAL_ECO_WINDOW) --pixels-per-um 16.3
 	convert $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1.png
 	convert $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1_close.png
 
