@@ -4,7 +4,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
 .PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
-        spare-check spare-check-bad-inputs spare-list buffer-classes metal-eco-compare
+        spare-check spare-check-bad-inputs spare-list buffer-classes metal-eco-compare metal-eco-drc
 
 all: gds
 
@@ -98,6 +98,21 @@ spare-list: $(SPARE_DEF_RULE)
 metal-eco-compare: final release-2-0
 	python3 flow/metal_eco_splice.py compare $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
 	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt
+
+# The squares of the metal ECO's new wiring that the last sign-off run's
+# DRC windows left out, and the flow's deck on each of them in release 2.0's
+# and the final GDS, which fails on a marker that only the final one has
+METAL_ECO_DRC := $(BUILD)/pnr/metal_eco/window_drc
+SIGNOFF_DRC   ?= $(BUILD)/signoff/gpm_array/drc
+
+metal-eco-drc: final release-2-0
+	rm -rf $(METAL_ECO_DRC)
+	mkdir -p $(METAL_ECO_DRC)
+	$(PYTHON_EXE) flow/drc_coverage.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
+	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt $(SIGNOFF_DRC) --left $(METAL_ECO_DRC)/windows.txt
+	$(PYTHON_EXE) flow/window_drc.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --top gpm_array \
+	  --windows $(METAL_ECO_DRC)/windows.txt --jobs 4 --out $(METAL_ECO_DRC) \
+	  $(BUILD)/pnr/results/asap7/gpm_array/spare/6_final.gds $(BUILD)/pnr/final.gds
 
 # The checks of every landing
 ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
