@@ -273,3 +273,48 @@ A reading of release 1.2, rebuilt from a clean checkout of commit ``81d891a`` wi
      - medium
      - Release 2.0 is a whole new layout with 89 groups of spare cells (the specification, Floorplan, Spare cells). The scan stitch removes the cells that placement's repair left without a load, and the flow trims the core tree to a latest sink of 365.0 ps. ``make spare-check`` fails on a spare that drives anything, an untied spare input, or any other cell without a load.
      - ``make spare-check`` and ``make spare-check-bad-inputs``, "Spares 01", "Route 08" and "Release 2.0" in the run records.
+
+Review of release 2.0
+---------------------
+
+A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` with an empty build folder and an empty ``HOME``, raised the cases below. The rebuild gave the routed DEFs of releases 1.1, 1.2 and 2.0 byte for byte and ``SIGNOFF PASS``. H6 was found while release 2.1 was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``flow/eco.tcl`` reads the capture constraints as a second ``read_sdc -mode`` in one session, and the layout tool then keeps timing the first mode, so the capture step of the metal ECO's hold repair timed shift in releases 1.1, 1.2 and 2.0, while its comment said each mode takes the place of the one before.
+     - medium
+     - ``set_mode`` makes each test mode the timed one before its figure is printed and its hold repaired, and the steps after the repair time shift as before. Both test modes time the same paths in this block, because the kit's scan flip-flop has no timing check that depends on the scan enable, which is all that the two modes' constraints set apart: in a session on release 2.0's database at FF, the D and SI pins of ``u_regs.rdata_q[0]`` have the same hold slack (62.3 and 56.4 ps) and the block the same worst hold (7.1 ps) in each mode. So no path is timed in capture alone, and capture needed no repair on either layout (6.9 and 7.1 ps, no end under zero). The routed DEFs of releases 1.1, 1.2 and 2.0 keep their sha256.
+     - ``make release-1-2`` and ``make release-2-0``, "Metal ECO 01" and "Release 2.1" in the run records.
+   * - H2
+     - With 1.5% more power on the same grid and bumps, the drop went from 1.32% ``VDD`` and 1.57% ``VSS`` on release 1.1's layout to 1.13% and 1.09% on release 2.0's, and ``VSS`` without the shared edge pads no longer moved (1.09%, against 1.78%).
+     - medium
+     - ``flow/ir_hotspot.py`` now names the cells of the worst point and of the hottest 20 um area from the power table, and reports any given area. The cause is in the layout, not in an input of the analysis: the bumps, supply pins, straps, feed points, activity and the powered instances were checked equal for both layouts. Release 1.1's peak stood at a rail end in the strips east of the lanes' mask macros, where the first via stack to M5 is 4.5 to 4.7 um from the row's start, and its clock tree put a ``BUFx16f`` there. Release 2.0 has no strong cell at those rail ends, its worst points lie over lane 0 among the inner bumps, about 130 um from any edge pad, so ``VSS`` without the edge pads does not move. The average drop rose with the power (about 2%). The rail-end hazard stays in the grid, within the limit at its worst, until a whole layout adds straps there or keeps strong cells off those rows.
+     - "IR 05" in the run records. The rail ends are open for the next whole layout.
+   * - H3
+     - Release 2.0 has 92,101 routed logic cells without spares against 88,367 in release 1.2, put down to hold buffers without a count.
+     - low
+     - ``make buffer-classes`` counts the buffers, delay cells and added inverters of both layouts by the path that they sit on. The 3,734 cells are mostly setup repair's buffers inside the lanes, which the metal ECO added for its 25 ps setup margin (+3,105 ``rebuffer`` cells), and hold cells on scan links between leaf nets (+951). The ports and the paths between the domains hold 113 fewer than in release 1.2. The release records' words are corrected.
+     - "Cells 01" in the run records.
+   * - H4
+     - The weight slices of lanes 1 and 3 and the east registers of lanes 2 and 3 are up to 74 um from a spare, and the strip east of the mask macros has no group, because groups stand only on grid points.
+     - low
+     - A metal-only release cannot add cells, so the specification (Floorplan, Spare cells) and the integration notes state the gap. It stays open for the next whole layout, which is to place groups off the grid wherever a region lies beyond the grid's reach.
+     - Open. "Spares 01" in the run records.
+   * - H5
+     - A flow change landed after the release record (``48b57ad``, ``flow/eco.tcl``) with only its commit message as evidence that the DEFs were unchanged.
+     - low
+     - The run records list every flow change after a release run with the run that showed the released DEFs unchanged ("Runs", Flow changes after a release), and the README says which commit its figures come from.
+     - "Runs" and "Release 2.1" in the run records, and the README.
+   * - H6
+     - A new error of an ``ERR_STATUS`` bit that is being cleared is lost when it sets the bit at the first of the two core edges at which the clear acts, while the interface document said such an error stays set. The RTL has behaved so since release 1.0. The bench written from the document for release 2.1 found it.
+     - medium
+     - The interface document now gives the hardware's rule, with the way software can tell (``CNT_JOB_ERRORS``), and the model and the bench check it. The RTL stays as released, since the metal-only release changes only ``STATUS`` and ``ID``. A clear that acts at one core edge is left for the next RTL change.
+     - The bench's ``errors`` and ``axi`` runs, ``tests/test_model.py`` and the unit bench of ``gpm_regs``. Open in the RTL.

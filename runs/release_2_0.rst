@@ -112,7 +112,7 @@ Scan chains                            860 or 861               873 or 874
 Virus length                           17,525 cycles            17,525 cycles
 =====================================  =======================  ===========================================
 
-Setup is at SS and hold at FF. The port figures are the port timing's from ideal pins, the window the narrowest the paths allow over the corners, and the clock figures the clock report's, each with the layout tool. The test modes' worst setup of release 2.0 runs from ``rst_n`` against the 10 ns scan clock. Release 1.2's drop without the edge pads was measured on release 1.1's layout. The cells after routing count logic cells without fill, taps and decap, as sign-off's ``placed_cells``. The 5,700 cells more than release 1.2 are mostly hold buffers that the port and window margins and the ECO's sizing asked for ("Route 08").
+Setup is at SS and hold at FF. The port figures are the port timing's from ideal pins, the window the narrowest the paths allow over the corners, and the clock figures the clock report's, each with the layout tool. The test modes' worst setup of release 2.0 runs from ``rst_n`` against the 10 ns scan clock. Release 1.2's drop without the edge pads was measured on release 1.1's layout. The cells after routing count logic cells without fill, taps and decap, as sign-off's ``placed_cells``. The 5,700 cells more than release 1.2 were put down here to hold buffers of the port and window margins and the ECO's sizing ("Route 08"). A count made later ("Cells 01") found them to be mostly setup repair's buffers in the lanes and hold cells on scan links.
 
 Skipped or not checked
 ----------------------

@@ -55,4 +55,4 @@ Core tree's port registers at SS                         362.6 ps       359.0 ps
 Cells after routing (logic, without fill, taps, decap)   88,367         94,115
 =======================================================  =============  =============
 
-Not checked in these trials: sign-off itself, which the release run gives ("Release 2.0"), and the power, which rises with the 5,700 more cells than release 1.2, most of them hold buffers of the port and window margins and of the ECO's sizing.
+Not checked in these trials: sign-off itself, which the release run gives ("Release 2.0"), and the power, which rises with the 5,700 more cells than release 1.2. They were taken here for hold buffers of the port and window margins and of the ECO's sizing. A count made later ("Cells 01") found them to be mostly setup repair's buffers in the lanes and hold cells on scan links.

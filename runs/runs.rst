@@ -47,3 +47,23 @@ route_08_spare_layout.rst, trial 18            ECO and GDS     +22.0  0         
 release_2_0.rst                                full sign-off   +26.9  0         +6.9  0                        0    14,158 (cells)  5218193
 spares_01.rst                                  spare cells     +22.0  0         +7.1  n/a                      n/a  252 (spares)    5218193, reports of b089a37
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
+
+Flow changes after a release
+----------------------------
+
+A change to a script, setting or constraint that a released layout is built from lands after that release's run. Each such change is listed here with the run that showed the released routed DEFs unchanged: release 1.1's start DEF (``eco/start_def.sha256``), release 1.2's (``eco/release_1_2_def.sha256``) and release 2.0's (``eco/release_2_0_def.sha256``), which the build checks byte for byte.
+
+=======  ============================================================  ==============================================================================
+Commit   Change                                                        Run that showed the released DEFs unchanged
+=======  ============================================================  ==============================================================================
+48b57ad  ``flow/eco.tcl``: one procedure each for recording routed     ``make release-1-2`` and ``make final`` in the working build at ``48b57ad``
+         nets and locking placed cells                                 (1.1, 1.2, 2.0), the rebuild of release 2.0 from a clean checkout of
+                                                                       ``48b57ad`` (design review, H5), and the release run of release 2.1
+80ea8d8  ``tools/synth.mk``: releases 1.1, 1.2 and 2.0 built from a    ``make final`` and ``make release-1-2`` in the working build at ``523434f``
+         copy of release 2.0's RTL, made by reversing release 2.1's    (1.1, 1.2, 2.0), and the release run of release 2.1
+         patch
+523434f  ``flow/eco.tcl``: each test mode made the timed one with      ``make final`` and ``make release-1-2`` in the working build at ``523434f``
+         ``set_mode``                                                  (1.1, 1.2, 2.0), and the release run of release 2.1
+=======  ============================================================  ==============================================================================
+
+The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads.
