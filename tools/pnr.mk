@@ -337,8 +337,8 @@ metal-eco-map: metal-eco-patch synth-rtl synth-new
 	  echo "$$sum" > $(METAL_ECO_WORK)/map/inputs.sha256; \
 	fi
 
-# The edits and the route of the changed nets on the base DEF, spliced into
-# it, and the final report of the variant
+# The edits and the route of the changed nets on the base database, checked
+# net by net against the base DEF, and the final report of the variant
 PNR_METAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_VARIANT) \
   SYNTH_NETLIST_FILES=$(PNR_SPARE_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$(PNR_SPARE_CONFIG) \
@@ -346,7 +346,7 @@ PNR_METAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_METAL_RUN = $(PNR_METAL_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 PNR_METAL_THREADS = 8
 METAL_ECO_INPUTS = $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/map/edits.tcl $(METAL_ECO_WORK)/map/changed_nets.txt \
-  $(PNR_PROJECT)/flow/metal_eco.tcl $(PNR_PROJECT)/flow/metal_eco_splice.py $(PNR_PROJECT)/flow/metal_eco_db.tcl \
+  $(PNR_PROJECT)/flow/metal_eco.tcl $(PNR_PROJECT)/flow/metal_eco_compare.py \
   $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_SPARE_CONFIG) $(PNR_ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_INPUTS_6_report)
 
 metal-eco: metal-eco-map
@@ -358,14 +358,11 @@ metal-eco: metal-eco-map
 	  rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(METAL_ECO_WORK)/route; \
 	  mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(METAL_ECO_WORK)/route; \
 	  $(PNR_METAL_RUN) NUM_CORES=$(PNR_METAL_THREADS) RUN_SCRIPT=$(PNR_PROJECT)/flow/metal_eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_metal_eco METAL_ECO_START_DEF=$(PNR_RELEASE_2_0_DEF) \
+	    RUN_LOG_NAME_STEM=6_0_metal_eco METAL_ECO_START_DB=$(PNR_SPARE_RESULTS)/6_final.odb \
 	    METAL_ECO_EDITS=$(METAL_ECO_WORK)/map/edits.tcl METAL_ECO_CHANGED_NETS=$(METAL_ECO_WORK)/map/changed_nets.txt \
 	    METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_DIR=$(METAL_ECO_WORK)/route; \
-	  python3 $(PNR_PROJECT)/flow/metal_eco_splice.py $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/route/scratch.def \
-	    $(METAL_ECO_WORK)/map/changed_nets.txt $(METAL_ECO_WORK)/route/spliced.def --layers $(METAL_ECO_LAYERS) \
-	    --report $(METAL_ECO_WORK)/route/layers.txt; \
-	  $(PNR_METAL_RUN) NUM_CORES=$(PNR_METAL_THREADS) RUN_SCRIPT=$(PNR_PROJECT)/flow/metal_eco_db.tcl \
-	    RUN_LOG_NAME_STEM=6_0_metal_eco_db METAL_ECO_DEF=$(METAL_ECO_WORK)/route/spliced.def; \
+	  python3 $(PNR_PROJECT)/flow/metal_eco_compare.py $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/route/eco.def \
+	    $(METAL_ECO_WORK)/map/changed_nets.txt --layers $(METAL_ECO_LAYERS); \
 	  cp $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_1_fill.sdc; \
 	  cp $(PNR_SPARE_CHAINS) $(PNR_RESULTS)/scan_chains.txt; \
 	  $(PNR_METAL_MAKE) NUM_CORES=$(PNR_METAL_THREADS) do-6_report; \
