@@ -96,7 +96,7 @@ spare-list: $(SPARE_DEF_RULE)
 # Every net of the final layout against release 2.0's DEF: only the nets
 # that the metal ECO lists may differ, and the pieces that did, by layer
 metal-eco-compare: final release-2-0
-	python3 flow/metal_eco_splice.py compare $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
+	python3 flow/metal_eco_compare.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
 	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt
 
 # The squares of the metal ECO's new wiring that the last sign-off run's

@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import metal_eco_splice as splice  # noqa: E402
+import metal_eco_compare as compare  # noqa: E402
 
 WINDOW_UM = 10.0
 
@@ -40,16 +40,16 @@ def square(point, die, columns, rows):
 
 # Squares that the new pieces of the changed nets touch
 def new_squares(base_def, final_def, changed_path):
-    base_lines, base_sections = splice.read_sections(base_def)
-    final_lines, final_sections = splice.read_sections(final_def)
+    base_lines, base_sections = compare.read_sections(base_def)
+    final_lines, final_sections = compare.read_sections(final_def)
     scale, die, columns, rows = grid(final_lines)
     changed = set(open(changed_path).read().split())
-    base_nets = {name: body for name, body in splice.statements(base_lines, base_sections["NETS"]) if name in changed}
-    final_nets = {name: body for name, body in splice.statements(final_lines, final_sections["NETS"]) if name in changed}
+    base_nets = {name: body for name, body in compare.statements(base_lines, base_sections["NETS"]) if name in changed}
+    final_nets = {name: body for name, body in compare.statements(final_lines, final_sections["NETS"]) if name in changed}
     squares = set()
     pieces = 0
     for name, body in final_nets.items():
-        added = splice.wiring(body) - splice.wiring(base_nets.get(name, []))
+        added = compare.wiring(body) - compare.wiring(base_nets.get(name, []))
         for piece in added:
             pieces += 1
             if piece[1] == "wire":

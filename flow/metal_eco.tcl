@@ -1,14 +1,12 @@
 # Metal ECO on spare cells
 
 # The connection edits come from flow/metal_eco_map.py. Only the changed nets
-# are routed, on METAL_ECO_LAYERS. Every other net is held as special wiring,
-# because the router moves the wires of neighbours to make way, and its
-# wiring of the changed nets is spliced into the base DEF afterwards.
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(METAL_ECO_START_DEF)
+# are routed, on METAL_ECO_LAYERS. The router moves the wires of neighbours
+# to make way, so every other net's wire is detached for the route, with a
+# copy of its shapes as special wiring in its place, and attached again after
+# it. The session starts from the base release's database, so that the
+# block keeps its order of pins and everything else that a DEF does not carry.
+read_db $::env(METAL_ECO_START_DB)
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
@@ -43,20 +41,36 @@ proc eco_create_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# The spares and their tie nets are dont_touch, which the edit of a pin must
+# lift for a moment
+proc untouched {objects script} {
+  set kept [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  uplevel 1 $script
+  foreach object $objects flag $kept {
+    $object setDoNotTouch $flag
+  }
+}
+
 proc eco_disconnect {inst pin} {
-  set iterm [[eco_inst $inst] findITerm $pin]
+  set cell [eco_inst $inst]
+  set iterm [$cell findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "Metal ECO: $inst/$pin is not connected"
   }
-  $iterm disconnect
+  untouched [list $cell [$iterm getNet]] {$iterm disconnect}
 }
 
 proc eco_connect {inst pin net} {
-  set iterm [[eco_inst $inst] findITerm $pin]
+  set cell [eco_inst $inst]
+  set iterm [$cell findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
     error "Metal ECO: $inst/$pin is missing or connected"
   }
-  $iterm connect [eco_net $net]
+  set target [eco_net $net]
+  untouched [list $cell $target] {$iterm connect $target}
 }
 
 proc net_pins {net} {
@@ -84,11 +98,11 @@ foreach name $changed_names {
 source $::env(METAL_ECO_EDITS)
 report "[llength $changed_names] nets changed by the edits"
 
-# Copy a net's wiring into special wiring of the same net and drop the wire
+# Copy a net's wiring into special wiring of the same net
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 
-proc hold_wiring {net} {
+proc copy_wiring {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
   set count 0
@@ -106,13 +120,11 @@ proc hold_wiring {net} {
     }
     incr count
   }
-  odb::dbWire_destroy $wire
   return $count
 }
 
 # A net that lost a pin loses its wires and is routed again. A net that
-# only gained one keeps its wires as they are, held as special wiring, and
-# the router adds a branch, which the splice joins to them.
+# only gained one keeps its wire, and the router adds a branch to it.
 set rerouted 0
 set branched {}
 foreach name $changed_names {
@@ -139,26 +151,32 @@ puts $file [join $branched "\n"]
 close $file
 report "$rerouted nets lose their wires, [llength $branched] keep them and gain a branch"
 
-# Hold every other routed net as special wiring
-set held 0
+# Hold every other routed net: its wire is detached and its shapes stand as
+# special wiring
+set held {}
 set shapes 0
 foreach net [$block getNets] {
   if {[$net getName] in $changed_names || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  incr shapes [hold_wiring $net]
+  incr shapes [copy_wiring $net]
+  set wire [$net getWire]
+  $wire detach
   $net setSpecial
-  incr held
+  lappend held [list $net $wire]
 }
-report "$held nets held as special wiring, $shapes shapes"
+report "[llength $held] nets held as special wiring, $shapes shapes"
 
 # Route the changed nets on the ECO's layers, adding no cell
 set changed_nets [lmap name $changed_names {eco_net $name}]
-lassign [split $::env(METAL_ECO_LAYERS) -] bottom top
+set bottom [lindex [split $::env(METAL_ECO_LAYERS) -] 0]
 # The router's top layer stays the design's, since with a lower one it finds
-# no access to some pins under the held wiring. The global routes and the
-# nets' own layers keep the new wiring down.
-#set_routing_layers -signal $::env(METAL_ECO_LAYERS)
+# no access to some pins under the held wiring. The changed nets' layer range
+# keeps their new wiring down. Their guides of the base's global route go,
+# because with them the router routes a net that keeps its wire anew.
+foreach net $changed_nets {
+  $net clearGuides
+}
 set_net_routing -layers $::env(METAL_ECO_LAYERS) $changed_nets
 global_route -verbose
 detailed_route -output_drc $::env(METAL_ECO_DIR)/route_drc.rpt -skip_antennas -no_timing \
@@ -173,8 +191,20 @@ foreach net $changed_nets {
     error "Metal ECO: net [$net getName] is left unrouted"
   }
 }
-write_def $::env(METAL_ECO_DIR)/scratch.def
-report "wrote $::env(METAL_ECO_DIR)/scratch.def"
 if {$violations > 0} {
   error "Metal ECO: the router left $violations violations, see $::env(METAL_ECO_DIR)/route_drc.rpt"
 }
+
+# Give the held nets their own wires back
+foreach pair $held {
+  lassign $pair net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+report "[llength $held] held nets have their wires again"
+write_def $::env(METAL_ECO_DIR)/eco.def
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+report "wrote $::env(METAL_ECO_DIR)/eco.def and $::env(RESULTS_DIR)/6_1_fill.odb"
