@@ -115,7 +115,7 @@ metal-eco-drc: final release-2-0
 	  $(BUILD)/pnr/results/asap7/gpm_array/spare/6_final.gds $(BUILD)/pnr/final.gds
 
 # The checks of every landing
-ci: test-model test-views bench signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
+ci: test-model test-views bench unit-regs signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
     equiv spare-check spare-check-bad-inputs metal-eco-compare release-1-2
 
 # Buffers, delay cells and added inverters by the path class that they sit

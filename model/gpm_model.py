@@ -623,6 +623,98 @@ class GpmArray:
         return outcome
 
 
+# Registers
+
+ID_VALUE = 0x47504D03
+ERROR_BITS = 0x1F
+
+# STATUS bits
+STATUS_LOADING = 1 << 0
+STATUS_EVALUATING = 1 << 1
+STATUS_RESULT_WAITING = 1 << 2
+STATUS_CORE_RESET = 1 << 3
+STATUS_ERRORS_PENDING = 1 << 4
+
+
+def status_value(err_status=0, core_in_reset=False, loading=False, evaluating=False,
+                 result_waiting=False):
+    """STATUS as a read returns it."""
+    if core_in_reset:
+        return STATUS_CORE_RESET
+    value = int(loading) | int(evaluating) << 1 | int(result_waiting) << 2
+    if err_status & ERROR_BITS:
+        value |= STATUS_ERRORS_PENDING
+    return value
+
+
+class ErrorRegisters:
+    """ERR_STATUS and STATUS as AXI reads see them, one core edge at a time.
+
+    Core edges are numbered from 0, and s_axi_aclk rises with the even ones.
+    At an edge, a read accepted there returns the value from before the edge.
+    A write to ERR_STATUS accepted at AXI edge W clears its bits at core edges
+    W + 1 and W + 2. Each of these edges clears first and then sets the bits
+    of new errors, so an error at W + 2 stays set and one at W + 1 is cleared
+    again at W + 2, although a read accepted at W + 2 still sees it.
+
+    A core reset that takes effect at edge E reads as in reset from just after
+    E up to and including the edge at which the domain leaves reset, and
+    clears ERR_STATUS at E + 1. Errors of a domain in reset are not recorded.
+    """
+
+    def __init__(self):
+        self.edge = 0
+        self.err_status = 0
+        self.in_reset = False
+        self._clear = 0
+
+    def read(self, name):
+        """Value of a read accepted at the next edge."""
+        if name == "ID":
+            return ID_VALUE
+        if name == "ERR_STATUS":
+            return 0 if self.in_reset else self.err_status
+        if name == "STATUS":
+            return status_value(self.err_status, self.in_reset)
+        raise ValueError(f"register {name}")
+
+    def step(self, errors=0, write=None, reads=(), reset=None):
+        """Pass one core edge and return the reads accepted at it by name.
+
+        write is the mask of a write to ERR_STATUS accepted at the edge. reset
+        is "effect" at the edge at which a core reset takes effect and "leave"
+        at the edge at which the domain leaves it.
+        """
+        axi_edge = self.edge % 2 == 0
+        if (write is not None or reads) and not axi_edge:
+            raise ValueError(f"AXI access at core edge {self.edge}, between AXI edges")
+        values = {name: self.read(name) for name in reads}
+
+        # Update the core domain
+        if self.in_reset:
+            self.err_status = 0
+        else:
+            self.err_status = (self.err_status & ~self._clear) | (errors & ERROR_BITS)
+        if axi_edge:
+            self._clear = 0 if write is None else write & ERROR_BITS
+
+        # Enter or leave the core reset
+        if reset == "effect":
+            self.in_reset = True
+        elif reset == "leave":
+            self.in_reset = False
+        elif reset is not None:
+            raise ValueError(f"reset event {reset}")
+        self.edge += 1
+        return values
+
+    def run_to(self, edge, errors=None):
+        """Pass quiet edges up to, not including, edge; errors maps edges to bits."""
+        errors = errors or {}
+        while self.edge < edge:
+            self.step(errors=errors.get(self.edge, 0))
+
+
 def job_prediction_words(header, predictions):
     """Prediction beats candidate by candidate, rows in order, last marked."""
     words = []

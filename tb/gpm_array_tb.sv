@@ -19,7 +19,7 @@ package gpm_tb_pkg;
   localparam logic [11:0] REG_CNT_JOB_ERRORS  = 12'h034;
   localparam logic [11:0] REG_CNT_RES_STALL   = 12'h038;
 
-  localparam logic [31:0] ID_VALUE    = 32'h47504D02;
+  localparam logic [31:0] ID_VALUE    = 32'h47504D03;
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
@@ -721,6 +721,7 @@ module gpm_array_tb;
   localparam int RES_RANDOM = 2;
   localparam int RES_PARITY = 3;
   localparam int ERROR_LIMIT = 20;
+  localparam int OFFSET_UNKNOWN = 1000;
 
   // Ports
   logic         clk;
@@ -1417,6 +1418,8 @@ module gpm_array_tb;
   // Keep the procedures and tests in a class. Verilator inlines every module task into its caller, which made
   // the bench take minutes to compile, and compiles class methods as functions of their own.
   class gpm_bench;
+    bit [4:0] pending_alone;
+    int visible_last[2];
 
     // Move to a random time between two edges of clk
     task between_edges();
@@ -1535,11 +1538,71 @@ module gpm_array_tb;
                       model.err_dontcare));
     endtask
 
+    // STATUS bit 4 against the error bits that the model expects
+    task check_errors_pending(input string where);
+      logic [31:0] data;
+      int care;
+      read_reg(REG_STATUS, data);
+      care = 32'h1F & ~model.err_dontcare;
+      if ((model.err_status & care) != 0)
+        check(data[4] === 1'b1, $sformatf("%s: STATUS %05b, bit 4 clear with ERR_STATUS expected %02h", where,
+                                          data[4:0], model.err_status));
+      else if (model.err_dontcare == 0)
+        check(data[4] === 1'b0, $sformatf("%s: STATUS %05b, bit 4 set with no error expected", where, data[4:0]));
+    endtask
+
     task clear_err_status();
       write_reg(REG_ERR_STATUS, 32'h1F);
       model.err_status = 0;
       model.err_dontcare = 0;
       expect_reg(REG_ERR_STATUS, 32'h0, 32'h1F, "ERR_STATUS after clearing");
+      expect_reg(REG_STATUS, 32'h0, 32'h10, "STATUS bit 4 after clearing");
+    endtask
+
+    // Send a beat of type 11 where a header is expected, which sets ERR_STATUS bit 0, and wait until it is taken
+    task junk_beat(input string title);
+      gpm_cu junk;
+      junk = new(title);
+      junk.job_beats.push_back({2'b11, 62'(rng.next())});
+      prepare(junk);
+      push_job(junk);
+      while (job_q.size() > 0 && cycle < watchdog_limit) tick();
+      tick(4);
+    endtask
+
+    // Write ERR_STATUS by hand at AXI edge write_edge and read next_addr at the next AXI edge
+    task clear_by_hand(input logic [31:0] mask, input longint write_edge, input logic [11:0] next_addr,
+                       input string where, output logic [31:0] next_value);
+      while (cycle < write_edge - 2) tick();
+      #(drive_ns);
+      s_axi_awaddr = REG_ERR_STATUS;
+      s_axi_wdata = mask;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      s_axi_bready = 1;
+      axi_tick();
+      check(cycle == write_edge && smp_awready === 1'b1 && smp_wready === 1'b1,
+            $sformatf("%s: ERR_STATUS write not taken at edge %0d (edge %0d, awready %b wready %b)", where,
+                      write_edge, cycle, smp_awready, smp_wready));
+      #(drive_ns);
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_araddr = next_addr;
+      s_axi_arvalid = 1;
+      s_axi_rready = 1;
+      axi_tick();
+      check(smp_arready === 1'b1 && smp_bvalid === 1'b1 && smp_bresp === RESP_OKAY,
+            $sformatf("%s: at the next AXI edge arready %b bvalid %b bresp %b", where, smp_arready, smp_bvalid,
+                      smp_bresp));
+      #(drive_ns);
+      s_axi_arvalid = 0;
+      s_axi_bready = 0;
+      axi_tick();
+      check(smp_rvalid === 1'b1 && smp_rresp === RESP_OKAY,
+            $sformatf("%s: read of %03h gives rvalid %b rresp %b", where, next_addr, smp_rvalid, smp_rresp));
+      next_value = smp_rdata;
+      #(drive_ns);
+      s_axi_rready = 0;
     endtask
 
     // Clear the counters while the core is quiet
@@ -2277,7 +2340,7 @@ module gpm_array_tb;
       addresses = '{REG_STATUS, REG_ERR_STATUS, REG_CNT_CU, REG_CNT_HYP_DONE, REG_CNT_HYP_STOPPED, REG_CNT_RES_BEATS,
                     REG_CNT_BUSY, REG_CNT_JOB_ERRORS, REG_CNT_RES_STALL};
       expected = '{32'h8, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
-      masks = '{32'h8, 32'h1F, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF,
+      masks = '{32'h18, 32'h1F, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF,
                 32'hFFFFFFFF};
       for (int k = 0; k < 9; k++)
         expect_reg(addresses[k], expected[k], masks[k], {where, ": core domain register in reset"});
@@ -2287,7 +2350,21 @@ module gpm_array_tb;
     task job_after_core_reset(input string where, input int leaves_before, input int width = 16, input int height = 8,
                               input int groups = 2, input int limit = 3000);
       gpm_cu cu;
+      logic [31:0] status;
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      bit completed;
+      bit read_done;
+      longint read_edge;
       while (core_leaves == leaves_before) tick();
+      read_done = 0;
+      fork
+        begin
+          axi_access(0, 12'h0, 32'h0, 1, REG_STATUS, write_resp, status, read_resp, completed, 1);
+          read_edge = axi_read_edge;
+          read_done = 1;
+        end
+      join_none
       job_gap = 0;
       pred_gap = 0;
       src_gap = 0;
@@ -2308,12 +2385,21 @@ module gpm_array_tb;
       expect_reg(REG_STATUS, 32'h0, 32'h8, {where, ": STATUS bit 3 after the core reset"});
       check_counters(where);
       check_err_status(where);
+      check_errors_pending({where, ", after the first job"});
+      while (!read_done) tick();
+      check(completed && read_resp === RESP_OKAY && read_edge > core_edge_l && read_edge <= core_edge_l + 2,
+            $sformatf("%s: STATUS read offered as the reset ended taken at edge %0d, reset left at %0d", where,
+                      read_edge, core_edge_l));
+      check(status[4:3] === 2'b00,
+            $sformatf("%s: STATUS %05b in the first AXI cycle after the core reset, expected bits 4 and 3 clear", where,
+                      status[4:0]));
     endtask
 
     // Core reset alone in the middle of a load, an evaluation and a result beat
     task test_reset_core();
       gpm_cu victim;
       gpm_cu queued;
+      gpm_cu pending;
       string where;
       int leaves;
       watchdog_limit = 20000;
@@ -2328,8 +2414,15 @@ module gpm_array_tb;
         res_percent = 30;
         victim = random_cu({where, " victim"}, 16, 16, 4, rng.chance(50), 3, 1, 8, CONTENT_RANDOM, ORDER_INTERLEAVED);
         queued = random_cu({where, " queued"}, 8, 8, 2, 0, 1, 1, 4, CONTENT_RANDOM, ORDER_CANDIDATE);
+        pending = new({where, " pending error"});
+        pending.job_beats.push_back({2'b00, 62'(rng.next())});
+        prepare(pending);
+        push_job(pending);
         submit(victim);
         submit(queued);
+        while (job_q.size() > victim.job_beats.size() + queued.job_beats.size()) tick();
+        tick(2);
+        check_errors_pending({where, ", before the reset"});
         case (scenario)
           0: while (victim.pred_taken < 20) tick();
           1: begin
@@ -2350,9 +2443,53 @@ module gpm_array_tb;
         tick(rng.range(0, 20));
         core_reset_release();
         job_after_core_reset(where, leaves);
+
+        // Set bit 4 again with a new error
+        junk_beat({where, " new error"});
+        check_err_status({where, ", new error"});
+        check_errors_pending({where, ", new error"});
+        clear_err_status();
       end
+      status_at_clearing_edge();
       reset_behind_closed_gates();
       $display("RESET checked %0d core edges in reset", closed_core_edges);
+    endtask
+
+    // Read STATUS at the edge at which the core reset clears the registers, with an error pending. ERR_STATUS
+    // still holds the error up to that edge, but the domain is in reset from the edge before, so bit 4 reads 0.
+    task status_at_clearing_edge();
+      logic [31:0] value;
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      bit completed;
+      int leaves;
+      string where;
+      where = "core reset with an error pending";
+      junk_beat({where, " beat"});
+      check_errors_pending({where, ", before the reset"});
+
+      // Assert rst_n after a core edge between AXI edges, so that the clearing edge is an AXI edge
+      while (axi_busy) tick();
+      axi_tick();
+      tick();
+      leaves = core_leaves;
+      #(period_ns * 0.5);
+      rst_n = 0;
+      $display("RESET core asserted at %0.3f ns (cycle %0d)", $realtime, cycle);
+      axi_tick();
+      axi_access(0, 12'h0, 32'h0, 1, REG_STATUS, write_resp, value, read_resp, completed, 1);
+      check(completed && read_resp === RESP_OKAY && axi_read_edge == core_edge_e + 1,
+            $sformatf("%s: read at edge %0d, expected at edge %0d after the reset took effect at %0d", where,
+                      axi_read_edge, core_edge_e + 1, core_edge_e));
+      check(value[4:3] === 2'b01,
+            $sformatf("%s: STATUS %05b at the reset's clearing edge, expected bit 3 alone", where, value[4:0]));
+      $display("RESET %s: reset took effect at edge %0d, STATUS %05b read at edge %0d", where, core_edge_e,
+               value[4:0], axi_read_edge);
+      while (core_low_edges < 3) tick();
+      check_core_in_reset(where);
+      tick(rng.range(0, 20));
+      core_reset_release();
+      job_after_core_reset(where, leaves, 8, 8, 1);
     endtask
 
     // Core reset late in the second pass of a 64x64 CU, when every weight slice has finished the third pass's mask
@@ -2485,6 +2622,23 @@ module gpm_array_tb;
       wait_quiet(10000, "axi reset traffic");
       foreach (cus[n]) report_cu(cus[n]);
       check_counters("axi reset");
+      for (int pending = 1; pending >= 0; pending--) begin
+        if (pending == 1) junk_beat("error pending over an AXI reset");
+        leaves = axi_leaves;
+        axi_reset_assert();
+        while (axi_up) tick();
+        tick(rng.range(2, 10));
+        axi_reset_release();
+        while (axi_leaves == leaves) tick();
+        axi_access(0, 12'h0, 32'h0, 1, REG_STATUS, write_resp, read_data, read_resp, first_done, 1);
+        check(first_done && read_resp === RESP_OKAY && read_data[4:3] === {pending[0], 1'b0},
+              $sformatf("first STATUS read after the AXI reset: done %0d resp %b STATUS %05b, expected bit 4 %0d",
+                        first_done, read_resp, read_data[4:0], pending));
+        $display("RESET AXI left at edge %0d, first STATUS read taken at edge %0d reads %05b", axi_edge_l,
+                 axi_read_edge, read_data[4:0]);
+        check_err_status("after the AXI reset");
+        if (pending == 1) clear_err_status();
+      end
       $display("RESET checked %0d AXI edges in reset", closed_axi_edges);
     endtask
 
@@ -2904,6 +3058,7 @@ module gpm_array_tb;
       wait_quiet(2000, "axi errors");
       report_cu(cu);
       check_err_status("junk beat and group error");
+      check_errors_pending("junk beat and group error");
 
       // Read-only registers ignore writes
       write_reg(REG_ID, 32'h0);
@@ -2917,15 +3072,41 @@ module gpm_array_tb;
       // ERR_STATUS write one to clear, and a read at the same edge
       write_reg(REG_ERR_STATUS, 32'h0);
       check_err_status("after writing zero");
+      check_errors_pending("after writing zero");
       write_reg(REG_ERR_STATUS, 32'h1);
       model.err_status &= ~1;
       check_err_status("after clearing bit 0");
+      check_errors_pending("after clearing bit 0");
       axi_access(1, REG_ERR_STATUS, 32'h1F, 1, REG_ERR_STATUS, write_resp, read_data, read_resp, completed);
       check(completed && read_data[4:0] === 5'(model.err_status) && axi_write_edge == axi_read_edge,
             $sformatf("same-edge ERR_STATUS clear and read gives %02h, expected %02h", read_data[4:0],
                       model.err_status));
       model.err_status = 0;
       check_err_status("after clearing every bit");
+      check_errors_pending("after clearing every bit");
+
+      // Clear the last set bit with a read of STATUS at the same edge, then at the next AXI edge
+      junk_beat("axi last bit");
+      check_err_status("last bit set");
+      check_errors_pending("last bit set");
+      axi_access(1, REG_ERR_STATUS, 32'h1, 1, REG_STATUS, write_resp, read_data, read_resp, completed);
+      check(completed && write_resp === RESP_OKAY && read_resp === RESP_OKAY && axi_write_edge == axi_read_edge,
+            $sformatf("clear of the last bit and STATUS read: done %0d, write at %0d, read at %0d", completed,
+                      axi_write_edge, axi_read_edge));
+      check(read_data[4] === 1'b1,
+            $sformatf("STATUS read with the clear of the last set bit gives %05b, expected bit 4 set", read_data[4:0]));
+      model.err_status = 0;
+      check_errors_pending("after the clear of the last set bit");
+      junk_beat("axi last bit again");
+      direct_begin();
+      write_edge = cycle + 2;
+      clear_by_hand(32'h1, write_edge, REG_STATUS, "clear of the last bit, STATUS at the next AXI edge", read_data);
+      direct_end();
+      check(read_data[4] === 1'b0,
+            $sformatf("STATUS read at the AXI edge after the clear of the last set bit gives %05b, %s", read_data[4:0],
+                      "expected bit 4 clear"));
+      model.err_status = 0;
+      check_err_status("after the clear by hand");
 
       // Counters against the bench's counts, results taken on odd and even cycles
       clear_counters();
@@ -3124,14 +3305,205 @@ module gpm_array_tb;
       // A valid job after the errors
       submit(random_cu("valid after errors", 16, 16, 5, 1, 3, 1, 8, CONTENT_RANDOM, ORDER_SHUFFLED));
       error_step("valid after errors");
+      check(pending_alone == 5'h1F, $sformatf("STATUS bit 4 checked with error bits %05b alone, expected all five",
+                                              pending_alone));
+
+      // Clears of ERR_STATUS meeting new errors. The sweeps whose write leaves the new error's bit alone come first,
+      // because they find the offset at which each kind of error sets its bit at W+1. The job port runs with no
+      // random gap, so that each beat is taken at the edge for which it is offered.
+      job_gap = 0;
+      visible_last = '{OFFSET_UNKNOWN, OFFSET_UNKNOWN};
+      clear_meets_error("clear of bit 0 meets an error of bit 1", 0, 1, 32'h01, -6, 4);
+      clear_meets_error("clear of bit 1 meets an error of bit 0", 1, 0, 32'h02, -6, 4);
+      clear_meets_error("clear meets an error of the same bit", 0, 0, 32'h1F, -6, 4);
+      clear_meets_error("clear of every bit meets an error of bit 1", 0, 1, 32'h1F, -6, 4);
+      check_counters("clears meeting errors");
     endtask
 
     task error_step(input string where);
       wait_quiet(5000, where);
       $display("MALFORMED %s: ERR_STATUS expected %02h (don't care %02h)", where, model.err_status, model.err_dontcare);
       check_err_status(where);
+      check_errors_pending(where);
+      if (model.err_dontcare == 0 && $countones(model.err_status) == 1) pending_alone |= model.err_status;
       check_counters(where);
       clear_err_status();
+    endtask
+
+    // Build a job that sets one error bit, bit 0 for kind 0 (a beat of type 11 where a header is expected) and bit 1
+    // for kind 1 (a header with no candidates)
+    function gpm_cu error_job(input int kind, input string title);
+      gpm_cu cu;
+      cu = new(title);
+      if (kind == 0) begin
+        cu.job_beats.push_back({2'b11, 62'(rng.next())});
+      end else begin
+        add_group(cu, 0, 1, '{rng.range(0, 63)});
+        set_header(cu, 8, 8, 0, 0, 100);
+        add_rows(cu, make_content(CONTENT_RANDOM, 8, 8), 0, ORDER_CANDIDATE);
+      end
+      return cu;
+    endfunction
+
+    // A write to ERR_STATUS at AXI edge W and a new error whose beat is taken at W + offset, for offsets
+    // offset_first to offset_last, with one error of prime_kind set before the write. The error is set a fixed
+    // number of core edges after its beat is taken, which the interface leaves open, so the sweep finds the offset
+    // whose error sets its bit at W+1 as the last one that a read at W+2 sees while the write leaves the bit alone.
+    // Each offset runs twice, with STATUS and then ERR_STATUS read at W+2.
+    task clear_meets_error(input string where, input int prime_kind, input int new_kind, input logic [31:0] mask,
+                           input int offset_first, input int offset_last);
+      gpm_cu cu;
+      logic [31:0] next_value;
+      logic [31:0] late_status;
+      logic [31:0] late_errors;
+      logic [11:0] next_addr;
+      string next_name;
+      longint write_edge;
+      longint taken;
+      longint taken_edge;
+      string title;
+      string pendings;
+      string nexts;
+      string lates;
+      bit next_pending[$];
+      bit next_seen[$];
+      bit late_seen[$];
+      bit late_first;
+      int seen_at;
+      int seen_count;
+      int care;
+      int kept;
+      kept = (1 << prime_kind) | (1 << new_kind);
+      for (int offset = offset_first; offset <= offset_last; offset++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          next_addr = (pass == 0) ? REG_STATUS : REG_ERR_STATUS;
+          next_name = (pass == 0) ? "STATUS" : "ERR_STATUS";
+          title = $sformatf("%s at %0d, %s at W+2", where, offset, next_name);
+          cu = error_job(prime_kind, {title, " prime"});
+          submit(cu);
+          wait_quiet(2000, cu.title);
+          check_err_status({title, ", primed"});
+          cu = error_job(new_kind, title);
+
+          // Take the AXI port, then offer the new error's beat at one edge and the write at another
+          direct_begin();
+          write_edge = cycle + 12;
+          fork
+            begin
+              while (cycle < write_edge + offset - 1) tick();
+              submit(cu);
+              while (job_q.size() == cu.job_beats.size() && cycle < watchdog_limit) tick();
+              taken_edge = cycle;
+            end
+            clear_by_hand(mask, write_edge, next_addr, cu.title, next_value);
+          join
+          direct_end();
+          wait_quiet(2000, cu.title);
+          taken = taken_edge - write_edge;
+          check(taken == offset, $sformatf("%s: beat taken at W%s%0d, offered for W%s%0d", cu.title,
+                                           taken < 0 ? "-" : "+", taken < 0 ? -taken : taken,
+                                           offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
+
+          // Read STATUS and ERR_STATUS long after, against the bits that the write leaves
+          read_reg(REG_STATUS, late_status);
+          read_reg(REG_ERR_STATUS, late_errors);
+          care = 32'h1F & ~model.err_dontcare;
+          check((late_status[4] === 1'b1) == (late_errors[4:0] != 5'b0),
+                $sformatf("%s: STATUS %05b with ERR_STATUS %02h", cu.title, late_status[4:0], late_errors[4:0]));
+          check((late_errors & care & ~kept) == 0,
+                $sformatf("%s: ERR_STATUS %02h later, bits other than %0d and %0d", cu.title, late_errors[4:0],
+                          prime_kind, new_kind));
+          if (!mask[new_kind])
+            check(late_errors[new_kind] === 1'b1,
+                  $sformatf("%s: ERR_STATUS %02h lost bit %0d, which the write left alone", cu.title,
+                            late_errors[4:0], new_kind));
+          if (mask[prime_kind] && prime_kind != new_kind)
+            check(late_errors[prime_kind] === 1'b0,
+                  $sformatf("%s: ERR_STATUS %02h kept bit %0d", cu.title, late_errors[4:0], prime_kind));
+          if (pass == 0) begin
+            next_pending.push_back(next_value[4]);
+            late_first = late_errors[new_kind];
+          end else begin
+            // Expect every bit that the write names clear at W+2, except a new error of the first core edge
+            check((next_value & care & mask & ~(1 << new_kind)) == 0,
+                  $sformatf("%s: ERR_STATUS %02h at W+2 with a write of %02h", cu.title, next_value[4:0], mask[4:0]));
+            check((next_value & care & ~kept) == 0,
+                  $sformatf("%s: ERR_STATUS %02h at W+2, bits other than %0d and %0d", cu.title, next_value[4:0],
+                            prime_kind, new_kind));
+            check(next_pending[next_pending.size() - 1] == (next_value[4:0] != 5'b0),
+                  $sformatf("%s: STATUS bit 4 %0d at W+2 in the first run, ERR_STATUS %02h at W+2 in the second",
+                            cu.title, next_pending[next_pending.size() - 1], next_value[4:0]));
+            check(late_errors[new_kind] === late_first,
+                  $sformatf("%s: bit %0d later %0d in the first run and %b in the second", cu.title, new_kind,
+                            late_first, late_errors[new_kind]));
+            next_seen.push_back(next_value[new_kind]);
+            late_seen.push_back(late_errors[new_kind]);
+          end
+          $display("CLEAR %s: beat taken at W%s%0d, %s %05b at W+2, STATUS %05b and ERR_STATUS %02h later", cu.title,
+                   taken < 0 ? "-" : "+", taken < 0 ? -taken : taken, next_name, next_value[4:0], late_status[4:0],
+                   late_errors[4:0]);
+          write_reg(REG_ERR_STATUS, 32'h1F);
+          model.err_status = 0;
+          model.err_dontcare = 0;
+        end
+      end
+
+      // Show the sweep, one character an offset
+      pendings = "";
+      nexts = "";
+      lates = "";
+      seen_at = -1;
+      seen_count = 0;
+      foreach (late_seen[k]) begin
+        pendings = {pendings, next_pending[k] ? "1" : "0"};
+        nexts = {nexts, next_seen[k] ? "1" : "0"};
+        lates = {lates, late_seen[k] ? "1" : "0"};
+        if (next_seen[k]) begin
+          seen_count++;
+          seen_at = k;
+        end
+      end
+      $display("CLEAR %s: offsets %0d to %0d, STATUS bit 4 at W+2 %s, bit %0d at W+2 %s, bit %0d later %s", where,
+               offset_first, offset_last, pendings, new_kind, nexts, new_kind, lates);
+      check(late_seen.size() == offset_last - offset_first + 1,
+            $sformatf("%s: %0d of %0d offsets judged", where, late_seen.size(), offset_last - offset_first + 1));
+
+      // Judge a write that leaves the new error's bit alone. The bit always stays, and a read at W+2 sees the errors
+      // up to the offset whose error sets the bit at W+1.
+      if (!mask[new_kind]) begin
+        foreach (late_seen[k]) begin
+          check(late_seen[k] && next_pending[k] == next_seen[k],
+                $sformatf("%s: offset %0d, STATUS bit 4 at W+2 %s, bit %0d at W+2 %s and later %s, %s", where,
+                          offset_first + k, pendings, new_kind, nexts, lates, "expected bit 4 with the bit and kept"));
+          if (k > 0)
+            check(!next_seen[k] || next_seen[k - 1],
+                  $sformatf("%s: bit %0d at W+2 %s, set again after an offset at which it was clear", where,
+                            new_kind, nexts));
+        end
+        check(seen_count > 0 && seen_count < next_seen.size(),
+              $sformatf("%s: bit %0d at W+2 %s, expected set at the first offsets and clear at the last", where,
+                        new_kind, nexts));
+        if (seen_count > 0 && seen_count < next_seen.size()) visible_last[new_kind] = offset_first + seen_at;
+        $display("CLEAR %s: an error of bit %0d whose beat is taken at W%s%0d sets its bit at W+1", where, new_kind,
+                 visible_last[new_kind] < 0 ? "-" : "+", visible_last[new_kind] < 0 ? -visible_last[new_kind] :
+                 visible_last[new_kind]);
+
+      // Judge a write that clears the bit. Errors that set it up to W are lost unseen, the one at W+1 is seen at W+2
+      // and then lost, and those from W+2 on stay set.
+      end else begin
+        check(visible_last[new_kind] != OFFSET_UNKNOWN,
+              $sformatf("%s: no earlier sweep found the offset of an error of bit %0d at W+1", where, new_kind));
+        check(seen_count == 1 && seen_at > 0 && seen_at < next_seen.size() - 1,
+              $sformatf("%s: bit %0d at W+2 %s, expected one offset seen inside the sweep", where, new_kind, nexts));
+        check(offset_first + seen_at == visible_last[new_kind],
+              $sformatf("%s: bit %0d seen at W+2 from offset %0d, expected %0d, whose error sets the bit at W+1",
+                        where, new_kind, offset_first + seen_at, visible_last[new_kind]));
+        foreach (late_seen[k])
+          check(late_seen[k] == (k > seen_at) && next_pending[k] == (k == seen_at),
+                $sformatf("%s: offset %0d, STATUS bit 4 at W+2 %s, bit %0d at W+2 %s and later %s, %s", where,
+                          offset_first + k, pendings, new_kind, nexts, lates,
+                          "expected the error at W+1 seen at W+2 and lost, and errors from W+2 on kept"));
+      end
     endtask
 
     task test_cases();

@@ -440,6 +440,107 @@ def check_errors(m):
     verify.assertEqual(array.err_status, m.ERROR_HEADER)
 
 
+def clear_sweep(m, prime, new_error, mask, write_edge=20, offsets=range(-3, 5)):
+    """Reads at the write's edge, the next AXI edge and late, for each error edge."""
+    outcomes = []
+    for offset in offsets:
+        registers = m.ErrorRegisters()
+        registers.run_to(4, {1: prime})
+        verify.assertEqual(registers.read("ERR_STATUS"), prime)
+        errors = {write_edge + offset: new_error}
+        registers.run_to(write_edge, errors)
+        same = registers.step(errors=errors.get(write_edge, 0), write=mask, reads=("STATUS",))
+        registers.run_to(write_edge + 2, errors)
+        next_edge = registers.step(errors=errors.get(write_edge + 2, 0), reads=("STATUS", "ERR_STATUS"))
+        registers.run_to(write_edge + 40, errors)
+        late = registers.step(reads=("STATUS", "ERR_STATUS"))
+        outcomes.append((offset, same["STATUS"] >> 4 & 1, next_edge["STATUS"] >> 4 & 1,
+                         next_edge["ERR_STATUS"], late["STATUS"] >> 4 & 1, late["ERR_STATUS"]))
+    return outcomes
+
+
+def check_registers(m):
+    registers = m.ErrorRegisters()
+    verify.assertEqual(m.ID_VALUE, 0x47504D03)
+    verify.assertEqual(registers.read("ID"), 0x47504D03)
+    verify.assertEqual(registers.read("STATUS"), 0)
+
+    # Set bit 4 from each error bit alone, and never in reset
+    for bit in range(5):
+        verify.assertEqual(m.status_value(1 << bit), m.STATUS_ERRORS_PENDING, f"error bit {bit}")
+        verify.assertEqual(m.status_value(1 << bit, core_in_reset=True), m.STATUS_CORE_RESET)
+    verify.assertEqual(m.status_value(0, loading=True, result_waiting=True), 0x5)
+    verify.assertEqual(m.status_value(0x1F, evaluating=True), 0x12)
+    verify.assertEqual(m.STATUS_ERRORS_PENDING, 1 << 4)
+
+    # Sample at the accepting edge: an error set at edge 5 shows at edge 6
+    registers.run_to(4)
+    verify.assertEqual(registers.step(errors=m.ERROR_ROW, reads=("STATUS",)), {"STATUS": 0})
+    verify.assertEqual(registers.step(), {})
+    verify.assertEqual(registers.step(reads=("STATUS", "ERR_STATUS")),
+                       {"STATUS": m.STATUS_ERRORS_PENDING, "ERR_STATUS": m.ERROR_ROW})
+    with verify.assertRaises(ValueError):
+        registers.step(reads=("STATUS",))
+
+    # Clear the last set bit: bit 4 is read set at the write's edge and clear at the next
+    quiet = clear_sweep(m, m.ERROR_ROW, 0, m.ERROR_ROW, offsets=[0])
+    verify.assertEqual(quiet, [(0, 1, 0, 0, 0, 0)])
+    quiet = clear_sweep(m, m.ERROR_ROW, 0, m.ERROR_ROW | m.ERROR_GROUP, offsets=[0])
+    verify.assertEqual(quiet, [(0, 1, 0, 0, 0, 0)])
+
+    # Leave set bits that the mask does not name
+    kept = clear_sweep(m, m.ERROR_ROW | m.ERROR_HEADER, 0, m.ERROR_ROW, offsets=[0])
+    verify.assertEqual(kept, [(0, 1, 1, m.ERROR_HEADER, 1, m.ERROR_HEADER)])
+
+    # Meet the clear with a new error of the same bit, edge by edge. The error
+    # at W + 1 is lost but still seen at W + 2, and every error from W + 2 on
+    # stays set.
+    same_bit = clear_sweep(m, m.ERROR_BEAT_TYPE, m.ERROR_BEAT_TYPE, 0x1F)
+    verify.assertEqual([outcome[1:] for outcome in same_bit],
+                       [(1, 0, 0, 0, 0)] * 4 + [(1, 1, m.ERROR_BEAT_TYPE, 0, 0)]
+                       + [(1, 0, 0, 1, m.ERROR_BEAT_TYPE)] * 3)
+
+    # Meet a clear of bit 0 with a new error of bit 1. A mask of bit 0 alone
+    # leaves bit 1 and bit 4 set; a mask of all bits acts on bit 1 as on bit 0.
+    other_bit = clear_sweep(m, m.ERROR_BEAT_TYPE, m.ERROR_HEADER, m.ERROR_BEAT_TYPE)
+    verify.assertEqual([outcome[1:] for outcome in other_bit],
+                       [(1, 1, m.ERROR_HEADER, 1, m.ERROR_HEADER)] * 5
+                       + [(1, 0, 0, 1, m.ERROR_HEADER)] * 3)
+    other_bit = clear_sweep(m, m.ERROR_BEAT_TYPE, m.ERROR_HEADER, 0x1F)
+    verify.assertEqual([outcome[1:] for outcome in other_bit],
+                       [(1, 0, 0, 0, 0)] * 4 + [(1, 1, m.ERROR_HEADER, 0, 0)]
+                       + [(1, 0, 0, 1, m.ERROR_HEADER)] * 3)
+
+    # Core reset with an error pending: reads in reset give bit 3 alone, and
+    # bit 4 stays clear after the reset until a new error
+    registers = m.ErrorRegisters()
+    registers.run_to(10, {3: m.ERROR_GROUP})
+    effect, leave = 11, 21
+    registers.run_to(effect)
+    registers.step(reset="effect")
+    verify.assertEqual(registers.step(reads=(), errors=m.ERROR_HEADER), {})
+    while registers.edge < leave:
+        reads = ("STATUS", "ERR_STATUS") if registers.edge % 2 == 0 else ()
+        seen = registers.step(errors=m.ERROR_ROW, reads=reads)
+        if reads:
+            verify.assertEqual(seen, {"STATUS": m.STATUS_CORE_RESET, "ERR_STATUS": 0},
+                               f"edge {registers.edge - 1}")
+    registers.step(reset="leave", errors=m.ERROR_ROW)
+    first = registers.step(reads=("STATUS", "ERR_STATUS"))
+    verify.assertEqual(first, {"STATUS": 0, "ERR_STATUS": 0})
+    registers.run_to(40)
+    verify.assertEqual(registers.read("STATUS"), 0)
+    registers.run_to(44, {41: m.ERROR_BEAT_TYPE})
+    verify.assertEqual(registers.step(reads=("STATUS",)), {"STATUS": m.STATUS_ERRORS_PENDING})
+
+    # Read at the edge at which the reset takes effect: the value from before it
+    registers = m.ErrorRegisters()
+    registers.run_to(10, {3: m.ERROR_GROUP})
+    verify.assertEqual(registers.step(reset="effect", reads=("STATUS",)),
+                       {"STATUS": m.STATUS_ERRORS_PENDING})
+    verify.assertEqual(registers.read("STATUS"), m.STATUS_CORE_RESET)
+
+
 def check_cycle_estimates(m):
     verify.assertEqual([m.cu64_evaluation_cycles(lanes) for lanes in (2, 3, 4, 5)],
                        [16384, 11264, 8192, 6656])
@@ -555,6 +656,54 @@ def corrupt_lane_latency(m):
     m.LANE_LATENCY = 12
 
 
+def corrupt_id(m):
+    m.ID_VALUE = 0x47504D02
+
+
+def corrupt_pending_bit(m):
+    original = m.status_value
+    m.status_value = lambda err_status=0, core_in_reset=False, **state: original(
+        err_status & m.ERROR_BEAT_TYPE, core_in_reset, **state)
+
+
+def corrupt_pending_in_reset(m):
+    original = m.status_value
+    m.status_value = lambda err_status=0, core_in_reset=False, **state: (
+        original(err_status, core_in_reset, **state)
+        | (m.STATUS_ERRORS_PENDING if err_status and core_in_reset else 0))
+
+
+def corrupt_read_after_edge(m):
+    original = m.ErrorRegisters.step
+
+    def step(self, errors=0, write=None, reads=(), reset=None):
+        original(self, errors, write, (), reset)
+        return {name: self.read(name) for name in reads}
+    m.ErrorRegisters.step = step
+
+
+def corrupt_clear_one_edge(m):
+    original = m.ErrorRegisters.step
+
+    def step(self, errors=0, write=None, reads=(), reset=None):
+        if self.edge % 2 == 0:
+            self._clear = 0
+        return original(self, errors, write, reads, reset)
+    m.ErrorRegisters.step = step
+
+
+def corrupt_new_error_loses(m):
+    original = m.ErrorRegisters.step
+
+    def step(self, errors=0, write=None, reads=(), reset=None):
+        clear = self._clear
+        values = original(self, errors, write, reads, reset)
+        if not self.in_reset:
+            self.err_status &= ~clear
+        return values
+    m.ErrorRegisters.step = step
+
+
 CORRUPTIONS = (
     (check_satd, corrupt_column_transform),
     (check_satd, corrupt_satd_rounding),
@@ -573,6 +722,12 @@ CORRUPTIONS = (
     (check_errors, corrupt_group_check),
     (check_errors, corrupt_header_check),
     (check_cycle_estimates, corrupt_lane_latency),
+    (check_registers, corrupt_id),
+    (check_registers, corrupt_pending_bit),
+    (check_registers, corrupt_pending_in_reset),
+    (check_registers, corrupt_read_after_edge),
+    (check_registers, corrupt_clear_one_edge),
+    (check_registers, corrupt_new_error_loses),
     (check_cases_file, corrupt_blend_rounding),
 )
 
@@ -619,6 +774,10 @@ class ModelTests(unittest.TestCase):
     def test_errors(self):
         """malformed jobs and loads: empty results, error bits, skipped groups"""
         check_errors(self.model)
+
+    def test_registers(self):
+        """ID, STATUS bit 4 from ERR_STATUS, W1C clears meeting new errors, core reset"""
+        check_registers(self.model)
 
     def test_cycle_estimates(self):
         """throughput estimates for 2 to 5 lanes"""

@@ -109,6 +109,7 @@ module tb_gpm_regs;
   realtime     err_clear_time = -100.0;
   logic [4:0]  err_clear_mask = '0;
   int          event_percent = 30;
+  bit          errors_directed = 1'b0;
 
   // A clear written at AXI edge A acts at the two core edges after A
   function automatic bit in_clear_window(realtime written);
@@ -151,7 +152,9 @@ module tb_gpm_regs;
     ev_res_beat       = ev_res_valid && ($urandom_range(0, 99) < 50);
     ev_busy           = ($urandom_range(0, 99) < 50);
     ev_job_error      = ($urandom_range(0, 99) < event_percent);
-    err_set           = ($urandom_range(0, 99) < event_percent / 3) ? 5'($urandom) : 5'b0;
+    if (!errors_directed) begin
+      err_set         = ($urandom_range(0, 99) < event_percent / 3) ? 5'($urandom) : 5'b0;
+    end
     st_loading        = $urandom_range(0, 1);
     st_evaluating     = $urandom_range(0, 1);
     st_result_waiting = $urandom_range(0, 1);
@@ -163,10 +166,10 @@ module tb_gpm_regs;
     logic [1:0]  resp;
     resp = 2'b00;
     case (addr)
-      12'h000: value = 32'h47504D02;
+      12'h000: value = 32'h47504D03;
       12'h004: value = 32'(LANES);
       12'h008: value = '0;
-      12'h00C: value = {28'h0, rst, rst ? 3'b000 : {st_result_waiting, st_evaluating, st_loading}};
+      12'h00C: value = {27'h0, ~rst & (|model_err), rst, rst ? 3'b000 : {st_result_waiting, st_evaluating, st_loading}};
       12'h010: value = rst ? '0 : {27'h0, model_err};
       12'h014: value = model_scratch;
       12'h020: value = rst ? '0 : model_cnt[0];
@@ -386,13 +389,17 @@ module tb_gpm_regs;
     rready = 1'b0;
   endtask
 
-  // A read and a write of one register offered together are accepted at the same AXI edge
+  // A read and a write offered together are accepted at the same AXI edge
   task automatic read_during_write(logic [11:0] addr, logic [31:0] data);
+    read_at_write(addr, data, addr);
+  endtask
+
+  task automatic read_at_write(logic [11:0] addr, logic [31:0] data, logic [11:0] read_addr);
     @(posedge axi_clk);
     #0.1;
     awaddr  = addr;
     wdata   = data;
-    araddr  = addr;
+    araddr  = read_addr;
     awvalid = 1'b1;
     wvalid  = 1'b1;
     arvalid = 1'b1;
@@ -415,6 +422,197 @@ module tb_gpm_regs;
       $error("write at %0t and read at %0t", write_edge, read_edge);
       errors++;
     end
+  endtask
+
+  // Set error bits at the second core edge from now
+  task automatic pulse_errors(logic [4:0] bits);
+    @(posedge clk);
+    #0.1;
+    err_set = bits;
+    @(posedge clk);
+    #0.1;
+    err_set = 5'b0;
+  endtask
+
+  task automatic expect_status(logic [4:0] expected, logic [4:0] mask, string where);
+    axi_read(12'h00C);
+    if ((last_rdata[4:0] & mask) !== (expected & mask)) begin
+      $error("%s: STATUS reads %05b, expected %05b under mask %05b", where, last_rdata[4:0], expected, mask);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_err_status(logic [4:0] expected, string where);
+    axi_read(12'h010);
+    if (last_rdata !== 32'(expected)) begin
+      $error("%s: ERR_STATUS reads %h, expected %h", where, last_rdata, expected);
+      errors++;
+    end
+  endtask
+
+  // Write ERR_STATUS at AXI edge W, set new errors at core edge W + offset (offset -1 to 3), read STATUS or
+  // ERR_STATUS at the next AXI edge W + 2, and read both later
+  task automatic clear_meets_error(logic [4:0] prime, logic [4:0] mask, logic [4:0] bits, int offset,
+                                   logic [11:0] next_addr, logic [4:0] next_bits, logic [4:0] late_bits);
+    string where;
+    string next_name;
+    next_name = (next_addr == 12'h00C) ? "STATUS" : "ERR_STATUS";
+    where = $sformatf("clear %05b of %05b, new error %05b at core edge W%s%0d, %s read at W+2", mask, prime, bits,
+                      (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, next_name);
+    pulse_errors(prime);
+    @(posedge axi_clk);
+    #0.1;
+    awaddr  = 12'h010;
+    wdata   = 32'(mask);
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    bready  = 1'b1;
+    fork
+      begin
+        @(posedge axi_clk);
+        if (!(awready && wready)) begin
+          $error("%s: write not taken at the first edge", where);
+          errors++;
+        end
+        #0.1;
+        awvalid = 1'b0;
+        wvalid  = 1'b0;
+        araddr  = next_addr;
+        arvalid = 1'b1;
+        rready  = 1'b1;
+        @(posedge axi_clk);
+        if (!arready) begin
+          $error("%s: read not taken at the AXI edge after the write", where);
+          errors++;
+        end
+        #0.1;
+        arvalid = 1'b0;
+        @(posedge axi_clk);
+        #0.1;
+        rready = 1'b0;
+        bready = 1'b0;
+      end
+      begin
+        if (offset >= 0) begin
+          repeat (offset + 1) @(posedge clk);
+          #0.1;
+        end
+        err_set = bits;
+        @(posedge clk);
+        #0.1;
+        err_set = 5'b0;
+      end
+    join
+    if (next_addr == 12'h00C && last_rdata[4] !== |next_bits) begin
+      $error("%s: STATUS bit 4 reads %b at the next AXI edge, expected %b", where, last_rdata[4], |next_bits);
+      errors++;
+    end
+    if (next_addr == 12'h010 && last_rdata !== 32'(next_bits)) begin
+      $error("%s: ERR_STATUS reads %h at the next AXI edge, expected %h", where, last_rdata, next_bits);
+      errors++;
+    end
+    expect_status({|late_bits, 4'b0}, 5'h10, {where, ", later"});
+    expect_err_status(late_bits, {where, ", later"});
+    axi_write(12'h010, 32'h1F, 0);
+  endtask
+
+  task automatic errors_pending();
+    logic [11:0] next_addrs [2] = '{12'h00C, 12'h010};
+    errors_directed = 1'b1;
+    err_set = 5'b0;
+    axi_write(12'h010, 32'h1F, 0);
+    expect_status(5'h00, 5'h10, "no error pending");
+
+    // Each error bit alone
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      pulse_errors(5'(1 << bit_index));
+      expect_status(5'h10, 5'h10, $sformatf("error bit %0d alone", bit_index));
+      expect_err_status(5'(1 << bit_index), $sformatf("error bit %0d alone", bit_index));
+      axi_write(12'h010, 32'(1 << bit_index), 0);
+      expect_status(5'h00, 5'h10, $sformatf("error bit %0d cleared", bit_index));
+    end
+
+    // A read of STATUS with the write that clears the last set bit returns bit 4 set
+    pulse_errors(5'b01000);
+    read_at_write(12'h010, 32'h08, 12'h00C);
+    if (last_rdata[4] !== 1'b1) begin
+      $error("STATUS read with the clear of the last set bit gives bit 4 %b, expected 1", last_rdata[4]);
+      errors++;
+    end
+    expect_status(5'h00, 5'h10, "after the clear of the last set bit");
+
+    // Clears meeting new errors of the same bit, of another bit with a mask of bit 0, and with a mask of all bits.
+    // An error of a cleared bit at W + 1 is read at W + 2 and then lost, and one at W + 2 or later stays.
+    for (int offset = -1; offset <= 3; offset++) begin
+      foreach (next_addrs[k]) begin
+        clear_meets_error(5'b00001, 5'h1F, 5'b00001, offset, next_addrs[k], (offset == 1) ? 5'b00001 : 5'b0,
+                          (offset >= 2) ? 5'b00001 : 5'b0);
+        clear_meets_error(5'b00001, 5'h01, 5'b00010, offset, next_addrs[k], (offset <= 1) ? 5'b00010 : 5'b0,
+                          5'b00010);
+        clear_meets_error(5'b00001, 5'h1F, 5'b00010, offset, next_addrs[k], (offset == 1) ? 5'b00010 : 5'b0,
+                          (offset >= 2) ? 5'b00010 : 5'b0);
+      end
+    end
+
+    // A core reset hides pending errors from its first cycle, before it clears them
+    pulse_errors(5'b00100);
+    @(posedge axi_clk);
+    @(posedge clk);
+    #0.1;
+    rst     = 1'b1;
+    araddr  = 12'h00C;
+    arvalid = 1'b1;
+    rready  = 1'b1;
+    @(posedge axi_clk);
+    if (!arready) begin
+      $error("STATUS read not taken in the first cycle of the core reset");
+      errors++;
+    end
+    #0.1;
+    arvalid = 1'b0;
+    @(posedge axi_clk);
+    #0.1;
+    rready = 1'b0;
+    if (last_rdata[4:3] !== 2'b01) begin
+      $error("STATUS bits 4:3 read %b in the first cycle of the core reset, expected 01", last_rdata[4:3]);
+      errors++;
+    end
+    expect_status(5'h08, 5'h18, "core reset with an error pending");
+    expect_err_status(5'b0, "core reset with an error pending");
+    pulse_errors(5'b00010);
+    @(posedge axi_clk);
+    #0.1;
+    rst = 1'b0;
+    araddr  = 12'h00C;
+    arvalid = 1'b1;
+    rready  = 1'b1;
+    do begin
+      @(posedge axi_clk);
+    end while (!arready);
+    #0.1;
+    arvalid = 1'b0;
+    @(posedge axi_clk);
+    #0.1;
+    rready = 1'b0;
+    if (last_rdata[4:3] !== 2'b00) begin
+      $error("first STATUS read after the core reset gives bits 4:3 %b, expected 00", last_rdata[4:3]);
+      errors++;
+    end
+    expect_status(5'h00, 5'h18, "after the core reset");
+    pulse_errors(5'b10000);
+    expect_status(5'h10, 5'h18, "new error after the core reset");
+
+    // An AXI reset leaves pending errors alone
+    @(posedge axi_clk);
+    #0.1;
+    axi_rst = 1'b1;
+    repeat (3) @(posedge axi_clk);
+    #0.1;
+    axi_rst = 1'b0;
+    expect_status(5'h10, 5'h18, "first read after the AXI reset");
+    axi_write(12'h010, 32'h1F, 0);
+    expect_status(5'h00, 5'h10, "after the last clear");
+    errors_directed = 1'b0;
   endtask
 
   task automatic core_reset(int cycles);
@@ -499,6 +697,10 @@ module tb_gpm_regs;
     end
     read_during_write(12'h010, 32'h1F);
     read_during_write(12'h008, 32'h1);
+
+    // STATUS bit 4 against directed errors
+    $display("[tb_gpm_regs] errors pending");
+    errors_pending();
 
     // Core reset alone: status shows it, counters read zero, the AXI port keeps working
     $display("[tb_gpm_regs] core reset alone");
