@@ -288,6 +288,7 @@ def main():
     for bit, value in base_run.values.items():
         by_value[value].append(bit)
     bound = {}
+    choices = {}
     summary = []
     reclaimed_buffers = []
     for name in sorted(inputs):
@@ -322,6 +323,7 @@ def main():
         candidates.sort(key=lambda candidate: (candidate[1] in high, candidate[0]))
         distance, net, driver = candidates[0]
         bound[name] = net
+        choices[name] = [(candidate[1], candidate[2]) for candidate in candidates if (candidate[1] in high) == (net in high)]
         summary.append(f"input {name}: net {net} from {driver[0]}/{driver[1]}, {distance:.1f} um from the registers, "
                        f"{len(candidates)} nets of that function")
         log(summary[-1])
@@ -438,6 +440,22 @@ def main():
                 distances.append((outputs[port_of_bit[bit]], abs(rx - x) + abs(ry - y)))
         summary.append(f"spare {spare} drives " + ", ".join(f"{load} at {distance:.1f} um" for load, distance in distances))
         log(summary[-1])
+
+    # An input of several nets of its function takes the one whose driver is
+    # nearest to the spares that read it
+    for bit, label in port_of_bit.items():
+        if label not in choices or len(choices[label]) < 2:
+            continue
+        readers = [spares[used[other]][2] for other, _ in net_cells[bit]]
+        def reach(choice):
+            x, y = place(choice[1][0])
+            return sum(abs(x - rx) + abs(y - ry) for rx, ry in readers)
+        best = min(choices[label], key=reach)
+        if best[0] != bound[label]:
+            summary.append(f"input {label}: net {best[0]} from {best[1][0]}/{best[1][1]} in place of {bound[label]}, "
+                           f"{reach(best):.1f} um from the spares that read it")
+            log(summary[-1])
+            bound[label] = best[0]
 
     # Nets of the patch: bound nets, the registers' new D nets and inner nets
     net_name = {}
