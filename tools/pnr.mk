@@ -298,6 +298,13 @@ release-2-0: eco
 	  { echo "release-2-0: the routed DEF is not that of release 2.0"; exit 1; }
 	@echo "release-2-0: the routed DEF is that of release 2.0"
 
+# GDS of release 2.0's layout, against which the metal ECO's DRC windows
+# are compared
+.PHONY: release-2-0-gds
+
+release-2-0-gds: release-2-0
+	$(PNR_SPARE_MAKE) do-gds
+
 # Patch of release 2.1, synthesized onto the masters of the free spares
 METAL_ECO_WORK  := $(PNR_WORK)/metal_eco
 METAL_ECO_PATCH := $(PNR_PROJECT)/eco/gpm_regs_2_1_patch.sv
