@@ -105,7 +105,7 @@ metal-eco-compare: final release-2-0
 METAL_ECO_DRC := $(BUILD)/pnr/metal_eco/window_drc
 SIGNOFF_DRC   ?= $(BUILD)/signoff/gpm_array/drc
 
-metal-eco-drc: final release-2-0
+metal-eco-drc: final release-2-0-gds
 	rm -rf $(METAL_ECO_DRC)
 	mkdir -p $(METAL_ECO_DRC)
 	$(PYTHON_EXE) flow/drc_coverage.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
