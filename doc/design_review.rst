@@ -291,7 +291,7 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
    * - H1
      - ``flow/eco.tcl`` reads the capture constraints as a second ``read_sdc -mode`` in one session, and the layout tool then keeps timing the first mode, so the capture step of the metal ECO's hold repair timed shift in releases 1.1, 1.2 and 2.0, while its comment said each mode takes the place of the one before.
      - medium
-     - ``set_mode`` makes each test mode the timed one before its figure is printed and its hold repaired, and the steps after the repair time shift as before. Both test modes time the same paths in this block, because the kit's scan flip-flop has no timing check that depends on the scan enable, which is all that the two modes' constraints set apart: in a session on release 2.0's database at FF, the D and SI pins of ``u_regs.rdata_q[0]`` have the same hold slack (62.3 and 56.4 ps) and the block the same worst hold (7.1 ps) in each mode. So no path is timed in capture alone, and capture needed no repair on either layout (6.9 and 7.1 ps, no end under zero). The routed DEFs of releases 1.1, 1.2 and 2.0 keep their sha256.
+     - ``set_mode`` makes each test mode the timed one before its figure is printed and its hold repaired, and the steps after the repair time shift as before. The two modes' constraints differ only in the case value of ``scan_en``, and the kit's scan flip-flop has, beside its checks conditioned on the scan enable, a setup and hold check on D and on SI that holds in either case, so both modes time the same paths in this block and no path is timed in capture alone. The capture step prints the figures that it printed before: 6.9 ps on release 1.1's layout and 7.1 ps on release 2.0's, with no end under zero, so capture needed no repair. The routed DEFs of releases 1.1, 1.2 and 2.0 keep their sha256.
      - ``make release-1-2`` and ``make release-2-0``, "Metal ECO 01" and "Release 2.1" in the run records.
    * - H2
      - With 1.5% more power on the same grid and bumps, the drop went from 1.32% ``VDD`` and 1.57% ``VSS`` on release 1.1's layout to 1.13% and 1.09% on release 2.0's, and ``VSS`` without the shared edge pads no longer moved (1.09%, against 1.78%).

@@ -3,7 +3,36 @@ GPM search array integration notes
 
 The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 94,093 placed cells, 1,992 of them spare cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
 
-This is release 2.0, a whole new layout of the design's RTL (release 1.2's, with ``LANES`` = 4) at the frozen outline, with spare cells for later metal-only changes. Its sign-off run is described in the run record "Release 2.0", the spare cells in "Spares 01" and the closure of the layout in "Route 08". The next section lists what changed for a chip that has integrated release 1.2. Figures elsewhere in these notes that name no run are those of release 1.1 and 1.2 and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what the runs leave out.
+This is release 2.1, a metal-only change on the layout of release 2.0: ``STATUS`` bit 4 reads 1 while an error bit is set, and ``ID`` reads ``0x47504D03``. Its sign-off run is described in the run record "Release 2.1" and the change in "Metal ECO 01". The next section lists what changed for a chip that has integrated release 2.0, and the one after it what release 2.0 changed from release 1.2. Figures elsewhere in these notes that name no run are those of releases 1.1 to 2.0 and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what the runs leave out.
+
+Changes in release 2.1
+----------------------
+
+Registers
+~~~~~~~~~
+
+``STATUS`` bit 4 (errors pending) reads 1 while any bit of ``ERR_STATUS`` is 1, and 0 while the core domain is in reset. ``ID`` reads ``0x47504D03`` instead of ``0x47504D02``, and software that checks it must accept the new value. The interface document also corrects the rule where a write to ``ERR_STATUS`` meets a new error: the write clears at both core edges of the AXI cycle after it, and a new error of a bit being cleared is lost when it sets the bit at the first of them. Release 2.0 and every earlier release behave so. Software that must not miss an error compares ``CNT_JOB_ERRORS`` before and after the clear (the GPM search array interface document, Registers). Nothing else in the register map, the ports or the beats changed.
+
+Layout
+~~~~~~
+
+No cell was added, removed, moved or resized, and the base layers, the clock trees, the pins and M5 to M9 with their vias are those of release 2.0. Seven spare gates are wired in on M2 to M4 with the vias up to M4, and three hold buffers that the change left without a load (``hold25473``, ``hold25430``, ``hold16670``) have their inputs tied low and count as reclaimed spares. 27 nets changed, seven of them new (``eco_2_1_*``). The hand-off view ``gpm_array_spares.txt`` marks each spare as free, used or reclaimed. The spares' gap beside the lanes' mask macros stays, since a metal-only change adds no cell: the weight slices of lanes 1 and 3 and the east registers of lanes 2 and 3 are up to 74 um from a spare, and the strip east of the mask macros has no group (the GPM search array specification, Floorplan, Spare cells).
+
+Views
+~~~~~
+
+``flow/views/compare_views.py`` compared the views of release 2.1 with those of release 2.0, both written from their routed databases in the working build:
+
+.. code-block:: text
+
+   LEF: identical
+   LEF pin order: same (490 PIN statements)
+   LEF OBS: identical
+   Liberty ss: 70 differences over 0.01 fF or 0.5 ps
+   Liberty tt: 70 differences over 0.01 fF or 0.5 ps
+   Liberty ff: 49 differences over 0.01 fF or 0.5 ps
+
+The abstract is unchanged. The timing models moved on the AXI read port: the setup of ``s_axi_arvalid`` grew by up to 31.7 ps at SS, because the read-accept net that it drives now also feeds a spare gate 75 um away, the clock-to-output of ``s_axi_rdata[2]`` to ``[15]`` moved by -1.1 to +1.3 ps and their output capacitance by up to 0.06 fF, from new wires beside their nets, and a few ``s_axi_araddr`` and ``s_axi_wdata`` arcs by under 1.4 ps. Of the hand-off constraints only those of ``func`` at SS changed: they publish the AXI registers' clock arrival at 349.2 ps instead of 349.1 ps. Every port still meets the neighbours' budgets in the release run's port timing, and the published window of ``s_axi_aclk`` holds with the same allowance as release 2.0 (64.8 ps lead, 47.7 ps lag). Read again: the netlists, the routed DEF and database, the GDS (changed on M2 to M4 and the vias V1 to V3 only), the SPEF, the timing models of every corner, the constraints of ``func`` at SS, the spare list and the power-virus vectors. The abstract LEF and the other hand-off constraints are unchanged.
 
 Changes in release 2.0
 ----------------------
@@ -191,7 +220,7 @@ VDD     1.13% (7.9 mV)       2.5%           1.94%
 VSS     1.09% (7.6 mV)       2.5%           1.09%
 ======  ===================  =============  =========================
 
-The drops are those of the release run of release 2.0, whose maps are ``doc/images/ir_release_2_0_vdd.png`` and ``ir_release_2_0_vss.png``. On release 1.1's layout the hottest areas lay over the lanes (run record "IR 03: the hottest area of the maps after the fix"). Sign-off takes the pads' footprints on M9 as ideal supplies, so the drop of the bumps, the package and any layer above M9 adds to these figures. At 1.2 times the virus power the block takes about 1.4% on ``VDD`` and 1.3% on ``VSS`` of the 3%, and the drop of the chip's network has to fit in the rest.
+The drops are those of the release run of release 2.1, the same as release 2.0's, and its maps are ``doc/images/ir_release_2_1_vdd.png`` and ``ir_release_2_1_vss.png``. On release 1.1's layout the worst points lay at rail ends east of the lanes' mask macros, and on release 2.0's over lane 0 among the inner bumps (run records "IR 03" and "IR 05"). Sign-off takes the pads' footprints on M9 as ideal supplies, so the drop of the bumps, the package and any layer above M9 adds to these figures. At 1.2 times the virus power the block takes about 1.4% on ``VDD`` and 1.3% on ``VSS`` of the 3%, and the drop of the chip's network has to fit in the rest.
 
 Pins
 ----

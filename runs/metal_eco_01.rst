@@ -1,7 +1,7 @@
 Metal ECO 01: STATUS bit 4 and the new ID on the spares of release 2.0
 ========================================================================
 
-Release 2.1 sets ``STATUS`` bit 4 while any ``ERR_STATUS`` bit is set and makes ``ID`` read ``0x47504D03`` (the specification, RTL freeze). It is a metal-only change on the routed layout of release 2.0: seven spare gates are wired in, three hold buffers that the change leaves without a load are reclaimed, and no cell is added, removed, moved or resized. The build makes release 2.0's RTL by reversing ``eco/rtl_2_1.patch`` on a copy of ``rtl/`` (checked against ``eco/rtl_2_0.sha256``), builds release 2.0's layout from it, and ``make release-2-0`` checks its routed DEF against ``eco/release_2_0_def.sha256`` (``9b252d27...``) before the ECO reads it. Releases 1.1 and 1.2 are still built from the same copy and checked by their sha256. The figures below come from the working build of commit ``14d3034``, and the release run ("Release 2.1") repeats them from a clean checkout.
+Release 2.1 sets ``STATUS`` bit 4 while any ``ERR_STATUS`` bit is set and makes ``ID`` read ``0x47504D03`` (the specification, RTL freeze). It is a metal-only change on the routed layout of release 2.0: seven spare gates are wired in, three hold buffers that the change leaves without a load are reclaimed, and no cell is added, removed, moved or resized. The build makes release 2.0's RTL by reversing ``eco/rtl_2_1.patch`` on a copy of ``rtl/`` (checked against ``eco/rtl_2_0.sha256``), builds release 2.0's layout from it, and ``make release-2-0`` checks its routed DEF against ``eco/release_2_0_def.sha256`` (``9b252d27...``) before the ECO reads it. Releases 1.1 and 1.2 are still built from the same copy and checked by their sha256. The figures below come from the release run of commit ``b85d562`` ("Release 2.1") and from the working build of the same commit, which gave the same routed DEF. Release 2.0's port and clock figures were timed again in the working build.
 
 How the patch was found
 -----------------------
@@ -73,20 +73,20 @@ The hold buffers ``hold25473``, ``hold25430`` and ``hold16670`` (``BUFx2``) fed 
 Nets and wires
 --------------
 
-27 nets changed. Seven are new (``eco_2_1_n15`` to ``n19``, ``eco_2_1_rdata_d_0`` and ``_4``). Nine gain a spare's input and keep their wiring, to which the router adds a branch: ``_00264_`` to ``_00268_``, ``_05993_``, ``_06207_``, ``net11775`` and ``net12280``. Eleven lose a pin and are routed again: ``_06066_`` and ``_06136_``, which trade the first reclaimed buffer's input for the patch gate's, the reclaimed buffers' output nets ``net21716``, ``net21673`` and ``net15382``, and the tie nets of groups 46, 53, 70, 80, 82 and 85, which lose the used spares' inputs and, in group 53, gain the reclaimed buffers'. ``flow/metal_eco.tcl`` makes the edits on release 2.0's DEF in a session of its own, removes the wires of the nets that lost a pin, holds the wiring of every other net as special wiring, since the router moves neighbours to make way, routes the changed nets with global routes and net layers on M2 to M4, and adds no cell (it fails otherwise). The router left no violation. ``flow/metal_eco_splice.py`` puts the changed nets into release 2.0's DEF and fails on any change outside M2 to M4 and the vias up to M4, and ``make metal-eco-compare`` compares every net of the final DEF with release 2.0's:
+27 nets changed. Seven are new (``eco_2_1_n15`` to ``n19``, ``eco_2_1_rdata_d_0`` and ``_4``). Nine gain a spare's input and keep their wiring, to which the router adds a branch: ``_00264_`` to ``_00268_``, ``_05993_``, ``_06207_``, ``net11775`` and ``net12280``. Eleven lose a pin and are routed again: ``_06066_`` and ``_06136_``, which trade the first reclaimed buffer's input for the patch gate's, the reclaimed buffers' output nets ``net21716``, ``net21673`` and ``net15382``, and the tie nets of groups 46, 53, 70, 80, 82 and 85, which lose the used spares' inputs and, in group 53, gain the reclaimed buffers'. ``flow/metal_eco.tcl`` makes the edits on release 2.0's routed database in a session of its own and removes the wires of the nets that lost a pin. The router moves neighbours to make way, so every other net's wire is detached for the route, with a copy of its shapes as special wiring in its place, and attached again after it. The changed nets are routed with a layer range of M2 to M4, and the session fails if the router adds a cell or leaves a violation or an open net. It left no violation. ``flow/metal_eco_compare.py`` then compares every net of the ECO's DEF with release 2.0's and fails on a changed net that the ECO did not list or on a change outside M2 to M4 and the vias up to M4, and ``make metal-eco-compare`` repeats it on the final DEF after the flow's final report:
 
 .. code-block:: text
 
-   metal_eco_splice: 105659 nets in the base, 105666 in the final DEF, 27 with other wiring or pins
-   M2   rect  removed    7 added    8
-   M2   wire  removed  119 added  156
-   M3   rect  removed    3 added    0
-   M3   wire  removed   84 added  153
-   M4   wire  removed    9 added   52
-   V12  via   removed   62 added   72
-   V23  via   removed   97 added  148
-   V34  via   removed   15 added  103
-   Metal ECO compare: PASS, 27 nets changed, all listed by the ECO
+   metal_eco_compare: 105659 nets in the base, 105666 in the final DEF, 27 with other wiring or pins
+   M2   rect  removed    7 added    9
+   M2   wire  removed  118 added  152
+   M3   rect  removed    4 added    0
+   M3   wire  removed   83 added  155
+   M4   wire  removed    9 added   54
+   V12  via   removed   60 added   68
+   V23  via   removed   96 added  145
+   V34  via   removed   15 added  107
+   Metal ECO compare: PASS, 27 nets changed, all listed by the ECO, on M2, M3, M4, V12, V23, V34 only
 
 A piece counts as removed and added where a new branch splits an old wire at its junction, so the counts are larger than the new metal. M1 has no new wire, but sign-off counts the new V1 cuts on M1. Sign-off's ``frozen`` against release 2.0's DEF:
 
@@ -115,12 +115,12 @@ Timing
 =====================  ===============  =================  ================
 Mode, corner           Through spares   From the address   From the errors
 =====================  ===============  =================  ================
-``func`` SS, setup     +98.2 ps         +103.7 ps          +221.1 ps
-``func`` FF, hold      +59.5 ps         +86.7 ps           +77.3 ps
-``shift`` SS, setup    +6267.4 ps       +6414.6 ps         +9516.7 ps
-``shift`` FF, hold     +55.9 ps         +78.5 ps           +73.7 ps
-``capture`` SS, setup  +6267.4 ps       +6414.6 ps         +9516.7 ps
-``capture`` FF, hold   +55.9 ps         +78.5 ps           +73.7 ps
+``func`` SS, setup     +98.2 ps         +104.4 ps          +220.9 ps
+``func`` FF, hold      +59.5 ps         +85.7 ps           +77.2 ps
+``shift`` SS, setup    +6267.4 ps       +6414.7 ps         +9516.6 ps
+``shift`` FF, hold     +55.9 ps         +77.7 ps           +73.6 ps
+``capture`` SS, setup  +6267.4 ps       +6414.7 ps         +9516.6 ps
+``capture`` FF, hold   +55.9 ps         +77.7 ps           +73.6 ps
 =====================  ===============  =================  ================
 
 The typical corner and the other sides are in ``build/pnr/metal_eco_paths``. The protected figures of release 2.0, from the working build's port timing and clock report on both layouts, and sign-off's ``slack`` on the ECO'd layout:
@@ -133,7 +133,7 @@ Hold at FF, every mode (sign-off)           +6.9 ps       +6.9 ps
 ``res_ready``, setup at SS, ideal pins      +34.7 ps      +34.7 ps
 Result outputs, hold at FF, ideal pins      +21.3 ps      +21.3 ps
 Window of ``s_axi_aclk`` allowed            64.8 / 47.7   64.8 / 47.7
-AXI inputs, setup at SS, ideal pins         +101.9 ps     +102.2 ps
+AXI inputs, setup at SS, ideal pins         +101.9 ps     +102.3 ps
 Core tree, latest sink at SS                365.0 ps      365.0 ps
 AXI tree, latest sink at SS                 380.9 ps      381.1 ps
 ==========================================  ============  ============
@@ -143,10 +143,11 @@ The trees were not touched. The AXI tree's latest sink moved by 0.2 ps in the ex
 What failed on the way
 ----------------------
 
-* The first route let the router join the branches of ``_00268_`` and ``_05993_`` to their M5 wiring, with new V4 and V5 cuts, and the splice failed on M5 and M6. The cells of nets wired above M4 are now placed near those nets' drivers, and the global routes and the nets' own layers keep the branches on M2 to M4.
+* The first route let the router join the branches of ``_00268_`` and ``_05993_`` to their M5 wiring, with new V4 and V5 cuts, and the check failed on M5 and M6. The cells of nets wired above M4 are now placed near those nets' drivers, and the nets' layer range keeps the branches on M2 to M4.
+* The first sessions started from release 2.0's DEF and built the final database from a DEF with the changed nets' wiring put in. That database took its pins in the DEF's order, supplies first, and the abstract's pin order then differed from release 2.0's. The session now starts from release 2.0's database. There, the changed nets kept the guides of release 2.0's global route, and with a layer range the router routed the nets that keep their wire anew, dropping their wiring on M5 to M7. The changed nets' guides are now cleared first.
 * Holding the bound nets' own wiring as special wiring left the router without access to their pins (DRT-0073). Those nets keep their wires, and only the new branch is routed.
 * ``frozen`` first listed M1 among the unchanged layers and failed on 17 new V1 cuts, which it counts on M1. M1 is left out.
 * With the gates placed at the mean of their pins, ``spare_g70_ao21_0`` stood 14 um from ``rdata_q[4]``, and ``s_axi_araddr[10]`` to ``rdata_q[4]`` missed setup at SS by 20.3 ps in sign-off. The gate that drives a D input now stands beside its register.
 * Behind the hold buffers, the gates cost the paths from the core domain to ``rdata_q[0]`` 24 ps of the window's lead (77.5 to 53.6 ps at SS), more than the 2 ps allowed. The old next states are now taken in front of them, and the three buffers are reclaimed, with hold at FF 55.9 ps or more on the new paths.
 
-Not done: no power or IR figure of this layout comes from this build; the release run gives them.
+The power and drop of this layout are in "Release 2.1". Not done: the squares of the new wiring that the sign-off deck's windows leave out are checked with the flow's deck by ``make metal-eco-drc`` against release 2.0's GDS ("Release 2.1"), not by sign-off itself.

@@ -46,6 +46,10 @@ route_08_spare_layout.rst, trial 13            ECO and GDS     +13.1  0         
 route_08_spare_layout.rst, trial 18            ECO and GDS     +22.0  0         +7.1  0                        0    14,158 (cells)  working tree, before 27d35b3
 release_2_0.rst                                full sign-off   +26.9  0         +6.9  0                        0    14,158 (cells)  5218193
 spares_01.rst                                  spare cells     +22.0  0         +7.1  n/a                      n/a  252 (spares)    5218193, reports of b089a37
+cells_01_buffers_by_class.rst                  cell classes    n/a    n/a       n/a   n/a                      n/a  n/a             48b57ad
+ir_05_release_2_0_hot_spots.rst                IR drop         n/a    n/a       n/a   n/a                      n/a  n/a             48b57ad
+metal_eco_01.rst                               metal ECO       +22.0  0         +7.1  n/a                      0    14,158 (cells)  b85d562
+release_2_1.rst                                full sign-off   +26.9  0         +6.9  0                        0    14,158 (cells)  b85d562
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
 
 Flow changes after a release

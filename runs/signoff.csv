@@ -11,8 +11,8 @@ gpm_array,exceptions,11
 gpm_array,hold_slack_ns,0.006948
 gpm_array,max_delays_ns,0.709
 gpm_array,period_ns,0.709
-gpm_array,power_mw,135.854
+gpm_array,power_mw,135.856
 gpm_array,setup_slack_ns,0.026948
-gpm_array,synth_cells,78017
+gpm_array,synth_cells,81470
 gpm_array,timed_endpoints,90295
-gpm_array,wire_length_um,742292
+gpm_array,wire_length_um,742724
