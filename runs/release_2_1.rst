@@ -22,6 +22,24 @@ Verdict
 
 Every check of the command passed in ``func``, ``shift`` and ``capture`` at SS, TT and FF, with ``frozen``, ``equiv`` and ``rtl`` judged. ``frozen`` held the base layers, the placement, the clock trees, the pins, their order, the outline and the layers M5 to M9, Pad and V4 to V9 against ``build/pnr/release_2_0.def``, with no cell added, removed, resized or moved and 27 nets rerouted. ``equiv`` compared the final netlist with the synthesis of the design's RTL (``build/synth_2_1``), and ``rtl`` with the RTL itself. The checks not applicable, with the command's reasons: ``antenna`` (the kit has no antenna rules), ``levels`` (no macro is a hardened block), ``faults`` (no fault is listed) and ``record`` (the figures were written to ``runs/signoff.csv`` and not compared). Sign-off's worst slacks: setup 26.9 ps at SS in ``func``, hold 6.9 ps at FF in every mode.
 
+Sign-off's worst setup and hold of each mode and corner, from the sign-off run of release 2.0's routed DEF with ``--only slack`` in the working build (``build/signoff/slack_2_0``, a copy of the configuration whose files name release 2.0's DEF and netlist) and from this run. Each figure takes the worst of the register and the port paths:
+
+==============  ======================  ======================
+Mode, corner    Release 2.0 (ps)        Release 2.1 (ps)
+==============  ======================  ======================
+``func`` SS     +26.9 / +21.0           +26.9 / +21.0
+``func`` TT     +134.4 / +11.9          +134.4 / +11.9
+``func`` FF     +171.8 / +6.9           +171.7 / +6.9
+``shift`` SS    +3553.1 / +21.0         +3553.0 / +21.0
+``shift`` TT    +3674.0 / +11.9         +3673.9 / +11.9
+``shift`` FF    +3737.4 / +6.9          +3737.3 / +6.9
+``capture`` SS  +3553.1 / +21.0         +3553.0 / +21.0
+``capture`` TT  +3674.0 / +11.9         +3673.9 / +11.9
+``capture`` FF  +3737.4 / +6.9          +3737.3 / +6.9
+==============  ======================  ======================
+
+The mutants check drew its default set, which put no mutant in the new logic. A draw with ``--seed 2`` on the same bench, in the working build, put one in ``err_pending`` (``|err_status_q`` inverted), which the bench's ``reset_axi`` run caught, and passed at 27 of 30 and 19 of 20.
+
 The layouts and their references
 --------------------------------
 
@@ -124,7 +142,7 @@ Cells, synthesized netlist             78,017 (``build/synth_rtl``)   81,470 (``
 Cells after routing, with spares       94,093                         94,093
 Spares used and reclaimed              0 and 0                        7 and 3
 Setup at SS, ``func`` (sign-off)       +26.9 ps                       +26.9 ps
-Setup at SS, test modes (sign-off)     +6221.8 ps                     +6222.3 ps
+Setup at SS, test modes, registers     +6221.8 ps                     +6222.3 ps
 Hold at FF, every mode (sign-off)      +6.9 ps                        +6.9 ps
 Setup at SS, ``func`` (layout tool)    +22.0 ps                       +22.0 ps
 Clock skew (sign-off)                  36.5 ps                        36.7 ps
@@ -146,7 +164,7 @@ SLVT share                             20.98%                         20.98%
 Scan chains                            873 or 874                     873 or 874
 =====================================  =============================  ===========================================
 
-Setup is at SS and hold at FF. The port figures are the port timing's from ideal pins, the window the narrowest the paths allow over the corners, and the clock figures the clock report's, each with the layout tool. Release 2.0's figures are those of its release run ("Release 2.0"), and its clock and port figures were timed again in the working build for "Metal ECO 01", with the same results. The test modes' worst setup runs from ``rst_n`` against the 10 ns scan clock in both releases. The synthesized netlist of the design's RTL has 3,453 cells more than release 2.0's, because synthesis draws its cells anew after a change of its text; the layout keeps release 2.0's netlist with the change wired in, and ``equiv`` proves it equal to this netlist.
+Setup is at SS and hold at FF. The port figures are the port timing's from ideal pins, the window the narrowest the paths allow over the corners, and the clock figures the clock report's, each with the layout tool. Release 2.0's figures are those of its release run ("Release 2.0"), and its clock and port figures were timed again in the working build for "Metal ECO 01", with the same results. The test modes' worst setup into registers, sign-off's own, runs from ``rst_n`` against the 10 ns scan clock in both releases. The synthesized netlist of the design's RTL has 3,453 cells more than release 2.0's, because synthesis draws its cells anew after a change of its text; the layout keeps release 2.0's netlist with the change wired in, and ``equiv`` proves it equal to this netlist.
 
 Skipped or not checked
 ----------------------
