@@ -146,9 +146,6 @@ foreach name $changed_names {
     }
   }
 }
-set file [open $::env(METAL_ECO_DIR)/branched_nets.txt w]
-puts $file [join $branched "\n"]
-close $file
 report "$rerouted nets lose their wires, [llength $branched] keep them and gain a branch"
 
 # Hold every other routed net: its wire is detached and its shapes stand as

@@ -2,7 +2,6 @@
 # Metal ECO patch onto free spare cells
 
 import argparse
-import math
 import os
 import re
 import sys
@@ -289,6 +288,7 @@ def main():
         by_value[value].append(bit)
     bound = {}
     choices = {}
+    all_candidates = {}
     summary = []
     reclaimed_buffers = []
     for name in sorted(inputs):
@@ -319,7 +319,12 @@ def main():
             candidates.append((abs(x - anchor[0]) + abs(y - anchor[1]), net, driver))
         if not candidates:
             fail(f"no net of the layout has the function of {name} ({inputs[name]})")
-        high = upper_wired(arguments.base_def, {net for _, net, _ in candidates}, arguments.layers)
+        all_candidates[name] = candidates
+
+    # Read the wiring of every candidate and bound net in one pass of the DEF
+    high = upper_wired(arguments.base_def, set(bound.values())
+                       | {net for candidates in all_candidates.values() for _, net, _ in candidates}, arguments.layers)
+    for name, candidates in sorted(all_candidates.items()):
         candidates.sort(key=lambda candidate: (candidate[1] in high, candidate[0]))
         distance, net, driver = candidates[0]
         bound[name] = net
@@ -388,7 +393,6 @@ def main():
                 fixed_points[bit] += [place(outputs[label])] * 40
     # A bound net wired above the ECO's layers pulls its cells to its driver,
     # so that the router joins the new branch below them
-    high = upper_wired(arguments.base_def, set(bound.values()), arguments.layers)
     for bit, label in port_of_bit.items():
         if label in bound and bound[label] in high and fixed_points.get(bit):
             fixed_points[bit] = fixed_points[bit] * 20
