@@ -158,17 +158,23 @@ def alter_map_case(case, design, masters, lines, spans, eco_map, map_lines):
                             f"listed {name} {pin} on net {target} in the map, the DEF unchanged")
         raise check.DefError("the map lists no used spare with an input as the DEF connects it")
 
+    # Move a reclaimed cell's first pin of a direction onto a loaded net, in
+    # the DEF and the map
+    def move_reclaimed(name, direction):
+        pin = check.signal_pins(masters, design["components"][name][0], direction)[0]
+        target = loaded_net(design, masters)
+        old = design["pin_net"].get((name, pin))
+        if old:
+            disconnect(lines, spans, old, name, pin)
+        connect(lines, spans, target, name, pin)
+        relist(map_lines, name, pin, target)
+        return pin, old, target
+
     reclaimed = map_cells(eco_map, design, "reclaimed")
     if case == "reclaimed-loaded":
         if reclaimed:
             name = reclaimed[0]
-            pin = check.signal_pins(masters, design["components"][name][0], "OUTPUT")[0]
-            target = loaded_net(design, masters)
-            old = design["pin_net"].get((name, pin))
-            if old:
-                disconnect(lines, spans, old, name, pin)
-            connect(lines, spans, target, name, pin)
-            relist(map_lines, name, pin, target)
+            pin, _, target = move_reclaimed(name, "OUTPUT")
             return (f"{name} {pin}: reclaimed cell output drives",
                     f"joined the output {pin} of reclaimed {name} to net {target}")
 
@@ -181,15 +187,8 @@ def alter_map_case(case, design, masters, lines, spans, eco_map, map_lines):
 
     if reclaimed:
         name = reclaimed[0]
-        entry = eco_map[name]
-        pin = check.signal_pins(masters, design["components"][name][0], "INPUT")[0]
-        old = design["pin_net"].get((name, pin))
-        target = loaded_net(design, masters)
-        if old:
-            disconnect(lines, spans, old, name, pin)
-        connect(lines, spans, target, name, pin)
-        relist(map_lines, name, pin, target)
-        return (f"{name} {pin}: reclaimed cell input not tied by group {entry['group']}",
+        pin, old, target = move_reclaimed(name, "INPUT")
+        return (f"{name} {pin}: reclaimed cell input not tied by group {eco_map[name]['group']}",
                 f"moved {pin} of reclaimed {name} from net {old} to net {target}")
 
     # The map reclaims nothing, so a buffer loses its loads and is listed with its input tied
