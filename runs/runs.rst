@@ -68,6 +68,9 @@ Commit   Change                                                        Run that 
          patch
 523434f  ``flow/eco.tcl``: each test mode made the timed one with      ``make final`` and ``make release-1-2`` in the working build at ``523434f``
          ``set_mode``                                                  (1.1, 1.2, 2.0), and the release run of release 2.1
+9dfcea1  ``flow/metal_eco_map.py``: one pass of the DEF for the        ``make final`` in the working build at ``9dfcea1``: the same edits and map,
+         candidates' wiring; ``flow/metal_eco.tcl``: no branched-net   and release 2.1's DEF sha256 (2.1); releases 1.1 to 2.0 do not read these
+         list                                                          scripts
 =======  ============================================================  ==============================================================================
 
-The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads.
+The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads. The commits after release 2.1's run change no script that its layout reads but the one listed.
