@@ -1,4 +1,4 @@
-# Repair settings of the metal ECO on the layout with spare cells
+# Repair settings of the post-route optimization of release 2.0's layout
 
 # At laypnr's default price of speed, setup repair on the routed lanes stopped
 # 3.6 ps short of release 1.2's worst setup with room to spare (RSZ-9933).

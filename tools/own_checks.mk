@@ -1,4 +1,5 @@
-# Own sign-off checks: scan shift, four-state reset, SLVT share, virus ratio and virus activity
+# Own sign-off checks: scan shift, four-state reset, SLVT share, virus ratio and virus activity,
+# with the standard-cell power by unit
 
 LAYPNR    ?= laypnr
 POPPY     ?= poppy
@@ -6,7 +7,7 @@ PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
 OWN_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-OWN_DIR     := $(OWN_PROJECT)/build/own_checks
+OWN_DIR     ?= $(OWN_PROJECT)/build/own_checks
 OWN_PLACED  := $(PNR_RESULTS)
 OWN_THREADS := 4
 
@@ -24,7 +25,7 @@ endif
 # Highest SLVT share allowed, in percent of the standard cells
 SLVT_LIMIT_PCT ?= 35
 
-.PHONY: own-checks scan-shift reset-sim slvt-share virus-ratio virus-activity virus FORCE
+.PHONY: own-checks scan-shift reset-sim slvt-share virus-ratio unit-power virus-activity virus FORCE
 FORCE:
 
 own-checks: scan-shift reset-sim slvt-share virus-ratio virus-activity
@@ -148,6 +149,32 @@ virus-ratio: $(OWN_NETLIST_RULE) $(OWN_MODEL_COPIES)
 	    { tail -20 $(OWN_POWER)/$$test.power.log; echo "virus-ratio: FAIL, no power for $$test"; exit 1; }; \
 	done
 	@$(PYTHON) $(OWN_PROJECT)/tests/power/virus_ratio.py $(OWN_POWER)/virus $(OWN_POWER)/workload --limit $(VIRUS_RATIO_LIMIT)
+
+# Standard-cell power by unit and group of both windows and of a sign-off
+# power table. Each reads the cells' pin directions from the typical
+# libraries, and none of the tables is made here.
+UNIT_POWER_SIGNOFF ?= $(OWN_PROJECT)/build/signoff/gpm_array/power/instances.tsv
+OWN_UNIT_POWER     := $(OWN_DIR)/unit_power
+OWN_TYPICAL_LIBS    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) \
+                      $(OWN_PROJECT)/build/views/fakeram_256x128.lib $(OWN_PROJECT)/build/views/fakeram_256x64.lib
+
+unit-power: $(OWN_NETLIST_RULE)
+	@test -f $(NETLIST) || { echo "unit-power: FAIL, netlist $(NETLIST) is missing"; exit 1; }
+	@test -n "$(filter $(FLOW_HOME)/%,$(OWN_TYPICAL_LIBS))" || { echo "unit-power: FAIL, no typical libraries in $(FLOW_HOME)"; exit 1; }
+	@for table in $(OWN_POWER)/workload.instances.tsv $(OWN_POWER)/virus.instances.tsv $(UNIT_POWER_SIGNOFF); do \
+	  test -f $$table || { echo "unit-power: FAIL, power table $$table is missing"; exit 1; }; \
+	done
+	@rm -rf $(OWN_UNIT_POWER)
+	@mkdir -p $(OWN_UNIT_POWER)
+	@for test in workload virus; do \
+	  $(PYTHON) $(OWN_PROJECT)/tests/power/unit_power.py $(OWN_POWER)/$$test.instances.tsv --netlist $(NETLIST) \
+	    --liberty $(OWN_TYPICAL_LIBS) --name "the $$test window" --rst $(OWN_UNIT_POWER)/$$test.rst || \
+	    { echo "unit-power: FAIL on the $$test window"; exit 1; }; \
+	done
+	@$(PYTHON) $(OWN_PROJECT)/tests/power/unit_power.py $(UNIT_POWER_SIGNOFF) --netlist $(NETLIST) \
+	  --liberty $(OWN_TYPICAL_LIBS) --name "sign-off's virus at TT" --rst $(OWN_UNIT_POWER)/signoff.rst || \
+	  { echo "unit-power: FAIL on $(UNIT_POWER_SIGNOFF)"; exit 1; }
+	@echo "unit-power: PASS, tables in $(OWN_UNIT_POWER)"
 
 # Virus properties from the activity of its window: the run's length, every
 # lane busy, samples flipping each row and next masks written during reads.

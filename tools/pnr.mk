@@ -14,12 +14,17 @@ PNR_ECO_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/eco
 PNR_ECO_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/eco
 
 # The whole layout of release 2.0's RTL with spare cells is the flow variant
-# spare. The metal ECO of release 2.1 on it, the variant metal_eco, is the
-# final layout.
+# spare, and the metal ECO of release 2.1 on it the variant metal_eco. The
+# new base layers of release 3.0, from release 2.1's RTL, are the variant
+# release_3_0, the final layout.
 PNR_SPARE_VARIANT := spare
 PNR_SPARE_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_SPARE_VARIANT)
 PNR_SPARE_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_SPARE_VARIANT)
-PNR_VARIANT := metal_eco
+PNR_METAL_VARIANT := metal_eco
+PNR_METAL_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_METAL_VARIANT)
+PNR_METAL_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_METAL_VARIANT)
+PNR_METAL_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$(PNR_METAL_VARIANT)
+PNR_VARIANT ?= release_3_0
 PNR_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_VARIANT)
 PNR_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$(PNR_VARIANT)
@@ -41,7 +46,7 @@ PNR_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_CONFIG)
 PNR_RUN = $(PNR_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 # The placed design as DEF, which sign-off and OpenROAD read
-PLACED_DEF := $(PNR_SPARE_RESULTS)/3_place.odb.def
+PLACED_DEF := $(PNR_RESULTS)/3_place.odb.def
 
 .PHONY: pnr-stamps spare-stamps floorplan start-place place placed-image placed-timing scan-swap-proof clean-pnr \
         cts global-route route eco final gds clock-report port-timing path-classes release-1-2
@@ -108,8 +113,8 @@ pnr-stamps: $(PNR_NETLIST) $(PNR_VIEWS)
 	$(call pnr_stamp,$(PNR_BASE_RESULTS),$(PNR_STAMPS),$(PNR_NETLIST),PNR_INPUTS,PNR_PRODUCT)
 
 # Floorplan, macros, taps and power grid, each stage saved
-floorplan: spare-stamps
-	$(PNR_SPARE_MAKE) floorplan
+floorplan: pnr-3-0-stamps
+	$(PNR_3_0_MAKE) floorplan
 
 # Global placement, repair and detailed placement of release 1.1's layout
 start-place: pnr-stamps
@@ -126,14 +131,14 @@ placed-image: place
 
 # Slack, cells and the worst paths by kind on the placed design
 placed-timing: place
-	$(PNR_SPARE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	$(PNR_3_0_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	  PATH_COUNT=50 TIMING_FILE=$(PNR_WORK)/placed_timing.txt
 
 # Floorplan and scan targets on the placed design, for a check-placed
 # target (CHECK_DEF=file checks a DEF in place of the database)
-CHECK_PLACED = $(PNR_SPARE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
-  PLACED_DB=$(PNR_SPARE_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
-  SCAN_CHAIN_FILE=$(PNR_SPARE_CHAINS) \
+CHECK_PLACED = $(PNR_3_0_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+  PLACED_DB=$(PNR_RESULTS)/3_place.odb CHECK_DEF=$(CHECK_DEF) \
+  SCAN_CHAIN_FILE=$(PNR_3_0_PLACED_CHAINS) \
   LIMITS_FILE=$(PNR_PROJECT)/signoff/gpm_array.limits.toml
 
 # Equivalence of the netlist before and after the scan swap, register by
@@ -147,11 +152,11 @@ PNR_COMMA := ,
 PNR_SPACE := $() $()
 
 scan-swap-proof: floorplan
-	$(PNR_SPARE_MAKE) 2_1_floorplan.odb.v
+	$(PNR_3_0_MAKE) 2_1_floorplan.odb.v
 	rm -rf $(PNR_PROOF)
 	mkdir -p $(PNR_PROOF)/inputs
-	cp $(PNR_SPARE_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
-	cp $(PNR_SPARE_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_PROOF)/inputs/golden.v
+	cp $(PNR_RESULTS)/2_1_floorplan.odb.v $(PNR_PROOF)/inputs/candidate.v
 	printf '%s\n' \
 	  "input_paths: [$(PNR_PROOF)/inputs/golden.v, $(PNR_PROOF)/inputs/candidate.v]" \
 	  "verilog_design1_top: gpm_array" \
@@ -172,10 +177,11 @@ PNR_ROUTE_CONFIG := $(PNR_PROJECT)/flow/route.mk
 
 PNR_ROUTE_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_ROUTE_CONFIG)
 
-# Reports and checks read the final layout, which is the variant with spares
-PNR_ROUTE_RUN  = $(PNR_ROUTE_MAKE) FLOW_VARIANT=$(PNR_VARIANT) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+# Reports and checks read the final layout, with its own settings
+PNR_ROUTE_RUN  = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_3_0_CONFIG) FLOW_VARIANT=$(PNR_VARIANT) \
+  SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
-# Clock tree, routing, metal ECO and fill of release 1.1's layout, then its
+# Clock tree, routing, post-route optimization and fill of release 1.1's layout, then its
 # final report, the start of the functional ECO. Its routed DEF must be that
 # release's, byte for byte.
 PNR_START_DEF := $(PNR_WORK)/start.def
@@ -268,30 +274,19 @@ PNR_SPARE_PRODUCT_6_report           = $(PNR_SPARE_LOGS)/6_report.log
 spare-stamps: $(PNR_SPARE_NETLIST) $(PNR_VIEWS)
 	$(call pnr_stamp,$(PNR_SPARE_RESULTS),$(PNR_SPARE_STAMPS),$(PNR_SPARE_NETLIST),PNR_SPARE_INPUTS,PNR_SPARE_PRODUCT)
 
-place: spare-stamps
-	$(PNR_SPARE_MAKE) place
-	$(PNR_SPARE_MAKE) 3_place.odb.def
-
-cts: place
-	$(PNR_SPARE_MAKE) cts
-
-global-route: cts
-	$(PNR_SPARE_MAKE) grt
-
-route: global-route
-	$(PNR_SPARE_MAKE) 5_2_route
-
-# The metal ECO runs ahead of the fill cells, in the same stage
-eco: route
-	$(PNR_SPARE_MAKE) 5_3_fillcell
-
 # Routed DEF of release 2.0, from the final report of the variant, on
 # which the metal ECO starts. It must be that release's, byte for byte.
+# The post-route optimization runs ahead of the fill cells, in that stage.
 PNR_RELEASE_2_0_DEF := $(PNR_WORK)/release_2_0.def
 
 .PHONY: release-2-0 metal-eco-patch metal-eco-map metal-eco
 
-release-2-0: eco
+release-2-0: spare-stamps
+	$(PNR_SPARE_MAKE) place
+	$(PNR_SPARE_MAKE) cts
+	$(PNR_SPARE_MAKE) grt
+	$(PNR_SPARE_MAKE) 5_2_route
+	$(PNR_SPARE_MAKE) 5_3_fillcell
 	$(PNR_SPARE_MAKE) $(PNR_SPARE_LOGS)/6_report.log
 	cp $(PNR_SPARE_RESULTS)/6_final.def $(PNR_RELEASE_2_0_DEF)
 	@echo "$$(cat $(PNR_PROJECT)/eco/release_2_0_def.sha256)  $(PNR_RELEASE_2_0_DEF)" | sha256sum --quiet -c - || \
@@ -347,9 +342,9 @@ metal-eco-map: metal-eco-patch synth-rtl synth-new
 # The edits and the route of the changed nets on the base database, checked
 # net by net against the base DEF, and the final report of the variant
 PNR_METAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_VARIANT) \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_METAL_VARIANT) \
   SYNTH_NETLIST_FILES=$(PNR_SPARE_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$(PNR_SPARE_CONFIG) \
-  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+  -o $(PNR_METAL_RESULTS)/1_2_yosys.v -o $(PNR_METAL_RESULTS)/1_2_yosys.sdc
 PNR_METAL_RUN = $(PNR_METAL_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 PNR_METAL_THREADS = 8
 METAL_ECO_INPUTS = $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/map/edits.tcl $(METAL_ECO_WORK)/map/changed_nets.txt \
@@ -359,19 +354,19 @@ METAL_ECO_INPUTS = $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/map/edits.tcl $(META
 metal-eco: metal-eco-map
 	@mkdir -p $(PNR_STAMPS)
 	@sum=$$(cat $(METAL_ECO_INPUTS) | sha256sum); \
-	if [ "$$sum" != "$$(cat $(PNR_STAMPS)/metal_eco.sha256 2>/dev/null)" ] || [ ! -f $(PNR_RESULTS)/6_final.odb ]; then \
+	if [ "$$sum" != "$$(cat $(PNR_STAMPS)/metal_eco.sha256 2>/dev/null)" ] || [ ! -f $(PNR_METAL_RESULTS)/6_final.odb ]; then \
 	  set -e; \
 	  echo "metal ECO: inputs changed, redoing it"; \
-	  rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(METAL_ECO_WORK)/route; \
-	  mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(METAL_ECO_WORK)/route; \
+	  rm -rf $(PNR_METAL_RESULTS) $(PNR_METAL_LOGS) $(PNR_METAL_REPORTS) $(METAL_ECO_WORK)/route; \
+	  mkdir -p $(PNR_METAL_RESULTS) $(PNR_METAL_LOGS) $(PNR_METAL_REPORTS) $(METAL_ECO_WORK)/route; \
 	  $(PNR_METAL_RUN) NUM_CORES=$(PNR_METAL_THREADS) RUN_SCRIPT=$(PNR_PROJECT)/flow/metal_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_metal_eco METAL_ECO_START_DB=$(PNR_SPARE_RESULTS)/6_final.odb \
 	    METAL_ECO_EDITS=$(METAL_ECO_WORK)/map/edits.tcl METAL_ECO_CHANGED_NETS=$(METAL_ECO_WORK)/map/changed_nets.txt \
 	    METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_DIR=$(METAL_ECO_WORK)/route; \
 	  python3 $(PNR_PROJECT)/flow/metal_eco_compare.py $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/route/eco.def \
 	    $(METAL_ECO_WORK)/map/changed_nets.txt --layers $(METAL_ECO_LAYERS); \
-	  cp $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_1_fill.sdc; \
-	  cp $(PNR_SPARE_CHAINS) $(PNR_RESULTS)/scan_chains.txt; \
+	  cp $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_METAL_RESULTS)/6_1_fill.sdc; \
+	  cp $(PNR_SPARE_CHAINS) $(PNR_METAL_RESULTS)/scan_chains.txt; \
 	  $(PNR_METAL_MAKE) NUM_CORES=$(PNR_METAL_THREADS) do-6_report; \
 	  echo "$$sum" > $(PNR_STAMPS)/metal_eco.sha256; \
 	fi
@@ -385,14 +380,15 @@ METAL_ECO_FROM := address s_axi_araddr* errors u_regs.err_status_q*
 
 .PHONY: metal-eco-paths
 
-metal-eco-paths: final
+metal-eco-paths: release-2-1
 	rm -rf $(METAL_ECO_PATHS)
 	mkdir -p $(METAL_ECO_PATHS)
 	awk '$$1 == "used" {print $$2}' $(METAL_ECO_WORK)/map/spare_map.txt | sort -u > $(METAL_ECO_PATHS)/cells.txt
 	status=0; \
 	for corner in slow typical fast; do \
 	  for mode in func shift capture; do \
-	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=metal_eco_paths_$${mode}_$$corner \
+	    $(PNR_ROUTE_MAKE) FLOW_VARIANT=$(PNR_METAL_VARIANT) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	      RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=metal_eco_paths_$${mode}_$$corner \
 	      ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_CELLS=$(METAL_ECO_PATHS)/cells.txt \
 	      ECO_PATHS_FLOORS='$(METAL_ECO_FLOORS)' ECO_PATHS_FROM='$(METAL_ECO_FROM)' \
 	      ECO_PATHS_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
@@ -412,29 +408,119 @@ PNR_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: metal-eco-picture
 
-metal-eco-picture: final
+metal-eco-picture: release-2-1
 	mkdir -p $(METAL_ECO_PICTURE)
 	awk '$$1 == "used" {print $$2}' $(METAL_ECO_WORK)/map/spare_map.txt | sort -u > $(METAL_ECO_PICTURE)/used_spares.txt
 	awk 'NR == FNR {if ($$1 == "reclaimed" && $$5 == "Y") kept[$$6] = 1; next} !($$1 in kept)' \
 	  $(METAL_ECO_WORK)/map/spare_map.txt $(METAL_ECO_WORK)/map/changed_nets.txt > $(METAL_ECO_PICTURE)/nets.txt
-	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(METAL_ECO_PICTURE)/used_spares.txt \
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_RELEASE_2_1_DEF) $(METAL_ECO_PICTURE)/used_spares.txt \
 	  $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
 	  --nets $(METAL_ECO_PICTURE)/nets.txt --pixels-per-um 2.12
-	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(METAL_ECO_PICTURE)/used_spares.txt \
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_RELEASE_2_1_DEF) $(METAL_ECO_PICTURE)/used_spares.txt \
 	  $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
 	  --nets $(METAL_ECO_PICTURE)/nets.txt --window $(METAL_ECO_WINDOW) --pixels-per-um 16.3
 	convert $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1.png
 	convert $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1_close.png
 
-# Views that sign-off reads, from the final report of the metal ECO
-final: metal-eco
+# Routed DEF of release 2.1, from the final report of the metal ECO, against
+# which release 3.0's pins and outline are frozen. It must be that
+# release's, byte for byte.
+PNR_RELEASE_2_1_DEF := $(PNR_WORK)/release_2_1.def
+
+.PHONY: release-2-1
+
+release-2-1: metal-eco
+	cp $(PNR_METAL_RESULTS)/6_final.def $(PNR_RELEASE_2_1_DEF)
+	@echo "$$(cat $(PNR_PROJECT)/eco/release_2_1_def.sha256)  $(PNR_RELEASE_2_1_DEF)" | sha256sum --quiet -c - || \
+	  { echo "release-2-1: the routed DEF is not that of release 2.1"; exit 1; }
+	@echo "release-2-1: the routed DEF is that of release 2.1"
+
+# GDS of release 2.1's layout
+.PHONY: release-2-1-gds
+
+release-2-1-gds: release-2-1
+	$(PNR_METAL_MAKE) do-gds
+
+# The layout of release 3.0: release 2.1's RTL from synthesis to fill, with
+# spare cells, at the frozen outline. Its stages keep stamps of their own.
+PNR_3_0_NETLIST ?= $(PNR_PROJECT)/build/synth_2_1/gpm_array.v
+PNR_3_0_CONFIG  := $(PNR_PROJECT)/flow/release_3_0.mk
+PNR_3_0_PLACE_SETTINGS      := $(PNR_PROJECT)/tools/place_settings_3_0.tcl
+PNR_3_0_CLOCK_SETTINGS      := $(PNR_PROJECT)/tools/clock_tree_settings_3_0.tcl
+PNR_3_0_POST_ROUTE_SETTINGS := $(PNR_PROJECT)/tools/post_route_settings_3_0.tcl
+PNR_3_0_STAMPS  := $(PNR_STAMPS)/$(PNR_VARIANT)
+PNR_3_0_PLACED_CHAINS := $(PNR_RESULTS)/scan_chains.txt
+PNR_3_0_CHAINS        := $(PNR_RESULTS)/scan_chains_ordered.txt
+PNR_3_0_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_VARIANT) \
+  PLACE_REPAIR_SETTINGS=$(PNR_3_0_PLACE_SETTINGS) CLOCK_TREE_REPAIR_SETTINGS=$(PNR_3_0_CLOCK_SETTINGS) \
+  ECO_REPAIR_SETTINGS=$(PNR_3_0_POST_ROUTE_SETTINGS) \
+  SYNTH_NETLIST_FILES=$(PNR_3_0_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$(PNR_3_0_CONFIG) $(PNR_TRIAL_SETTINGS) \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+PNR_3_0_RUN = $(PNR_3_0_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+
+# A trial runs as a variant of its own (PNR_VARIANT=name) with settings on
+# top of the variant's (PNR_TRIAL_SETTINGS='NAME=value ...'). The settings
+# count in its stamps from the floorplan on.
+PNR_TRIAL_SETTINGS ?=
+PNR_3_0_TRIAL_FILE := $(PNR_3_0_STAMPS)/trial_settings.txt
+
+# Inputs of each stage: those of release 2.0's layout and the variant's
+# settings, which count from the floorplan on
+PNR_3_0_INPUTS_1_synth             = $(PNR_3_0_NETLIST) $(PNR_SDC_FILES) $(PNR_VIEWS)
+PNR_3_0_INPUTS_2_1_floorplan       = $(PNR_SPARE_INPUTS_2_1_floorplan) $(PNR_3_0_CONFIG) $(PNR_3_0_TRIAL_FILE)
+PNR_3_0_INPUTS_2_2_floorplan_macro = $(PNR_SPARE_INPUTS_2_2_floorplan_macro)
+PNR_3_0_INPUTS_2_4_floorplan_pdn   = $(PNR_SPARE_INPUTS_2_4_floorplan_pdn)
+PNR_3_0_INPUTS_3_3_place_gp        = $(PNR_SPARE_INPUTS_3_3_place_gp)
+PNR_3_0_INPUTS_3_4_place_resized   = $(PNR_SPARE_INPUTS_3_4_place_resized)
+PNR_3_0_INPUTS_3_5_place_dp        = $(PNR_SPARE_INPUTS_3_5_place_dp) $(PNR_3_0_PLACE_SETTINGS)
+PNR_3_0_INPUTS_4_1_cts             = $(PNR_SPARE_INPUTS_4_1_cts) $(PNR_FLOW)/scan_order.tcl $(PNR_3_0_CLOCK_SETTINGS)
+PNR_3_0_INPUTS_5_1_grt             = $(PNR_SPARE_INPUTS_5_1_grt)
+PNR_3_0_INPUTS_5_3_fillcell        = $(PNR_INPUTS_5_3_fillcell) $(PNR_3_0_POST_ROUTE_SETTINGS)
+PNR_3_0_INPUTS_6_report            = $(PNR_SPARE_INPUTS_6_report)
+PNR_3_0_PRODUCT_6_report           = $(PNR_LOGS)/6_report.log
+
+.PHONY: pnr-3-0-stamps
+
+pnr-3-0-stamps: $(PNR_3_0_NETLIST) $(PNR_VIEWS)
+	@mkdir -p $(PNR_3_0_STAMPS)
+	@echo '$(PNR_TRIAL_SETTINGS)' > $(PNR_3_0_TRIAL_FILE).new
+	@if cmp -s $(PNR_3_0_TRIAL_FILE).new $(PNR_3_0_TRIAL_FILE); then rm $(PNR_3_0_TRIAL_FILE).new; \
+	  else mv $(PNR_3_0_TRIAL_FILE).new $(PNR_3_0_TRIAL_FILE); fi
+	$(call pnr_stamp,$(PNR_RESULTS),$(PNR_3_0_STAMPS),$(PNR_3_0_NETLIST),PNR_3_0_INPUTS,PNR_3_0_PRODUCT)
+
+place: pnr-3-0-stamps
+	$(PNR_3_0_MAKE) place
+	$(PNR_3_0_MAKE) 3_place.odb.def
+
+cts: place
+	$(PNR_3_0_MAKE) cts
+
+global-route: cts
+	$(PNR_3_0_MAKE) grt
+
+route: global-route
+	$(PNR_3_0_MAKE) 5_2_route
+
+# The post-route optimization runs ahead of the fill cells, in the same stage
+eco: route
+	$(PNR_3_0_MAKE) 5_3_fillcell
+
+# Final report of the variant, which writes its database, DEF and SPEF
+.PHONY: final-report
+
+final-report: eco
+	$(PNR_3_0_MAKE) $(PNR_LOGS)/6_report.log
+
+# Views that sign-off reads, from the final report of release 3.0
+final: final-report
 	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/final.def
 	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
-	cp $(PNR_RESULTS)/scan_chains.txt $(PNR_WORK)/scan_chains_final.txt
+	cp $(PNR_3_0_CHAINS) $(PNR_WORK)/scan_chains_final.txt
 
 # KLayout merges the GDS
 gds: final
-	$(PNR_METAL_MAKE) do-gds
+	$(PNR_3_0_MAKE) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
 
 # Cells that the ECO of release 1.2 added, the worst paths through them in
@@ -504,6 +590,28 @@ clock-report: final
 	done; \
 	cat $(PNR_CLOCK_REPORT)/*.txt; \
 	if [ $$status -ne 0 ]; then echo "clock-report: FAIL"; else echo "clock-report: PASS"; fi; \
+	exit $$status
+
+# Slack and trees of a trial's final report in each mode, at the slow and
+# the fast corner, without copying it to the views of the final layout
+PNR_TRIAL_TIMING := $(PNR_WORK)/trials/$(PNR_VARIANT)/clock_report
+
+.PHONY: trial-timing
+
+trial-timing: final-report
+	rm -rf $(PNR_TRIAL_TIMING)
+	mkdir -p $(PNR_TRIAL_TIMING)
+	status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift capture; do \
+	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/clock_report.tcl \
+	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner \
+	      CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
+	      CLOCK_REPORT_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
+	      CLOCK_REPORT_DIR=$(PNR_TRIAL_TIMING) > /dev/null || status=1; \
+	  done; \
+	done; \
+	cat $(PNR_TRIAL_TIMING)/*.txt; \
 	exit $$status
 
 # Every port path of func, and the paths between the clocks, timed with the

@@ -46,6 +46,12 @@ set_clock_latency 0 [all_clocks]
 # Hold the instantiated clock gates even where an enable folds to a constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Registers that hold get a clock gate in place of their enable multiplexer,
+# where SYNTH_CLOCK_GATING names the fewest bits that share an enable
+if {[info exists ::env(SYNTH_CLOCK_GATING)]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATING)
+}
+
 synthesize -effort high -stages $out_dir/stages
 
 # Netlist, reference and reports
