@@ -3,7 +3,7 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
+.PHONY: all ci releases test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
         spare-check spare-check-bad-inputs spare-list buffer-classes metal-eco-compare metal-eco-drc
 
 all: gds
@@ -19,6 +19,7 @@ include tools/views.mk
 # The layout names the netlists by their full paths; they are the files that synthesis makes
 $(CURDIR)/$(SYNTH_DIR)/gpm_array.v: $(SYNTH_DIR)/gpm_array.v ;
 $(CURDIR)/$(RTL_SYNTH_DIR)/gpm_array.v: $(RTL_SYNTH_DIR)/gpm_array.v ;
+$(CURDIR)/$(NEW_SYNTH_DIR)/gpm_array.v: $(NEW_SYNTH_DIR)/gpm_array.v ;
 
 # Reference model and its own tests
 test-model:
@@ -49,16 +50,14 @@ proofs:
 	$(MAKE) -C tests/proofs
 
 # Spare cells of the final layout, and every other cell's load. SPARE_DEF=file
-# checks another DEF without building the layout.
-# The final layout's DEF is read with the metal ECO's map of used and
-# reclaimed spares. SPARE_MAP=file gives another map, or none when empty.
+# checks another DEF without building the layout, and SPARE_MAP=file reads
+# it with a metal ECO's map of used and reclaimed spares.
 ifeq ($(origin SPARE_DEF),undefined)
 SPARE_DEF      := $(BUILD)/pnr/final.def
 SPARE_DEF_RULE := final
-SPARE_MAP      ?= $(BUILD)/pnr/metal_eco/map/spare_map.txt
 endif
 SPARE_MAP   ?=
-SPARE_WORK  := $(BUILD)/spare_check
+SPARE_WORK  ?= $(BUILD)/spare_check
 SPARE_CASES := spare-output-loaded spare-input-untied buffer-unloaded
 ifneq ($(SPARE_MAP),)
 SPARE_CASES += used-spare-unlisted used-spare-miswired reclaimed-loaded reclaimed-untied
@@ -93,41 +92,42 @@ spare-check-bad-inputs: $(SPARE_DEF_RULE)
 spare-list: $(SPARE_DEF_RULE)
 	python3 flow/views/spare_list.py $(SPARE_DEF) $(BUILD)/views/gpm_array/gpm_array_spares.txt $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
-# Every net of the final layout against release 2.0's DEF: only the nets
+# Every net of release 2.1's layout against release 2.0's DEF: only the nets
 # that the metal ECO lists may differ, and the pieces that did, by layer
-metal-eco-compare: final release-2-0
-	python3 flow/metal_eco_compare.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
+metal-eco-compare: release-2-1 release-2-0
+	python3 flow/metal_eco_compare.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/release_2_1.def \
 	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt
 
-# The squares of the metal ECO's new wiring that the last sign-off run's
-# DRC windows left out, and the flow's deck on each of them in release 2.0's
-# and the final GDS, which fails on a marker that only the final one has
+# The squares of the metal ECO's new wiring that the DRC windows of a sign-off
+# run of release 2.1 left out, and the flow's deck on each of them in release
+# 2.0's and 2.1's GDS, which fails on a marker that only release 2.1's has
 METAL_ECO_DRC := $(BUILD)/pnr/metal_eco/window_drc
 SIGNOFF_DRC   ?= $(BUILD)/signoff/gpm_array/drc
 
-metal-eco-drc: final release-2-0-gds
+metal-eco-drc: release-2-1-gds release-2-0-gds
 	rm -rf $(METAL_ECO_DRC)
 	mkdir -p $(METAL_ECO_DRC)
-	$(PYTHON_EXE) flow/drc_coverage.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/final.def \
+	$(PYTHON_EXE) flow/drc_coverage.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/release_2_1.def \
 	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt $(SIGNOFF_DRC) --left $(METAL_ECO_DRC)/windows.txt
 	$(PYTHON_EXE) flow/window_drc.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --top gpm_array \
 	  --windows $(METAL_ECO_DRC)/windows.txt --jobs 4 --out $(METAL_ECO_DRC) \
-	  $(BUILD)/pnr/results/asap7/gpm_array/spare/6_final.gds $(BUILD)/pnr/final.gds
+	  $(BUILD)/pnr/results/asap7/gpm_array/spare/6_final.gds $(BUILD)/pnr/results/asap7/gpm_array/metal_eco/6_final.gds
 
 # The checks of every landing
 ci: test-model test-views bench unit-regs signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
-    equiv spare-check spare-check-bad-inputs metal-eco-compare release-1-2
+    equiv spare-check spare-check-bad-inputs
 
 # Buffers, delay cells and added inverters by the path class that they sit
-# on, in the routed layouts of releases 1.2 and 2.0
+# on, and every logic cell by origin, in the routed layouts of releases 2.1
+# and 3.0
 BUFFER_CLASSES := $(BUILD)/buffer_classes
 
-buffer-classes: release-1-2 release-2-0
+buffer-classes: release-2-1 final
 	rm -rf $(BUFFER_CLASSES)
 	mkdir -p $(BUFFER_CLASSES)
-	python3 flow/buffer_classes.py --def 1.2 $(BUILD)/pnr/release_1_2.def \
-	  --netlist 1.2 $(BUILD)/pnr/results/asap7/gpm_array/eco/6_final.v \
-	  --def 2.0 $(BUILD)/pnr/release_2_0.def --netlist 2.0 $(BUILD)/pnr/results/asap7/gpm_array/spare/6_final.v \
+	python3 flow/buffer_classes.py --def 2.1 $(BUILD)/pnr/release_2_1.def \
+	  --netlist 2.1 $(BUILD)/pnr/results/asap7/gpm_array/metal_eco/6_final.v \
+	  --def 3.0 $(BUILD)/pnr/final.def --netlist 3.0 $(BUILD)/pnr/final.v \
 	  --rst $(BUFFER_CLASSES)/tables.rst --cells $(BUFFER_CLASSES)/cells
 
 # Small layout picture for the README, from the placed design
@@ -140,12 +140,24 @@ picture: placed-image
 SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
-	$(MAKE) release-1-2
-	$(MAKE) spare-check spare-check-bad-inputs metal-eco-compare metal-eco-paths
+	$(MAKE) release-2-1
+	$(MAKE) spare-check spare-check-bad-inputs
 	$(MAKE) own-checks
 	$(MAKE) proofs
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# Every earlier release rebuilt and checked as its record gives it: the
+# routed DEFs of releases 1.1, 1.2, 2.0 and 2.1 byte for byte, and release
+# 2.1's spare check with the metal ECO's map, its comparison with release
+# 2.0 net by net and the paths through the spares that it used
+.PHONY: releases
+
+releases:
+	$(MAKE) release-1-2 release-2-0 release-2-1
+	$(MAKE) spare-check spare-check-bad-inputs SPARE_DEF=$(BUILD)/pnr/release_2_1.def \
+	  SPARE_MAP=$(BUILD)/pnr/metal_eco/map/spare_map.txt SPARE_WORK=$(BUILD)/spare_check_2_1
+	$(MAKE) metal-eco-compare metal-eco-paths
 
 # IR-drop maps of both rails from the last sign-off run, on the scale of the
 # first maps. IR_MAPS names them: before (the first grid) or after (the fix).

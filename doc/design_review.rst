@@ -289,7 +289,7 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
      - Fix
      - Covered by
    * - H1
-     - ``flow/eco.tcl`` reads the capture constraints as a second ``read_sdc -mode`` in one session, and the layout tool then keeps timing the first mode, so the capture step of the metal ECO's hold repair timed shift in releases 1.1, 1.2 and 2.0, while its comment said each mode takes the place of the one before.
+     - ``flow/eco.tcl`` reads the capture constraints as a second ``read_sdc -mode`` in one session, and the layout tool then keeps timing the first mode, so the capture step of the post-route optimization's hold repair timed shift in releases 1.1, 1.2 and 2.0, while its comment said each mode takes the place of the one before.
      - medium
      - ``set_mode`` makes each test mode the timed one before its figure is printed and its hold repaired, and the steps after the repair time shift as before. The two modes' constraints differ only in the case value of ``scan_en``, and the kit's scan flip-flop has, beside its checks conditioned on the scan enable, a setup and hold check on D and on SI that holds in either case, so both modes time the same paths in this block and no path is timed in capture alone. The capture step prints the figures that it printed before: 6.9 ps on release 1.1's layout and 7.1 ps on release 2.0's, with no end under zero, so capture needed no repair. The routed DEFs of releases 1.1, 1.2 and 2.0 keep their sha256.
      - ``make release-1-2`` and ``make release-2-0``, "Metal ECO 01" and "Release 2.1" in the run records.
@@ -301,7 +301,7 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
    * - H3
      - Release 2.0 has 92,101 routed logic cells without spares against 88,367 in release 1.2, put down to hold buffers without a count.
      - low
-     - ``make buffer-classes`` counts the buffers, delay cells and added inverters of both layouts by the path that they sit on. The 3,734 cells are mostly setup repair's buffers inside the lanes, which the metal ECO added for its 25 ps setup margin (+3,105 ``rebuffer`` cells), and hold cells on scan links between leaf nets (+951). The ports and the paths between the domains hold 113 fewer than in release 1.2. The release records' words are corrected.
+     - ``make buffer-classes`` counts the buffers, delay cells and added inverters of both layouts by the path that they sit on. The 3,734 cells are mostly setup repair's buffers inside the lanes, which the post-route optimization added for its 25 ps setup margin (+3,105 ``rebuffer`` cells), and hold cells on scan links between leaf nets (+951). The ports and the paths between the domains hold 113 fewer than in release 1.2. The release records' words are corrected.
      - "Cells 01" in the run records.
    * - H4
      - The weight slices of lanes 1 and 3 and the east registers of lanes 2 and 3 are up to 74 um from a spare, and the strip east of the mask macros has no group, because groups stand only on grid points.

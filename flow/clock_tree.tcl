@@ -28,6 +28,11 @@ if {[llength $spare_flops]} {
   puts "Clock tree: [llength $spare_flops] spare flip-flops kept from repair"
 }
 
+# Order the scan chains by leaf net before repair adds hold buffers to them
+if {[info exists ::env(SCAN_ORDER_LEAF)] && $::env(SCAN_ORDER_LEAF)} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
+
 # Time the tree as built
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -57,7 +62,11 @@ source $::env(FLOW_CONSTRAINTS)
 estimate_parasitics -placement
 puts [format "Clock tree: before repair setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners, with the repair settings of the
+# layout where it gives them
+if {[info exists ::env(CLOCK_TREE_REPAIR_SETTINGS)]} {
+  source $::env(CLOCK_TREE_REPAIR_SETTINGS)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

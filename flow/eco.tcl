@@ -1,7 +1,7 @@
-# Metal ECO on the routed design
+# Post-route optimization
 
 # The flow sources this hook inside a procedure before it places the fill
-# cells, so the ECO meets no fillers.
+# cells, so the optimization meets no fillers.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route.spef
@@ -9,7 +9,7 @@ set corner $::env(CLOCK_CORNER)
 
 # Extract the routed wires, once for every corner, since the kit has one set
 # of rules, and report the slack and the trees
-proc eco_timing {label spef} {
+proc post_route_timing {label spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -17,19 +17,19 @@ proc eco_timing {label spef} {
   }
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts [format "ECO %s: setup %.1f ps (TNS %.1f ps, %d ends), hold %.1f ps (TNS %.1f ps, %d ends)" $label \
+  puts [format "Post-route %s: setup %.1f ps (TNS %.1f ps, %d ends), hold %.1f ps (TNS %.1f ps, %d ends)" $label \
     $setup [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
     $hold [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
   dict for {tree pins} [clock_tree_sinks] {
     lassign [clock_tree_figures $pins [clock_port_registers $tree] $::env(CLOCK_CORNER)] earliest latest port_mean
-    puts [format "ECO %s: %s %.1f to %.1f ps, port registers at %.1f ps (%s)" $label $tree $earliest $latest \
+    puts [format "Post-route %s: %s %.1f to %.1f ps, port registers at %.1f ps (%s)" $label $tree $earliest $latest \
       $port_mean $::env(CLOCK_CORNER)]
   }
   list $setup $hold
 }
 
 # Pins and places of a net's cells, to find the nets that the repair touched
-proc eco_net_shape {net} {
+proc post_route_net_shape {net} {
   set shape {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -39,21 +39,31 @@ proc eco_net_shape {net} {
 }
 
 set_propagated_clock [all_clocks]
-lassign [eco_timing routed $spef] setup hold
+lassign [post_route_timing routed $spef] setup hold
+
+# The port budgets count from the register nearest the tree's mean arrival,
+# which the constraints picked on the placed tree. Sign-off picks it on the
+# routed one, and the two were seen 26 ps apart, so where POST_ROUTE_BUDGETS
+# is set the constraints are read again on the extracted wires.
+if {[info exists ::env(POST_ROUTE_BUDGETS)] && $::env(POST_ROUTE_BUDGETS)} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_CONSTRAINTS)
+  lassign [post_route_timing "routed, budgets of the routed tree" $spef] setup hold
+}
 
 # Pins of every routed net, to find the nets to route again
-proc eco_routed_shapes {} {
+proc post_route_shapes {} {
   set shapes [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      dict set shapes [$net getName] [eco_net_shape $net]
+      dict set shapes [$net getName] [post_route_net_shape $net]
     }
   }
   return $shapes
 }
 
 # Lock every placed cell, and release the ones that are left
-proc eco_lock_placed {} {
+proc post_route_lock {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -64,7 +74,7 @@ proc eco_lock_placed {} {
   return $locked
 }
 
-proc eco_release {locked} {
+proc post_route_release {locked} {
   set block [ord::get_db_block]
   foreach name $locked {
     set inst [$block findInst $name]
@@ -75,9 +85,9 @@ proc eco_release {locked} {
 }
 
 # Record the routed nets and hold every placed cell where it stands, so
-# that only the cells that the ECO adds or resizes move
-set shapes [eco_routed_shapes]
-set locked [eco_lock_placed]
+# that only the cells that the optimization adds or resizes move
+set shapes [post_route_shapes]
+set locked [post_route_lock]
 
 # Trim each tree at its root toward its port-register target on the
 # extracted wires. Only a few short nets at the root are left to route, so
@@ -127,7 +137,7 @@ foreach port $port_nets {
     incr port_buffers
   }
 }
-puts "ECO: $port_buffers port buffers put back"
+puts "Post-route: $port_buffers port buffers put back"
 
 # Keep every port buffer through the repair below
 foreach port $port_nets {
@@ -168,7 +178,7 @@ if {[info exists ::env(ECO_SETUP_GUARD)]} {
   if {[llength $guarded]} {
     set_dont_touch $guarded
   }
-  puts "ECO: [llength $guarded] nets of paths within $::env(ECO_SETUP_GUARD) ps of failing setup kept from test-mode repair"
+  puts "Post-route: [llength $guarded] nets of paths within $::env(ECO_SETUP_GUARD) ps of failing setup kept from test-mode repair"
 }
 
 # The flow repairs under the functional constraints alone. In the test
@@ -185,7 +195,7 @@ foreach {mode constraints} [list shift $::env(SHIFT_CONSTRAINTS) capture $::env(
   read_sdc -mode $mode $constraints
   set_mode $mode
   set test_hold [sta::worst_slack -min]
-  puts [format "ECO %s mode: hold %.1f ps (%d ends)" $mode $test_hold [sta::endpoint_violation_count min]]
+  puts [format "Post-route %s mode: hold %.1f ps (%d ends)" $mode $test_hold [sta::endpoint_violation_count min]]
   if {$test_hold < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     set changed 1
@@ -202,17 +212,17 @@ if {[llength $guarded]} {
 
 if {!$changed} {
   global_route -end_incremental
-  eco_release $locked
-  puts "ECO: timing and trees are met on the routed design, nothing to change"
+  post_route_release $locked
+  puts "Post-route: timing and trees are met on the routed design, nothing to change"
   orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
   return
 }
 detailed_placement
-eco_release $locked
+post_route_release $locked
 check_placement -verbose
 
 # Wires of the nets whose pins changed or moved go, and those nets are routed again
-proc eco_route_changed {shapes label} {
+proc post_route_reroute {shapes label} {
   set block [ord::get_db_block]
   set rerouted 0
   foreach net [$block getNets] {
@@ -220,36 +230,36 @@ proc eco_route_changed {shapes label} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $shapes $name] || [dict get $shapes $name] ne [eco_net_shape $net]} {
+    if {![dict exists $shapes $name] || [dict get $shapes $name] ne [post_route_net_shape $net]} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       incr rerouted
     }
   }
-  puts "ECO: $label, $rerouted nets to route again"
+  puts "Post-route: $label, $rerouted nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   if {![design_is_routed]} {
-    error "ECO: nets are left unrouted"
+    error "Post-route: nets are left unrouted"
   }
 
-  # The ECO may not add router violations to those of the routed design
+  # The optimization may not add router violations to those of the routed design
   set violations [detailed_route_num_drvs]
   set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
   set routed [regexp -all -line {^violation type:} [read $file]]
   close $file
-  puts "ECO: $violations router violations, $routed after detailed routing"
+  puts "Post-route: $violations router violations, $routed after detailed routing"
   if {$violations > $routed} {
-    error "ECO: the router left $violations violations against $routed before, see 5_2_eco_drc.rpt"
+    error "Post-route: the router left $violations violations against $routed before, see 5_2_eco_drc.rpt"
   }
 }
-eco_route_changed $shapes "[llength $delay_cells] delay cells at the roots"
+post_route_reroute $shapes "[llength $delay_cells] delay cells at the roots"
 
 # Report the slack and trees on the new wires, under the shift
 # constraints, and save the stage
-eco_timing "repaired, shift mode" $spef
+post_route_timing "repaired, shift mode" $spef
 
 # The routes of the changed root nets can take a tree's latest sink past the
 # ceiling of the trim (7 ps was seen). Where CLOCK_ECO_LIMITS is set, resize
@@ -264,8 +274,8 @@ if {[info exists ::env(CLOCK_ECO_LIMITS)]} {
     }
   }
   if {[llength $over]} {
-    set shapes [eco_routed_shapes]
-    set locked [eco_lock_placed]
+    set shapes [post_route_shapes]
+    set locked [post_route_lock]
     global_route -start_incremental
     set standing [get_cells -quiet {*_root_delay_* *_eco_delay_*}]
     unset_dont_touch $standing
@@ -274,9 +284,9 @@ if {[info exists ::env(CLOCK_ECO_LIMITS)]} {
     }
     set_dont_touch $standing
     detailed_placement
-    eco_release $locked
-    eco_route_changed $shapes "delay cells resized for the ceiling"
-    eco_timing "trimmed again, shift mode" $spef
+    post_route_release $locked
+    post_route_reroute $shapes "delay cells resized for the ceiling"
+    post_route_timing "trimmed again, shift mode" $spef
   }
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

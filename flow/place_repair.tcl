@@ -13,6 +13,11 @@ report_path_kinds $::env(WORK_HOME)/placed_timing_unrepaired.txt 50
 # but the scan flip-flops, which repair may size once the swap has put them in.
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
+# Repair settings of the layout, where it gives them
+if {[info exists ::env(PLACE_REPAIR_SETTINGS)]} {
+  source $::env(PLACE_REPAIR_SETTINGS)
+}
+
 # Aim past zero by the setup margin, for the tree and the routes to come
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 

@@ -20,7 +20,8 @@ export CTS_BUF_LIST = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_$(P
 # Latency targets of the specification at the slow corner (ps): the mean
 # arrival at the port registers with its tolerance, the cap on every sink
 # and the skew of each tree. The hook keeps the reserve under the cap for the
-# routes to come, and the ECO trims the trees again on the extracted wires.
+# routes to come, and the post-route optimization trims the trees again on
+# the extracted wires.
 export CLOCK_CORNER        = slow
 export CLOCK_TARGETS       = clk 365 axi_clk 380
 export CLOCK_TOLERANCE     = -25 15
@@ -46,13 +47,13 @@ export HOLD_SLACK_MARGIN  = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# Metal ECO on the routed design, ahead of the fill cells
+# Post-route optimization, ahead of the fill cells
 export PRE_FILLCELL_TCL    = $(FLOW_DIR)/eco.tcl
 export SHIFT_CONSTRAINTS   = $(PROJECT_DIR)/constraints/gpm_array_shift.sdc
 export CAPTURE_CONSTRAINTS = $(PROJECT_DIR)/constraints/gpm_array_capture.sdc
 
-# The flow clears the repair margins before this stage, so the ECO takes
-# its own. Rerouting after repair moved the worst path by about a
+# The flow clears the repair margins before this stage, so the
+# optimization takes its own. Rerouting after repair moved the worst path by about a
 # picosecond, so setup is repaired with a margin too.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)

@@ -5,30 +5,26 @@ import re
 import sys
 from pathlib import Path
 
-# Read the logs of the final layout, the metal ECO's, and of its base
-logs = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/pnr/logs/asap7/gpm_array/metal_eco")
+# Read the logs of the final layout
+logs = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/pnr/logs/asap7/gpm_array/release_3_0")
 pending = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending")
-base_logs = Path(sys.argv[3]) if len(sys.argv) > 3 else Path("build/pnr/logs/asap7/gpm_array/spare")
 listed = set()
 if pending.exists():
     listed = {line.split()[0] for line in pending.read_text().splitlines() if line.strip() and not line.startswith("#")}
 faults = []
 
-# Count the router's violations after the last route of the base's ECO and
-# of the metal ECO
-eco_log = base_logs / "5_3_fillcell.log"
-found = re.findall(r"ECO: (\d+) router violations, (\d+) after detailed routing", eco_log.read_text()) if eco_log.exists() else []
-metal_log = logs / "6_0_metal_eco.log"
-left = re.findall(r"Metal ECO: \d+ s: router: (\d+) violations left", metal_log.read_text()) if metal_log.exists() else []
+# Count the router's violations after the last route of the post-route
+# optimization
+route_log = logs / "5_3_fillcell.log"
+found = re.findall(r"Post-route: (\d+) router violations, (\d+) after detailed routing",
+                   route_log.read_text()) if route_log.exists() else []
 if not found:
-    faults.append(f"no router violation count in {eco_log}")
-elif not left:
-    faults.append(f"no router violation count in {metal_log}")
+    faults.append(f"no router violation count in {route_log}")
 else:
     after = int(found[-1][0])
-    print(f"routed_check: router violations after the base's ECO: {after}, after the metal ECO: {left[-1]}")
-    if (after or int(left[-1])) and "gpm_array:routing" not in listed:
-        faults.append(f"{after} and {left[-1]} router violations")
+    print(f"routed_check: router violations after the post-route optimization: {after}")
+    if after and "gpm_array:routing" not in listed:
+        faults.append(f"{after} router violations")
 
 # Take setup and hold slack of each mode and corner
 for mode in ("func", "shift", "capture"):

@@ -92,6 +92,32 @@ foreach swap $swaps {
   attach $scan SI [[$scan findITerm QN] getNet]
 }
 
+# Clock gates that synthesis put in for registers that hold have their test
+# enable tied low. Open them in test mode, as the lanes' own gates are, so
+# that the chains shift through their registers.
+if {[info exists ::env(CLOCK_GATE_TEST_ENABLE)] && $::env(CLOCK_GATE_TEST_ENABLE)} {
+  set test_mode [[$block findBTerm test_mode] getNet]
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clockgate* [$inst getName]]} {
+      continue
+    }
+    set tie [[$inst findITerm SE] getNet]
+    set driver ""
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+      error "scan_swap: the test enable of [$inst getName] is not tied low"
+    }
+    attach $inst SE $test_mode
+    incr opened
+  }
+  puts "Scan swap: $opened clock gates of synthesis opened by test_mode"
+}
+
 foreach name $kept {
   puts "Scan swap: kept $name out of the chains"
 }

@@ -44,7 +44,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 # timing script does
 export FLOW_PORT_MARGINS = 1
 
-# The metal ECO keeps the nets of functional paths within 60 ps of failing
+# The post-route optimization keeps the nets of functional paths within 60 ps of failing
 # setup, the delay of a hold buffer, from its hold repair in the test modes,
 # and repairs setup with more margin, since the lanes came out 6 ps under
 # release 1.2's worst setup with the margin of its layout

@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 SPARE = re.compile(r"^spare_g(\d{2,})_([a-z0-9]+)_(\d+)$")
-SCAN_OUT_GATE = re.compile(r"(^|[./])scan_out\d+_gate$")
+SCAN_OUT_GATE = re.compile(r"(^|[./])scan_out_?\d+_gate$")
 AXI_CLOCK_ROOT = ("u_axi_clock_mux.u_mux", "Y")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 LEF_MACRO = re.compile(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", re.MULTILINE | re.DOTALL)
@@ -310,7 +310,7 @@ def is_scan_flop(design, masters, instance):
 
 
 def scan_link_end(design, masters, others):
-    """Whether a scan output reaches one scan input or chain end, through hold buffers alone."""
+    """Whether a scan output reaches one scan input or chain end, through buffers, hold cells and inverters alone."""
     for _ in range(50):
         if len(others) != 1 or others[0][0] == "PIN":
             return False
@@ -320,7 +320,7 @@ def scan_link_end(design, masters, others):
         if pin == "A" and SCAN_OUT_GATE.search(instance):
             return True
         master = design["components"][instance][0]
-        if spare_of(instance) or not re.match(r"^(BUF|HB)", master):
+        if spare_of(instance) or not re.match(r"^(BUF|HB|INV|CKINV)", master):
             return False
         outputs = signal_pins(masters, master, "OUTPUT")
         net = design["pin_net"].get((instance, outputs[0])) if len(outputs) == 1 else None

@@ -15,6 +15,13 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP|ECO_FILLER)")
 UNITS = ["u_regs", "u_sequencer", "u_rank", "u_buffers",
          "g_lane[0].u_lane", "g_lane[1].u_lane", "g_lane[2].u_lane", "g_lane[3].u_lane",
          "g_lane[0].u_weight", "g_lane[1].u_weight", "g_lane[2].u_weight", "g_lane[3].u_weight"]
+REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+UNIT_LABELS = [("g_lane[0].u_lane", "lane 0"), ("g_lane[1].u_lane", "lane 1"),
+               ("g_lane[2].u_lane", "lane 2"), ("g_lane[3].u_lane", "lane 3"),
+               ("g_lane[0].u_weight", "weight slice 0"), ("g_lane[1].u_weight", "weight slice 1"),
+               ("g_lane[2].u_weight", "weight slice 2"), ("g_lane[3].u_weight", "weight slice 3"),
+               ("u_buffers", "bank array"), ("u_sequencer", "sequencer"), ("u_rank", "rank"),
+               ("u_regs", "register block"), (None, "others")]
 SIZE = re.compile(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.MULTILINE | re.DOTALL)
 
 
@@ -53,6 +60,42 @@ def die_core(path):
     return [int(value) for value in die.groups()]
 
 
+def group_reach(design, spares):
+    """Distance from every register's origin to the farthest cell origin of its nearest whole group."""
+    units = design["units"]
+    members = defaultdict(list)
+    for name, (group, kind, master, area) in spares.items():
+        where = design["components"][name][1]
+        if where is None:
+            raise check.DefError(f"{name} is not placed")
+        members[group].append(("flop" if kind.endswith("flop") else kind, where[0] / units, where[1] / units))
+    every_kind = {kind for cells in members.values() for kind, _, _ in cells}
+    whole = [cells for cells in members.values() if {kind for kind, _, _ in cells} == every_kind]
+    if not whole:
+        raise check.DefError("no group holds a spare of every kind")
+
+    # The farthest point of a set in Manhattan distance is found from the
+    # extremes of x + y and x - y alone
+    extremes = []
+    for cells in whole:
+        sums = [x + y for _, x, y in cells]
+        differences = [x - y for _, x, y in cells]
+        extremes.append((min(sums), max(sums), min(differences), max(differences)))
+
+    registers = []
+    for name, (master, where) in design["components"].items():
+        if REGISTER.match(master) and not check.spare_of(name):
+            if where is None:
+                raise check.DefError(f"{name} is not placed")
+            x, y = where[0] / units, where[1] / units
+            distance = min(max(x + y - low_sum, high_sum - x - y, x - y - low_difference, high_difference - x + y)
+                           for low_sum, high_sum, low_difference, high_difference in extremes)
+            registers.append((name, distance))
+    if not registers:
+        raise check.DefError("the DEF has no registers")
+    return registers, len(whole), len(members)
+
+
 def main():
     parser = argparse.ArgumentParser(description="report the spare cells of a routed DEF")
     parser.add_argument("def_file")
@@ -63,6 +106,8 @@ def main():
     parser.add_argument("--power", help="instance power table of a sign-off run (instances.tsv)")
     parser.add_argument("--fix", default="u_sequencer.queue_count_q[0]",
                         help="a register, by the start of its name, whose nearest spare of each kind is listed")
+    parser.add_argument("--reach", type=float,
+                        help="fail when a register lies farther than this (um) from a group with a spare of every kind")
     arguments = parser.parse_args()
 
     try:
@@ -168,6 +213,33 @@ def main():
             cells.append(f"{sum(distances) / len(distances):5.1f}/{max(distances):5.1f}")
         print("  " + f"{unit:20s}" + "".join(f"{cell:>12s}" for cell in cells))
 
+    # Distance from every register to a whole group, worst by unit
+    try:
+        registers, whole_groups, all_groups = group_reach(design, spares)
+    except check.DefError as error:
+        print(f"spare_report: FAIL, {error}")
+        return 1
+    by_unit = defaultdict(list)
+    for name, distance in registers:
+        by_unit[unit_of(name)].append((distance, name))
+    print(f"spare_report: distance from each register's origin to the farthest cell origin of the nearest group "
+          f"with a spare of every kind ({whole_groups} of {all_groups} groups), by unit (um, Manhattan)")
+    limit = arguments.reach
+    beyond_title = f"{'beyond':>7s}" if limit is not None else ""
+    print(f"  {'unit':16s} {'registers':>9s} {'mean':>6s} {'worst':>6s}{beyond_title}  worst register")
+    beyond = []
+    for unit, label in UNIT_LABELS:
+        entries = by_unit.get(unit, [])
+        if not entries:
+            print(f"  {label:16s} {0:9d}")
+            continue
+        worst, worst_name = max(entries)
+        mean = sum(distance for distance, _ in entries) / len(entries)
+        over = [(distance, name) for distance, name in entries if limit is not None and distance > limit]
+        beyond += over
+        count = f"{len(over):7d}" if limit is not None else ""
+        print(f"  {label:16s} {len(entries):9d} {mean:6.1f} {worst:6.1f}{count}  {worst_name}")
+
     # Clocks of the spare flip-flops and the leaves that carry them
     leaves = Counter()
     clocks = Counter()
@@ -257,6 +329,12 @@ def main():
         print(f"spare_report: FAIL, {len(lengths)} chains in {arguments.chains}")
         return 1
     print(f"spare_report: 16 chains of {min(lengths)} to {max(lengths)} flip-flops")
+    if beyond:
+        print(f"spare_report: FAIL, {len(beyond)} of {len(registers)} registers lie farther than {limit:g} um "
+              f"from a group with a spare of every kind, up to {max(beyond)[0]:.1f} um ({max(beyond)[1]})")
+        return 1
+    if limit is not None:
+        print(f"spare_report: every register lies within {limit:g} um of a group with a spare of every kind")
     print("spare_report: done")
     return 0
 

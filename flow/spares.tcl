@@ -198,13 +198,206 @@ foreach group [$block getGroups] {
   }
 }
 
-# Make the groups: tie cells, gates and flip-flops in a block of three rows
+# Height of a standard-cell row
 set row_height [spare_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Unit of a register, by the start of its name
+proc spare_unit_of {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^g_lane\[(\d+)\]\.u_lane[./]} $plain -> lane]} {
+    return "lane $lane"
+  }
+  if {[regexp {^g_lane\[(\d+)\]\.u_weight[./]} $plain -> lane]} {
+    return "weight slice $lane"
+  }
+  foreach {prefix unit} {u_buffers "bank array" u_sequencer sequencer u_rank rank u_regs "register block"} {
+    if {[string match "$prefix.*" $plain] || [string match "$prefix/*" $plain]} {
+      return $unit
+    }
+  }
+  return others
+}
+
+# Worst distance from a unit's registers to a group, by unit
+proc spare_worst_by_unit {registers gaps} {
+  set worst [dict create]
+  foreach register $registers gap $gaps {
+    set unit [lindex $register 2]
+    if {![dict exists $worst $unit] || $gap > [dict get $worst $unit]} {
+      dict set worst $unit $gap
+    }
+  }
+  return $worst
+}
+
+# Groups off the grid, wherever registers lie beyond the grid's reach
+set reach_points {}
+if {[info exists ::env(SPARE_REACH)]} {
+  set reach $::env(SPARE_REACH)
+
+  # A register's distance to a group is taken to the group's farthest cell
+  # origin, which lies within 4 um to either side of the group's point and
+  # at most one row below it. The target keeps 2 um of the reach for the
+  # moves of legalization.
+  set spread [expr {4.0 + $row_height}]
+  set target [expr {$reach - 2.0}]
+
+  # Collect the registers at global placement. Those that global placement
+  # left over a macro or its halo are skipped, because only legalization
+  # decides on which side of the macro they land.
+  set registers {}
+  set over_macros 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] || ![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [spare_um $x]
+    set y [spare_um $y]
+    set over 0
+    foreach box $keepouts {
+      lassign $box box_left box_bottom box_right box_top
+      if {$x > $box_left - 2.2 && $x < $box_right + 2.2 && $y > $box_bottom - 1.1 && $y < $box_top + 1.1} {
+        set over 1
+        break
+      }
+    }
+    if {$over} {
+      incr over_macros
+    } else {
+      lappend registers [list $x $y [spare_unit_of $name]]
+    }
+  }
+  if {![llength $registers]} {
+    error "spares: no registers at global placement"
+  }
+
+  # Measure each register's distance to the nearest grid group
+  set gaps {}
+  foreach register $registers {
+    lassign $register register_x register_y
+    set gap Inf
+    foreach point $points {
+      set distance [expr {abs($register_x - [lindex $point 0]) + abs($register_y - [lindex $point 1])}]
+      if {$distance < $gap} {
+        set gap $distance
+      }
+    }
+    lappend gaps [expr {$gap + $spread}]
+  }
+  set before [spare_worst_by_unit $registers $gaps]
+
+  # Add a group for the farthest uncovered register, at the free spot within
+  # its reach that covers the most uncovered registers, nearest to their centroid
+  set taken $points
+  while 1 {
+    set uncovered {}
+    foreach register $registers gap $gaps {
+      if {$gap > $target} {
+        lappend uncovered [concat $register $gap]
+      }
+    }
+    if {![llength $uncovered]} {
+      break
+    }
+    lassign [lindex [lsort -real -decreasing -index 3 $uncovered] 0] seed_x seed_y seed_unit seed_gap
+
+    set nearby {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set near_count 0
+    foreach register $uncovered {
+      lassign $register x y
+      set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {$distance <= 2 * $target} {
+        lappend nearby [list $x $y]
+      }
+      if {$distance <= $target} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr near_count
+      }
+    }
+    set centroid_x [expr {$sum_x / $near_count}]
+    set centroid_y [expr {$sum_y / $near_count}]
+
+    set radius [expr {$target - $spread}]
+    set best {}
+    for {set dx [expr {-$radius}]} {$dx <= $radius} {set dx [expr {$dx + 2.0}]} {
+      for {set dy [expr {-$radius}]} {$dy <= $radius} {set dy [expr {$dy + 2.0}]} {
+        if {abs($dx) + abs($dy) > $radius} {
+          continue
+        }
+        set x [expr {$seed_x + $dx}]
+        set y [expr {$seed_y + $dy}]
+        if {![spare_site_free $x $y $core_box $keepouts]} {
+          continue
+        }
+        set clear 1
+        foreach point $taken {
+          if {abs([lindex $point 0] - $x) < 10.0 && abs([lindex $point 1] - $y) < 2.0} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} {
+          continue
+        }
+        set covered 0
+        foreach register $nearby {
+          if {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y) <= $radius} {
+            incr covered
+          }
+        }
+        set offset [expr {abs($x - $centroid_x) + abs($y - $centroid_y)}]
+        if {![llength $best] || $covered > [lindex $best 2] || ($covered == [lindex $best 2] && $offset < [lindex $best 3])} {
+          set best [list $x $y $covered $offset]
+        }
+      }
+    }
+    if {![llength $best]} {
+      error [format "spares: no free spot within %.1f um of the register at %.1f, %.1f um (%s)" \
+        $target $seed_x $seed_y $seed_unit]
+    }
+    lassign $best x y covered
+    lappend reach_points [list $x $y reach]
+    lappend taken [list $x $y reach]
+    puts [format "Spares: reach group at %.1f, %.1f um for %d uncovered registers, farthest %.1f um (%s)" \
+      $x $y $covered $seed_gap $seed_unit]
+
+    # Update the distances against the new group
+    set updated {}
+    foreach register $registers gap $gaps {
+      set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y) + $spread}]
+      lappend updated [expr {min($gap, $distance)}]
+    }
+    set gaps $updated
+  }
+
+  set after [spare_worst_by_unit $registers $gaps]
+  puts [format "Spares: %d groups on the grids, %d added for a reach of %.1f um over %d registers, %d over a macro skipped" \
+    [llength $points] [llength $reach_points] $reach [llength $registers] $over_macros]
+  puts "Spares: worst register distance to a group (um), before and after the added groups"
+  set units {}
+  foreach kind {lane "weight slice"} {
+    for {set lane 0} {[dict exists $before "$kind $lane"]} {incr lane} {
+      lappend units "$kind $lane"
+    }
+  }
+  foreach unit [concat $units {"bank array" sequencer rank "register block" others}] {
+    if {[dict exists $before $unit]} {
+      puts [format "Spares:   %-16s %6.1f %6.1f" $unit [dict get $before $unit] [dict get $after $unit]]
+    }
+  }
+}
+
+# Make the groups: tie cells, gates and flip-flops in a block of three rows
 set index 0
 set created [dict create]
 set gates {}
 set scan_enable [[$block findBTerm scan_en] getNet]
-foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
+foreach point [concat [lsort -real -index 1 [lsort -real -index 0 $points]] $reach_points] {
   lassign $point x y area
   set prefix [format spare_g%02d_ $index]
   set kinds {}

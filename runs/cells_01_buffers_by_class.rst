@@ -3,7 +3,7 @@ Cells 01: buffers and delay cells by path class
 
 Release 2.0's routed layout holds 92,101 logic cells besides its 1,992 spares, 3,734 more than release 1.2's 88,367. Both figures count logic cells without fill, taps, decap and macros, as sign-off's ``placed_cells`` does. The release record put the difference down to hold buffers of the port and window margins and of the ECO's sizing, without a count. This record counts the buffers, delay cells and added inverters of both layouts by the path that they sit on and by the step that named them, as the base for a later recovery of area and power.
 
-In short, the added cells are not mostly hold buffers of the ports. About 3,100 of them are setup repair's buffers inside the lanes, which by the flow's logs the metal ECO added for its 25 ps setup margin, and about 950 are hold cells on scan connections. The ports and the paths between the clock domains account for 113 fewer cells than in release 1.2.
+In short, the added cells are not mostly hold buffers of the ports. About 3,100 of them are setup repair's buffers inside the lanes, which by the flow's logs the post-route optimization added for its 25 ps setup margin, and about 950 are hold cells on scan connections. The ports and the paths between the clock domains account for 113 fewer cells than in release 1.2.
 
 Layouts
 -------
@@ -123,9 +123,9 @@ Prefix             Added by                                                     
 ``load_slew``      the repair of slew and load                                    114        11.04    105        10.05     -9
 ``output``         port buffering in placement                                    109        8.31     109        8.09      +0
 ``remap``          the timing repair, which names gates so too                    106        4.94     61         3.00      -45
-``port``           the metal ECO's port buffers                                   21         2.14     20         2.04      -1
+``port``           the port buffers of the post-route optimization                21         2.14     20         2.04      -1
 ``*_root_delay``   the trim of each tree at its root, at the clock tree stage     13         1.29     11         1.14      -2
-``clk_eco_delay``  the trim of each tree at its root, in the metal ECO            1          0.10     1          0.07      +0
+``clk_eco_delay``  the trim of each tree at its root, post-route optimization     1          0.10     1          0.07      +0
 Total                                                                             10,900     919.69   14,934     1,231.73  +4,034
 =================  =============================================================  =========  =======  =========  ========  ======
 
@@ -178,17 +178,17 @@ Total                6,822       10,682      6,556       14,934
 
 Placed, release 2.0 has 266 of these cells fewer than release 1.1, and 5,351 ``rebuffer`` cells against 5,610. Routed, it has 3,575 ``rebuffer`` cells more than placed, where release 1.1 gained 211. The flow's logs of the two builds (``build/pnr/logs/asap7/gpm_array/base``, ``spare`` and ``eco``) say where. Their counts of hold cells add up to the ``hold`` cells of each routed DEF:
 
-=====================================  ===========  ===========
-Step                                   Release 1.2  Release 2.0
-=====================================  ===========  ===========
-Hold repair after the clock tree       1,290        2,185
-Hold repair after global routing       1,292        1,535
-Hold repair in the metal ECO           447          471
-Hold repair in the functional ECO      25           n/a
-Setup repair in the metal ECO          0            3,529
-=====================================  ===========  ===========
+===========================================  ===========  ===========
+Step                                         Release 1.2  Release 2.0
+===========================================  ===========  ===========
+Hold repair after the clock tree             1,290        2,185
+Hold repair after global routing             1,292        1,535
+Hold repair in the post-route optimization   447          471
+Hold repair in the functional ECO            25           n/a
+Setup repair in the post-route optimization  0            3,529
+===========================================  ===========  ===========
 
-Release 1.2's column is release 1.1's build with the functional ECO on top. The metal ECO of release 2.0 repairs setup with a margin of 25 ps (``ECO_SETUP_MARGIN``) and a price of area of 10 ("Route 08"), and its log counts 3,529 buffers added there and 593 cells resized. Release 1.1's metal ECO, with a margin of 10 ps, found no setup path to repair. The ``HB1xp67`` cells named ``rebuffer`` belong to that repair. They are the smallest cells with a buffer's function (0.058 um2, against 0.073 um2 for ``BUFx2``), 1,791 of them drive one load, and the hold steps, whose counts add up to every ``hold`` cell, named none of them. The lanes' ``rebuffer`` cells grew by 3,127 and 215.9 um2 (from 2,904 and 202.6 um2). "Route 08" records that the price of 10 took the lanes' worst setup from 13.1 ps, at the default price, to 22.0 ps. How many cells the repair adds at the default price was not counted, so the 9 ps cost up to those 3,127 cells.
+Release 1.2's column is release 1.1's build with the functional ECO on top. The post-route optimization of release 2.0 repairs setup with a margin of 25 ps (``ECO_SETUP_MARGIN``) and a price of area of 10 ("Route 08"), and its log counts 3,529 buffers added there and 593 cells resized. Release 1.1's post-route optimization, with a margin of 10 ps, found no setup path to repair. The ``HB1xp67`` cells named ``rebuffer`` belong to that repair. They are the smallest cells with a buffer's function (0.058 um2, against 0.073 um2 for ``BUFx2``), 1,791 of them drive one load, and the hold steps, whose counts add up to every ``hold`` cell, named none of them. The lanes' ``rebuffer`` cells grew by 3,127 and 215.9 um2 (from 2,904 and 202.6 um2). "Route 08" records that the price of 10 took the lanes' worst setup from 13.1 ps, at the default price, to 22.0 ps. How many cells the repair adds at the default price was not counted, so the 9 ps cost up to those 3,127 cells.
 
 The hold cells rose by 1,137, and 951 of them are on scan connections. The ports added few. The margins of "Route 08" show as 29 delay cells on the result outputs, which have an output hold margin of 30 ps, and 23 hold cells between the domains, where the flow times the window of ``s_axi_aclk``. The input ports lost 135 hold cells. The scan connections that gained are those between flip-flops on two leaf nets of the clock tree. From DEFs da1e3de9 (1.2) and 9b252d27 (2.0):
 
@@ -206,7 +206,7 @@ What a recovery would try first
 
 These are pointers from the counts, and none of them was tried:
 
-* A lower setup margin or price of area in the metal ECO would save the most, since the lanes hold 6,031 ``rebuffer`` cells in release 2.0.
+* A lower setup margin or price of area in the post-route optimization would save the most, since the lanes hold 6,031 ``rebuffer`` cells in release 2.0.
 * A stitch that keeps neighbours in a chain on one leaf net would need fewer hold cells, since the links between two leaf nets carry 2,623 of the 3,162 cells on scan links.
 
 Commands
@@ -287,6 +287,6 @@ Not done
 
 * No timing was run. A cell's class says which paths it sits on, not which path made the repair add it, and a cell on paths of several classes is counted once, in the first.
 * The power of the classes was not summed, because no sign-off power table of either layout was at hand. The release record's 2 mW rise is therefore not split.
-* That the setup repair of the metal ECO added the lanes' ``rebuffer`` cells rests on the logs' counts and on the placed DEFs. The routed database before that ECO was not read.
+* That the setup repair of the post-route optimization added the lanes' ``rebuffer`` cells rests on the logs' counts and on the placed DEFs. The routed database before that ECO was not read.
 * The skew between leaf nets, which the scan connections' hold cells point to, was not timed on either layout.
 * The script has no make target yet.

@@ -22,7 +22,7 @@ Trial  Change from the trial before                            Setup (ps)     La
 12     setup guard of 20 ps, trim again after the reroute      7.9            370.2        ``res_ready`` -0.2 ps
 13     guard 60 ps, ECO setup margin 25 ps, ceiling 369 ps     13.1           367.7        setup 5.6 ps under release 1.2's
 15     price of area for speed at 10 from the floorplan        -5.9           359.4        worse everywhere, dropped
-16     price of area at 30 in the metal ECO alone              23.7           369.8        99,510 cells, 5,683 of them hold buffers
+16     area price 30 in the post-route optimization alone      23.7           369.8        99,510 cells, 5,683 of them hold buffers
 17     price of area at 10 in the ECO, ceiling 368 ps          22.4           366.0        result outputs 16.3 ps of hold at FF
 18     output hold margin of 30 ps                             22.0           365.0        every protected figure kept, the release
 =====  ======================================================  =============  ===========  ===============================================
@@ -32,13 +32,13 @@ Trial 11 (the test modes' hold repaired ahead of functional repair) and trial 14
 Causes and fixes
 ----------------
 
-The latest sink. Release 1.1's flow trims each tree at its root toward the port registers' target of 365 ps under the cap, and the core tree's latest sink then comes wherever the tree's spread puts it. The layout's tree spread 16 ps from its earliest to its latest sink, with gated lane branches latest. A ceiling of 370 ps on the trim alone left the port registers at 348 ps, because one delay cell adds 16 ps at the root on the routed wires. The flow now bounds the tree builder's skew (``CTS_ARGS`` with ``-max_skew 8``), resizes the delay cells as well as adding them (``CLOCK_TRIM_RESIZE``), places them beside the clock's source so that a far root hangs on the cell and not on the ``clk`` port, whose net also feeds the AXI clock mux in the test modes (``CLOCK_DELAY_AT_SOURCE``), and trims again after the ECO's reroute, which had moved the latest sink by up to 7 ps (``flow/eco.tcl``). The metal ECO's ceiling is 368 ps (``CLOCK_ECO_LIMITS``), 2.8 ps under the target, for what the last reroute may add.
+The latest sink. Release 1.1's flow trims each tree at its root toward the port registers' target of 365 ps under the cap, and the core tree's latest sink then comes wherever the tree's spread puts it. The layout's tree spread 16 ps from its earliest to its latest sink, with gated lane branches latest. A ceiling of 370 ps on the trim alone left the port registers at 348 ps, because one delay cell adds 16 ps at the root on the routed wires. The flow now bounds the tree builder's skew (``CTS_ARGS`` with ``-max_skew 8``), resizes the delay cells as well as adding them (``CLOCK_TRIM_RESIZE``), places them beside the clock's source so that a far root hangs on the cell and not on the ``clk`` port, whose net also feeds the AXI clock mux in the test modes (``CLOCK_DELAY_AT_SOURCE``), and trims again after the ECO's reroute, which had moved the latest sink by up to 7 ps (``flow/eco.tcl``). The post-route optimization's ceiling is 368 ps (``CLOCK_ECO_LIMITS``), 2.8 ps under the target, for what the last reroute may add.
 
 The ports. The flow's constraints count the port budgets from the block's mean clock arrival, while the port timing script counts them from the neighbours' tree latency with on-chip variation and times the paths between the clocks at both ends of the published window. Release 1.2's ECO met ``res_ready`` because its patch was synthesized at 600 ps. Synthesized and placed as a whole, the new count's enable missed by 24 to 38 ps. ``constraints/gpm_array_flow_ports.sdc`` adds the difference to the budgets (the neighbours' late launch of 399 ps over each tree's target, their early capture, their late capture for the outputs' hold, and the window as inter-clock uncertainty). Synthesis of the layout's netlist reads it (``constraints/gpm_array_synth.sdc``), and the flow reads it once the tree is built. Placement meets it with ideal clocks: with it in the timed global placement, the placer and its repair went astray (trial 5).
 
-Test-mode hold repair. The metal ECO repairs hold under the shift constraints after the functional repair, and that repair cannot see functional setup: it put two hold buffers (85 ps) on the shared net of ``res_ready``. The flow now keeps the nets of functional paths within 60 ps of failing setup, the delay of a hold buffer, from the test-mode repair (``ECO_SETUP_GUARD``). These trials also showed that the layout tool times only the first mode that a session reads under ``read_sdc -mode``: a later mode has no scene, so the capture-mode step of the ECO (also in release 1.1's and 1.2's flow) measured the shift mode again. Sign-off times every mode, and the capture mode passes there.
+Test-mode hold repair. The post-route optimization repairs hold under the shift constraints after the functional repair, and that repair cannot see functional setup: it put two hold buffers (85 ps) on the shared net of ``res_ready``. The flow now keeps the nets of functional paths within 60 ps of failing setup, the delay of a hold buffer, from the test-mode repair (``ECO_SETUP_GUARD``). These trials also showed that the layout tool times only the first mode that a session reads under ``read_sdc -mode``: a later mode has no scene, so the capture-mode step of the ECO (also in release 1.1's and 1.2's flow) measured the shift mode again. Sign-off times every mode, and the capture mode passes there.
 
-Setup in the lanes. With the port margins, the lanes' worst setup came out at 13.1 ps, and the metal ECO's repair stopped there although the setup margin asked for 25 ps: the layout tool judged that further steps gained less than they cost in area. Its price of area for speed, raised to 10 in the metal ECO alone (``tools/eco_repair_settings.tcl``), brought the lanes to 22.0 ps. At 30 it gave 23.7 ps for 5,400 more cells, most of them hold buffers behind the sized paths. Raised from the floorplan on, it made every stage worse.
+Setup in the lanes. With the port margins, the lanes' worst setup came out at 13.1 ps, and the post-route optimization's repair stopped there although the setup margin asked for 25 ps: the layout tool judged that further steps gained less than they cost in area. Its price of area for speed, raised to 10 in the post-route optimization alone (``tools/eco_repair_settings.tcl``), brought the lanes to 22.0 ps. At 30 it gave 23.7 ps for 5,400 more cells, most of them hold buffers behind the sized paths. Raised from the floorplan on, it made every stage worse.
 
 The result
 ----------

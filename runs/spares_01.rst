@@ -123,14 +123,14 @@ The latency that the spares add was not isolated: no layout without them was bui
 The check
 ---------
 
-``make spare-check`` passes on the routed DEF, and ``make spare-check-bad-inputs`` shows it failing on three altered copies of it, one for each kind of fault:
+``make spare-check`` passes on the routed DEF, and ``make spare-check-bad-inputs`` shows it failing on three altered copies of it, one for each kind of fault. The lines below are those of release 2.0's routed DEF (sha256 ``9b252d27``), renewed from ``make releases`` at release 3.0, which reads release 2.1's DEF with the same cells. The first version of this record quoted ``rebuffer34030`` for the unloaded buffer, from a layout of the spare trials before the release, whose cell names differed:
 
 .. code-block:: text
 
    Spare check: PASS, 1992 spare cells in 89 groups, every other cell with an output drives a load
    spare-check-bad-inputs: spare-output-loaded fails with: spare_g00_and2_0 Y: spare output drives ...
    spare-check-bad-inputs: spare-input-untied fails with: spare_g00_and2_0 A: spare input not tied by group 00 ...
-   spare-check-bad-inputs: buffer-unloaded fails with: g_lane\[0\].u_weight/rebuffer34030 (BUFx3_ASAP7_75t_SL): no output drives a load
+   spare-check-bad-inputs: buffer-unloaded fails with: g_lane\[0\].u_weight/rebuffer5393 (BUFx2_ASAP7_75t_SL): no output drives a load
 
 On release 1.2's routed DEF the same check fails on exactly the 307 unloaded cells of review item E2 (213 ``BUFx2``, 94 ``INVx1``), all named ``rebuffer``. They came from the timing-driven global placement, whose repair buffered the scan enable and the scan inputs that the swapped flip-flops held on their own outputs until stitching. The stitch rewired those pins and left the buffers and their fan-in cones without loads: 552 such cells after global placement of release 1.1's layout, of which later repair removed some and shrank the rest. The stitch of the layout with spares removes every cell that drives nothing, 1,081 of them, before the cells are legalized.
 

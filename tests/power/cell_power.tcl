@@ -54,3 +54,33 @@ puts $file "missing [llength $missing]"
 close $file
 report_power -format json -digits 6 > $::env(POWER_OUT).json
 report_power
+
+# Write the power of every standard cell with the group that report_power
+# counts it in. A cell whose every output is in a clock network is in the
+# clock group, whether or not it is sequential.
+set scene [sta::cmd_scene]
+set file [open $::env(POWER_OUT).instances.tsv w]
+puts $file [join {instance cell group internal_w switching_w leakage_w total_w} \t]
+set rows 0
+foreach instance [get_cells *] {
+  set cell [$instance liberty_cell]
+  if {$cell eq "NULL" || [get_property [get_lib_cells -of_objects $instance] is_memory]} continue
+  set clock 1
+  foreach pin [get_pins -of_objects $instance] {
+    if {[$pin is_driver] && ![sta::is_clock $pin]} {
+      set clock 0
+    }
+  }
+  if {$clock} {
+    set group clock
+  } elseif {[get_property $instance is_sequential]} {
+    set group sequential
+  } else {
+    set group combinational
+  }
+  set name [string map {\\ {}} [get_full_name $instance]]
+  puts $file [join [list $name [get_property $instance ref_name] $group {*}[sta::instance_power $instance $scene]] \t]
+  incr rows
+}
+close $file
+puts "Cell power: $rows standard cells written to $::env(POWER_OUT).instances.tsv"

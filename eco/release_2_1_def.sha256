@@ -1,0 +1,1 @@
+8b8ff88412653c39d3d21d2b5e1307ea0299143a8107e1fb7e3e5f49cbd48ff7
