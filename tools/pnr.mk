@@ -557,7 +557,15 @@ eco-picture: eco-added
 
 # Picture of the final layout with the spare cells marked, and the figures
 # of the spares that the record of the spare cells gives
-.PHONY: spare-picture spare-report
+.PHONY: spare-picture spare-report release-picture
+
+# Picture of release 3.0's routed layout, its spare cells marked
+release-picture: final
+	python3 $(PNR_PROJECT)/flow/views/spare_list.py $(PNR_WORK)/final.def $(PNR_WORK)/spare_list.txt
+	awk '!/^#/ && $$1 != "name" {print $$1}' $(PNR_WORK)/spare_list.txt > $(PNR_WORK)/spare_names.txt
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_WORK)/final.def $(PNR_WORK)/spare_names.txt $(PNR_WORK)/release_3_0.ppm \
+	  --lef $(PNR_IMAGE_LEFS) --pixels-per-um 2.12
+	convert $(PNR_WORK)/release_3_0.ppm $(PNR_PROJECT)/doc/images/release_3_0.png
 
 spare-picture: final
 	python3 $(PNR_PROJECT)/flow/views/spare_list.py $(PNR_WORK)/final.def $(PNR_WORK)/spare_list.txt

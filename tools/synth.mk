@@ -136,6 +136,27 @@ $(NEW_SYNTH_DIR)/gpm_array.v: $(NEW_SYNTH_STAMP)
 	mkdir -p $(NEW_SYNTH_DIR)
 	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(NEW_SYNTH_DIR)/run.json tools/synth.tcl $(NEW_SYNTH_DIR) 2>&1 | tee $(NEW_SYNTH_DIR)/synth.log'
 
+# Trial netlist of the design's RTL with clock gates in place of the enables
+# of registers that hold, where eight bits or more share an enable
+# (run record "Power 04"). No released layout reads it.
+GATED_SYNTH_DIR = build/synth_gated
+GATED_SYNTH_STAMP = $(GATED_SYNTH_DIR)/inputs.sha256
+GATED_SYNTH_BITS = 8
+
+.PHONY: synth-gated
+synth-gated: $(GATED_SYNTH_DIR)/gpm_array.v
+
+$(GATED_SYNTH_STAMP): FORCE $(VIEWS)
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS); \
+	  echo "clock gates from $(GATED_SYNTH_BITS) bits"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATED_SYNTH_DIR)/gpm_array.v: $(GATED_SYNTH_STAMP)
+	rm -rf $(GATED_SYNTH_DIR)/stages
+	mkdir -p $(GATED_SYNTH_DIR)
+	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc SYNTH_CLOCK_GATING=$(GATED_SYNTH_BITS) $(GATESYN) --run-record $(GATED_SYNTH_DIR)/run.json tools/synth.tcl $(GATED_SYNTH_DIR) 2>&1 | tee $(GATED_SYNTH_DIR)/synth.log'
+
 # Cells of the register-map patch, made with the block's libraries and
 # settings, and their Tcl lists for the ECO
 ECO_PATCH_DIR = build/eco_patch
