@@ -3,7 +3,7 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
-.PHONY: all ci releases test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
+.PHONY: all ci releases spare-reach test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
         spare-check spare-check-bad-inputs spare-list buffer-classes metal-eco-compare metal-eco-drc
 
 all: gds
@@ -88,6 +88,13 @@ spare-check-bad-inputs: $(SPARE_DEF_RULE)
 	if [ $$status -ne 0 ]; then echo "spare-check-bad-inputs: FAIL"; else echo "spare-check-bad-inputs: PASS"; fi; \
 	exit $$status
 
+# Every register within the spares' reach (um) of a group with a spare of
+# every kind, in the final layout
+SPARE_REACH ?= 40
+
+spare-reach: final
+	python3 flow/spare_report.py $(BUILD)/pnr/final.def $(BUILD)/pnr/scan_chains_final.txt --reach $(SPARE_REACH)
+
 # Spare cell list for the chip's ECO work
 spare-list: $(SPARE_DEF_RULE)
 	python3 flow/views/spare_list.py $(SPARE_DEF) $(BUILD)/views/gpm_array/gpm_array_spares.txt $(if $(SPARE_MAP),--map $(SPARE_MAP))
@@ -115,7 +122,7 @@ metal-eco-drc: release-2-1-gds release-2-0-gds
 
 # The checks of every landing
 ci: test-model test-views bench unit-regs signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
-    equiv spare-check spare-check-bad-inputs
+    equiv spare-check spare-check-bad-inputs spare-reach
 
 # Buffers, delay cells and added inverters by the path class that they sit
 # on, and every logic cell by origin, in the routed layouts of releases 2.1
@@ -141,7 +148,7 @@ SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
 	$(MAKE) release-2-1
-	$(MAKE) spare-check spare-check-bad-inputs
+	$(MAKE) spare-check spare-check-bad-inputs spare-reach
 	$(MAKE) own-checks
 	$(MAKE) proofs
 	$(MAKE) views

@@ -306,8 +306,8 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
    * - H4
      - The weight slices of lanes 1 and 3 and the east registers of lanes 2 and 3 are up to 74 um from a spare, and the strip east of the mask macros has no group, because groups stand only on grid points.
      - low
-     - A metal-only release cannot add cells, so the specification (Floorplan, Spare cells) and the integration notes state the gap. It stays open for the next whole layout, which is to place groups off the grid wherever a region lies beyond the grid's reach.
-     - Open. "Spares 01" in the run records.
+     - A metal-only release cannot add cells, so release 2.1 only stated the gap. Release 3.0 adds groups off the grid until every register lies within 40 um of a group with a spare of every kind: five groups, east of the mask macros, south of the first mask macros and at the bank array's edges. The worst register is 37.3 um from one (lane 3), against 75.1 um in release 2.1's layout.
+     - ``make spare-reach`` (in ``make signoff`` and CI), which fails on release 2.1's DEF with 855 registers beyond 40 um. "Release 3.0" in the run records.
    * - H5
      - A flow change landed after the release record (``48b57ad``, ``flow/eco.tcl``) with only its commit message as evidence that the DEFs were unchanged.
      - low
@@ -318,3 +318,35 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
      - medium
      - The interface document now gives the hardware's rule, with the way software can tell (``CNT_JOB_ERRORS``), and the model and the bench check it. The RTL stays as released, since the metal-only release changes only ``STATUS`` and ``ID``. A clear that acts at one core edge is left for the next RTL change.
      - The bench's ``errors`` and ``axi`` runs, ``tests/test_model.py`` and the unit bench of ``gpm_regs``. Open in the RTL.
+
+A reading of release 2.1, rebuilt from a clean checkout of commit ``001a661`` with an empty build folder and an empty ``HOME``, raised the cases below. The rebuild gave the routed DEFs of releases 1.1 to 2.1 byte for byte and ``SIGNOFF PASS``. Release 3.0 handles them, together with H2 and H4 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - ``flow/eco.tcl`` was headed "Metal ECO on the routed design", and the make includes, "Cells 01" and rows H1 and H3 above called the flow's post-route repair stage the metal ECO, though it adds and resizes cells (3,529 buffers and 593 resized cells in release 2.0), while release 2.1 is a metal-only change under the same name.
+     - low
+     - The stage is the post-route optimization in its script, its messages, the settings files, the make includes, "Cells 01", "Route 08" and rows H1 and H3. "Metal ECO" names changes on the spares alone. Comments and messages only, so the released layouts are unchanged.
+     - ``make releases`` in the working build gave the routed DEFs of releases 1.1, 1.2, 2.0 and 2.1 byte for byte after the rename ("Runs", Flow changes after a release), and so did the release run of release 3.0.
+   * - J2
+     - Release 2.1 spends power on nothing that the specification asks for: 11.2 mW of the virus's 97.3 mW in 8,926 repair buffers, 3,105 of them from a 25 ps post-route margin that bought 9 ps, and 2,623 hold cells on scan links between two leaf buffers.
+     - medium
+     - Release 3.0 is new base layers: post-route margin 15 ps, slack spent for power at placement and after routing, port budgets read again on the routed tree, and scan chains ordered by leaf once the tree is built. The cell area without the spares fell by 2.5%, the repair buffers from 8,926 to 4,394 and the scan paths' cells from 3,065 to 972. The workload's power fell by 1.6%, short of the 5% target after three attempts; clock gates from synthesis reached 5.3% but no gated draw kept the port timing.
+     - "Power 01" to "Power 04" and "Release 3.0" in the run records. The power target stays open.
+   * - J3
+     - Release 2.1's spare for ``read_take`` stood 75 um from its net, and its branch moved the timing model's setup of ``s_axi_arvalid`` by up to 31.7 ps at SS, so the chip had to re-time its AXI interface for a change inside the register block.
+     - low
+     - The specification (Floorplan, Spare cells) now asks that a metal-only change hang a new load on a net that a port's timing crosses only behind a spare buffer at the net's end nearest the load, or that its record show why not, and that the integration notes give each port's change. Release 3.0 puts every register within 40 um of a whole spare group (H4).
+     - The specification, Spare cells. No metal-only change has been made since.
+   * - J4
+     - "Spares 01" quoted ``rebuffer34030`` for the spare check's failing copy with an unloaded buffer, while the check picks ``rebuffer5393`` on the released layout.
+     - low
+     - The record names the layout that its lines come from (release 2.0's DEF, ``9b252d27``), and its lines are renewed from ``make releases``.
+     - "Spares 01" in the run records.

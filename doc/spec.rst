@@ -183,6 +183,8 @@ Test mode has two timed modes, both on ``scan_clk``, a 10 ns clock on ``clk``. I
 
 Clock gates (the kit's ``ICGx`` cells behind ``gpm_clock_gate``, test enable on ``test_mode``) stop idle lanes and idle weight-generator slices.
 
+The chains are stitched after global placement, one vertical strip of the core a chain, and ordered again once the clock tree is built: the flip-flops of one leaf buffer follow each other, so that a scan link between two leaves, which needs hold cells for the skew between them, comes only where a chain moves from one leaf to the next (617 such links in release 3.0's layout, against 5,479 before the order). The 16 chains stay balanced within one flip-flop.
+
 Port timing
 ~~~~~~~~~~~
 
@@ -219,7 +221,7 @@ Spare cells
 
 The layout carries spare cells, so that a fix found after the base layers are made can be done by changing the metal and via masks alone. Two kinds of change are expected. The common one is a one-bit fix: an enable of the wrong polarity, a missed clear, or a gate added in a next-state cone of the sequencer, the rank unit or a lane's control, which takes one to four gates and sometimes a flip-flop near the registers it touches. The larger one is a register-map addition like the result-stall count of release 1.2, which took 32 flip-flops, about 330 gates and about 130 buffers, all in the register block's neighbourhood.
 
-The spares stand in groups. A coarse grid with a pitch of 22 um covers the standard-cell area, the bank array's street and the strips beside the macros, and places a group at every point where a group fits clear of the macros and their row halo. A fine grid over each of the register block (9 um), the sequencer (12 um) and the rank unit (14 um) adds a group at the centre of the unit's flip-flops in every square that holds at least six of them. Groups inside a lane block join that lane's placement region. Each group has the cells below, in the order of the table, placed in a block about 9 um wide:
+The spares stand in groups. A coarse grid with a pitch of 22 um covers the standard-cell area, the bank array's street and the strips beside the macros, and places a group at every point where a group fits clear of the macros and their row halo. A fine grid over each of the register block (9 um), the sequencer (12 um) and the rank unit (14 um) adds a group at the centre of the unit's flip-flops in every square that holds at least six of them. Where a register is still farther than 40 um from a group with a spare of every kind, measured from the register's origin to the farthest cell origin of the group (Manhattan), groups are added off the grid: the register farthest from any group gets a group at the free spot within its reach that covers the most such registers, and this repeats until every register is within reach. The added groups are numbered after the grid groups. Groups inside a lane block join that lane's placement region. Each group has the cells below, in the order of the table, placed in a block about 9 um wide:
 
 =======================  ========================  ===  =====  =================================================================
 Kind                     Cell                      Vt   Count  Use
@@ -242,7 +244,7 @@ The gates and flip-flops are RVT, the block's most common flavour (54% of its ce
 
 The spare flip-flops are clocked and chained now, so that using one touches no clock tree and no scan chain later. Their clock pins hang on the nearest leaves of the core tree (``clk``), and in the two register-block groups nearest the AXI registers on the AXI tree (``axi_clk``). Their scan enables hang on the scan-enable tree, and they stand in the 16 scan chains, which stay balanced within one flip-flop. Each spare's name starts with ``spare_g`` and the number of its group. Gates and tie cells are kept from every repair from the moment they are made, after global placement, and the flip-flops once the clock tree is built, because the tree builder stops on a flip-flop that repair may not touch.
 
-With about 22 cells a group, the 89 groups are about 2% of the block's cells and 1.5% of its cell area. That share puts a spare of every kind within about 18 um of any register of the sequencer, the register block and the rank unit, and within about 35 um of the registers of lane 0 and the bank array. The lanes' far ends, beside their mask macros, have no room for a group, because groups stand only on grid points: the weight slices of lanes 1 and 3 and the east registers of lanes 2 and 3 lie up to about 74 um from the nearest spare, and the strip of standard cells east of the mask macros has no group. A fix there needs a long route or a cell from the lane's nearest group. A metal-only release cannot add cells, so this gap stays until the next whole layout, which is to place groups off the grid wherever a region lies beyond the grid's reach. The register block's neighbourhood holds 42 spare flip-flops within 40 um, more than the 32 of release 1.2's patch, but a change of that patch's size would need its logic mapped onto the spares' functions and gates from groups up to about 60 um away. A check (``make spare-check``) fails when a spare's output drives anything but its place in a scan chain, when a spare's input is not tied by its own group, or when a cell that is not a spare drives no load. After a metal-only change the check reads the change's map of used and reclaimed spares, and fails as well on a used spare that the map does not list and on a listed one whose connections differ from the map.
+With about 22 cells a group, the 95 groups of release 3.0's layout are about 2% of the block's cells. Five of them stand off the grid, in the strips of standard cells east of the north and south mask macros, south of the first mask macros and at the bank array's north-west and south edges, where release 2.0's grid left the weight slices of lanes 1 and 3 and the east registers of lanes 2 and 3 up to 75 um from a spare. Every register now lies within 40 um of a group with a spare of every kind: within about 16 um in the sequencer and the register block, 30 um in the rank unit, 32 um in the bank array and 26 to 37 um in the lanes and their weight slices (``make spare-reach``, which fails when a register lies farther). A metal-only change hangs a new load on a net that a port's timing crosses (an input's path to its first register, or a register's path to an output) only behind a spare buffer placed at the net's end nearest the new load, so that the port's timing model keeps its figures, or its run record shows why that could not be done and the integration notes give each port's change. Release 2.1's spare for ``read_take`` stood 75 um from its net and moved the model's setup of ``s_axi_arvalid`` by up to 31.7 ps at SS. Within 40 um of the register block's counters stand 81 spare flip-flops and 475 spare gates in release 3.0's layout, more than the 32 flip-flops of release 1.2's patch, but a change of that patch's size would still need its logic mapped onto the spares' functions. A check (``make spare-check``) fails when a spare's output drives anything but its place in a scan chain, when a spare's input is not tied by its own group, or when a cell that is not a spare drives no load. After a metal-only change the check reads the change's map of used and reclaimed spares, and fails as well on a used spare that the map does not list and on a listed one whose connections differ from the map.
 
 Derived sizes and margins
 -------------------------
@@ -307,12 +309,19 @@ Clock tree
 
 The insertion delay is at most 380 ps on ``clk`` and 450 ps on ``axi_clk``, and the skew at most 60 ps on each, SRAM clock pins included. With a tree of about 8 levels at 30 to 40 ps a level from the clock port in the north middle, the insertion of the core tree is about 300 ps before the port registers are brought to their 365 ps target by delay cells at the root. The skew budget of 60 ps leaves the read path its 30 ps allowance between a bank and a lane register. The SRAM clock pins are on the register tree.
 
+Setup margin
+~~~~~~~~~~~~
+
+Sign-off must find at least +10 ps of setup slack at SS in ``func``, beyond the 21 ps of uncertainty. The margin is kept for two things. A later metal-only change on the spares adds wire and load to a routed layout that no repair follows, and the layout tool's timing and sign-off's differ: by a few picoseconds on internal paths, and by 26 ps on the ports in a trial of release 3.0 until the port budgets were read again on the routed tree (run record "Power 02"). The post-route optimization therefore repairs setup to 15 ps in its own timing. Release 2.0 repaired to 25 ps, which cost 3,105 repair buffers for 9 ps in the lanes ("Cells 01"). Release 3.0's 15 ps left 4,394 cells named ``rebuffer`` in all (319 um2, against 8,926 and 639 um2) and a worst setup of +17.9 ps at SS in its own timing.
+
 IR drop
 ~~~~~~~
 
 The requirement allows 3% static drop a rail at 1.2 times the power-virus power. Drop is linear in current, so the limit at the virus power itself is 3% / 1.2 = 2.5% of the supply. The SRAMs are taken at their estimated 2.0 mW (256x128) and 1.2 mW (256x64) each at full rate, 37.6 mW at four lanes, and sign-off reads views of the macros without power groups, so that no other macro power is added.
 
 The grid has M1 and M2 rails, M5 straps every 5.4 um that also catch the SRAMs' M4 supply pins, M6 straps every 5.4 um and M7 straps every 10.8 um, each a pair of VDD and VSS. M8 and M9 carry power only, in straps 1.6 um wide that repeat every 50/9 um (5.556 um) a net. The bumps stand at a 50 um pitch a rail, each rail's array offset by 25 um from the other's. Because 50 um is nine pitches and 25 um an odd number of half pitches, every bump is centred on an M9 strap of its own net, and its pad, taken as 16 um square until the chip's bump map sets it, covers three of them. Sign-off feeds each net on every strap under each pad, at five points 3 um apart. The bump arrays continue past the block's edges, so a pad that reaches over the core feeds the straps under its part inside the core. Such pads are shared with the neighbouring blocks.
+
+Rows that end at a macro's halo stood up to 4.7 um from their first via stack to M5 in the grid of releases 1.1 to 2.1, and release 1.1's worst point of drop was such a row end under a strong clock buffer (run record "IR 05"). Release 3.0 adds an M5 strap pair, of the width and spacing of the others, one spacing in from every row end that is more than 1 um from a strap of either net: four pairs, at 37.6 um (east of the empty bank slot), 156.0 um (east of the bank array), 178.0 um (east of the first mask macros) and 262.7 um (east of the far mask macros). Each runs the height of the core and takes 8 M5 tracks, and every row end now has a via stack within 0.33 um.
 
 The figures rest on three requirements on the chip. The block's origin must stand on a VSS bump site of the chip's 50 um grid, with the VDD array 25 um off in x and y, so that every bump is centred on a strap of its own net. The pads must be at least as large as the 16 um assumed here. The chip's bump map should also place the shared pads over the block's edges (VDD at x = 275 um and y = 225 um, VSS at x = 0 and y = 0). Without them the drop at the virus power is 2.27% on VDD and 1.78% on VSS, still under the limit, so the block does not depend on them.
 

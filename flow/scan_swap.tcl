@@ -93,10 +93,10 @@ foreach swap $swaps {
 }
 
 # Clock gates that synthesis put in for registers that hold have their test
-# enable tied low. Open them in test mode, as the lanes' own gates are, so
-# that the chains shift through their registers.
-if {[info exists ::env(CLOCK_GATE_TEST_ENABLE)] && $::env(CLOCK_GATE_TEST_ENABLE)} {
-  set test_mode [[$block findBTerm test_mode] getNet]
+# enable tied low. Open them with the scan enable, so that the chains shift
+# through their registers. In functional mode and in capture the scan enable
+# is low, and the gates act as synthesis made them.
+if {[info exists ::env(CLOCK_GATE_SCAN_ENABLE)] && $::env(CLOCK_GATE_SCAN_ENABLE)} {
   set opened 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clockgate* [$inst getName]]} {
@@ -112,10 +112,10 @@ if {[info exists ::env(CLOCK_GATE_TEST_ENABLE)] && $::env(CLOCK_GATE_TEST_ENABLE
     if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
       error "scan_swap: the test enable of [$inst getName] is not tied low"
     }
-    attach $inst SE $test_mode
+    attach $inst SE $scan_enable
     incr opened
   }
-  puts "Scan swap: $opened clock gates of synthesis opened by test_mode"
+  puts "Scan swap: $opened clock gates of synthesis opened by scan_en"
 }
 
 foreach name $kept {
