@@ -49,8 +49,7 @@ views: gds
 	python3 $(VIEWS_SCRIPTS)/def_names.py $(PNR_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array.def || status=1; \
 	cp $(PNR_RESULTS)/6_final.gds $(VIEWS_OUT)/gpm_array.gds || status=1; \
 	python3 $(VIEWS_SCRIPTS)/spef_names.py $(PNR_RESULTS)/6_final.spef $(VIEWS_OUT)/gpm_array.spef || status=1; \
-	python3 $(VIEWS_SCRIPTS)/spare_list.py $(PNR_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array_spares.txt \
-	  --map $(METAL_ECO_WORK)/map/spare_map.txt || status=1; \
+	python3 $(VIEWS_SCRIPTS)/spare_list.py $(PNR_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array_spares.txt || status=1; \
 	echo "views: writing the abstract and the netlists"; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_abstract || status=1; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/netlist.tcl RUN_LOG_NAME_STEM=views_netlist || status=1; \
