@@ -1,9 +1,38 @@
 GPM search array integration notes
 ==================================
 
-The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 94,093 placed cells, 1,992 of them spare cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
+The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 91,762 placed cells, 2,120 of them spare cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
 
-This is release 2.1, a metal-only change on the layout of release 2.0: ``STATUS`` bit 4 reads 1 while an error bit is set, and ``ID`` reads ``0x47504D03``. Its sign-off run is described in the run record "Release 2.1" and the change in "Metal ECO 01". The next section lists what changed for a chip that has integrated release 2.0, and the one after it what release 2.0 changed from release 1.2. Figures elsewhere in these notes that name no run are those of releases 1.1 to 2.0 and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what the runs leave out.
+This is release 3.0, new base layers for the function of release 2.1. The RTL, the registers and ``ID`` (``0x47504D03``) are those of release 2.1, and so are its errata (the interface document's rule for an error that meets a clear). The layout is new from synthesis to the last metal, at the frozen outline and with the same pins in the same order. Its sign-off run is described in the run record "Release 3.0", and the power and area work in "Power 01" to "Power 04". The next section lists what changed for a chip that has integrated release 2.1, and the ones after it what releases 2.1, 2.0 and 1.2 changed. Figures elsewhere in these notes that name no run are those of earlier releases and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what is not signed off or not checked.
+
+Changes in release 3.0
+----------------------
+
+Function and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing changed at the ports or in the registers, cycle for cycle. ``ID`` still reads ``0x47504D03``, because the function and its errata are release 2.1's.
+
+Layout
+~~~~~~
+
+Every base layer and every metal layer is new. The block was synthesized again from release 2.1's RTL and placed, clocked and routed anew: 91,762 cells without taps, fill and macros, of them 2,120 spare cells in 95 groups, and a standard-cell area without the spares 2.5% under release 2.1's. The scan chains are ordered by clock leaf, so the order of the flip-flops in each chain changed (16 chains of 874 or 875). Every register now lies within 40 um of a spare group with a spare of every kind, and ``gpm_array_spares.txt`` lists every spare as free. The grid gained four M5 strap pairs at the row ends beside the macros. The M8 and M9 straps, the supply pins and the bump map that the block expects are unchanged.
+
+Views
+~~~~~
+
+``flow/views/compare_views.py`` compared the views of release 3.0 with those of release 2.1, both written from their routed databases in the working build:
+
+.. code-block:: text
+
+   LEF: identical
+   LEF pin order: same (490 PIN statements)
+   LEF OBS: identical
+   Liberty ss: 5225 differences over 0.01 fF or 0.5 ps
+   Liberty tt: 5254 differences over 0.01 fF or 0.5 ps
+   Liberty ff: 5244 differences over 0.01 fF or 0.5 ps
+
+The abstract, its pins and their order are unchanged. Every timing model changed, as the paths behind every port are new, and the chip must read all three again and re-time every interface of the block. The port timing against the neighbours' 380 ps passes with at least 24.1 ps of setup at SS (west inputs) and 26.9 ps of hold at FF (result outputs), and the paths between the clocks allow 63.0 ps of lead and 55.9 ps of lag of ``s_axi_aclk`` against the published 30 and 25 ps. The hand-off constraints, netlists, DEF, SPEF, GDS, the spare list, the virus vectors and the IR maps are new too.
 
 Changes in release 2.1
 ----------------------
