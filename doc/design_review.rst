@@ -296,8 +296,8 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
    * - H2
      - With 1.5% more power on the same grid and bumps, the drop went from 1.32% ``VDD`` and 1.57% ``VSS`` on release 1.1's layout to 1.13% and 1.09% on release 2.0's, and ``VSS`` without the shared edge pads no longer moved (1.09%, against 1.78%).
      - medium
-     - ``flow/ir_hotspot.py`` now names the cells of the worst point and of the hottest 20 um area from the power table, and reports any given area. The cause is in the layout, not in an input of the analysis: the bumps, supply pins, straps, feed points, activity and the powered instances were checked equal for both layouts. Release 1.1's peak stood at a rail end in the strips east of the lanes' mask macros, where the first via stack to M5 is 4.5 to 4.7 um from the row's start, and its clock tree put a ``BUFx16f`` there. Release 2.0 has no strong cell at those rail ends, its worst points lie over lane 0 among the inner bumps, about 130 um from any edge pad, so ``VSS`` without the edge pads does not move. The average drop rose with the power (about 2%). The rail-end hazard stays in the grid, within the limit at its worst, until a whole layout adds straps there or keeps strong cells off those rows.
-     - "IR 05" in the run records. The rail ends are open for the next whole layout.
+     - ``flow/ir_hotspot.py`` now names the cells of the worst point and of the hottest 20 um area from the power table, and reports any given area. The cause is in the layout, not in an input of the analysis: the bumps, supply pins, straps, feed points, activity and the powered instances were checked equal for both layouts. Release 1.1's peak stood at a rail end in the strips east of the lanes' mask macros, where the first via stack to M5 is 4.5 to 4.7 um from the row's start, and its clock tree put a ``BUFx16f`` there. Release 2.0 has no strong cell at those rail ends, its worst points lie over lane 0 among the inner bumps, about 130 um from any edge pad, so ``VSS`` without the edge pads does not move. The average drop rose with the power (about 2%). The rail-end hazard stayed in the grid of releases 1.1 to 2.1. Release 3.0 adds an M5 strap pair at every row end more than 1 um from a strap (four pairs, beside the empty bank slot, the bank array and both columns of mask macros), so that each row end has a via stack within 0.33 um. In the 20 um areas at the row ends east of the far mask macros the mean drop fell from 3.43 to 2.17 mV on ``VDD`` and from 4.49 to 2.98 mV on ``VSS`` in the north, and from 1.59 to 1.23 mV and 3.10 to 2.62 mV in the south, on a layout that also changed; the worst points of both rails now lie among the inner bumps over lanes 0 and 3, at 1.05% and 1.01%.
+     - "IR 05" and "Release 3.0" in the run records, ``flow/ir_hotspot.py --at`` on the sign-off voltages of release 2.1 and 3.0.
    * - H3
      - Release 2.0 has 92,101 routed logic cells without spares against 88,367 in release 1.2, put down to hold buffers without a count.
      - low

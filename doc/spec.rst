@@ -335,3 +335,5 @@ The RTL is frozen at commit ``b1fe3ab``, the last change to ``rtl/``, with ``LAN
 A first change was made in release 1.2, as a functional ECO on the routed layout of release 1.1. Chip performance analysis needs to know how long the mode-decision controller holds off the result beats, and software needs to tell the revision from the last, so the register map gained ``CNT_RES_STALL`` at ``0x038`` and ``ID`` reads ``0x47504D02`` (the GPM search array interface document, Registers). Only ``gpm_regs`` and its port list in ``gpm_array`` changed. The register counts the cycles with a result beat offered (``res_valid`` high) and is read less ``CNT_RES_BEATS``, the beats taken, so ``res_ready`` gains no load and no register, and the count follows the clear and reset rules of the other counters exactly. The layout of release 1.1 is rebuilt from the RTL as frozen at ``b1fe3ab``, which the build makes by reversing ``eco/rtl_1_2.patch`` on a copy of ``rtl/``, and the ECO adds the change's cells to it without moving a cell (run record "ECO 01"). The outline and the pins are unchanged.
 
 A second change came in release 2.1, as a metal-only ECO on the spare cells of release 2.0's layout. Software polls ``STATUS`` for the state of a job and had to read ``ERR_STATUS`` as well to learn of an error, so ``STATUS`` bit 4 now reads 1 while any error bit is set, and ``ID`` reads ``0x47504D03`` (the GPM search array interface document, Registers). Only the read multiplexer of ``gpm_regs`` changed, at bits 0 and 4 of its read-data register. The layout of release 2.0 is rebuilt from its RTL, which the build makes by reversing ``eco/rtl_2_1.patch`` on a copy of ``rtl/``, and the ECO wires seven spare gates into it on M2 to M4, with no cell added, moved or resized, and ties off three hold buffers that the change leaves without a load (run record "Metal ECO 01"). The base layers, the layers from M5 up and the pins are unchanged.
+
+Release 3.0 keeps release 2.1's RTL and lays it out anew from synthesis, at the frozen outline and with the same pins, to recover power and area that no requirement asks for (run records "Power 01" to "Power 04"). The flow keeps release 2.0's settings, and on top of them spends setup slack beyond its margin for power at placement and after routing, repairs setup after routing to 15 ps instead of 25 ps, reads the port budgets again on the routed tree, orders the scan chains by clock leaf, adds spare groups off the grid and strap pairs at the row ends. The cell area without the spares fell by 2.5% and the workload's standard-cell power by 1.6%, against a target of 5%. Clock gates from synthesis, which needed no RTL change, took the power 5.3% under release 2.1's in one draw, but no gated layout kept the port timing, so release 3.0 was built without them.

@@ -50,12 +50,20 @@ cells_01_buffers_by_class.rst                  cell classes    n/a    n/a       
 ir_05_release_2_0_hot_spots.rst                IR drop         n/a    n/a       n/a   n/a                      n/a  n/a             48b57ad
 metal_eco_01.rst                               metal ECO       +22.0  0         +7.1  n/a                      0    14,158 (cells)  b85d562
 release_2_1.rst                                full sign-off   +26.9  0         +6.9  0                        0    14,158 (cells)  b85d562
+power_01_release_2_1_base.rst                  power base      n/a    n/a       n/a   n/a                      n/a  13,905 (logic)  001a661
+power_02_repair_margins.rst, t4                ECO and GDS     +28.9  0         +8.3  0                        0    13,891 (logic)  working tree, before e2d9980
+power_02_repair_margins.rst, t5                ECO and GDS     +4.5   0         +5.3  0                        0    13,695 (logic)  working tree, before e2d9980
+power_03_scan_order_and_leaves.rst, t6         ECO and GDS     +17.9  0         +6.9  0                        0    13,556 (logic)  working tree, before e2d9980
+power_03_scan_order_and_leaves.rst, t7         ECO and GDS     +30.4  0         +7.1  0                        0    13,751 (logic)  working tree, before e2d9980
+power_04_clock_gates.rst, t8                   ECO and GDS     +7.4   0         +7.1  0                        0    13,460 (logic)  working tree, before e2d9980
+power_04_clock_gates.rst, t10                  ECO and GDS     +5.3   0         +6.9  0                        0    13,762 (logic)  working tree, before 70e3568
+release_3_0.rst                                full sign-off   +23.1  0         +6.9  0                        0    13,823 (cells)  5040d5d
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
 
 Flow changes after a release
 ----------------------------
 
-A change to a script, setting or constraint that a released layout is built from lands after that release's run. Each such change is listed here with the run that showed the released routed DEFs unchanged: release 1.1's start DEF (``eco/start_def.sha256``), release 1.2's (``eco/release_1_2_def.sha256``) and release 2.0's (``eco/release_2_0_def.sha256``), which the build checks byte for byte.
+A change to a script, setting or constraint that a released layout is built from lands after that release's run. Each such change is listed here with the run that showed the released routed DEFs unchanged: release 1.1's start DEF (``eco/start_def.sha256``), release 1.2's (``eco/release_1_2_def.sha256``) release 2.0's (``eco/release_2_0_def.sha256``) and release 2.1's (``eco/release_2_1_def.sha256``), which the build checks byte for byte.
 
 =======  ============================================================  ==============================================================================
 Commit   Change                                                        Run that showed the released DEFs unchanged
@@ -71,6 +79,14 @@ Commit   Change                                                        Run that 
 9dfcea1  ``flow/metal_eco_map.py``: one pass of the DEF for the        ``make final`` in the working build at ``9dfcea1``: the same edits and map,
          candidates' wiring; ``flow/metal_eco.tcl``: no branched-net   and release 2.1's DEF sha256 (2.1); releases 1.1 to 2.0 do not read these
          list                                                          scripts
+e2d9980  ``flow/eco.tcl`` and the settings files: the post-route       ``make releases`` in the working build on the scripts of ``e2d9980`` (1.1,
+         repair stage renamed the post-route optimization in           1.2, 2.0, 2.1), and ``make releases`` in the release run of release 3.0,
+         comments and messages; new steps of release 3.0 behind        from a clean checkout of ``5040d5d``
+         settings that only its variant makes (``flow/pdn.tcl``,
+         ``flow/spares.tcl``, ``flow/place_repair.tcl``,
+         ``flow/clock_tree.tcl``, ``flow/eco.tcl``)
+70e3568  ``flow/scan_swap.tcl``: clock gates of synthesis opened by    ``make releases`` in the release run of release 3.0, from a clean
+         ``scan_en``, behind a setting that no released layout makes   checkout of ``5040d5d``
 =======  ============================================================  ==============================================================================
 
 The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads. The commits after release 2.1's run change no script that its layout reads but the one listed.
