@@ -184,8 +184,8 @@ Item                   Value                                           Source
 Die                    282.852 x 226.260 um, 63,998 um2                the specification, Outline
 Core                   278.532 x 221.940 um, 2.16 um inside each edge  the specification, Outline
 Rows                   822 rows of 0.27 um, 5,158 sites of 0.054 um    the specification, Outline, and the routed DEF
-Utilization, routed    64.0%                                           release run of 2.0, spare report
-Cells                  94,093 placed, 22 SRAM macros                   release run of 2.0
+Utilization, routed    63.5%                                           release run of 3.0, sign-off
+Cells                  91,762 placed, 22 SRAM macros                   release run of 3.0
 =====================  ==============================================  =============================================
 
 The block's origin is the lower-left corner of its die, at (0, 0) in its DEF and its abstract. The coordinates in this document count from it. The origin must stand on a VSS bump site of the chip's bump grid.
@@ -558,39 +558,39 @@ The insertion delay of each tree counts from its clock port and includes the SRA
 ===========  =============  ==========  =========  ==========  ======
 Tree         Insertion cap  Latest, SS  Skew cap   Skew, SS    Sinks
 ===========  =============  ==========  =========  ==========  ======
-``clk``      380 ps         365.0 ps    60 ps      14.1 ps     13,872
-``axi_clk``  450 ps         380.9 ps    60 ps      6.6 ps      135
+``clk``      380 ps         366.2 ps    60 ps      16.2 ps     13,880
+``axi_clk``  450 ps         381.5 ps    60 ps      3.4 ps      135
 ===========  =============  ==========  =========  ==========  ======
 
-The caps are those of the specification, Clock tree, and the measured figures those of the clock report in the release run of release 2.0. The sinks include the 212 spare flip-flops. The clock check of sign-off measured 36.5 ps of skew in the same run. The flow keeps the core tree's latest sink 12 ps under the cap, so that a later change on the spares has room on the tree.
+The caps are those of the specification, Clock tree, and the measured figures those of the clock report in the release run of release 3.0. The sinks include the 220 spare flip-flops. The clock check of sign-off measured 34.3 ps of skew in the same run. The flow keeps the core tree's latest sink 12 ps under the cap, so that a later change on the spares has room on the tree.
 
 Port-register arrival
 ~~~~~~~~~~~~~~~~~~~~~
 
 Both neighbours trade full-rate registered data with the block. Their port registers launch and capture at the latency that their trees are built to, 380 ps at the slow corner. The block's port registers (568 on ``clk`` and 126 on ``axi_clk``) are therefore brought to a target arrival just under that latency, and the port budgets count from their mean arrival. The target is 365 ps on ``clk`` and 380 ps on ``axi_clk`` at the slow corner, with a tolerance of +15 ps and -25 ps (the specification, Port timing). At the typical and fast corners the target, its tolerance and the neighbours' latency scale with the ratio of the tree's mean arrival at that corner to its mean arrival at the slow corner, which assumes that the neighbours' trees are built of the same kit's cells.
 
-===========  =======  ========  ================  ================  ====================
-Tree         Corner   Target    Tolerated range   Mean, measured    Neighbours' latency
-===========  =======  ========  ================  ================  ====================
-``clk``      SS       365.0 ps  340.0 to 380.0    359.0 ps          380.0 ps
-``clk``      TT       269.3 ps  250.8 to 280.4    266.2 ps          280.4 ps
-``clk``      FF       216.1 ps  201.3 to 224.9    214.0 ps          225.0 ps
-``axi_clk``  SS       380.0 ps  355.0 to 395.0    377.0 ps          380.0 ps
-``axi_clk``  TT       275.7 ps  257.5 to 286.6    273.5 ps          275.6 ps
-``axi_clk``  FF       215.6 ps  201.4 to 224.1    213.9 ps          215.6 ps
-===========  =======  ========  ================  ================  ====================
+===========  ======  ========  ===============  ==============  ===================
+Tree         Corner  Target    Tolerated range  Mean, measured  Neighbours' latency
+===========  ======  ========  ===============  ==============  ===================
+``clk``      SS      365.0 ps  340.0 to 380.0   357.5 ps        380.0 ps
+``clk``      TT      268.5 ps  250.1 to 279.6   266.0 ps        279.6 ps
+``clk``      FF      214.6 ps  199.9 to 223.4   214.7 ps        223.4 ps
+``axi_clk``  SS      380.0 ps  355.0 to 395.0   379.4 ps        380.0 ps
+``axi_clk``  TT      272.8 ps  254.9 to 283.6   272.4 ps        272.8 ps
+``axi_clk``  FF      211.6 ps  197.6 to 219.9   211.2 ps        211.5 ps
+===========  ======  ========  ===============  ==============  ===================
 
-The targets, ranges and means are those of the clock report, and the neighbours' latency that of the port timing, both in the release run of release 2.0. These arrivals count from an ideal edge at the input of a ``BUFx4_ASAP7_75t_R`` that drives each clock port, as the constraints drive every input. The timing models and the hand-off constraints count from an ideal edge at the block's pin instead, and the same registers then arrive earlier, by the driver's delay and by the effect of its slew on the root of each tree:
+The targets, ranges and means are those of the clock report, and the neighbours' latency that of the port timing, both in the release run of release 3.0. These arrivals count from an ideal edge at the input of a ``BUFx4_ASAP7_75t_R`` that drives each clock port, as the constraints drive every input. The timing models and the hand-off constraints count from an ideal edge at the block's pin instead, and the same registers then arrive earlier, by the driver's delay and by the effect of its slew on the root of each tree:
 
-============  ==============  ==============  ==============
-Clock         SS              TT              FF
-============  ==============  ==============  ==============
-``clk``       320.2 ps        242.2 ps        198.0 ps
-``axi_clk``   349.1 ps        256.3 ps        202.3 ps
-``scan_clk``  320.2 ps        240.7 ps        196.3 ps
-============  ==============  ==============  ==============
+============  ========  ========  ========
+Clock         SS        TT        FF
+============  ========  ========  ========
+``clk``       320.2 ps  242.8 ps  199.2 ps
+``axi_clk``   351.3 ps  255.1 ps  199.5 ps
+``scan_clk``  322.2 ps  241.2 ps  195.7 ps
+============  ========  ========  ========
 
-These are the figures that the hand-off constraints of release 2.0 publish as ``clk_register_arrival_ps`` and the like (run record "Views 01: timing models against the routed block" describes how they are measured). For ``scan_clk`` the figure is the mean over every register, as the shift constraints count it. With your own clock driver the arrival falls between the two sets, according to its slew.
+These are the figures that the hand-off constraints of release 3.0 publish as ``clk_register_arrival_ps`` and the like (run record "Views 01: timing models against the routed block" describes how they are measured). For ``scan_clk`` the figure is the mean over every register, as the shift constraints count it. With your own clock driver the arrival falls between the two sets, according to its slew.
 
 The budgets assume that the chip delivers ``clk`` to this block's port and to the neighbours' clock ports at the same time, and ``s_axi_aclk`` likewise. A difference at the chip top takes from the port slacks of the next section one for one.
 
@@ -617,24 +617,24 @@ Resets                 ``rst_n``, ``s_axi_aresetn``                             
 
 The budgets are those of the specification, Port timing, and of the constraints of each mode. In shift and capture each port has 3 ns of the 10 ns ``scan_clk`` period, and the reset inputs are timed as data that the tester drives. The AXI4-Lite ports connect only to registers of the AXI domain, because a path to a ``clk`` register would have 709 ps against 710 ps outside. In ``func`` the reset inputs are asynchronous. Each has a bound of one core period (709 ps) to the first flip-flop of its synchronizer and no hold check.
 
-The port timing times all port paths of ``func`` with the neighbours' clocks at their latency, with 5% on-chip variation on it. Its worst slacks, with the constraints' drivers, leave this much for differences in clock arrival at the chip top (port timing of the release run of release 2.0):
+The port timing times all port paths of ``func`` with the neighbours' clocks at their latency, with 5% on-chip variation on it. Its worst slacks, with the constraints' drivers, leave this much for differences in clock arrival at the chip top (port timing of the release run of release 3.0):
 
-================  ================  ===============
-Ports             Setup slack, SS   Hold slack, FF
-================  ================  ===============
-West inputs       49.6 ps           40.0 ps
-West outputs      76.2 ps           57.1 ps
-Job inputs        52.1 ps           43.7 ps
-Job outputs       67.3 ps           76.8 ps
-Result inputs     37.0 ps           39.5 ps
-Result outputs    72.2 ps           36.5 ps
-AXI inputs        88.6 ps           34.8 ps
-AXI outputs       250.4 ps          37.6 ps
-Test inputs       43.1 ps           41.0 ps
-Reset inputs      88.6 ps           not timed
-================  ================  ===============
+==============  ===============  ==============
+Ports           Setup slack, SS  Hold slack, FF
+==============  ===============  ==============
+West inputs     24.1 ps          45.5 ps
+West outputs    67.5 ps          68.6 ps
+Job inputs      27.6 ps          45.0 ps
+Job outputs     90.6 ps          70.6 ps
+Result inputs   30.2 ps          48.5 ps
+Result outputs  63.9 ps          26.9 ps
+AXI inputs      100.3 ps         37.1 ps
+AXI outputs     198.1 ps         41.3 ps
+Test inputs     33.9 ps          32.0 ps
+Reset inputs    124.6 ps         not timed
+==============  ===============  ==============
 
-From ideal pins the worst setup is 34.7 ps (``res_ready`` at SS) and the worst hold 21.3 ps (the result outputs at FF). Release 1.2 had 6.8 ps and 18.5 ps there: the layout of release 2.0 is repaired against the neighbours' latency ("Route 08"). The scan outputs have no path in ``func``, because ``test_mode`` holds them low.
+From ideal pins the worst setup is 27.2 ps (``job_valid`` at SS) and the worst hold 12.3 ps (the result outputs at FF, ``res_data[14]``), against 34.7 ps and 21.3 ps in releases 2.0 and 2.1. The layout is repaired against the neighbours' latency ("Route 08"), with the budgets read again on the routed tree ("Power 02"). The scan outputs have no path in ``func``, because ``test_mode`` holds them low.
 
 Resets
 ------
@@ -664,14 +664,14 @@ Two test modes are timed, each with its own constraints at every corner. In shif
 
 The chains hold all flip-flops except the four reset synchronizer flip-flops, two per domain, which must not change while a reset is being captured. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output, so a chain of odd length delivers the complement of what entered it.
 
-========  ======================  ==========================
-Chains    Flip-flops per chain    ``scan_out`` against input
-========  ======================  ==========================
-0 to 12   874                     true
-13 to 15  873                     inverted
-========  ======================  ==========================
+=======  ====================  ==========================
+Chains   Flip-flops per chain  ``scan_out`` against input
+=======  ====================  ==========================
+0 to 4   875                   inverted
+5 to 15  874                   true
+=======  ====================  ==========================
 
-The 13,981 flip-flops, the 212 spare flip-flops among them, and the chain lengths are those of the chain record that the layout build writes (``build/pnr/scan_chains_final.txt``), with each chain's flip-flops in order from ``scan_in``. The record's check against the routed netlist of the release run of release 2.0 reported ``16 chains of 873 to 874, 13981 flip-flops, record consistent``, and the scan shift simulation of that netlist passed 1,748 shift cycles at 100 MHz through the 16 chains.
+The 13,989 flip-flops, the 220 spare flip-flops among them, and the chain lengths are those of the chain record that the layout build writes (``build/pnr/scan_chains_final.txt``), with each chain's flip-flops in order from ``scan_in``. Release 3.0 orders each chain by clock leaf once the tree is built, so the order differs from release 2.1's. The record's check against the routed netlist of the release run of release 3.0 reported ``16 chains of 874 to 875, 13989 flip-flops, record consistent``, and the scan shift simulation of that netlist passed 1,750 shift cycles at 100 MHz through the 16 chains.
 
 SRAM models
 -----------
@@ -773,9 +773,9 @@ The busy window of the power virus runs from 737.7 ns to 12,358.9 ns of the run,
 Not signed off or not checked
 -----------------------------
 
-Sign-off passed on the layout of commit ``e197461`` in all three modes (29 checks passed, run record "Release 1.1"), and the port timing against the neighbours and the flat timing of the views passed in the same run. The points below were not checked, or rest on estimates.
+Sign-off passed on the layout of release 3.0 in all three modes (run record "Release 3.0"), and the port timing against the neighbours and the flat timing of the views passed in the same run. The points below were not checked, rest on estimates, or are open.
 
-* The IR figures count the 20 pads that reach over the die's edge and take the block's origin on a ``VSS`` bump site. Without those pads the drop is 2.27% on ``VDD`` and 1.78% on ``VSS``. The chip's bump map has to meet the requirements of Bump grid above.
+* The IR figures count the 20 pads that reach over the die's edge and take the block's origin on a ``VSS`` bump site. Without those pads the drop of release 1.1's layout was 2.27% on ``VDD`` and 1.78% on ``VSS``, and that of release 3.0 is given under IR drop above. The chip's bump map has to meet the requirements of Bump grid above.
 * The drop of the chip's bumps, package and any layer above M9 is not in the IR figures, and a pad narrower than 12.7 um was not analysed.
 * The SRAM timing, power and layout are estimates or absent, as SRAM models describes.
 * The activity of the power virus and of the workload comes from a two-state simulation without cell delays, so glitch power is not in the power or IR figures.
@@ -784,3 +784,4 @@ Sign-off passed on the layout of commit ``e197461`` in all three modes (29 check
 * Only the scan shift was simulated. Capture is timed at every corner, but no capture cycle was simulated, no test patterns were generated and no fault coverage was measured.
 * Three mutants of the design survive the bench, within the sign-off bars. One, in the sequencer's load-started flags, is proved to change no output. The other two, a mask write during reset and a lane clock-gate enable held on, are believed unobservable at the ports for the reasons that the design review gives, but are not proved so.
 * In sign-off's comparison of the netlist with the RTL, 78 of the 43,902 compare points rest on 20,000 random cycles rather than a proof.
+* The sustained workload's standard-cell power is 58.84 mW, 1.6% under release 2.1's, against a target of 5%. The records "Power 02" to "Power 04" give the three attempts; the power at the virus, which sets the IR figures, is 133.6 mW.
