@@ -3,16 +3,16 @@ gpm_array,bench_cu64_cycles,8217
 gpm_array,bench_cu64_interval_cycles,11270
 gpm_array,bench_virus_end_ns,12358.9
 gpm_array,bench_virus_start_ns,737.715
-gpm_array,cell_area_um2,14157.6
+gpm_array,cell_area_um2,13822.7
 gpm_array,core_area_um2,61817.4
 gpm_array,die_area_um2,63998.1
 gpm_array,excepted_endpoints,8
 gpm_array,exceptions,11
-gpm_array,hold_slack_ns,0.006948
+gpm_array,hold_slack_ns,0.006933
 gpm_array,max_delays_ns,0.709
 gpm_array,period_ns,0.709
-gpm_array,power_mw,135.856
-gpm_array,setup_slack_ns,0.026948
+gpm_array,power_mw,133.597
+gpm_array,setup_slack_ns,0.023113
 gpm_array,synth_cells,81470
-gpm_array,timed_endpoints,90295
-gpm_array,wire_length_um,742724
+gpm_array,timed_endpoints,90319
+gpm_array,wire_length_um,747492
