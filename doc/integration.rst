@@ -242,14 +242,14 @@ IR drop
 
 The specification allows 3% of static drop a rail at 1.2 times the power-virus power, which is 2.5% at the virus power itself (the specification, IR drop). The SRAMs are taken at their estimated power, so these figures are estimates.
 
-======  ===================  =============  =========================
-Rail    Drop at the virus    Limit          Without the edge pads
-======  ===================  =============  =========================
-VDD     1.13% (7.9 mV)       2.5%           1.94%
-VSS     1.09% (7.6 mV)       2.5%           1.09%
-======  ===================  =============  =========================
+====  =================  =====  =====================
+Rail  Drop at the virus  Limit  Without the edge pads
+====  =================  =====  =====================
+VDD   1.05% (7.4 mV)     2.5%   1.76%
+VSS   1.01% (7.1 mV)     2.5%   1.01%
+====  =================  =====  =====================
 
-The drops are those of the release run of release 2.1, the same as release 2.0's, and its maps are ``doc/images/ir_release_2_1_vdd.png`` and ``ir_release_2_1_vss.png``. On release 1.1's layout the worst points lay at rail ends east of the lanes' mask macros, and on release 2.0's over lane 0 among the inner bumps (run records "IR 03" and "IR 05"). Sign-off takes the pads' footprints on M9 as ideal supplies, so the drop of the bumps, the package and any layer above M9 adds to these figures. At 1.2 times the virus power the block takes about 1.4% on ``VDD`` and 1.3% on ``VSS`` of the 3%, and the drop of the chip's network has to fit in the rest.
+The drops are those of the release run of release 3.0 (release 2.1's: 1.13% and 1.09%, and 1.94% and 1.09% without the edge pads), and its maps are ``doc/images/ir_release_3_0_vdd.png`` and ``ir_release_3_0_vss.png``. The worst points of both rails lie among the inner bumps over lanes 0 and 3, at buffers of the lanes' gated clock trees. Release 3.0's grid adds strap pairs at the row ends beside the macros, where release 1.1's worst point stood (run records "IR 05" and "Release 3.0").
 
 Pins
 ----

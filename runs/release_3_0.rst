@@ -71,6 +71,7 @@ Window of ``s_axi_aclk``, lead / lag allowed       64.8 / 47.7 ps         63.0 /
 Port registers of ``clk``, mean at SS              359.0 ps               357.5 ps
 Skew, sign-off                                     36.7 ps                34.3 ps
 IR drop at the virus, ``VDD`` / ``VSS``            1.13% / 1.09%          1.05% / 1.01%
+IR drop without the edge pads                      1.94% / 1.09%          1.76% / 1.01%
 SLVT share                                         20.98%                 15.52%
 Spare groups, cells                                89, 1,992              95, 2,120
 Worst register from a whole spare group            75.1 um                37.3 um
