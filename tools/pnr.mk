@@ -181,6 +181,16 @@ PNR_ROUTE_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_ROUTE_CONFIG)
 PNR_ROUTE_RUN  = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_3_0_CONFIG) FLOW_VARIANT=$(PNR_VARIANT) \
   SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
+# Copy a variant's routed DEF and check it byte for byte against the
+# sha256 of a release: the DEF, its copy, the name of the sum in eco/, the
+# target and the release
+define released_def
+	cp $(1) $(2)
+	@echo "$$(cat $(PNR_PROJECT)/eco/$(3).sha256)  $(2)" | sha256sum --quiet -c - || \
+	  { echo "$(4): the routed DEF is not that of release $(5)"; exit 1; }
+	@echo "$(4): the routed DEF is that of release $(5)"
+endef
+
 # Clock tree, routing, post-route optimization and fill of release 1.1's layout, then its
 # final report, the start of the functional ECO. Its routed DEF must be that
 # release's, byte for byte.
@@ -192,10 +202,7 @@ start: start-place
 	$(PNR_ROUTE_MAKE) 5_2_route
 	$(PNR_ROUTE_MAKE) 5_3_fillcell
 	$(PNR_ROUTE_MAKE) $(PNR_BASE_LOGS)/6_report.log
-	cp $(PNR_BASE_RESULTS)/6_final.def $(PNR_START_DEF)
-	@echo "$$(cat $(PNR_PROJECT)/eco/start_def.sha256)  $(PNR_START_DEF)" | sha256sum --quiet -c - || \
-	  { echo "start: the routed DEF is not that of release 1.1"; exit 1; }
-	@echo "start: the routed DEF is that of release 1.1"
+	$(call released_def,$(PNR_BASE_RESULTS)/6_final.def,$(PNR_START_DEF),start_def,start,1.1)
 
 # Functional ECO on the start database, then the final report and GDS of
 # the variant. The stage is redone when the content of an input changes.
@@ -238,10 +245,7 @@ functional-eco: eco-stamp
 PNR_RELEASE_1_2_DEF := $(PNR_WORK)/release_1_2.def
 
 release-1-2: functional-eco
-	cp $(PNR_ECO_RESULTS)/6_final.def $(PNR_RELEASE_1_2_DEF)
-	@echo "$$(cat $(PNR_PROJECT)/eco/release_1_2_def.sha256)  $(PNR_RELEASE_1_2_DEF)" | sha256sum --quiet -c - || \
-	  { echo "release-1-2: the routed DEF is not that of release 1.2"; exit 1; }
-	@echo "release-1-2: the routed DEF is that of release 1.2"
+	$(call released_def,$(PNR_ECO_RESULTS)/6_final.def,$(PNR_RELEASE_1_2_DEF),release_1_2_def,release-1-2,1.2)
 
 # The layout of release 2.0: the design's RTL from synthesis to fill with
 # spare cells, at the frozen outline. Its stages keep stamps of their own.
@@ -288,10 +292,7 @@ release-2-0: spare-stamps
 	$(PNR_SPARE_MAKE) 5_2_route
 	$(PNR_SPARE_MAKE) 5_3_fillcell
 	$(PNR_SPARE_MAKE) $(PNR_SPARE_LOGS)/6_report.log
-	cp $(PNR_SPARE_RESULTS)/6_final.def $(PNR_RELEASE_2_0_DEF)
-	@echo "$$(cat $(PNR_PROJECT)/eco/release_2_0_def.sha256)  $(PNR_RELEASE_2_0_DEF)" | sha256sum --quiet -c - || \
-	  { echo "release-2-0: the routed DEF is not that of release 2.0"; exit 1; }
-	@echo "release-2-0: the routed DEF is that of release 2.0"
+	$(call released_def,$(PNR_SPARE_RESULTS)/6_final.def,$(PNR_RELEASE_2_0_DEF),release_2_0_def,release-2-0,2.0)
 
 # GDS of release 2.0's layout, against which the metal ECO's DRC windows
 # are compared
@@ -430,10 +431,7 @@ PNR_RELEASE_2_1_DEF := $(PNR_WORK)/release_2_1.def
 .PHONY: release-2-1
 
 release-2-1: metal-eco
-	cp $(PNR_METAL_RESULTS)/6_final.def $(PNR_RELEASE_2_1_DEF)
-	@echo "$$(cat $(PNR_PROJECT)/eco/release_2_1_def.sha256)  $(PNR_RELEASE_2_1_DEF)" | sha256sum --quiet -c - || \
-	  { echo "release-2-1: the routed DEF is not that of release 2.1"; exit 1; }
-	@echo "release-2-1: the routed DEF is that of release 2.1"
+	$(call released_def,$(PNR_METAL_RESULTS)/6_final.def,$(PNR_RELEASE_2_1_DEF),release_2_1_def,release-2-1,2.1)
 
 # GDS of release 2.1's layout
 .PHONY: release-2-1-gds
