@@ -5,10 +5,11 @@ import argparse
 import collections
 import fnmatch
 import gzip
-import json
 import math
 import re
 import sys
+
+from virus_ratio import report_power
 
 # Table formats, by header
 OWN_HEADER = ['instance', 'cell', 'group', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
@@ -397,12 +398,10 @@ def read_table(path):
 def report_total(path):
     """Standard-cell power in W and the groups' power of a report_power JSON file."""
     try:
-        with open(path) as file:
-            report = json.load(file)
-        groups = {name.lower(): report[name]['total'] for name in ('Sequential', 'Combinational', 'Clock')}
-        return report['Total']['total'] - report['Macro']['total'] - report['Pad']['total'], groups
+        cells, groups = report_power(path)
     except (OSError, KeyError, TypeError, ValueError) as error:
         fail(f'the power report {path} cannot be read ({error})')
+    return cells, {name: groups[name.capitalize()] for name in GROUPS}
 
 
 def milliwatts(value):

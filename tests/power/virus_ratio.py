@@ -6,12 +6,18 @@ import json
 import sys
 
 
-def cell_power(stem):
-    """Standard-cell power in mW of one window, from its power report and pin count."""
-    with open(stem + '.json') as file:
+def report_power(path):
+    """Standard-cell power in W and the power of each group in W, from a report_power JSON file."""
+    with open(path) as file:
         report = json.load(file)
     groups = {name: report[name]['total'] for name in ('Sequential', 'Combinational', 'Clock', 'Macro', 'Pad')}
-    cells = (report['Total']['total'] - groups['Macro'] - groups['Pad']) * 1e3
+    return report['Total']['total'] - groups['Macro'] - groups['Pad'], groups
+
+
+def cell_power(stem):
+    """Standard-cell power in mW of one window, from its power report and pin count."""
+    cells, groups = report_power(stem + '.json')
+    cells *= 1e3
     counts = {}
     with open(stem + '.pins') as file:
         for line in file:
