@@ -87,6 +87,8 @@ e2d9980  ``flow/eco.tcl`` and the settings files: the post-route       ``make re
          ``flow/clock_tree.tcl``, ``flow/eco.tcl``)
 70e3568  ``flow/scan_swap.tcl``: clock gates of synthesis opened by    ``make releases`` in the release run of release 3.0, from a clean
          ``scan_en``, behind a setting that no released layout makes   checkout of ``5040d5d``
+d69716b  ``tools/pnr.mk``: one make function copies and checks each    ``make start``, ``make release-1-2``, ``make release-2-0`` and
+         release's routed DEF                                          ``make release-2-1`` in the working build at ``d69716b`` (1.1 to 2.1)
 =======  ============================================================  ==============================================================================
 
 The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads. The commits after release 2.1's run change no script that its layout reads but the one listed.
