@@ -1,7 +1,7 @@
 Release 3.0
 ===========
 
-Release 3.0 of ``gpm_array`` is new base layers for the function of release 2.1, laid out to recover power and area that no requirement asks for ("Power 01" to "Power 04"). The RTL, the registers and ``ID`` are release 2.1's. The sign-off run is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``5040d5d`` with an empty build folder and an empty ``HOME``, followed in the same clone by ``make releases``, ``make buffer-classes``, ``make unit-power``, ``make ir-maps IR_MAPS=release_3_0``, ``make virus`` and ``make ir-without-edge-pads``. The commits after ``5040d5d`` change documents and records only, and ``runs/signoff.csv`` from this run. ``make signoff`` took 52 minutes and ``make releases`` 5 minutes more.
+Release 3.0 of ``gpm_array`` is new base layers for the function of release 2.1, laid out to recover power and area that no requirement asks for ("Power 01" to "Power 04"). The RTL, the registers and ``ID`` are release 2.1's. The sign-off run is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``5040d5d`` with an empty build folder and an empty ``HOME``, followed in the same clone by ``make releases``, ``make buffer-classes``, ``make unit-power``, ``make ir-maps IR_MAPS=release_3_0``, ``make virus`` and ``make ir-without-edge-pads``. The commits after ``5040d5d`` change documents and records, ``runs/signoff.csv`` from this run, and two scripts that no layout reads: ``d69716b`` makes one make function of the four copy-and-check steps of the released DEFs, and ``73684d6`` has the unit table read the power report with the virus-ratio check's reader. Both give the same commands and figures ("Runs", Flow changes after a release). ``make signoff`` took 52 minutes and ``make releases`` 5 minutes more.
 
 Verdict
 -------
