@@ -194,7 +194,7 @@ The registers are 32 bits wide at word-aligned addresses. ``s_axi_awready`` and 
 =========  ====================  ======  ===========================================================================
 Offset     Name                  Access  Description
 =========  ====================  ======  ===========================================================================
-``0x000``  ``ID``                RO      ``0x47504D03``
+``0x000``  ``ID``                RO      ``0x47504D04``
 ``0x004``  ``CONFIG``            RO      ``[3:0]`` LANES
 ``0x008``  ``CTRL``              RW      ``[0]`` write 1 to clear every counter, reads 0
 ``0x00C``  ``STATUS``            RO      ``[0]`` loading, ``[1]`` evaluating, ``[2]`` result beats waiting, ``[3]`` core domain in reset, ``[4]`` errors pending
@@ -218,8 +218,11 @@ Requests that meet
 
 * A read accepted at the edge at which a write to the same register takes effect returns the value from before the write.
 * A counter clear and a counted event in the same core cycle: the clear wins and the event is not counted. A clear acts in both core cycles of the AXI cycle that follows the write, so events in those two core cycles are not counted.
-* A write to ``ERR_STATUS`` clears its bits at both core edges of the AXI cycle that follows the write, as a counter clear does. A read of ``STATUS`` accepted at the edge at which a write that clears the last set bit takes effect returns bit 4 set, the value from before the write. A read accepted at the next AXI edge or later returns bit 4 clear, unless a new error has set a bit.
-* A new error of a bit that is being cleared stays set if it sets the bit at the second core edge of that AXI cycle, and is lost if it sets the bit at the first, because the clear acts again at the second. A read accepted at the next AXI edge, which is that second core edge, still returns the lost error's bit and ``STATUS`` bit 4 set, and a later read returns them clear. A new error of a bit that is not being cleared always stays set and keeps bit 4 at 1. Software that must not miss an error compares ``CNT_JOB_ERRORS`` before and after the clear, because the count takes every job with an error. An error of bit 0 outside a job is not counted.
+* A write to ``ERR_STATUS`` clears the bits written as 1 at one core edge, the first core edge of the AXI cycle that follows the write. That AXI cycle starts at the AXI edge at which the write takes effect. Its first core edge lies halfway through it, and its second coincides with the next AXI edge. ``STATUS`` bit 4 follows ``ERR_STATUS``.
+* A new error and the clear of its bit at the first core edge: the error wins and the bit stays set. A new error at the second core edge, or at any later edge, also stays set, because nothing clears the bit there. A new error at an earlier edge, including the AXI edge at which the write takes effect, has set the bit before the clear acts and is cleared with it.
+* A read of ``ERR_STATUS`` or ``STATUS`` accepted at the AXI edge at which the clearing write takes effect returns the value from before the write, with the bits and bit 4 still set. A read accepted at the next AXI edge returns the value after the first core edge: the cleared bits read 0 unless a new error set them at that edge, and bit 4 reads 0 once no bit is set. An error that sets its bit at the second core edge shows from a read accepted one AXI edge later.
+* A clear of one bit leaves the other bits alone, so an error of another bit at either core edge stays set and keeps bit 4 at 1.
+* Software that must not miss an error can also compare ``CNT_JOB_ERRORS`` before the clear and after it, because the count takes every job with an error, including one whose bit was set just before the clear acted. An error of bit 0 outside a job is not counted.
 * A read of a counter returns its value at the AXI edge at which the read was accepted.
 * Two prediction rows with the same candidate and row in one CU: the later row is kept. Both count toward the candidate's ``R`` rows, so its last-marked row then sets ``ERR_STATUS`` bit 4.
 * The order in which ``pred_`` and ``src_`` rows arrive relative to each other is free.
@@ -240,7 +243,9 @@ The minimum reset pulse is three periods of the domain's own clock: 2.127 ns for
 
 A core reset alone discards every job, row and result that the block holds. A job beat, row or result beat that completed at or before edge ``E`` counts as transferred and is discarded. The mode-decision controller and motion compensation must restart their traffic for the CU in progress. While the core domain is in reset, an AXI read of ``STATUS`` returns bit 3 set and its other bits clear, and counters and ``ERR_STATUS`` read 0.
 
-An AXI reset alone abandons any AXI transaction in progress. The AXI manager must be reset with the port. A counter clear already accepted still acts.
+An AXI reset alone abandons any AXI transaction in progress. The AXI manager must be reset with the port. A counter clear or an ``ERR_STATUS`` clear whose write took effect at or before edge ``E`` still acts as if there were no reset. A write not yet taken at edge ``E`` is abandoned and clears nothing.
+
+A core reset holds ``ERR_STATUS`` at 0, so a clear that acts while the core domain is in reset has no effect and is not kept. If the core domain leaves reset between the two core edges of a clear's AXI cycle, the clear has acted at the first edge, and a new error at the second edge stays set. A core reset that takes effect after a clear was accepted clears every bit in any case.
 
 Test mode
 ---------
