@@ -4,7 +4,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/gpm_array.toml
 
 .PHONY: all ci releases spare-reach test-model test-views signoff-function signoff-early check-placed routed-check picture ir-maps signoff views proofs ir-without-edge-pads clean \
-        spare-check spare-check-bad-inputs spare-list buffer-classes metal-eco-compare metal-eco-drc
+        spare-check spare-check-bad-inputs spare-list buffer-classes metal-eco-compare metal-eco-compare-2-1 metal-eco-drc
 
 all: gds
 
@@ -49,18 +49,21 @@ routed-check: clock-report
 proofs:
 	$(MAKE) -C tests/proofs
 
-# Spare cells of the final layout, and every other cell's load. SPARE_DEF=file
-# checks another DEF without building the layout, and SPARE_MAP=file reads
-# it with a metal ECO's map of used and reclaimed spares.
+# Spare cells of the final layout, read with release 3.1's map of used and
+# reclaimed spares, and every other cell's load. SPARE_DEF=file checks
+# another DEF without building the layout, with the map that SPARE_MAP=file
+# names, or with none.
+METAL_ECO_3_1_MAP := $(BUILD)/pnr/metal_eco_3_1/map/spare_map.txt
 ifeq ($(origin SPARE_DEF),undefined)
 SPARE_DEF      := $(BUILD)/pnr/final.def
 SPARE_DEF_RULE := final
+SPARE_MAP      ?= $(METAL_ECO_3_1_MAP)
 endif
 SPARE_MAP   ?=
 SPARE_WORK  ?= $(BUILD)/spare_check
 SPARE_CASES := spare-output-loaded spare-input-untied buffer-unloaded
 ifneq ($(SPARE_MAP),)
-SPARE_CASES += used-spare-unlisted used-spare-miswired reclaimed-loaded reclaimed-untied
+SPARE_CASES += used-spare-unlisted used-flop-unlisted used-spare-miswired reclaimed-loaded reclaimed-untied
 endif
 
 spare-check: $(SPARE_DEF_RULE)
@@ -89,36 +92,43 @@ spare-check-bad-inputs: $(SPARE_DEF_RULE)
 	exit $$status
 
 # Every register within the spares' reach (um) of a group with a spare of
-# every kind, in the final layout
+# every kind, in the final layout, with the spares that release 3.1 used
+# left out
 SPARE_REACH ?= 40
 
 spare-reach: final
-	python3 flow/spare_report.py $(BUILD)/pnr/final.def $(BUILD)/pnr/scan_chains_final.txt --reach $(SPARE_REACH)
+	python3 flow/spare_report.py $(BUILD)/pnr/final.def $(BUILD)/pnr/scan_chains_final.txt --reach $(SPARE_REACH) \
+	  --map $(METAL_ECO_3_1_MAP)
 
 # Spare cell list for the chip's ECO work
 spare-list: $(SPARE_DEF_RULE)
 	python3 flow/views/spare_list.py $(SPARE_DEF) $(BUILD)/views/gpm_array/gpm_array_spares.txt $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
-# Every net of release 2.1's layout against release 2.0's DEF: only the nets
-# that the metal ECO lists may differ, and the pieces that did, by layer
-metal-eco-compare: release-2-1 release-2-0
+# Every net of the final layout against release 3.0's DEF, and of release
+# 2.1's against release 2.0's: only the nets that the metal ECO lists may
+# differ, and the pieces that did, by layer
+metal-eco-compare: final release-3-0
+	python3 flow/metal_eco_compare.py $(BUILD)/pnr/release_3_0.def $(BUILD)/pnr/final.def \
+	  $(BUILD)/pnr/metal_eco_3_1/map/changed_nets.txt
+
+metal-eco-compare-2-1: release-2-1 release-2-0
 	python3 flow/metal_eco_compare.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/release_2_1.def \
 	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt
 
 # The squares of the metal ECO's new wiring that the DRC windows of a sign-off
-# run of release 2.1 left out, and the flow's deck on each of them in release
-# 2.0's and 2.1's GDS, which fails on a marker that only release 2.1's has
-METAL_ECO_DRC := $(BUILD)/pnr/metal_eco/window_drc
+# run of release 3.1 left out, and the flow's deck on each of them in release
+# 3.0's and 3.1's GDS, which fails on a marker that only release 3.1's has
+METAL_ECO_DRC := $(BUILD)/pnr/metal_eco_3_1/window_drc
 SIGNOFF_DRC   ?= $(BUILD)/signoff/gpm_array/drc
 
-metal-eco-drc: release-2-1-gds release-2-0-gds
+metal-eco-drc: gds release-3-0-gds
 	rm -rf $(METAL_ECO_DRC)
 	mkdir -p $(METAL_ECO_DRC)
-	$(PYTHON_EXE) flow/drc_coverage.py $(BUILD)/pnr/release_2_0.def $(BUILD)/pnr/release_2_1.def \
-	  $(BUILD)/pnr/metal_eco/map/changed_nets.txt $(SIGNOFF_DRC) --left $(METAL_ECO_DRC)/windows.txt
+	$(PYTHON_EXE) flow/drc_coverage.py $(BUILD)/pnr/release_3_0.def $(BUILD)/pnr/final.def \
+	  $(BUILD)/pnr/metal_eco_3_1/map/changed_nets.txt $(SIGNOFF_DRC) --left $(METAL_ECO_DRC)/windows.txt
 	$(PYTHON_EXE) flow/window_drc.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --top gpm_array \
 	  --windows $(METAL_ECO_DRC)/windows.txt --jobs 4 --out $(METAL_ECO_DRC) \
-	  $(BUILD)/pnr/results/asap7/gpm_array/spare/6_final.gds $(BUILD)/pnr/results/asap7/gpm_array/metal_eco/6_final.gds
+	  $(BUILD)/pnr/results/asap7/gpm_array/release_3_0/6_final.gds $(BUILD)/pnr/final.gds
 
 # The checks of every landing
 ci: test-model test-views bench unit-regs signoff-function place check-placed signoff-early gds clock-report routed-check port-timing \
@@ -129,12 +139,12 @@ ci: test-model test-views bench unit-regs signoff-function place check-placed si
 # and 3.0
 BUFFER_CLASSES := $(BUILD)/buffer_classes
 
-buffer-classes: release-2-1 final
+buffer-classes: release-2-1 release-3-0
 	rm -rf $(BUFFER_CLASSES)
 	mkdir -p $(BUFFER_CLASSES)
 	python3 flow/buffer_classes.py --def 2.1 $(BUILD)/pnr/release_2_1.def \
 	  --netlist 2.1 $(BUILD)/pnr/results/asap7/gpm_array/metal_eco/6_final.v \
-	  --def 3.0 $(BUILD)/pnr/final.def --netlist 3.0 $(BUILD)/pnr/final.v \
+	  --def 3.0 $(BUILD)/pnr/release_3_0.def --netlist 3.0 $(BUILD)/pnr/results/asap7/gpm_array/release_3_0/6_final.v \
 	  --rst $(BUFFER_CLASSES)/tables.rst --cells $(BUFFER_CLASSES)/cells
 
 # Small layout picture for the README, from the placed design
@@ -147,24 +157,27 @@ picture: placed-image
 SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
-	$(MAKE) release-2-1
-	$(MAKE) spare-check spare-check-bad-inputs spare-reach
+	$(MAKE) release-3-0
+	$(MAKE) spare-check spare-check-bad-inputs spare-reach metal-eco-compare
 	$(MAKE) own-checks
 	$(MAKE) proofs
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Every earlier release rebuilt and checked as its record gives it: the
-# routed DEFs of releases 1.1, 1.2, 2.0 and 2.1 byte for byte, and release
+# routed DEFs of releases 1.1, 1.2, 2.0, 2.1 and 3.0 byte for byte, release
 # 2.1's spare check with the metal ECO's map, its comparison with release
-# 2.0 net by net and the paths through the spares that it used
+# 2.0 net by net and the paths through the spares that it used, and release
+# 3.0's spare check
 .PHONY: releases
 
 releases:
-	$(MAKE) release-1-2 release-2-0 release-2-1
+	$(MAKE) release-1-2 release-2-0 release-2-1 release-3-0
 	$(MAKE) spare-check spare-check-bad-inputs SPARE_DEF=$(BUILD)/pnr/release_2_1.def \
 	  SPARE_MAP=$(BUILD)/pnr/metal_eco/map/spare_map.txt SPARE_WORK=$(BUILD)/spare_check_2_1
-	$(MAKE) metal-eco-compare metal-eco-paths
+	$(MAKE) spare-check spare-check-bad-inputs SPARE_DEF=$(BUILD)/pnr/release_3_0.def SPARE_MAP= \
+	  SPARE_WORK=$(BUILD)/spare_check_3_0
+	$(MAKE) metal-eco-compare-2-1 metal-eco-paths-2-1
 
 # IR-drop maps of both rails from the last sign-off run, on the scale of the
 # first maps. IR_MAPS names them: before (the first grid) or after (the fix).

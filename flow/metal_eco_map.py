@@ -44,10 +44,15 @@ def output_bits(netlist):
     return bits
 
 
-# Read the binding: a function for each patch input, a register for each output
+# Read the binding: a function for each patch input, a register for each
+# output, and a spare flip-flop for each new register. An output may drive
+# the buffers in front of its register's D input ("before buffers") or
+# reach it through spare buffers of its own (hold=N).
 def read_binding(path):
     inputs = {}
     outputs = {}
+    spare_outputs = {}
+    options = {}
     with open(path) as text:
         for number, line in enumerate(text, 1):
             line = line.split("#", 1)[0].strip()
@@ -57,12 +62,18 @@ def read_binding(path):
             if not match:
                 fail(f"{path}:{number}: cannot read '{line}'")
             name, expression = match.groups()
-            register = re.match(r'^register\("([^"]+)"\)$', expression)
+            register = re.match(r'^(spare_)?register\("([^"]+)"((?:\s*,\s*(?:"before buffers"|hold=\d+))*)\)$',
+                                expression)
             if register:
-                outputs[name] = register.group(1)
+                (spare_outputs if register.group(1) else outputs)[name] = register.group(2)
+                hold = re.search(r"hold=(\d+)", register.group(3))
+                options[name] = {"before": "before buffers" in register.group(3),
+                                 "hold": int(hold.group(1)) if hold else 0}
+            elif "register(" in expression:
+                fail(f"{path}:{number}: cannot read '{line}'")
             else:
                 inputs[name] = expression
-    return inputs, outputs
+    return inputs, outputs, spare_outputs, options
 
 
 # Nets whose wiring reaches above the top layer of the ECO
@@ -142,6 +153,7 @@ def main():
     parser.add_argument("--views", nargs="*", default=[], help="Liberty views of the macros")
     parser.add_argument("--prefix", required=True, help="prefix of new nets")
     parser.add_argument("--layers", default="M2-M4", help="routing layers of the ECO")
+    parser.add_argument("--avoid", help="spares not to take, a name a line with # comments")
     parser.add_argument("--out", required=True, help="folder for edits.tcl, spare_map.txt and summary.txt")
     arguments = parser.parse_args()
 
@@ -174,15 +186,23 @@ def main():
     base_registers = registers(base, functions)
     old_registers = registers(old, functions)
     new_registers = registers(new, functions)
-    missing = sorted(set(new_registers) - set(old_registers)) + sorted(set(old_registers) - set(new_registers))
+    inputs, outputs, spare_outputs, output_options = read_binding(arguments.bind)
+    added = sorted(set(new_registers) - set(old_registers))
+    if added != sorted(sim.register_key(name) for name in spare_outputs.values()):
+        fail(f"the changed RTL adds the registers {', '.join(added) or 'none'}, "
+             f"but the binding gives spares to {', '.join(spare_outputs.values()) or 'none'}")
+    missing = sorted(set(old_registers) - set(new_registers))
     if missing:
         fail(f"registers differ between the synthesized netlists: {', '.join(missing[:5])}")
-    missing = sorted(set(new_registers) - set(base_registers))
+    kept = sorted(set(new_registers) - set(added))
+    missing = sorted(set(kept) - set(base_registers))
     if missing:
         fail(f"registers of the changed RTL missing from the layout: {', '.join(missing[:5])}")
-    changed = sorted(key for key in new_registers
+    if added:
+        log(f"registers that the changed RTL adds, each on a spare flip-flop: {', '.join(added)}")
+    changed = sorted(key for key in kept
                      if runs["old"].bit_value(old_registers[key][1]) != runs["new"].bit_value(new_registers[key][1]))
-    changed_base = sorted(key for key in new_registers
+    changed_base = sorted(key for key in kept
                           if runs["base"].bit_value(base_registers[key][1]) != runs["new"].bit_value(new_registers[key][1]))
     log(f"registers with a new next state against the layout's synthesis: {', '.join(changed) or 'none'}")
     log(f"registers with a new next state against the layout: {', '.join(changed_base) or 'none'}")
@@ -196,7 +216,6 @@ def main():
         fail(f"outputs changed, which a register patch cannot serve: {', '.join(moved[:5])}")
 
     # Functions of the patch inputs on the layout's netlist
-    inputs, outputs = read_binding(arguments.bind)
     targets = sorted(outputs.values())
     if sorted(changed) != sorted(sim.register_key(name) for name in targets):
         fail(f"the patch drives {', '.join(targets)}, but the changed registers are {', '.join(changed)}")
@@ -234,7 +253,27 @@ def main():
             return Signal(mask ^ int(self))
 
     namespace = {"port": lambda n: Signal(port(n)), "equals": lambda n, v: Signal(equals(n, v)),
-                 "reg": lambda n: Signal(reg(n)), "pin": lambda c, p: Signal(pin(c, p))}
+                 "reg": lambda n: Signal(reg(n)), "pin": lambda c, p: Signal(pin(c, p)),
+                 "newreg": lambda n: Signal(reg(n))}
+    # An input on a port's path takes its net behind a spare buffer of its
+    # own, so that the net gains one small load at the end nearest the patch
+    buffered = set()
+    for name, expression in list(inputs.items()):
+        match = re.match(r'^behind_buffer\((.+)\)$', expression)
+        if match:
+            buffered.add(name)
+            inputs[name] = match.group(1)
+    # An input that reads a new register's state takes the output of its
+    # spare flip-flop, which has only QN
+    new_states = {}
+    for name, expression in inputs.items():
+        match = re.match(r'^~newreg\("([^"]+)"\)$', expression)
+        if match:
+            if match.group(1) not in spare_outputs.values():
+                fail(f"input {name} reads {match.group(1)}, which the binding gives no spare")
+            new_states[name] = match.group(1)
+        elif "newreg" in expression:
+            fail(f"input {name}: a new register is read only inverted, as ~newreg(...)")
     # An input that names a register's D net takes that net itself, so that
     # the path keeps the hold buffers in front of the register, or with
     # "before buffers" the net in front of the buffers that feed only it
@@ -292,6 +331,8 @@ def main():
     summary = []
     reclaimed_buffers = []
     for name in sorted(inputs):
+        if name in new_states:
+            continue
         if name in fixed_nets:
             register_name, before = fixed_nets[name]
             register = def_names.get(register_name)
@@ -321,6 +362,27 @@ def main():
             fail(f"no net of the layout has the function of {name} ({inputs[name]})")
         all_candidates[name] = candidates
 
+    # An output that drives the buffers in front of its register takes the
+    # input of the first of them, and those buffers stay
+    drive_points = {}
+    for label, register in outputs.items():
+        def_register = def_names.get(register)
+        net = design["pin_net"].get((def_register, "D")) if def_register else None
+        if net is None:
+            fail(f"no D net at {register}")
+        if output_options[label]["before"]:
+            _, skipped = buffer_chain(design, masters, net)
+            if not skipped:
+                fail(f"output {label}: no buffer in front of the D input of {register}")
+            first = skipped[-1]
+            pins = spare_check.signal_pins(masters, design["components"][first][0], "INPUT")
+            drive_points[label] = (first, pins[0])
+            reclaimed_buffers = [buffer for buffer in reclaimed_buffers if buffer not in skipped]
+            summary.append(f"output {label}: drives {first} {pins[0]}, in front of {', '.join(skipped)}")
+            log(summary[-1])
+        else:
+            drive_points[label] = (def_register, "D")
+
     # Read the wiring of every candidate and bound net in one pass of the DEF
     high = upper_wired(arguments.base_def, set(bound.values())
                        | {net for candidates in all_candidates.values() for _, net, _ in candidates}, arguments.layers)
@@ -344,7 +406,7 @@ def main():
                 if label not in wanted:
                     fail(f"patch input {label} has no function in {arguments.bind}")
                 patch_free[("port", label)] = wanted[label]
-            elif label not in outputs:
+            elif label not in outputs and label not in spare_outputs:
                 fail(f"patch output {label} drives no register in {arguments.bind}")
     patch_run.run()
     patch_outputs = output_bits(patch)
@@ -354,18 +416,97 @@ def main():
         if patch_run.bit_value(patch_outputs[name]) != expected:
             fail(f"patch output {name} differs from the changed RTL's next state of {register}")
         log(f"patch output {name} equals the changed RTL's next state of {register} on every pattern")
+    for name, register in spare_outputs.items():
+        expected = runs["new"].bit_value(new_registers[sim.register_key(register)][1])
+        if patch_run.bit_value(patch_outputs[name]) != expected:
+            fail(f"patch output {name} differs from the changed RTL's next state of {register}")
+        log(f"patch output {name} equals the changed RTL's next state of {register} on every pattern")
 
-    # Spares that are free
+    # Spares that are free, less those that the route found no room at
+    avoid = set()
+    if arguments.avoid:
+        with open(arguments.avoid) as text:
+            avoid = {line.split("#", 1)[0].strip() for line in text} - {""}
+        unknown = sorted(name for name in avoid if name not in design["components"])
+        if unknown:
+            fail(f"{arguments.avoid} names spares that the layout does not have: {', '.join(unknown)}")
+        log(f"spares not taken: {', '.join(sorted(avoid))}")
     spares = {}
     for name, (master, where) in design["components"].items():
         spare = spare_check.spare_of(name)
-        if spare and spare[1] not in NO_BIND:
+        if spare and spare[1] not in NO_BIND and name not in avoid:
             spares[name] = (master, spare[0], (where[0] / units, where[1] / units))
     tie_low = {}
     for net, pairs in design["nets"].items():
         match = re.match(r"^spare_g(\d+)_tie_lo$", net)
         if match:
             tie_low[match.group(1)] = net
+
+    # Each new register takes the nearest free spare flip-flop on the core
+    # clock, which keeps its clock, scan enable and place in its chain
+    spare_flops = {}
+    for name, (master, where) in design["components"].items():
+        spare = spare_check.spare_of(name)
+        if spare and spare[1] == "flop":
+            spare_flops[name] = (master, spare[0], (where[0] / units, where[1] / units))
+    # The spare's place is weighed against the drivers of the inputs that its
+    # D input reads and the registers that its output reaches in the patch
+    def cone(start_bits, forward):
+        seen = set(start_bits)
+        todo = list(start_bits)
+        while todo:
+            bit = todo.pop()
+            for cell in patch.cells.values():
+                directions = cell.get("port_directions", {})
+                pins = cell["connections"]
+                ins = [b[0] for pin_name, b in pins.items() if directions.get(pin_name) == "input"]
+                outs = [b[0] for pin_name, b in pins.items() if directions.get(pin_name) == "output"]
+                near, far = (ins, outs) if forward else (outs, ins)
+                if bit in near:
+                    for other in far:
+                        if other not in seen:
+                            seen.add(other)
+                            todo.append(other)
+        return seen
+
+    def label_bits(label):
+        name, _, index = label.partition("[")
+        return [patch.ports[name]["bits"][int(index.rstrip("]")) if index else 0]]
+
+    def driver_place(net):
+        pairs = [pair for pair in design["nets"].get(net, [])
+                 if pair[0] != "PIN" and spare_check.pin_direction(design, masters, *pair) == "OUTPUT"]
+        return place(pairs[0][0].replace("\\", "")) if pairs else None
+
+    for label, register in sorted(spare_outputs.items()):
+        points = []
+        reads = cone(label_bits(label), False)
+        for name in inputs:
+            if name in bound and label_bits(name)[0] in reads and driver_place(bound[name]):
+                points.append(driver_place(bound[name]))
+        for name, state in new_states.items():
+            if state == register:
+                reaches = cone(label_bits(name), True)
+                points += [place(outputs[other]) for other in outputs if label_bits(other)[0] in reaches]
+        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) if points else anchor
+        choices = sorted((abs(sx - centre[0]) + abs(sy - centre[1]), spare)
+                         for spare, (_, _, (sx, sy)) in spare_flops.items() if spare not in outputs.values())
+        if not choices:
+            fail(f"no free spare flip-flop for {register}")
+        distance, spare = choices[0]
+        if design["pin_net"].get((spare, "D")) != tie_low.get(spare_flops[spare][1]):
+            fail(f"spare {spare} has its D input off its group's tie net")
+        outputs[label] = spare
+        def_names[spare] = spare
+        drive_points[label] = (spare, "D")
+        for name, state in new_states.items():
+            if state == register:
+                bound[name] = design["pin_net"][(spare, "QN")]
+                summary.append(f"input {name}: net {bound[name]}, the QN output of spare {spare}")
+                log(summary[-1])
+        summary.append(f"register {register}: spare {spare} of group {spare_flops[spare][1]}, "
+                       f"{distance:.1f} um from the mean of {len(points)} drivers and registers of its cone")
+        log(summary[-1])
 
     # Places of the patch cells: each at the mean of what its pins join
     cell_nets = {}
@@ -390,7 +531,7 @@ def main():
             else:
                 # A cell that drives a register's D input stands next to it,
                 # since the old path to that input keeps its whole delay
-                fixed_points[bit] += [place(outputs[label])] * 40
+                fixed_points[bit] += [place(drive_points[label][0].replace("\\", ""))] * 40
     # A bound net wired above the ECO's layers pulls its cells to its driver,
     # so that the router joins the new branch below them
     for bit, label in port_of_bit.items():
@@ -461,10 +602,35 @@ def main():
             log(summary[-1])
             bound[label] = best[0]
 
+    # A buffered input's spare buffer stands nearest to the spares that read
+    # it, and its input joins the bound net there
+    buffers = {}
+    for bit, label in sorted(port_of_bit.items(), key=lambda item: item[1]):
+        if label not in buffered:
+            continue
+        readers = [spares[used[other]][2] for other, _ in net_cells[bit]]
+        if not readers:
+            fail(f"input {label} has no reader in the patch")
+        x = sum(p[0] for p in readers) / len(readers)
+        y = sum(p[1] for p in readers) / len(readers)
+        choices = sorted((abs(sx - x) + abs(sy - y), spare) for spare, (smaster, group, (sx, sy)) in spares.items()
+                         if smaster.startswith("BUF") and spare not in taken)
+        if not choices:
+            fail(f"no free spare buffer for input {label}")
+        distance, spare = choices[0]
+        taken.add(spare)
+        buffers[label] = spare
+        summary.append(f"input {label}: net {bound[label]} behind spare {spare} of group {spares[spare][1]}, "
+                       f"{distance:.1f} um from the mean of the {len(readers)} spares that read it")
+        log(summary[-1])
+
     # Nets of the patch: bound nets, the registers' new D nets and inner nets
     net_name = {}
     for bit, label in port_of_bit.items():
-        net_name[bit] = bound[label] if label in bound else f"{arguments.prefix}{label}"
+        if label in buffers:
+            net_name[bit] = f"{arguments.prefix}{label}_buffered"
+        else:
+            net_name[bit] = bound[label] if label in bound else f"{arguments.prefix}{label}"
     for bit in net_cells:
         if bit not in net_name:
             net_name[bit] = f"{arguments.prefix}n{bit}"
@@ -474,6 +640,7 @@ def main():
     spare_map = []
     changed_nets = set()
     new_nets = sorted({name for name in net_name.values() if name.startswith(arguments.prefix)})
+    hold_buffers = []
     for net in new_nets:
         edits.append(f"eco_create_net {{{net}}}")
     for name in order:
@@ -488,13 +655,59 @@ def main():
             edits.append(f"eco_connect {{{spare}}} {pin_name} {{{net_name[bit]}}}")
             changed_nets.add(net_name[bit])
             spare_map.append(f"used {spare} {master} {group} {pin_name} {net_name[bit]}")
+    for label, spare in sorted(buffers.items()):
+        master, group, _ = spares[spare]
+        for pin_name, net in (("A", bound[label]), ("Y", f"{arguments.prefix}{label}_buffered")):
+            old_net = design["pin_net"].get((spare, pin_name))
+            if old_net:
+                changed_nets.add(old_net)
+                edits.append(f"eco_disconnect {{{spare}}} {pin_name}")
+            edits.append(f"eco_connect {{{spare}}} {pin_name} {{{net}}}")
+            changed_nets.add(net)
+            spare_map.append(f"used {spare} {master} {group} {pin_name} {net}")
     for label, register in sorted(outputs.items()):
         def_register = def_names[register]
-        old_net = design["pin_net"].get((def_register, "D"))
+        cell, pin = drive_points[label]
+
+        # Reach the register through a chain of spare buffers, for hold
+        driven = f"{arguments.prefix}{label}"
+        rx, ry = place(cell.replace("\\", ""))
+        for index in range(1, output_options[label]["hold"] + 1):
+            choices = sorted((abs(sx - rx) + abs(sy - ry), spare) for spare, (smaster, group, (sx, sy)) in spares.items()
+                             if smaster.startswith("BUF") and spare not in taken)
+            if not choices:
+                fail(f"no free spare buffer for the hold chain of {label}")
+            distance, spare = choices[0]
+            taken.add(spare)
+            master, group, _ = spares[spare]
+            chained = f"{arguments.prefix}{label}_hold{index}"
+            new_nets.append(chained)
+            edits.append(f"eco_create_net {{{chained}}}")
+            for buffer_pin, net in (("A", driven), ("Y", chained)):
+                old_net = design["pin_net"].get((spare, buffer_pin))
+                if old_net:
+                    changed_nets.add(old_net)
+                    edits.append(f"eco_disconnect {{{spare}}} {buffer_pin}")
+                edits.append(f"eco_connect {{{spare}}} {buffer_pin} {{{net}}}")
+                changed_nets.add(net)
+                spare_map.append(f"used {spare} {master} {group} {buffer_pin} {net}")
+            summary.append(f"output {label}: hold buffer {index}, spare {spare} of group {group}, "
+                           f"{distance:.1f} um from {cell}")
+            log(summary[-1])
+            driven = chained
+            hold_buffers.append(spare)
+
+        old_net = design["pin_net"].get((cell, pin))
         changed_nets.add(old_net)
-        edits.append(f"eco_disconnect {{{def_register}}} D")
-        edits.append(f"eco_connect {{{def_register}}} D {{{arguments.prefix}{label}}}")
-        summary.append(f"register {register}: D from {old_net} to {arguments.prefix}{label}")
+        edits.append(f"eco_disconnect {{{cell}}} {pin}")
+        edits.append(f"eco_connect {{{cell}}} {pin} {{{driven}}}")
+        summary.append(f"register {register}: {cell} {pin} from {old_net} to {driven}")
+        if label in spare_outputs:
+            master, group, _ = spare_flops[def_register]
+            for pin_name in spare_check.signal_pins(masters, master, "INPUT") + \
+                    spare_check.signal_pins(masters, master, "OUTPUT"):
+                net = driven if pin_name == "D" else design["pin_net"].get((def_register, pin_name))
+                spare_map.append(f"used {def_register} {master} {group} {pin_name} {net}")
 
     # Buffers left without a load are reclaimed: each input goes to the tie
     # net of the nearest group, and the output keeps its net without a load
@@ -531,7 +744,7 @@ def main():
             if pair[0] != "PIN" and spare_check.pin_direction(design, masters, *pair) == "INPUT":
                 loads_left[net] += 1
     for label, register in outputs.items():
-        loads_left[design["pin_net"][(def_names[register], "D")]] -= 1
+        loads_left[design["pin_net"][drive_points[label]]] -= 1
     for name in order:
         for pin_name, bit in cell_nets[name].items():
             if patch.cells[name].get("port_directions", {}).get(pin_name) == "input":
@@ -560,7 +773,8 @@ def main():
     with open(os.path.join(arguments.out, "summary.txt"), "w") as out:
         out.write("\n".join(summary) + "\n")
     kinds = Counter(patch.cells[name]["type"] for name in patch.cells)
-    print(f"Metal ECO map: PASS, {len(changed)} changed registers, {len(used)} spares "
+    print(f"Metal ECO map: PASS, {len(changed)} changed registers, {len(spare_outputs)} new, "
+          f"{len(used) + len(buffers) + len(hold_buffers) + len(spare_outputs)} spares "
           f"({', '.join(f'{master} {count}' for master, count in sorted(kinds.items()))}), "
           f"{len(changed_nets)} nets changed, {len(new_nets)} of them new")
     return 0

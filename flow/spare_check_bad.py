@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import spare_check as check
 
 CASES = ("spare-output-loaded", "spare-input-untied", "buffer-unloaded")
-MAP_CASES = ("used-spare-unlisted", "used-spare-miswired", "reclaimed-loaded", "reclaimed-untied")
+MAP_CASES = ("used-spare-unlisted", "used-flop-unlisted", "used-spare-miswired", "reclaimed-loaded", "reclaimed-untied")
 
 
 def net_spans(lines):
@@ -146,6 +146,32 @@ def alter_map_case(case, design, masters, lines, spans, eco_map, map_lines):
                     return (f"{name} {pin}: spare input not tied by group {group}{check.UNLISTED}",
                             f"moved {name} {pin} from net {old} to net {target}, the map unchanged")
         raise check.DefError("no tied input of a free spare gate")
+
+    if case == "used-flop-unlisted":
+        # Drop a used spare flip-flop from the map, or with none wire a free
+        # one's D input to a loaded net and leave the map as it is
+        flops = [name for name in map_cells(eco_map, design, "used")
+                 if check.spare_of(name) and check.cell_class(masters, design["components"][name][0]) == "flop"]
+        if flops:
+            name = flops[0]
+            group = check.spare_of(name)[0]
+            map_lines[:] = [line for line in map_lines
+                            if not (len(line.split()) == 6 and line.split()[1] == name)]
+            return (f"{name} D: spare input not tied by group {group}{check.UNLISTED}",
+                    f"dropped the used spare flip-flop {name} from the map, the DEF unchanged")
+        for name in sorted(design["components"]):
+            spare = check.spare_of(name)
+            if not spare or name in eco_map or \
+                    check.cell_class(masters, design["components"][name][0]) != "flop":
+                continue
+            old = design["pin_net"].get((name, "D"))
+            if old and check.tie_group(design, masters, old) == spare[0]:
+                target = loaded_net(design, masters)
+                disconnect(lines, spans, old, name, "D")
+                connect(lines, spans, target, name, "D")
+                return (f"{name} D: spare input not tied by group {spare[0]}{check.UNLISTED}",
+                        f"moved {name} D from net {old} to net {target}, the map unchanged")
+        raise check.DefError("no used spare flip-flop in the map and no tied free one")
 
     if case == "used-spare-miswired":
         for name in map_cells(eco_map, design, "used"):

@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--power", help="instance power table of a sign-off run (instances.tsv)")
     parser.add_argument("--fix", default="u_sequencer.queue_count_q[0]",
                         help="a register, by the start of its name, whose nearest spare of each kind is listed")
+    parser.add_argument("--map", help="map of a metal ECO, whose used spares count as spares no more")
     parser.add_argument("--reach", type=float,
                         help="fail when a register lies farther than this (um) from a group with a spare of every kind")
     arguments = parser.parse_args()
@@ -146,6 +147,22 @@ def main():
     if not spares:
         print("spare_report: FAIL, the DEF has no spare cells")
         return 1
+
+    # Leave out the spares that a metal ECO used
+    if arguments.map:
+        try:
+            eco_map = check.read_map(arguments.map)
+        except check.MapError as error:
+            print(f"spare_report: FAIL, {error}")
+            return 1
+        used = sorted(name for name, entry in eco_map.items() if entry["state"] == "used")
+        missing = [name for name in used if name not in spares]
+        if missing:
+            print(f"spare_report: FAIL, the map lists used spares that the DEF does not have: {', '.join(missing)}")
+            return 1
+        for name in used:
+            del spares[name]
+        print(f"spare_report: {len(used)} spares that the map lists as used are left out")
 
     by_kind = defaultdict(lambda: [0, 0.0, ""])
     for group, kind, master, area in spares.values():

@@ -8,16 +8,18 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/synth_2_1/gpm_array.v"
+synth = "build/synth_3_1/gpm_array.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# Release 3.0 has new base layers. Its pins and outline stay those of
-# release 2.1's routed layout, whose DEF the build makes again and checks
-# byte for byte.
+# Release 3.1 is a metal-only ECO on the routed layout of release 3.0, whose
+# DEF the build makes again and checks byte for byte. The change is wired on
+# M2 to M4, with vias from M1 up to M4, which sign-off counts on M1 to M3,
+# so M5 and every layer above it stay.
 [frozen]
-start = "build/pnr/release_2_1.def"
-keep = ["pins", "pin_order", "outline"]
+start = "build/pnr/release_3_0.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # Functional mode, scan shift and scan capture
 [[mode]]

@@ -1,0 +1,1 @@
+103960f5cdf7f85315ab3bc78da0d7eec602d9fccc8d223a33e185dbad336f5f
