@@ -16,16 +16,16 @@ EQUIV_WALL_S  = 600
 
 # Netlists under test: the netlist of the frozen RTL against its own
 # reference, and the ECO'd layout against the design's RTL with the stages
-# of the design's RTL's synthesis as hints. The stages of release 2.0's
-# synthesis, from which the layout comes, leave the proof undecided, since
-# they describe the RTL before the metal ECO's change.
+# of the design's RTL's synthesis as hints. The stages of release 2.1's
+# synthesis, from which release 3.0's layout comes, would describe the RTL
+# before the metal ECO's change.
 EQUIV_SYNTH_NETLIST   = $(SYNTH_DIR)/gpm_array.v
 EQUIV_SYNTH_REFERENCE = $(SYNTH_DIR)/gpm_array.ref.v
 EQUIV_STAGES          = $(SYNTH_DIR)/stages
-EQUIV_LAYOUT_STAGES   = $(NEW_SYNTH_DIR)/stages
+EQUIV_LAYOUT_STAGES   = $(SYNTH_3_1_DIR)/stages
 
 # Last database of the layout flow and the target that makes it
-EQUIV_LAYOUT_DB   = $(PNR_RESULTS)/6_final.odb
+EQUIV_LAYOUT_DB   = $(PNR_FINAL_RESULTS)/6_final.odb
 EQUIV_LAYOUT_STEP = final
 
 # Slow-corner cells of every flavour that synthesis reads, then the SRAM views
@@ -99,7 +99,7 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST) $(VIEWS)
 
 # Layout netlist against the RTL in functional mode. scan_en is held low, so
 # every scan flip-flop takes its D input and the shift path is not compared.
-equiv: $(NEW_SYNTH_DIR)/gpm_array.v $(EQUIV_LAYOUT_STEP) $(VIEWS)
+equiv: $(SYNTH_3_1_DIR)/gpm_array.v $(EQUIV_LAYOUT_STEP) $(VIEWS)
 	@echo "equiv: $(EQUIV_LAYOUT_DB) against the RTL"
 	rm -rf $(EQUIV_LAYOUT_WORK)
 	mkdir -p $(EQUIV_LAYOUT_WORK)/inputs

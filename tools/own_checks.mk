@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 OWN_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OWN_DIR     ?= $(OWN_PROJECT)/build/own_checks
-OWN_PLACED  := $(PNR_RESULTS)
+OWN_PLACED  := $(PNR_FINAL_RESULTS)
 OWN_THREADS := 4
 
 # Design under check, the placed one unless told otherwise (for the routed

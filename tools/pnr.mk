@@ -20,14 +20,16 @@ PNR_ECO_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/eco
 PNR_SPARE_VARIANT := spare
 PNR_SPARE_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_SPARE_VARIANT)
 PNR_SPARE_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_SPARE_VARIANT)
-PNR_METAL_VARIANT := metal_eco
-PNR_METAL_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_METAL_VARIANT)
-PNR_METAL_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_METAL_VARIANT)
-PNR_METAL_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$(PNR_METAL_VARIANT)
 PNR_VARIANT ?= release_3_0
 PNR_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_VARIANT)
 PNR_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$(PNR_VARIANT)
+
+# The final layout is release 3.1, the metal ECO on release 3.0's layout,
+# which the reports, the checks and the hand-off views read
+PNR_FINAL_VARIANT := metal_eco_3_1
+PNR_FINAL_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$(PNR_FINAL_VARIANT)
+PNR_FINAL_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$(PNR_FINAL_VARIANT)
 
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/gpm_array.v
 PNR_SDC     ?= $(PNR_PROJECT)/constraints/gpm_array_flow.sdc
@@ -177,8 +179,8 @@ PNR_ROUTE_CONFIG := $(PNR_PROJECT)/flow/route.mk
 
 PNR_ROUTE_MAKE = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_ROUTE_CONFIG)
 
-# Reports and checks read the final layout, with its own settings
-PNR_ROUTE_RUN  = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_3_0_CONFIG) FLOW_VARIANT=$(PNR_VARIANT) \
+# Reports and checks read the final layout, with release 3.0's settings
+PNR_ROUTE_RUN  = $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_3_0_CONFIG) FLOW_VARIANT=$(PNR_FINAL_VARIANT) \
   SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 # Copy a variant's routed DEF and check it byte for byte against the
@@ -301,104 +303,157 @@ release-2-0: spare-stamps
 release-2-0-gds: release-2-0
 	$(PNR_SPARE_MAKE) do-gds
 
-# Patch of release 2.1, synthesized onto the masters of the free spares
-METAL_ECO_WORK  := $(PNR_WORK)/metal_eco
-METAL_ECO_PATCH := $(PNR_PROJECT)/eco/gpm_regs_2_1_patch.sv
-METAL_ECO_TOP   := gpm_regs_2_1_patch
-METAL_ECO_BIND  := $(PNR_PROJECT)/eco/gpm_regs_2_1_patch.bind
-METAL_ECO_LAYERS := M2-M4
+# A metal ECO runs on the routed database of a start release, as a flow
+# variant of its own. Each release gives its start and its patch, and the
+# rules below are made for it by metal_eco_rules: the patch synthesized onto
+# the masters of the start's free spares, the map of the changed registers,
+# bound nets and nearest free spares, and the edits and the route of the
+# changed nets on the start's database, checked net by net against the
+# start's DEF, with the variant's final report.
+#
+# Release 2.1 on release 2.0's spares
+METAL_ECO_2_1_START_TARGET := release-2-0
+METAL_ECO_2_1_START_DEF    := $(PNR_RELEASE_2_0_DEF)
+METAL_ECO_2_1_START        := $(PNR_SPARE_RESULTS)
+METAL_ECO_2_1_CONFIG       := $(PNR_SPARE_CONFIG)
+METAL_ECO_2_1_NETLIST      := $(PNR_SPARE_NETLIST)
+METAL_ECO_2_1_CHAINS       := $(PNR_SPARE_CHAINS)
+METAL_ECO_2_1_OLD_SYNTH    := synth-rtl $(PNR_PROJECT)/build/synth_rtl/gpm_array.v
+METAL_ECO_2_1_NEW_SYNTH    := synth-new $(PNR_PROJECT)/build/synth_2_1/gpm_array.v
+METAL_ECO_2_1_TOP          := gpm_regs_2_1_patch
+METAL_ECO_2_1_VARIANT      := metal_eco
+METAL_ECO_2_1_STAMP        := metal_eco
 
-metal-eco-patch: release-2-0
-	@mkdir -p $(METAL_ECO_WORK)/patch
-	python3 $(PNR_PROJECT)/flow/metal_eco_map.py --masters $(PNR_RELEASE_2_0_DEF) > $(METAL_ECO_WORK)/patch/spare_masters.new
-	@sum=$$(cat $(METAL_ECO_WORK)/patch/spare_masters.new $(METAL_ECO_PATCH) $(PNR_PROJECT)/tools/synth_spare_patch.tcl | sha256sum); \
-	if [ "$$sum" != "$$(cat $(METAL_ECO_WORK)/patch/inputs.sha256 2>/dev/null)" ] || [ ! -f $(METAL_ECO_WORK)/patch/$(METAL_ECO_TOP).v ]; then \
+# Both route the changed nets on M2 to M4, with the router's threads pinned
+METAL_ECO_LAYERS  := M2-M4
+PNR_METAL_THREADS := 8
+
+# Make the rules of a release's metal ECO: $(1) is the release as in the
+# names above (2_1), $(2) the same with a dot (2.1). Targets:
+# metal-eco-patch-$(1), metal-eco-map-$(1) and metal-eco-$(1).
+define metal_eco_rules
+METAL_ECO_$(1)_WORK    := $(PNR_WORK)/$$(METAL_ECO_$(1)_VARIANT)
+METAL_ECO_$(1)_PATCH   := $(PNR_PROJECT)/eco/$$(METAL_ECO_$(1)_TOP).sv
+METAL_ECO_$(1)_BIND    := $(PNR_PROJECT)/eco/$$(METAL_ECO_$(1)_TOP).bind
+METAL_ECO_$(1)_AVOID   := $$(wildcard $(PNR_PROJECT)/eco/$$(METAL_ECO_$(1)_TOP).avoid)
+METAL_ECO_$(1)_RESULTS := $(PNR_WORK)/results/asap7/gpm_array/$$(METAL_ECO_$(1)_VARIANT)
+METAL_ECO_$(1)_LOGS    := $(PNR_WORK)/logs/asap7/gpm_array/$$(METAL_ECO_$(1)_VARIANT)
+METAL_ECO_$(1)_REPORTS := $(PNR_WORK)/reports/asap7/gpm_array/$$(METAL_ECO_$(1)_VARIANT)
+METAL_ECO_$(1)_MAKE = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$$(METAL_ECO_$(1)_VARIANT) \
+  SYNTH_NETLIST_FILES=$$(METAL_ECO_$(1)_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$$(METAL_ECO_$(1)_CONFIG) \
+  -o $$(METAL_ECO_$(1)_RESULTS)/1_2_yosys.v -o $$(METAL_ECO_$(1)_RESULTS)/1_2_yosys.sdc
+METAL_ECO_$(1)_RUN = $$(METAL_ECO_$(1)_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+METAL_ECO_$(1)_MAP_INPUTS = $$(METAL_ECO_$(1)_START)/6_final.v $$(METAL_ECO_$(1)_START_DEF) \
+  $$(lastword $$(METAL_ECO_$(1)_OLD_SYNTH)) $$(lastword $$(METAL_ECO_$(1)_NEW_SYNTH)) \
+  $$(METAL_ECO_$(1)_WORK)/patch/$$(METAL_ECO_$(1)_TOP).v $$(METAL_ECO_$(1)_BIND) $$(METAL_ECO_$(1)_AVOID) \
+  $(PNR_PROJECT)/flow/metal_eco_map.py $(PNR_PROJECT)/flow/netlist_sim.py $(PNR_PROJECT)/flow/spare_check.py $(PNR_VIEWS)
+METAL_ECO_$(1)_INPUTS = $$(METAL_ECO_$(1)_START_DEF) $$(METAL_ECO_$(1)_WORK)/map/edits.tcl \
+  $$(METAL_ECO_$(1)_WORK)/map/changed_nets.txt \
+  $(PNR_PROJECT)/flow/metal_eco.tcl $(PNR_PROJECT)/flow/metal_eco_compare.py \
+  $$(METAL_ECO_$(1)_START)/6_1_fill.sdc $$(METAL_ECO_$(1)_CONFIG) $(PNR_ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_INPUTS_6_report)
+
+.PHONY: metal-eco-patch-$(1) metal-eco-map-$(1) metal-eco-$(1)
+
+# Patch of release $(2), synthesized onto the masters of the free spares
+metal-eco-patch-$(1): $$(METAL_ECO_$(1)_START_TARGET)
+	@mkdir -p $$(METAL_ECO_$(1)_WORK)/patch
+	python3 $(PNR_PROJECT)/flow/metal_eco_map.py --masters $$(METAL_ECO_$(1)_START_DEF) > $$(METAL_ECO_$(1)_WORK)/patch/spare_masters.new
+	@sum=$$$$(cat $$(METAL_ECO_$(1)_WORK)/patch/spare_masters.new $$(METAL_ECO_$(1)_PATCH) $(PNR_PROJECT)/tools/synth_spare_patch.tcl | sha256sum); \
+	if [ "$$$$sum" != "$$$$(cat $$(METAL_ECO_$(1)_WORK)/patch/inputs.sha256 2>/dev/null)" ] || [ ! -f $$(METAL_ECO_$(1)_WORK)/patch/$$(METAL_ECO_$(1)_TOP).v ]; then \
 	  set -e; \
-	  mv $(METAL_ECO_WORK)/patch/spare_masters.new $(METAL_ECO_WORK)/patch/spare_masters.txt; \
-	  rm -rf $(METAL_ECO_WORK)/patch/stages; \
-	  bash -o pipefail -c '$(GATESYN) --run-record $(METAL_ECO_WORK)/patch/run.json $(PNR_PROJECT)/tools/synth_spare_patch.tcl \
-	    $(METAL_ECO_WORK)/patch $(METAL_ECO_PATCH) $(METAL_ECO_TOP) 2>&1 | tee $(METAL_ECO_WORK)/patch/synth.log'; \
-	  echo "$$sum" > $(METAL_ECO_WORK)/patch/inputs.sha256; \
+	  mv $$(METAL_ECO_$(1)_WORK)/patch/spare_masters.new $$(METAL_ECO_$(1)_WORK)/patch/spare_masters.txt; \
+	  rm -rf $$(METAL_ECO_$(1)_WORK)/patch/stages; \
+	  bash -o pipefail -c '$$(GATESYN) --run-record $$(METAL_ECO_$(1)_WORK)/patch/run.json $(PNR_PROJECT)/tools/synth_spare_patch.tcl \
+	    $$(METAL_ECO_$(1)_WORK)/patch $$(METAL_ECO_$(1)_PATCH) $$(METAL_ECO_$(1)_TOP) 2>&1 | tee $$(METAL_ECO_$(1)_WORK)/patch/synth.log'; \
+	  echo "$$$$sum" > $$(METAL_ECO_$(1)_WORK)/patch/inputs.sha256; \
 	fi
 
 # Changed registers, the nets that the patch's inputs take, and the nearest
 # free spare for each of its cells
-METAL_ECO_MAP_INPUTS = $(PNR_SPARE_RESULTS)/6_final.v $(PNR_RELEASE_2_0_DEF) $(PNR_PROJECT)/build/synth_rtl/gpm_array.v \
-  $(PNR_PROJECT)/build/synth_2_1/gpm_array.v $(METAL_ECO_WORK)/patch/$(METAL_ECO_TOP).v $(METAL_ECO_BIND) \
-  $(PNR_PROJECT)/flow/metal_eco_map.py $(PNR_PROJECT)/flow/netlist_sim.py $(PNR_PROJECT)/flow/spare_check.py $(PNR_VIEWS)
-
-metal-eco-map: metal-eco-patch synth-rtl synth-new
-	@sum=$$(cat $(METAL_ECO_MAP_INPUTS) | sha256sum); \
-	if [ "$$sum" != "$$(cat $(METAL_ECO_WORK)/map/inputs.sha256 2>/dev/null)" ] || [ ! -f $(METAL_ECO_WORK)/map/edits.tcl ]; then \
+metal-eco-map-$(1): metal-eco-patch-$(1) $$(firstword $$(METAL_ECO_$(1)_OLD_SYNTH)) $$(firstword $$(METAL_ECO_$(1)_NEW_SYNTH))
+	@sum=$$$$(cat $$(METAL_ECO_$(1)_MAP_INPUTS) | sha256sum); \
+	if [ "$$$$sum" != "$$$$(cat $$(METAL_ECO_$(1)_WORK)/map/inputs.sha256 2>/dev/null)" ] || [ ! -f $$(METAL_ECO_$(1)_WORK)/map/edits.tcl ]; then \
 	  set -e; \
-	  rm -rf $(METAL_ECO_WORK)/map; \
-	  python3 $(PNR_PROJECT)/flow/metal_eco_map.py --base-netlist $(PNR_SPARE_RESULTS)/6_final.v \
-	    --base-def $(PNR_RELEASE_2_0_DEF) --old-synth $(PNR_PROJECT)/build/synth_rtl/gpm_array.v \
-	    --new-synth $(PNR_PROJECT)/build/synth_2_1/gpm_array.v --patch $(METAL_ECO_WORK)/patch/$(METAL_ECO_TOP).v \
-	    --patch-top $(METAL_ECO_TOP) --bind $(METAL_ECO_BIND) --views $(PNR_VIEWS) --prefix eco_2_1_ \
-	    --layers $(METAL_ECO_LAYERS) --out $(METAL_ECO_WORK)/map; \
-	  echo "$$sum" > $(METAL_ECO_WORK)/map/inputs.sha256; \
+	  rm -rf $$(METAL_ECO_$(1)_WORK)/map; \
+	  python3 $(PNR_PROJECT)/flow/metal_eco_map.py --base-netlist $$(METAL_ECO_$(1)_START)/6_final.v \
+	    --base-def $$(METAL_ECO_$(1)_START_DEF) --old-synth $$(lastword $$(METAL_ECO_$(1)_OLD_SYNTH)) \
+	    --new-synth $$(lastword $$(METAL_ECO_$(1)_NEW_SYNTH)) --patch $$(METAL_ECO_$(1)_WORK)/patch/$$(METAL_ECO_$(1)_TOP).v \
+	    --patch-top $$(METAL_ECO_$(1)_TOP) --bind $$(METAL_ECO_$(1)_BIND) --views $(PNR_VIEWS) --prefix eco_$(1)_ \
+	    --layers $(METAL_ECO_LAYERS) --out $$(METAL_ECO_$(1)_WORK)/map \
+	    $$(if $$(METAL_ECO_$(1)_AVOID),--avoid $$(METAL_ECO_$(1)_AVOID)); \
+	  echo "$$$$sum" > $$(METAL_ECO_$(1)_WORK)/map/inputs.sha256; \
 	fi
 
-# The edits and the route of the changed nets on the base database, checked
-# net by net against the base DEF, and the final report of the variant
-PNR_METAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=/usr/local/bin/laypnr FLOW_VARIANT=$(PNR_METAL_VARIANT) \
-  SYNTH_NETLIST_FILES=$(PNR_SPARE_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_CONFIG=$(PNR_SPARE_CONFIG) \
-  -o $(PNR_METAL_RESULTS)/1_2_yosys.v -o $(PNR_METAL_RESULTS)/1_2_yosys.sdc
-PNR_METAL_RUN = $(PNR_METAL_MAKE) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
-PNR_METAL_THREADS = 8
-METAL_ECO_INPUTS = $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/map/edits.tcl $(METAL_ECO_WORK)/map/changed_nets.txt \
-  $(PNR_PROJECT)/flow/metal_eco.tcl $(PNR_PROJECT)/flow/metal_eco_compare.py \
-  $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_SPARE_CONFIG) $(PNR_ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_INPUTS_6_report)
-
-metal-eco: metal-eco-map
+# The edits and the route of the changed nets on the start's database,
+# checked net by net against the start's DEF, and the final report of the
+# variant
+metal-eco-$(1): metal-eco-map-$(1)
 	@mkdir -p $(PNR_STAMPS)
-	@sum=$$(cat $(METAL_ECO_INPUTS) | sha256sum); \
-	if [ "$$sum" != "$$(cat $(PNR_STAMPS)/metal_eco.sha256 2>/dev/null)" ] || [ ! -f $(PNR_METAL_RESULTS)/6_final.odb ]; then \
+	@sum=$$$$(cat $$(METAL_ECO_$(1)_INPUTS) | sha256sum); \
+	if [ "$$$$sum" != "$$$$(cat $(PNR_STAMPS)/$$(METAL_ECO_$(1)_STAMP).sha256 2>/dev/null)" ] || [ ! -f $$(METAL_ECO_$(1)_RESULTS)/6_final.odb ]; then \
 	  set -e; \
 	  echo "metal ECO: inputs changed, redoing it"; \
-	  rm -rf $(PNR_METAL_RESULTS) $(PNR_METAL_LOGS) $(PNR_METAL_REPORTS) $(METAL_ECO_WORK)/route; \
-	  mkdir -p $(PNR_METAL_RESULTS) $(PNR_METAL_LOGS) $(PNR_METAL_REPORTS) $(METAL_ECO_WORK)/route; \
-	  $(PNR_METAL_RUN) NUM_CORES=$(PNR_METAL_THREADS) RUN_SCRIPT=$(PNR_PROJECT)/flow/metal_eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_metal_eco METAL_ECO_START_DB=$(PNR_SPARE_RESULTS)/6_final.odb \
-	    METAL_ECO_EDITS=$(METAL_ECO_WORK)/map/edits.tcl METAL_ECO_CHANGED_NETS=$(METAL_ECO_WORK)/map/changed_nets.txt \
-	    METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_DIR=$(METAL_ECO_WORK)/route; \
-	  python3 $(PNR_PROJECT)/flow/metal_eco_compare.py $(PNR_RELEASE_2_0_DEF) $(METAL_ECO_WORK)/route/eco.def \
-	    $(METAL_ECO_WORK)/map/changed_nets.txt --layers $(METAL_ECO_LAYERS); \
-	  cp $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_METAL_RESULTS)/6_1_fill.sdc; \
-	  cp $(PNR_SPARE_CHAINS) $(PNR_METAL_RESULTS)/scan_chains.txt; \
-	  $(PNR_METAL_MAKE) NUM_CORES=$(PNR_METAL_THREADS) do-6_report; \
-	  echo "$$sum" > $(PNR_STAMPS)/metal_eco.sha256; \
+	  rm -rf $$(METAL_ECO_$(1)_RESULTS) $$(METAL_ECO_$(1)_LOGS) $$(METAL_ECO_$(1)_REPORTS) $$(METAL_ECO_$(1)_WORK)/route; \
+	  mkdir -p $$(METAL_ECO_$(1)_RESULTS) $$(METAL_ECO_$(1)_LOGS) $$(METAL_ECO_$(1)_REPORTS) $$(METAL_ECO_$(1)_WORK)/route; \
+	  $$(METAL_ECO_$(1)_RUN) NUM_CORES=$(PNR_METAL_THREADS) RUN_SCRIPT=$(PNR_PROJECT)/flow/metal_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_metal_eco METAL_ECO_START_DB=$$(METAL_ECO_$(1)_START)/6_final.odb \
+	    METAL_ECO_EDITS=$$(METAL_ECO_$(1)_WORK)/map/edits.tcl METAL_ECO_CHANGED_NETS=$$(METAL_ECO_$(1)_WORK)/map/changed_nets.txt \
+	    METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_DIR=$$(METAL_ECO_$(1)_WORK)/route; \
+	  python3 $(PNR_PROJECT)/flow/metal_eco_compare.py $$(METAL_ECO_$(1)_START_DEF) $$(METAL_ECO_$(1)_WORK)/route/eco.def \
+	    $$(METAL_ECO_$(1)_WORK)/map/changed_nets.txt --layers $(METAL_ECO_LAYERS); \
+	  cp $$(METAL_ECO_$(1)_START)/6_1_fill.sdc $$(METAL_ECO_$(1)_RESULTS)/6_1_fill.sdc; \
+	  cp $$(METAL_ECO_$(1)_CHAINS) $$(METAL_ECO_$(1)_RESULTS)/scan_chains.txt; \
+	  $$(METAL_ECO_$(1)_MAKE) NUM_CORES=$(PNR_METAL_THREADS) do-6_report; \
+	  echo "$$$$sum" > $(PNR_STAMPS)/$$(METAL_ECO_$(1)_STAMP).sha256; \
 	fi
+endef
 
-# Worst paths through the spares that the metal ECO used, in each mode at
-# each corner, against release 2.0's worst setup at SS and hold at FF less
-# the 2 ps that the change may cost
-METAL_ECO_PATHS := $(PNR_WORK)/metal_eco_paths
-METAL_ECO_FLOORS := 24.9 4.9
-METAL_ECO_FROM := address s_axi_araddr* errors u_regs.err_status_q*
+$(eval $(call metal_eco_rules,2_1,2.1))
 
-.PHONY: metal-eco-paths
+# Names that the records and the other make files use for release 2.1's
+METAL_ECO_WORK    := $(METAL_ECO_2_1_WORK)
+PNR_METAL_VARIANT := $(METAL_ECO_2_1_VARIANT)
+PNR_METAL_RESULTS := $(METAL_ECO_2_1_RESULTS)
+PNR_METAL_LOGS    := $(METAL_ECO_2_1_LOGS)
+PNR_METAL_MAKE     = $(METAL_ECO_2_1_MAKE)
 
-metal-eco-paths: release-2-1
-	rm -rf $(METAL_ECO_PATHS)
-	mkdir -p $(METAL_ECO_PATHS)
-	awk '$$1 == "used" {print $$2}' $(METAL_ECO_WORK)/map/spare_map.txt | sort -u > $(METAL_ECO_PATHS)/cells.txt
+.PHONY: metal-eco-patch metal-eco-map metal-eco
+
+metal-eco-patch: metal-eco-patch-2_1
+metal-eco-map: metal-eco-map-2_1
+metal-eco: metal-eco-2_1
+
+# Worst paths through the spares that a metal ECO used, in each mode at each
+# corner, against the start's worst setup at SS and hold at FF less the
+# 2 ps that the change may cost: $(1) the ECO's work folder, $(2) the
+# variant, $(3) the floors (ps), $(4) labels and start patterns, $(5) the
+# output folder, $(6) the target's name
+define metal_eco_paths
+	rm -rf $(5)
+	mkdir -p $(5)
+	awk '$$1 == "used" {print $$2}' $(1)/map/spare_map.txt | sort -u > $(5)/cells.txt
 	status=0; \
 	for corner in slow typical fast; do \
 	  for mode in func shift capture; do \
-	    $(PNR_ROUTE_MAKE) FLOW_VARIANT=$(PNR_METAL_VARIANT) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	    $(PNR_FLOW_MAKE) DESIGN_CONFIG=$(PNR_ROUTE_CONFIG) FLOW_VARIANT=$(2) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 	      RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=metal_eco_paths_$${mode}_$$corner \
-	      ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_CELLS=$(METAL_ECO_PATHS)/cells.txt \
-	      ECO_PATHS_FLOORS='$(METAL_ECO_FLOORS)' ECO_PATHS_FROM='$(METAL_ECO_FROM)' \
+	      ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_CELLS=$(5)/cells.txt \
+	      ECO_PATHS_FLOORS='$(3)' ECO_PATHS_FROM='$(4)' \
 	      ECO_PATHS_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
-	      > $(METAL_ECO_PATHS)/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep '^ECO paths:' $(METAL_ECO_PATHS)/$${mode}_$$corner.log || status=1; \
+	      > $(5)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^ECO paths:' $(5)/$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "metal-eco-paths: FAIL"; else echo "metal-eco-paths: PASS"; fi; \
+	if [ $$status -ne 0 ]; then echo "$(6): FAIL"; else echo "$(6): PASS"; fi; \
 	exit $$status
+endef
+
+# Release 2.1's, from the read address and the error bits
+.PHONY: metal-eco-paths-2-1
+
+metal-eco-paths-2-1: release-2-1
+	$(call metal_eco_paths,$(METAL_ECO_2_1_WORK),$(METAL_ECO_2_1_VARIANT),24.9 4.9,address s_axi_araddr* errors u_regs.err_status_q*,$(PNR_WORK)/metal_eco_paths,metal-eco-paths-2-1)
 
 # Pictures of the final layout with the used spares marked and the changed
 # nets drawn, whole and in a window around the change. The reclaimed
@@ -510,16 +565,53 @@ eco: route
 final-report: eco
 	$(PNR_3_0_MAKE) $(PNR_LOGS)/6_report.log
 
-# Views that sign-off reads, from the final report of release 3.0
-final: final-report
-	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/final.def
-	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
+# Routed DEF of release 3.0, from the final report of its variant, on
+# which the metal ECO of release 3.1 starts. It must be that release's,
+# byte for byte.
+.PHONY: release-3-0
+
+release-3-0: final-report
+	$(call released_def,$(PNR_RESULTS)/6_final.def,$(PNR_WORK)/release_3_0.def,release_3_0_def,release-3-0,3.0)
+
+# Release 3.1 on release 3.0's spares
+METAL_ECO_3_1_START_TARGET := release-3-0
+METAL_ECO_3_1_START_DEF    := $(PNR_WORK)/release_3_0.def
+METAL_ECO_3_1_START        := $(PNR_RESULTS)
+METAL_ECO_3_1_CONFIG       := $(PNR_3_0_CONFIG)
+METAL_ECO_3_1_NETLIST      := $(PNR_3_0_NETLIST)
+METAL_ECO_3_1_CHAINS       := $(PNR_3_0_CHAINS)
+METAL_ECO_3_1_OLD_SYNTH    := synth-new $(PNR_PROJECT)/build/synth_2_1/gpm_array.v
+METAL_ECO_3_1_NEW_SYNTH    := synth-3-1 $(PNR_PROJECT)/build/synth_3_1/gpm_array.v
+METAL_ECO_3_1_TOP          := gpm_regs_3_1_patch
+METAL_ECO_3_1_VARIANT      := metal_eco_3_1
+METAL_ECO_3_1_STAMP        := metal_eco_3_1
+
+$(eval $(call metal_eco_rules,3_1,3.1))
+
+# GDS of release 3.0's layout, against which the metal ECO's DRC windows
+# are compared
+.PHONY: release-3-0-gds
+
+release-3-0-gds: release-3-0
+	$(PNR_3_0_MAKE) do-gds
+
+# Views that sign-off reads, from the final report of release 3.1's metal
+# ECO. The spare flip-flops keep their places in the chains.
+final: metal-eco-3_1
+	cp $(PNR_FINAL_RESULTS)/6_final.def $(PNR_WORK)/final.def
+	cp $(PNR_FINAL_RESULTS)/6_final.v $(PNR_WORK)/final.v
 	cp $(PNR_3_0_CHAINS) $(PNR_WORK)/scan_chains_final.txt
+
+# Release 3.1's, from the read address, the error bits and the error clears
+.PHONY: metal-eco-paths
+
+metal-eco-paths: final
+	$(call metal_eco_paths,$(METAL_ECO_3_1_WORK),$(METAL_ECO_3_1_VARIANT),21.1 4.9,address s_axi_araddr* errors u_regs.err_status_q* clears u_regs.err_clear_q*,$(PNR_WORK)/metal_eco_3_1_paths,metal-eco-paths)
 
 # KLayout merges the GDS
 gds: final
-	$(PNR_3_0_MAKE) do-gds
-	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
+	$(METAL_ECO_3_1_MAKE) do-gds
+	cp $(PNR_FINAL_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
 
 # Cells that the ECO of release 1.2 added, the worst paths through them in
 # each mode at each corner, and a picture of that layout with them marked
@@ -610,7 +702,7 @@ trial-timing: final-report
 	status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift capture; do \
-	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/clock_report.tcl \
+	    $(PNR_ROUTE_RUN) FLOW_VARIANT=$(PNR_VARIANT) RUN_SCRIPT=$(PNR_PROJECT)/flow/clock_report.tcl \
 	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner \
 	      CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
 	      CLOCK_REPORT_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \

@@ -20,19 +20,40 @@ views: $(VIEWS)
 $(VIEWS) &: flow/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 	$(PYTHON) flow/sram_views.py --out $(VIEWS_DIR)
 
+# RTL of release 2.1, whose layout release 3.0 is and on which the metal
+# ECO of release 3.1 starts, made by reversing the release 3.1 change on a
+# copy of rtl/ and checked file by file
+RTL_2_1_DIR = build/rtl_2_1
+RTL_2_1_PATCH = eco/rtl_3_1.patch
+RTL_2_1_SUMS = eco/rtl_2_1.sha256
+RTL_2_1_SOURCES = $(patsubst rtl/%,$(RTL_2_1_DIR)/rtl/%,$(SYNTH_SOURCES))
+RTL_2_1_STAMP = $(RTL_2_1_DIR)/inputs.sha256
+
+$(RTL_2_1_STAMP): FORCE
+	@rm -rf $(RTL_2_1_DIR)/rtl
+	@mkdir -p $(RTL_2_1_DIR)/rtl
+	@cp $(SYNTH_SOURCES) $(RTL_2_1_DIR)/rtl/
+	@patch -R -p1 -s -d $(RTL_2_1_DIR) < $(RTL_2_1_PATCH)
+	@cd $(RTL_2_1_DIR) && sha256sum --quiet --strict -c $(abspath $(RTL_2_1_SUMS)) || \
+	  { echo "release 2.1 RTL: the reversed change does not give release 2.1's RTL"; exit 1; }
+	@sha256sum $(RTL_2_1_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RTL_2_1_SOURCES): $(RTL_2_1_STAMP) ;
+
 # RTL of release 2.0, whose layout the metal ECO of release 2.1 starts from,
-# made by reversing the release 2.1 change on a copy of rtl/ and checked
-# file by file
+# made by reversing the release 2.1 change on a copy of release 2.1's RTL
+# and checked file by file
 BASE_DIR = build/rtl_2_0
 BASE_PATCH = eco/rtl_2_1.patch
 BASE_SUMS = eco/rtl_2_0.sha256
 BASE_SOURCES = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(SYNTH_SOURCES))
 BASE_STAMP = $(BASE_DIR)/inputs.sha256
 
-$(BASE_STAMP): FORCE
+$(BASE_STAMP): $(RTL_2_1_STAMP) FORCE
 	@rm -rf $(BASE_DIR)/rtl
 	@mkdir -p $(BASE_DIR)/rtl
-	@cp $(SYNTH_SOURCES) $(BASE_DIR)/rtl/
+	@cp $(RTL_2_1_SOURCES) $(BASE_DIR)/rtl/
 	@patch -R -p1 -s -d $(BASE_DIR) < $(BASE_PATCH)
 	@cd $(BASE_DIR) && sha256sum --quiet --strict -c $(abspath $(BASE_SUMS)) || \
 	  { echo "release 2.0 RTL: the reversed change does not give release 2.0's RTL"; exit 1; }
@@ -117,26 +138,45 @@ $(RTL_SYNTH_DIR)/gpm_array.v: $(RTL_SYNTH_STAMP)
 	mkdir -p $(RTL_SYNTH_DIR)
 	bash -o pipefail -c 'SYNTH_RTL_DIR=$(BASE_DIR)/rtl SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(RTL_SYNTH_DIR)/run.json tools/synth.tcl $(RTL_SYNTH_DIR) 2>&1 | tee $(RTL_SYNTH_DIR)/synth.log'
 
-# Netlist of the design's RTL (release 2.1) with the same script and
-# constraints, from which the metal ECO takes the changed registers' cones
-# and against which the final layout is proved
+# Netlist of release 2.1's RTL with the same script and constraints, from
+# which release 3.0 is laid out and the metal ECO of release 2.1 takes the
+# changed registers' cones
 NEW_SYNTH_DIR = build/synth_2_1
 NEW_SYNTH_STAMP = $(NEW_SYNTH_DIR)/inputs.sha256
 
 .PHONY: synth-new
 synth-new: $(NEW_SYNTH_DIR)/gpm_array.v
 
-$(NEW_SYNTH_STAMP): FORCE $(VIEWS)
+$(NEW_SYNTH_STAMP): $(RTL_2_1_STAMP) FORCE $(VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
+	@sha256sum $(RTL_2_1_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(NEW_SYNTH_DIR)/gpm_array.v: $(NEW_SYNTH_STAMP)
 	rm -rf $(NEW_SYNTH_DIR)/stages
 	mkdir -p $(NEW_SYNTH_DIR)
-	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(NEW_SYNTH_DIR)/run.json tools/synth.tcl $(NEW_SYNTH_DIR) 2>&1 | tee $(NEW_SYNTH_DIR)/synth.log'
+	bash -o pipefail -c 'SYNTH_RTL_DIR=$(RTL_2_1_DIR)/rtl SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(NEW_SYNTH_DIR)/run.json tools/synth.tcl $(NEW_SYNTH_DIR) 2>&1 | tee $(NEW_SYNTH_DIR)/synth.log'
 
-# Trial netlist of the design's RTL with clock gates in place of the enables
+# Netlist of the design's RTL (release 3.1) with the same script and
+# constraints, from which the metal ECO of release 3.1 takes the changed
+# registers' cones and against which the final layout is proved
+SYNTH_3_1_DIR = build/synth_3_1
+SYNTH_3_1_STAMP = $(SYNTH_3_1_DIR)/inputs.sha256
+
+.PHONY: synth-3-1
+synth-3-1: $(SYNTH_3_1_DIR)/gpm_array.v
+
+$(SYNTH_3_1_STAMP): FORCE $(VIEWS)
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_3_1_DIR)/gpm_array.v: $(SYNTH_3_1_STAMP)
+	rm -rf $(SYNTH_3_1_DIR)/stages
+	mkdir -p $(SYNTH_3_1_DIR)
+	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc $(GATESYN) --run-record $(SYNTH_3_1_DIR)/run.json tools/synth.tcl $(SYNTH_3_1_DIR) 2>&1 | tee $(SYNTH_3_1_DIR)/synth.log'
+
+# Trial netlist of release 2.1's RTL with clock gates in place of the enables
 # of registers that hold, where eight bits or more share an enable
 # (run record "Power 04"). No released layout reads it.
 GATED_SYNTH_DIR = build/synth_gated
@@ -146,16 +186,16 @@ GATED_SYNTH_BITS = 8
 .PHONY: synth-gated
 synth-gated: $(GATED_SYNTH_DIR)/gpm_array.v
 
-$(GATED_SYNTH_STAMP): FORCE $(VIEWS)
+$(GATED_SYNTH_STAMP): $(RTL_2_1_STAMP) FORCE $(VIEWS)
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS); \
+	@{ sha256sum $(RTL_2_1_SOURCES) $(SYNTH_CONSTRAINTS) $(RTL_SYNTH_CONSTRAINTS) $(SYNTH_SCRIPTS) $(VIEWS); \
 	  echo "clock gates from $(GATED_SYNTH_BITS) bits"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GATED_SYNTH_DIR)/gpm_array.v: $(GATED_SYNTH_STAMP)
 	rm -rf $(GATED_SYNTH_DIR)/stages
 	mkdir -p $(GATED_SYNTH_DIR)
-	bash -o pipefail -c 'SYNTH_SDC=constraints/gpm_array_synth.sdc SYNTH_CLOCK_GATING=$(GATED_SYNTH_BITS) $(GATESYN) --run-record $(GATED_SYNTH_DIR)/run.json tools/synth.tcl $(GATED_SYNTH_DIR) 2>&1 | tee $(GATED_SYNTH_DIR)/synth.log'
+	bash -o pipefail -c 'SYNTH_RTL_DIR=$(RTL_2_1_DIR)/rtl SYNTH_SDC=constraints/gpm_array_synth.sdc SYNTH_CLOCK_GATING=$(GATED_SYNTH_BITS) $(GATESYN) --run-record $(GATED_SYNTH_DIR)/run.json tools/synth.tcl $(GATED_SYNTH_DIR) 2>&1 | tee $(GATED_SYNTH_DIR)/synth.log'
 
 # Cells of the register-map patch, made with the block's libraries and
 # settings, and their Tcl lists for the ECO

@@ -40,16 +40,34 @@ VIEWS_NOT_WRITTEN := \
 # Only the promised files are removed first, so that other files in the
 # folder stay.
 views: gds
+	$(MAKE) --no-print-directory views-files
+	$(MAKE) --no-print-directory flat-timing
+
+# Views of release 3.0, written from its database as the build made it
+# again, against which release 3.1's are compared (make compare-views)
+VIEWS_3_0_OUT := $(PNR_PROJECT)/build/views_3_0/gpm_array
+
+.PHONY: views-files views-3-0 compare-views
+
+views-3-0: release-3-0-gds
+	$(MAKE) --no-print-directory views-files VIEWS_OUT=$(VIEWS_3_0_OUT) VIEWS_WORK=$(PNR_WORK)/views_3_0 \
+	  PNR_FINAL_VARIANT=$(PNR_VARIANT) PNR_FINAL_RESULTS=$(PNR_RESULTS) PNR_FINAL_LOGS=$(PNR_LOGS)
+
+compare-views: views views-3-0
+	python3 $(VIEWS_SCRIPTS)/compare_views.py $(VIEWS_3_0_OUT) $(VIEWS_OUT) | tee $(PNR_WORK)/compare_views.txt
+
+# The views of the database that PNR_FINAL_RESULTS names
+views-files:
 	rm -f $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES) gpm_array_views.txt)
 	rm -rf $(VIEWS_WORK)
 	mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
 	@status=0; \
 	echo "views: copying the database and GDS, writing the DEF and SPEF"; \
-	cp $(PNR_RESULTS)/6_final.odb $(VIEWS_OUT)/gpm_array.odb || status=1; \
-	python3 $(VIEWS_SCRIPTS)/def_names.py $(PNR_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array.def || status=1; \
-	cp $(PNR_RESULTS)/6_final.gds $(VIEWS_OUT)/gpm_array.gds || status=1; \
-	python3 $(VIEWS_SCRIPTS)/spef_names.py $(PNR_RESULTS)/6_final.spef $(VIEWS_OUT)/gpm_array.spef || status=1; \
-	python3 $(VIEWS_SCRIPTS)/spare_list.py $(PNR_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array_spares.txt || status=1; \
+	cp $(PNR_FINAL_RESULTS)/6_final.odb $(VIEWS_OUT)/gpm_array.odb || status=1; \
+	python3 $(VIEWS_SCRIPTS)/def_names.py $(PNR_FINAL_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array.def || status=1; \
+	cp $(PNR_FINAL_RESULTS)/6_final.gds $(VIEWS_OUT)/gpm_array.gds || status=1; \
+	python3 $(VIEWS_SCRIPTS)/spef_names.py $(PNR_FINAL_RESULTS)/6_final.spef $(VIEWS_OUT)/gpm_array.spef || status=1; \
+	python3 $(VIEWS_SCRIPTS)/spare_list.py $(PNR_FINAL_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array_spares.txt || status=1; \
 	echo "views: writing the abstract and the netlists"; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_abstract || status=1; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/netlist.tcl RUN_LOG_NAME_STEM=views_netlist || status=1; \
@@ -80,7 +98,6 @@ views: gds
 	done; \
 	if [ $$status -ne 0 ]; then echo "views: FAIL"; else echo "views: PASS, $(words $(VIEWS_FILES)) views in $(patsubst $(PNR_PROJECT)/%,%,$(VIEWS_OUT))"; fi; \
 	exit $$status
-	$(MAKE) --no-print-directory flat-timing
 
 # Port timing of the timing models at SS and FF against the routed block,
 # timed with the sign-off constraints and with the hand-off constraints. The
@@ -120,7 +137,7 @@ liberty-check: views
 # SPEF.
 FLAT_TIMING_DIR        := $(VIEWS_WORK)/flat_timing
 FLAT_TIMING_SPEF       ?= $(VIEWS_OUT)/gpm_array.spef
-FLAT_TIMING_CLOCK_LOGS ?= $(PNR_LOGS)
+FLAT_TIMING_CLOCK_LOGS ?= $(PNR_FINAL_LOGS)
 FLAT_TIMING_THREADS    := 2
 
 flat-timing:
@@ -140,7 +157,7 @@ flat-timing:
 	    FLAT_TIMING_NETLIST=$(VIEWS_OUT)/gpm_array.v FLAT_TIMING_SPEF=$(FLAT_TIMING_SPEF) \
 	    FLAT_TIMING_SDC=$(VIEWS_OUT)/gpm_array_$${mode}_$$corner.sdc \
 	    FLAT_TIMING_CLOCK_LOG=$(FLAT_TIMING_CLOCK_LOGS)/clock_report_$${mode}_$$layout.log \
-	    FLAT_TIMING_ROUTED=$(PNR_RESULTS)/6_final.odb \
+	    FLAT_TIMING_ROUTED=$(PNR_FINAL_RESULTS)/6_final.odb \
 	      sta -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit $(VIEWS_SCRIPTS)/flat_timing.tcl \
 	      > $(FLAT_TIMING_DIR)/$${mode}_$$corner.log 2>&1 & \
 	  done; \
