@@ -7,14 +7,8 @@ set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route.spef
 set corner $::env(CLOCK_CORNER)
 
-# Extract the routed wires, once for every corner, since the kit has one set
-# of rules, and report the slack and the trees
-proc post_route_timing {label spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Report the slack and the trees on the parasitics loaded
+proc post_route_report {label} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "Post-route %s: setup %.1f ps (TNS %.1f ps, %d ends), hold %.1f ps (TNS %.1f ps, %d ends)" $label \
@@ -26,6 +20,17 @@ proc post_route_timing {label spef} {
       $port_mean $::env(CLOCK_CORNER)]
   }
   list $setup $hold
+}
+
+# Extract the routed wires, once for every corner, since the kit has one set
+# of rules, and report the slack and the trees
+proc post_route_timing {label spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  post_route_report $label
 }
 
 # Pins and places of a net's cells, to find the nets that the repair touched
@@ -44,11 +49,12 @@ lassign [post_route_timing routed $spef] setup hold
 # The port budgets count from the register nearest the tree's mean arrival,
 # which the constraints picked on the placed tree. Sign-off picks it on the
 # routed one, and the two were seen 26 ps apart, so where POST_ROUTE_BUDGETS
-# is set the constraints are read again on the extracted wires.
+# is set the constraints are read again on the extracted wires. Only the
+# constraints change, so the parasitics stay loaded.
 if {[info exists ::env(POST_ROUTE_BUDGETS)] && $::env(POST_ROUTE_BUDGETS)} {
   set ::clock_tree_built 1
   source $::env(FLOW_CONSTRAINTS)
-  lassign [post_route_timing "routed, budgets of the routed tree" $spef] setup hold
+  lassign [post_route_report "routed, budgets of the routed tree"] setup hold
 }
 
 # Pins of every routed net, to find the nets to route again

@@ -1,5 +1,7 @@
 # Scan chain order by clock leaf net
 
+source [file join [file dirname [info script]] scan_nets.tcl]
+
 # Follow a net back through buffers and inverters to the instance or port
 # that drives it, and count the inversions on the way
 proc scan_order_source {net} {
@@ -24,24 +26,6 @@ proc scan_order_source {net} {
     set net [[$inst findITerm A] getNet]
   }
   return [list NULL $inversions]
-}
-
-# Follow an input port through its port buffers to the net that its logic reads
-proc scan_order_port_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    set inst [lindex $loads 0]
-    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm Y] getNet]
-  }
 }
 
 # Count the leaf-net changes along a chain
@@ -229,7 +213,7 @@ foreach path $chain_paths {
   }
   set scan_inputs [concat [lmap inst $path {$inst findITerm SI}] [list [$gate findITerm A]]]
   set sources [concat [list [$block findBTerm $port]] $path]
-  set nets [concat [list [scan_order_port_net $port]] [lmap inst $path {[$inst findITerm QN] getNet}]]
+  set nets [concat [list [scan_port_net $port]] [lmap inst $path {[$inst findITerm QN] getNet}]]
   foreach sink $scan_inputs expected $sources net $nets {
     if {$net eq "NULL"} {
       error "scan_order: [$expected getName] has no net on QN"
@@ -252,65 +236,8 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 
-# Remove the cells left without a load on the old links, and the cells that
-# fed only them. Spare, dont_touch and clock tree cells and macros stay.
-set removed [dict create]
-while {[llength $loose]} {
-  set net [$block findNet [lindex $loose end]]
-  set loose [lrange $loose 0 end-1]
-  if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
-    continue
-  }
-  set source NULL
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source $iterm
-    } else {
-      incr loads
-    }
-  }
-  if {$loads} {
-    continue
-  }
-  if {$source eq "NULL"} {
-    odb::dbNet_destroy $net
-    continue
-  }
-  set inst [$source getInst]
-  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set kept 0
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net eq "NULL"} {
-      continue
-    }
-    if {[$pin_net getSigType] eq "CLOCK"} {
-      set kept 1
-    }
-    if {[$iterm isOutputSignal]} {
-      if {[llength [$pin_net getITerms]] > 1 || [llength [$pin_net getBTerms]]} {
-        set kept 1
-      }
-    } elseif {[$pin_net getSigType] eq "SIGNAL"} {
-      lappend inputs [$pin_net getName]
-    }
-  }
-  if {$kept} {
-    continue
-  }
-  dict incr removed [[$inst getMaster] getName]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      odb::dbNet_destroy [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  lappend loose {*}$inputs
-}
+# Remove the cells left without a load on the old links
+set removed [scan_prune_unloaded $loose]
 puts "Scan order: $relinked scan inputs relinked, [tcl::mathop::+ 0 {*}[dict values $removed]] cells removed ($removed)"
 
 # Write the chains as the stitch does. The placed design keeps the stitch's

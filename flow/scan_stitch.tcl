@@ -1,5 +1,6 @@
 # Scan chain stitching
 
+source [file join [file dirname [info script]] scan_nets.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
@@ -29,19 +30,6 @@ proc driver {net} {
     }
   }
   return NULL
-}
-
-# Follow an input port through the port buffers to the net that its logic reads
-proc port_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  while {[llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![is_buffer $inst]} {
-      break
-    }
-    set net [[$inst findITerm Y] getNet]
-  }
-  return $net
 }
 
 # Drive an output port through a gate of its own, in place of the tie cell
@@ -149,7 +137,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
 
   # Link each flip-flop's scan input to the output of the one before
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [scan_port_net "scan_in\[$chain\]"]
   foreach flop $path {
     set inst [lindex $flop 0]
     attach $inst SI $previous
@@ -168,7 +156,7 @@ puts "Scan stitch: $count flip-flops in $chains chains of [expr {$count / $chain
 
 # Scan enable tree: a buffer for every 24 SE pins, and a buffer for every 16
 # buffers of the level below, up to at most 16 at the scan_en port
-set source [port_net scan_en]
+set source [scan_port_net scan_en]
 set loads {}
 foreach flop $flops {
   set iterm [[lindex $flop 0] findITerm SE]
@@ -212,39 +200,7 @@ foreach load $loads {
 # the flip-flops held on their own outputs until now. Those buffers drive
 # nothing once the chains are stitched, and nor do the cells that fed only them.
 if {[info exists ::env(SCAN_PRUNE_UNLOADED)] && $::env(SCAN_PRUNE_UNLOADED)} {
-  set pruned [dict create]
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set outputs 0
-      set loaded 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        incr outputs
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
-          set loaded 1
-        }
-      }
-      if {$outputs && !$loaded} {
-        dict incr pruned [[$inst getMaster] getName]
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {[$iterm isOutputSignal] && $net ne "NULL"} {
-            odb::dbNet_destroy $net
-          }
-        }
-        odb::dbInst_destroy $inst
-        set found 1
-      }
-    }
-  }
+  set pruned [scan_prune_unloaded [lmap net [$block getNets] {$net getName}]]
   set total [tcl::mathop::+ 0 {*}[dict values $pruned]]
   puts "Scan stitch: $total cells without a load removed: $pruned"
 }

@@ -90,22 +90,24 @@ proc spare_unit_flops {pattern} {
   return $flops
 }
 
+# Whether a point keeps clear of the points taken, by at least the given
+# distances in x and y
+proc spare_clear {x y points x_distance y_distance} {
+  foreach point $points {
+    if {abs([lindex $point 0] - $x) < $x_distance && abs([lindex $point 1] - $y) < $y_distance} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A free point near another, away from the points taken, or nothing
 proc spare_near_point {x y points spacing core_box keepouts} {
   foreach {dx dy} {0 0 3 0 -3 0 0 3 0 -3 6 0 -6 0 0 6 0 -6} {
     set trial_x [expr {$x + $dx}]
     set trial_y [expr {$y + $dy}]
-    if {![spare_site_free $trial_x $trial_y $core_box $keepouts]} {
-      continue
-    }
-    set clear 1
-    foreach point $points {
-      if {abs([lindex $point 0] - $trial_x) < $spacing / 2.0 && abs([lindex $point 1] - $trial_y) < $spacing / 2.0} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
+    if {[spare_site_free $trial_x $trial_y $core_box $keepouts] &&
+        [spare_clear $trial_x $trial_y $points [expr {$spacing / 2.0}] [expr {$spacing / 2.0}]]} {
       return [list $trial_x $trial_y]
     }
   }
@@ -331,17 +333,7 @@ if {[info exists ::env(SPARE_REACH)]} {
         }
         set x [expr {$seed_x + $dx}]
         set y [expr {$seed_y + $dy}]
-        if {![spare_site_free $x $y $core_box $keepouts]} {
-          continue
-        }
-        set clear 1
-        foreach point $taken {
-          if {abs([lindex $point 0] - $x) < 10.0 && abs([lindex $point 1] - $y) < 2.0} {
-            set clear 0
-            break
-          }
-        }
-        if {!$clear} {
+        if {![spare_site_free $x $y $core_box $keepouts] || ![spare_clear $x $y $taken 10.0 2.0]} {
           continue
         }
         set covered 0
