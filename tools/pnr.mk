@@ -71,7 +71,7 @@ PNR_INPUTS_2_1_floorplan       = $(PNR_CONFIG) $(PNR_FLOW)/floorplan.tcl $(PNR_F
                                  $(PNR_FLOW)/scan_swap.tcl
 PNR_INPUTS_2_2_floorplan_macro = $(PNR_FLOW)/macros.tcl
 PNR_INPUTS_2_4_floorplan_pdn   = $(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/bumps.tcl
-PNR_INPUTS_3_3_place_gp        = $(PNR_FLOW)/scan_stitch.tcl
+PNR_INPUTS_3_3_place_gp        = $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/scan_nets.tcl
 PNR_INPUTS_3_4_place_resized   = $(PNR_FLOW)/lane_members.tcl
 PNR_INPUTS_3_5_place_dp        = $(PNR_FLOW)/lane_members.tcl $(PNR_FLOW)/place_repair.tcl \
                                  $(PNR_FLOW)/path_kinds.tcl
@@ -455,28 +455,31 @@ endef
 metal-eco-paths-2-1: release-2-1
 	$(call metal_eco_paths,$(METAL_ECO_2_1_WORK),$(METAL_ECO_2_1_VARIANT),24.9 4.9,address s_axi_araddr* errors u_regs.err_status_q*,$(PNR_WORK)/metal_eco_paths,metal-eco-paths-2-1)
 
-# Pictures of the final layout with the used spares marked and the changed
-# nets drawn, whole and in a window around the change. The reclaimed
-# buffers' output nets have no wire left.
-METAL_ECO_PICTURE := $(METAL_ECO_WORK)/picture
-METAL_ECO_WINDOW  := 123 118 172 226
+# Pictures of a metal ECO's layout with the used spares marked and the
+# changed nets drawn, whole and in a window around the change. The
+# reclaimed buffers' output nets have no wire left. Arguments: the ECO's
+# work folder, its routed DEF, the pictures' name and the window (um).
 PNR_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: metal-eco-picture
-
-metal-eco-picture: release-2-1
-	mkdir -p $(METAL_ECO_PICTURE)
-	awk '$$1 == "used" {print $$2}' $(METAL_ECO_WORK)/map/spare_map.txt | sort -u > $(METAL_ECO_PICTURE)/used_spares.txt
+define metal_eco_picture
+	mkdir -p $(1)/picture
+	awk '$$1 == "used" {print $$2}' $(1)/map/spare_map.txt | sort -u > $(1)/picture/used_spares.txt
 	awk 'NR == FNR {if ($$1 == "reclaimed" && $$5 == "Y") kept[$$6] = 1; next} !($$1 in kept)' \
-	  $(METAL_ECO_WORK)/map/spare_map.txt $(METAL_ECO_WORK)/map/changed_nets.txt > $(METAL_ECO_PICTURE)/nets.txt
-	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_RELEASE_2_1_DEF) $(METAL_ECO_PICTURE)/used_spares.txt \
-	  $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
-	  --nets $(METAL_ECO_PICTURE)/nets.txt --pixels-per-um 2.12
-	python3 $(PNR_PROJECT)/flow/eco_picture.py $(PNR_RELEASE_2_1_DEF) $(METAL_ECO_PICTURE)/used_spares.txt \
-	  $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
-	  --nets $(METAL_ECO_PICTURE)/nets.txt --window $(METAL_ECO_WINDOW) --pixels-per-um 16.3
-	convert $(METAL_ECO_PICTURE)/metal_eco_2_1.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1.png
-	convert $(METAL_ECO_PICTURE)/metal_eco_2_1_close.ppm $(PNR_PROJECT)/doc/images/metal_eco_2_1_close.png
+	  $(1)/map/spare_map.txt $(1)/map/changed_nets.txt > $(1)/picture/nets.txt
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(2) $(1)/picture/used_spares.txt \
+	  $(1)/picture/$(3).ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
+	  --nets $(1)/picture/nets.txt --pixels-per-um 2.12
+	python3 $(PNR_PROJECT)/flow/eco_picture.py $(2) $(1)/picture/used_spares.txt \
+	  $(1)/picture/$(3)_close.ppm --lef $(PNR_IMAGE_LEFS) $(PNR_TECH_LEF) \
+	  --nets $(1)/picture/nets.txt --window $(4) --pixels-per-um 16.3
+	convert $(1)/picture/$(3).ppm $(PNR_PROJECT)/doc/images/$(3).png
+	convert $(1)/picture/$(3)_close.ppm $(PNR_PROJECT)/doc/images/$(3)_close.png
+endef
+
+.PHONY: metal-eco-picture-2-1
+
+metal-eco-picture-2-1: release-2-1
+	$(call metal_eco_picture,$(METAL_ECO_WORK),$(PNR_RELEASE_2_1_DEF),metal_eco_2_1,123 118 172 226)
 
 # Routed DEF of release 2.1, from the final report of the metal ECO, against
 # which release 3.0's pins and outline are frozen. It must be that
@@ -527,7 +530,8 @@ PNR_3_0_INPUTS_2_4_floorplan_pdn   = $(PNR_SPARE_INPUTS_2_4_floorplan_pdn)
 PNR_3_0_INPUTS_3_3_place_gp        = $(PNR_SPARE_INPUTS_3_3_place_gp)
 PNR_3_0_INPUTS_3_4_place_resized   = $(PNR_SPARE_INPUTS_3_4_place_resized)
 PNR_3_0_INPUTS_3_5_place_dp        = $(PNR_SPARE_INPUTS_3_5_place_dp) $(PNR_3_0_PLACE_SETTINGS)
-PNR_3_0_INPUTS_4_1_cts             = $(PNR_SPARE_INPUTS_4_1_cts) $(PNR_FLOW)/scan_order.tcl $(PNR_3_0_CLOCK_SETTINGS)
+PNR_3_0_INPUTS_4_1_cts             = $(PNR_SPARE_INPUTS_4_1_cts) $(PNR_FLOW)/scan_order.tcl $(PNR_FLOW)/scan_nets.tcl \
+                                     $(PNR_3_0_CLOCK_SETTINGS)
 PNR_3_0_INPUTS_5_1_grt             = $(PNR_SPARE_INPUTS_5_1_grt)
 PNR_3_0_INPUTS_5_3_fillcell        = $(PNR_INPUTS_5_3_fillcell) $(PNR_3_0_POST_ROUTE_SETTINGS)
 PNR_3_0_INPUTS_6_report            = $(PNR_SPARE_INPUTS_6_report)
@@ -607,6 +611,12 @@ final: metal-eco-3_1
 
 metal-eco-paths: final
 	$(call metal_eco_paths,$(METAL_ECO_3_1_WORK),$(METAL_ECO_3_1_VARIANT),21.1 4.9,address s_axi_araddr* errors u_regs.err_status_q* clears u_regs.err_clear_q*,$(PNR_WORK)/metal_eco_3_1_paths,metal-eco-paths)
+
+# Release 3.1's pictures
+.PHONY: metal-eco-picture
+
+metal-eco-picture: final
+	$(call metal_eco_picture,$(METAL_ECO_3_1_WORK),$(PNR_WORK)/final.def,metal_eco_3_1,108 104 158 136)
 
 # KLayout merges the GDS
 gds: final

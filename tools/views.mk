@@ -14,6 +14,9 @@ VIEWS_CLOCK_OFFSET ?= $(PNR_PROJECT)/flow/clock_offset.tcl
 
 VIEWS_RUN = $(PNR_ROUTE_RUN) NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK)
 
+# The spare list marks the spares that release 3.1's metal ECO used
+VIEWS_SPARE_MAP ?= $(METAL_ECO_3_1_WORK)/map/spare_map.txt
+
 # Every view that the target promises, and what it is written from
 VIEWS_FILES := gpm_array.odb gpm_array.def gpm_array.gds gpm_array.lef gpm_array.v gpm_array_pg.v gpm_array.spef \
                gpm_array_spares.txt \
@@ -51,7 +54,7 @@ VIEWS_3_0_OUT := $(PNR_PROJECT)/build/views_3_0/gpm_array
 
 views-3-0: release-3-0-gds
 	$(MAKE) --no-print-directory views-files VIEWS_OUT=$(VIEWS_3_0_OUT) VIEWS_WORK=$(PNR_WORK)/views_3_0 \
-	  PNR_FINAL_VARIANT=$(PNR_VARIANT) PNR_FINAL_RESULTS=$(PNR_RESULTS) PNR_FINAL_LOGS=$(PNR_LOGS)
+	  PNR_FINAL_VARIANT=$(PNR_VARIANT) PNR_FINAL_RESULTS=$(PNR_RESULTS) PNR_FINAL_LOGS=$(PNR_LOGS) VIEWS_SPARE_MAP=
 
 compare-views: views views-3-0
 	python3 $(VIEWS_SCRIPTS)/compare_views.py $(VIEWS_3_0_OUT) $(VIEWS_OUT) | tee $(PNR_WORK)/compare_views.txt
@@ -67,7 +70,8 @@ views-files:
 	python3 $(VIEWS_SCRIPTS)/def_names.py $(PNR_FINAL_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array.def || status=1; \
 	cp $(PNR_FINAL_RESULTS)/6_final.gds $(VIEWS_OUT)/gpm_array.gds || status=1; \
 	python3 $(VIEWS_SCRIPTS)/spef_names.py $(PNR_FINAL_RESULTS)/6_final.spef $(VIEWS_OUT)/gpm_array.spef || status=1; \
-	python3 $(VIEWS_SCRIPTS)/spare_list.py $(PNR_FINAL_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array_spares.txt || status=1; \
+	python3 $(VIEWS_SCRIPTS)/spare_list.py $(PNR_FINAL_RESULTS)/6_final.def $(VIEWS_OUT)/gpm_array_spares.txt \
+	  $(if $(VIEWS_SPARE_MAP),--map $(VIEWS_SPARE_MAP)) || status=1; \
 	echo "views: writing the abstract and the netlists"; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_abstract || status=1; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/netlist.tcl RUN_LOG_NAME_STEM=views_netlist || status=1; \
