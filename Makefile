@@ -152,16 +152,18 @@ picture: placed-image
 	convert $(BUILD)/pnr/placed.png -resize 480x doc/images/placed.png
 
 # The whole sign-off: the command on the routed level and the project's own
-# checks, with the hand-off views and their flat timing. SIGNOFF_ARGS=--record
+# checks, with the hand-off views, their flat timing and their comparison
+# with release 3.0's, written from its rebuilt database. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
 signoff: gds clock-report routed-check port-timing equiv
 	$(MAKE) release-3-0
-	$(MAKE) spare-check spare-check-bad-inputs spare-reach metal-eco-compare
+	$(MAKE) spare-check spare-check-bad-inputs spare-reach metal-eco-compare metal-eco-paths
 	$(MAKE) own-checks
 	$(MAKE) proofs
 	$(MAKE) views
+	$(MAKE) compare-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Every earlier release rebuilt and checked as its record gives it: the
