@@ -350,3 +350,48 @@ A reading of release 2.1, rebuilt from a clean checkout of commit ``001a661`` wi
      - low
      - The record names the layout that its lines come from (release 2.0's DEF, ``9b252d27``), and its lines are renewed from ``make releases``.
      - "Spares 01" in the run records.
+
+Review of release 3.0
+---------------------
+
+A reading of release 3.0, rebuilt from a clean checkout of commit ``7c984a4`` with an empty build folder and an empty ``HOME``, raised the cases below. The rebuild gave release 2.1's and release 3.0's routed DEFs byte for byte and ``SIGNOFF PASS``, and ``make releases`` rebuilt releases 1.1 to 2.1 byte for byte. Release 3.1 handles K1 and K4 to K6, together with H6 above. K2 and K3 wait for the next whole layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The hand-off views timed flat give hold 6.0 ps at SS in ``shift`` and ``capture`` against the layout tool's 19.1 ps, and setup 11.1 ps (TT) and 9.0 ps (FF) over it in ``func``, while release 3.0's record quotes only "flat-timing: PASS" and the integration notes say each difference over 2 ps is explained in a record.
+     - medium
+     - "Flat timing 03" quotes every flat-timing line of release 3.0 and names the path and cause of each difference over 2 ps and how it moved from release 2.1. The SS hold is ``s_axi_aresetn`` to ``u_rst_sync_axi.sync_0_q``, launched at the published 322.2 ps in the hand-off constraints while the synchronizer's clock arrives at 375.4 ps, behind one hold cell where release 2.1 had three. The release record of release 3.1 quotes every line of its run and how each moved from release 3.0.
+     - "Flat timing 03" and "Release 3.1" in the run records.
+   * - K2
+     - "Power 04"'s gated draws missed on input ports whose paths carry chains of hold cells that a zero minimum input delay asks for, and the step that puts them there was not found.
+     - medium
+     - None yet. The workload power target stays in the pending list after three attempts. A later power job starts by finding that step.
+     - ``signoff/pending`` (``workload_power``). Open.
+   * - K3
+     - The post-route optimization's buffer count moved by about 3,000 between two draws that differ only in the tree, so the area figure of release 3.0 rests on one draw.
+     - low
+     - None yet. The next whole layout reads the repaired paths of two such draws by class before a settings change.
+     - Open. Release 3.1 is a metal-only change and keeps release 3.0's cells.
+   * - K4
+     - The sequential group at the workload rose from 25.86 to 26.04 mW, and the result outputs' hold from ideal pins fell from 21.3 to 12.3 ps, with no trace.
+     - low
+     - "Power 05" traces both. The flip-flops' switching rose by 0.45 mW, because 1,238 fewer of them drive a buffer and more drive their loads and scan links themselves, and their internal power fell by 0.27 mW, mostly from 1,701 ``SDFHx1`` moved from LVT to RVT. The result outputs' worst hold moved from ``u_rank.beat_job_q[10]`` to ``u_rank.beat_q[14]``, whose clock arrives 8.7 ps earlier and whose output cells are SLVT.
+     - "Power 05" in the run records.
+   * - K5
+     - ``flow/views/compare_views.py`` found release 3.0's abstract identical to release 2.1's, but release 2.1's views came from the working build, not from the release run.
+     - low
+     - ``make compare-views`` writes release 3.0's views from the database that the same run rebuilds and checks by sha256 (``make views-3-0``) and compares release 3.1's with them. ``make signoff`` runs it.
+     - "Release 3.1" in the run records.
+   * - K6
+     - ``flow/scan_order.tcl`` repeats ``flow/scan_stitch.tcl``'s port-net lookup and pruning loop, ``flow/spares.tcl``'s reach loop repeats the clearance test of ``spare_near_point``, and ``flow/eco.tcl``'s POST_ROUTE_BUDGETS step extracts and writes the SPEF a second time.
+     - low
+     - ``flow/scan_nets.tcl`` holds one port-net lookup (one port buffer followed, as the stitch did) and one pruning loop for both scripts, ``spare_clear`` takes the distances as arguments, and the budgets step re-reads the constraints and reports on the parasitics already loaded.
+     - ``make final`` and ``make releases`` in an empty build folder gave the routed DEFs of releases 1.1, 1.2, 2.0, 2.1 and 3.0 byte for byte ("Runs", Flow changes after a release), and so did the release run of release 3.1.

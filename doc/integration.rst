@@ -3,7 +3,42 @@ GPM search array integration notes
 
 The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 91,762 placed cells, 2,120 of them spare cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
 
-This is release 3.0, new base layers for the function of release 2.1. The RTL, the registers and ``ID`` (``0x47504D03``) are those of release 2.1, and so are its errata (the interface document's rule for an error that meets a clear). The layout is new from synthesis to the last metal, at the frozen outline and with the same pins in the same order. Its sign-off run is described in the run record "Release 3.0", and the power and area work in "Power 01" to "Power 04". The next section lists what changed for a chip that has integrated release 2.1, and the ones after it what releases 2.1, 2.0 and 1.2 changed. Figures elsewhere in these notes that name no run are those of earlier releases and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what is not signed off or not checked.
+This is release 3.1, a metal-only change on the spare cells of release 3.0's layout. A write to ``ERR_STATUS`` now clears its bits at one core edge, so a new error is no longer lost when it meets a clear, and ``ID`` reads ``0x47504D04``. The base layers, the placement, the clock trees, the pins and every layer from M5 up are those of release 3.0. Its sign-off run is described in the run record "Release 3.1", and the change in "Metal ECO 02". The next section lists what changed for a chip that has integrated release 3.0, and the ones after it what releases 3.0, 2.1, 2.0 and 1.2 changed. Figures elsewhere in these notes that name no run are those of earlier releases and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what is not signed off or not checked.
+
+Changes in release 3.1
+----------------------
+
+Registers
+~~~~~~~~~
+
+A write to ``ERR_STATUS`` clears the bits written as 1 at the first core edge of the AXI cycle that follows the write, and no longer at the second. A new error at either core edge of that cycle now stays set, and so does ``STATUS`` bit 4, which follows ``ERR_STATUS``. An error that sets its bit before the clear acts, at the AXI edge at which the write takes effect or earlier, is cleared with it, as before. The counters' clear (``CTRL`` bit 0) still acts at both core edges. ``ID`` reads ``0x47504D04`` instead of ``0x47504D03``, and software that checks it must accept the new value. The GPM search array interface document (Registers, Requests that meet, Resets) gives the outcomes where a read, a new error or a reset meets a clear. Nothing else in the register map, the ports or the beats changed.
+
+Layout
+~~~~~~
+
+26 spare cells are wired in on M2 to M4 (one flip-flop, 19 gates and six buffers, all in the register block's groups), and four hold buffers that the change left without a load are tied off and listed as reclaimed. No cell was added, removed, moved or resized, and the clock trees, the scan chains (874 or 875 flip-flops each), the pins and M5 to M9 are release 3.0's. ``gpm_array_spares.txt`` marks the used and the reclaimed cells. Every register still lies within 40 um of a spare group that has a spare of every kind.
+
+Views
+~~~~~
+
+``flow/views/compare_views.py`` compared the views of release 3.1 with release 3.0's, both written in the same run, release 3.0's from its rebuilt database (``make compare-views``). The abstract, its pins and their order are identical. The timing models changed at the ports below by more than 0.5 ps, largest change of each kind (ps, new less old, working build of commit ``5b8167e``):
+
+====================  ==============================  ======  ======  ======
+Port                  Arc                             SS      TT      FF
+====================  ==============================  ======  ======  ======
+``s_axi_araddr[*]``   setup to ``s_axi_aclk``         -5.98   -2.85   -2.42
+``s_axi_araddr[*]``   hold to ``s_axi_aclk``          +0.66           -1.45
+``s_axi_arvalid``     hold to ``s_axi_aclk``          +0.81   +0.54
+``s_axi_wdata[*]``    setup to ``s_axi_aclk``         -0.79   -0.52
+``s_axi_rdata[*]``    clock to output                 +1.55   +1.02   +0.69
+``job_ready``         clock to output                 +2.29   +1.54   +1.15
+``pred_ready``        clock to output                 +0.67
+``src_ready``         clock to output                 +0.64
+``res_valid``         clock to output                 +0.58
+``rst_n``             setup to ``clk``                +1.17   +0.70
+====================  ==============================  ======  ======  ======
+
+A blank cell changed by less than 0.5 ps. The new loads on the read-address decode and on the core reset hang behind spare buffers, so the setup of ``s_axi_araddr`` improved where the read-data registers lost their hold buffers, and no port moved by more than 6 ps. The chip may keep its timing of the block within those figures or read the three models again. With the clock ports driven as the constraints drive them, the paths between the clocks allow 62.9 ps of lead and 56.9 ps of lag of ``s_axi_aclk`` (63.0 and 55.9 in release 3.0), and from ideal pins 68.2 and 54.6 ps (68.3 and 53.6), against the published 30 and 25 ps.
 
 Changes in release 3.0
 ----------------------

@@ -337,3 +337,5 @@ A first change was made in release 1.2, as a functional ECO on the routed layout
 A second change came in release 2.1, as a metal-only ECO on the spare cells of release 2.0's layout. Software polls ``STATUS`` for the state of a job and had to read ``ERR_STATUS`` as well to learn of an error, so ``STATUS`` bit 4 now reads 1 while any error bit is set, and ``ID`` reads ``0x47504D03`` (the GPM search array interface document, Registers). Only the read multiplexer of ``gpm_regs`` changed, at bits 0 and 4 of its read-data register. The layout of release 2.0 is rebuilt from its RTL, which the build makes by reversing ``eco/rtl_2_1.patch`` on a copy of ``rtl/``, and the ECO wires seven spare gates into it on M2 to M4, with no cell added, moved or resized, and ties off three hold buffers that the change leaves without a load (run record "Metal ECO 01"). The base layers, the layers from M5 up and the pins are unchanged.
 
 Release 3.0 keeps release 2.1's RTL and lays it out anew from synthesis, at the frozen outline and with the same pins, to recover power and area that no requirement asks for (run records "Power 01" to "Power 04"). The flow keeps release 2.0's settings, and on top of them spends setup slack beyond its margin for power at placement and after routing, repairs setup after routing to 15 ps instead of 25 ps, reads the port budgets again on the routed tree, orders the scan chains by clock leaf, adds spare groups off the grid and strap pairs at the row ends. The cell area without the spares fell by 2.5% and the workload's standard-cell power by 1.6%, against a target of 5%. Clock gates from synthesis, which needed no RTL change, took the power 5.3% under release 2.1's in one draw, but no gated layout kept the port timing, so release 3.0 was built without them.
+
+A third change came in release 3.1, as a metal-only ECO on the spare cells of release 3.0's layout. A new ``ERR_STATUS`` error that set its bit at the first of the two core edges at which a clear acted was cleared again at the second, so software that polls ``ERR_STATUS`` could miss a job's error (design review, H6). The clear now acts at the first core edge of its AXI cycle only, and ``ID`` reads ``0x47504D04`` (the GPM search array interface document, Registers). A core-domain flip-flop, ``err_clear_seen_q``, holds whether any clear bit was set at the last core edge. No two clears come in consecutive AXI cycles, because a write is taken at most every other AXI cycle, so the flip-flop marks the second core edge of a clear's cycle, and the clear is masked there. It has no reset, so that a core reset that ends between the two edges cannot move the clear onto the second. The layout of release 3.0 is rebuilt from release 2.1's RTL, which the build makes by reversing ``eco/rtl_3_1.patch`` on a copy of ``rtl/``, and the ECO wires a spare flip-flop and spare gates and buffers into it on M2 to M4, with no cell added, moved or resized (run record "Metal ECO 02").

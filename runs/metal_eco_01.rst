@@ -73,7 +73,7 @@ The hold buffers ``hold25473``, ``hold25430`` and ``hold16670`` (``BUFx2``) fed 
 Nets and wires
 --------------
 
-27 nets changed. Seven are new (``eco_2_1_n15`` to ``n19``, ``eco_2_1_rdata_d_0`` and ``_4``). Nine gain a spare's input and keep their wiring, to which the router adds a branch: ``_00264_`` to ``_00268_``, ``_05993_``, ``_06207_``, ``net11775`` and ``net12280``. Eleven lose a pin and are routed again: ``_06066_`` and ``_06136_``, which trade the first reclaimed buffer's input for the patch gate's, the reclaimed buffers' output nets ``net21716``, ``net21673`` and ``net15382``, and the tie nets of groups 46, 53, 70, 80, 82 and 85, which lose the used spares' inputs and, in group 53, gain the reclaimed buffers'. ``flow/metal_eco.tcl`` makes the edits on release 2.0's routed database in a session of its own and removes the wires of the nets that lost a pin. The router moves neighbours to make way, so every other net's wire is detached for the route, with a copy of its shapes as special wiring in its place, and attached again after it. The changed nets are routed with a layer range of M2 to M4, and the session fails if the router adds a cell or leaves a violation or an open net. It left no violation. ``flow/metal_eco_compare.py`` then compares every net of the ECO's DEF with release 2.0's and fails on a changed net that the ECO did not list or on a change outside M2 to M4 and the vias up to M4, and ``make metal-eco-compare`` repeats it on the final DEF after the flow's final report:
+27 nets changed. Seven are new (``eco_2_1_n15`` to ``n19``, ``eco_2_1_rdata_d_0`` and ``_4``). Nine gain a spare's input and keep their wiring, to which the router adds a branch: ``_00264_`` to ``_00268_``, ``_05993_``, ``_06207_``, ``net11775`` and ``net12280``. Eleven lose a pin and are routed again: ``_06066_`` and ``_06136_``, which trade the first reclaimed buffer's input for the patch gate's, the reclaimed buffers' output nets ``net21716``, ``net21673`` and ``net15382``, and the tie nets of groups 46, 53, 70, 80, 82 and 85, which lose the used spares' inputs and, in group 53, gain the reclaimed buffers'. ``flow/metal_eco.tcl`` makes the edits on release 2.0's routed database in a session of its own and removes the wires of the nets that lost a pin. The router moves neighbours to make way, so every other net's wire is detached for the route, with a copy of its shapes as special wiring in its place, and attached again after it. The changed nets are routed with a layer range of M2 to M4, and the session fails if the router adds a cell or leaves a violation or an open net. It left no violation. ``flow/metal_eco_compare.py`` then compares every net of the ECO's DEF with release 2.0's and fails on a changed net that the ECO did not list or on a change outside M2 to M4 and the vias up to M4, and ``make metal-eco-compare-2-1`` repeats it on the final DEF after the flow's final report:
 
 .. code-block:: text
 
@@ -97,7 +97,7 @@ A piece counts as removed and added where a new branch splits an old wire at its
    layer/M5 to layer/M9, layer/Pad, layer/V4 to layer/V9: 0 changes
    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 27
 
-The pictures mark the used spares in red and draw the changed nets (M1 to M3 blue, M4 green, M5 to M7 orange, which is release 2.0's wiring that the bound nets keep): the whole block and the window 123 to 172 um by 118 to 226 um (``make metal-eco-picture``).
+The pictures mark the used spares in red and draw the changed nets (M1 to M3 blue, M4 green, M5 to M7 orange, which is release 2.0's wiring that the bound nets keep): the whole block and the window 123 to 172 um by 118 to 226 um (``make metal-eco-picture-2-1``).
 
 .. image:: ../doc/images/metal_eco_2_1.png
    :width: 480px
@@ -110,7 +110,7 @@ The pictures mark the used spares in red and draw the changed nets (M1 to M3 blu
 Timing
 ------
 
-``make metal-eco-paths`` times one mode and corner a session on the final extraction and lists the worst path through the used spares, and the worst from the read address and from the error bits, against release 2.0's worst setup at SS and hold at FF less the 2 ps that the change may cost (24.9 and 4.9 ps):
+``make metal-eco-paths-2-1`` times one mode and corner a session on the final extraction and lists the worst path through the used spares, and the worst from the read address and from the error bits, against release 2.0's worst setup at SS and hold at FF less the 2 ps that the change may cost (24.9 and 4.9 ps):
 
 =====================  ===============  =================  ================
 Mode, corner           Through spares   From the address   From the errors
@@ -150,4 +150,4 @@ What failed on the way
 * With the gates placed at the mean of their pins, ``spare_g70_ao21_0`` stood 14 um from ``rdata_q[4]``, and ``s_axi_araddr[10]`` to ``rdata_q[4]`` missed setup at SS by 20.3 ps in sign-off. The gate that drives a D input now stands beside its register.
 * Behind the hold buffers, the gates cost the paths from the core domain to ``rdata_q[0]`` 24 ps of the window's lead (77.5 to 53.6 ps at SS), more than the 2 ps allowed. The old next states are now taken in front of them, and the three buffers are reclaimed, with hold at FF 55.9 ps or more on the new paths.
 
-The power and drop of this layout are in "Release 2.1". Not done: the squares of the new wiring that the sign-off deck's windows leave out are checked with the flow's deck by ``make metal-eco-drc`` against release 2.0's GDS ("Release 2.1"), not by sign-off itself.
+The power and drop of this layout are in "Release 2.1". Not done: the squares of the new wiring that the sign-off deck's windows leave out are checked with the flow's deck by ``make metal-eco-drc`` (which now checks release 3.1 against release 3.0) against release 2.0's GDS ("Release 2.1"), not by sign-off itself.

@@ -120,7 +120,7 @@ The drop without the shared edge pads, the IR maps, the virus vectors and the DR
    make virus
    virus: wrote build/views/gpm_array_virus_ports.vcd and build/views/gpm_array_virus.saif
 
-The sign-off deck ran on 134 of the die's 667 windows of about 10 um, a draw that favours windows with more wire. ``make metal-eco-drc`` finds the squares that the new wiring touches and those that the run's windows covered, from the span of each window file's small shapes, and runs the flow's deck flat on each square left out, in release 2.0's GDS and in the final one. The deck finds thousands of markers in each cut, most at the cut's edges and in the rules that stock blocks break, so the check fails on any marker that the final GDS has and release 2.0's lacks. Run in the working build with the two GDS swapped, it fails on 17 markers, where rerouted tie nets crossed a cut's edge.
+The sign-off deck ran on 134 of the die's 667 windows of about 10 um, a draw that favours windows with more wire. ``make metal-eco-drc`` (which now checks release 3.1 against release 3.0) found the squares that the new wiring touches and those that the run's windows covered, from the span of each window file's small shapes, and runs the flow's deck flat on each square left out, in release 2.0's GDS and in the final one. The deck finds thousands of markers in each cut, most at the cut's edges and in the rules that stock blocks break, so the check fails on any marker that the final GDS has and release 2.0's lacks. Run in the working build with the two GDS swapped, it fails on 17 markers, where rerouted tie nets crossed a cut's edge.
 
 .. code-block:: text
 

@@ -89,6 +89,14 @@ e2d9980  ``flow/eco.tcl`` and the settings files: the post-route       ``make re
          ``scan_en``, behind a setting that no released layout makes   checkout of ``5040d5d``
 d69716b  ``tools/pnr.mk``: one make function copies and checks each    ``make start``, ``make release-1-2``, ``make release-2-0`` and
          release's routed DEF                                          ``make release-2-1`` in the working build at ``d69716b`` (1.1 to 2.1)
+cd84f98  ``tools/pnr.mk`` and ``tools/synth.mk``: the metal ECO's      ``make release-2-1`` in the working build at ``cd84f98``: release 2.0's
+         rules as one make function of the start release; release      layout rebuilt, the same map and edits, and release 2.1's DEF sha256;
+         2.1's RTL made from the 3.1 patch; ``flow/metal_eco_map.py``  ``make final`` there gave release 3.0's DEF sha256, and ``synth-new``
+         with new registers, buffered inputs and hold chains           the same netlist (e2b8529d); the release run of release 3.1
+354236c  ``flow/scan_nets.tcl``: one port-net lookup and pruning loop  ``make final`` and ``make releases`` in an empty build folder of a clone
+         for the stitch and the scan order; ``flow/spares.tcl``: one   of ``7c984a4`` with these scripts (1.1, 1.2, 2.0, 2.1, 3.0), and the
+         clearance test; ``flow/eco.tcl``: a timing report in place    release run of release 3.1
+         of the second extraction
 =======  ============================================================  ==============================================================================
 
 The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads. The commits after release 2.1's run change no script that its layout reads but the one listed.
