@@ -625,7 +625,7 @@ class GpmArray:
 
 # Registers
 
-ID_VALUE = 0x47504D03
+ID_VALUE = 0x47504D04
 ERROR_BITS = 0x1F
 
 # STATUS bits
@@ -652,14 +652,14 @@ class ErrorRegisters:
 
     Core edges are numbered from 0, and s_axi_aclk rises with the even ones.
     At an edge, a read accepted there returns the value from before the edge.
-    A write to ERR_STATUS accepted at AXI edge W clears its bits at core edges
-    W + 1 and W + 2. Each of these edges clears first and then sets the bits
-    of new errors, so an error at W + 2 stays set and one at W + 1 is cleared
-    again at W + 2, although a read accepted at W + 2 still sees it.
+    A write to ERR_STATUS accepted at AXI edge W clears its bits at core edge
+    W + 1 alone. That edge clears first and then sets the bits of new errors,
+    so an error at W + 1 stays set, as does every error from W + 2 on.
 
     A core reset that takes effect at edge E reads as in reset from just after
     E up to and including the edge at which the domain leaves reset, and
-    clears ERR_STATUS at E + 1. Errors of a domain in reset are not recorded.
+    clears ERR_STATUS at E + 1. Errors of a domain in reset are not recorded,
+    and a clear whose edge falls in the reset is lost.
     """
 
     def __init__(self):
@@ -695,8 +695,7 @@ class ErrorRegisters:
             self.err_status = 0
         else:
             self.err_status = (self.err_status & ~self._clear) | (errors & ERROR_BITS)
-        if axi_edge:
-            self._clear = 0 if write is None else write & ERROR_BITS
+        self._clear = write & ERROR_BITS if axi_edge and write is not None else 0
 
         # Enter or leave the core reset
         if reset == "effect":

@@ -461,8 +461,8 @@ def clear_sweep(m, prime, new_error, mask, write_edge=20, offsets=range(-3, 5)):
 
 def check_registers(m):
     registers = m.ErrorRegisters()
-    verify.assertEqual(m.ID_VALUE, 0x47504D03)
-    verify.assertEqual(registers.read("ID"), 0x47504D03)
+    verify.assertEqual(m.ID_VALUE, 0x47504D04)
+    verify.assertEqual(registers.read("ID"), 0x47504D04)
     verify.assertEqual(registers.read("STATUS"), 0)
 
     # Set bit 4 from each error bit alone, and never in reset
@@ -492,12 +492,12 @@ def check_registers(m):
     kept = clear_sweep(m, m.ERROR_ROW | m.ERROR_HEADER, 0, m.ERROR_ROW, offsets=[0])
     verify.assertEqual(kept, [(0, 1, 1, m.ERROR_HEADER, 1, m.ERROR_HEADER)])
 
-    # Meet the clear with a new error of the same bit, edge by edge. The error
-    # at W + 1 is lost but still seen at W + 2, and every error from W + 2 on
-    # stays set.
+    # Meet the clear with a new error of the same bit, edge by edge. Errors up
+    # to W are cleared at W + 1, the error at W + 1 wins over the clear and is
+    # seen at W + 2, and every error from W + 2 on stays set.
     same_bit = clear_sweep(m, m.ERROR_BEAT_TYPE, m.ERROR_BEAT_TYPE, 0x1F)
     verify.assertEqual([outcome[1:] for outcome in same_bit],
-                       [(1, 0, 0, 0, 0)] * 4 + [(1, 1, m.ERROR_BEAT_TYPE, 0, 0)]
+                       [(1, 0, 0, 0, 0)] * 4 + [(1, 1, m.ERROR_BEAT_TYPE, 1, m.ERROR_BEAT_TYPE)]
                        + [(1, 0, 0, 1, m.ERROR_BEAT_TYPE)] * 3)
 
     # Meet a clear of bit 0 with a new error of bit 1. A mask of bit 0 alone
@@ -508,8 +508,32 @@ def check_registers(m):
                        + [(1, 0, 0, 1, m.ERROR_HEADER)] * 3)
     other_bit = clear_sweep(m, m.ERROR_BEAT_TYPE, m.ERROR_HEADER, 0x1F)
     verify.assertEqual([outcome[1:] for outcome in other_bit],
-                       [(1, 0, 0, 0, 0)] * 4 + [(1, 1, m.ERROR_HEADER, 0, 0)]
+                       [(1, 0, 0, 0, 0)] * 4 + [(1, 1, m.ERROR_HEADER, 1, m.ERROR_HEADER)]
                        + [(1, 0, 0, 1, m.ERROR_HEADER)] * 3)
+
+    # Read an error of the second core edge one AXI edge later
+    registers = m.ErrorRegisters()
+    registers.run_to(20, {3: m.ERROR_ROW})
+    registers.step(write=m.ERROR_ROW)
+    registers.run_to(22)
+    verify.assertEqual(registers.step(errors=m.ERROR_ROW, reads=("ERR_STATUS",)), {"ERR_STATUS": 0})
+    registers.step()
+    verify.assertEqual(registers.step(reads=("STATUS", "ERR_STATUS")),
+                       {"STATUS": m.STATUS_ERRORS_PENDING, "ERR_STATUS": m.ERROR_ROW})
+
+    # Leave the core reset at the first core edge of a clear's AXI cycle: the
+    # clear is lost in the reset and an error at the second edge stays set
+    registers = m.ErrorRegisters()
+    registers.run_to(10, {3: m.ERROR_GROUP})
+    registers.step(reset="effect")
+    registers.run_to(20)
+    verify.assertEqual(registers.step(write=0x1F, reads=("STATUS",)), {"STATUS": m.STATUS_CORE_RESET})
+    registers.step(reset="leave", errors=m.ERROR_HEADER)
+    verify.assertEqual(registers.step(errors=m.ERROR_GROUP, reads=("STATUS", "ERR_STATUS")),
+                       {"STATUS": 0, "ERR_STATUS": 0})
+    registers.run_to(24)
+    verify.assertEqual(registers.step(reads=("STATUS", "ERR_STATUS")),
+                       {"STATUS": m.STATUS_ERRORS_PENDING, "ERR_STATUS": m.ERROR_GROUP})
 
     # Core reset with an error pending: reads in reset give bit 3 alone, and
     # bit 4 stays clear after the reset until a new error
@@ -657,7 +681,7 @@ def corrupt_lane_latency(m):
 
 
 def corrupt_id(m):
-    m.ID_VALUE = 0x47504D02
+    m.ID_VALUE = 0x47504D03
 
 
 def corrupt_pending_bit(m):
@@ -682,13 +706,15 @@ def corrupt_read_after_edge(m):
     m.ErrorRegisters.step = step
 
 
-def corrupt_clear_one_edge(m):
+def corrupt_clear_both_edges(m):
     original = m.ErrorRegisters.step
 
     def step(self, errors=0, write=None, reads=(), reset=None):
-        if self.edge % 2 == 0:
-            self._clear = 0
-        return original(self, errors, write, reads, reset)
+        held = self._clear if self.edge % 2 == 1 else 0
+        values = original(self, errors, write, reads, reset)
+        if held:
+            self._clear = held
+        return values
     m.ErrorRegisters.step = step
 
 
@@ -726,7 +752,7 @@ CORRUPTIONS = (
     (check_registers, corrupt_pending_bit),
     (check_registers, corrupt_pending_in_reset),
     (check_registers, corrupt_read_after_edge),
-    (check_registers, corrupt_clear_one_edge),
+    (check_registers, corrupt_clear_both_edges),
     (check_registers, corrupt_new_error_loses),
     (check_cases_file, corrupt_blend_rounding),
 )
