@@ -19,7 +19,7 @@ package gpm_tb_pkg;
   localparam logic [11:0] REG_CNT_JOB_ERRORS  = 12'h034;
   localparam logic [11:0] REG_CNT_RES_STALL   = 12'h038;
 
-  localparam logic [31:0] ID_VALUE    = 32'h47504D03;
+  localparam logic [31:0] ID_VALUE    = 32'h47504D04;
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
@@ -722,6 +722,9 @@ module gpm_array_tb;
   localparam int RES_PARITY = 3;
   localparam int ERROR_LIMIT = 20;
   localparam int OFFSET_UNKNOWN = 1000;
+  localparam int NO_ERROR = 10000;
+  localparam int LATE_READ = 100;
+  localparam int SWEEP_MAX = 16;
 
   // Ports
   logic         clk;
@@ -1419,7 +1422,7 @@ module gpm_array_tb;
   // the bench take minutes to compile, and compiles class methods as functions of their own.
   class gpm_bench;
     bit [4:0] pending_alone;
-    int visible_last[2];
+    int visible_last[5];
 
     // Move to a random time between two edges of clk
     task between_edges();
@@ -3308,15 +3311,33 @@ module gpm_array_tb;
       check(pending_alone == 5'h1F, $sformatf("STATUS bit 4 checked with error bits %05b alone, expected all five",
                                               pending_alone));
 
-      // Clears of ERR_STATUS meeting new errors. The sweeps whose write leaves the new error's bit alone come first,
-      // because they find the offset at which each kind of error sets its bit at W+1. The job port runs with no
-      // random gap, so that each beat is taken at the edge for which it is offered.
+      // Clears of ERR_STATUS meeting new errors of each bit. The sweeps whose write leaves the new error's bit alone
+      // come first, because they find the offset at which each kind of error sets its bit at W+1. The ports run with
+      // no random gap, so that each beat or row is taken at the edge for which it is offered.
       job_gap = 0;
-      visible_last = '{OFFSET_UNKNOWN, OFFSET_UNKNOWN};
-      clear_meets_error("clear of bit 0 meets an error of bit 1", 0, 1, 32'h01, -6, 4);
-      clear_meets_error("clear of bit 1 meets an error of bit 0", 1, 0, 32'h02, -6, 4);
-      clear_meets_error("clear meets an error of the same bit", 0, 0, 32'h1F, -6, 4);
-      clear_meets_error("clear of every bit meets an error of bit 1", 0, 1, 32'h1F, -6, 4);
+      pred_gap = 0;
+      src_gap = 0;
+      watchdog_limit = cycle + 250000;
+      foreach (visible_last[k]) visible_last[k] = OFFSET_UNKNOWN;
+      for (int kind = 0; kind < 5; kind++)
+        clear_meets_error($sformatf("clear of bit %0d meets an error of bit %0d", (kind + 1) % 5, kind),
+                          (kind + 1) % 5, kind, 32'(1 << ((kind + 1) % 5)), -8, 4);
+      for (int kind = 0; kind < 5; kind += 2)
+        clear_meets_error($sformatf("clear of the same bit meets an error of bit %0d", kind), kind, kind,
+                          32'(1 << kind), visible_last[kind] - 2, visible_last[kind] + 2);
+      for (int kind = 1; kind < 5; kind += 2)
+        clear_meets_error($sformatf("clear of every bit meets an error of bit %0d", kind), kind, kind, 32'h1F,
+                          visible_last[kind] - 2, visible_last[kind] + 2);
+
+      // Resets of each domain alone around a clear
+      for (int kind = 0; kind < 5; kind++) begin
+        clear_meets_axi_reset(kind, 0, NO_ERROR);
+        clear_meets_axi_reset(kind, 0, 0);
+        clear_meets_axi_reset(kind, 0, 1);
+        clear_meets_axi_reset(kind, -2, NO_ERROR);
+        for (int scenario = 0; scenario < 2; scenario++)
+          for (int pass = 0; pass < 2; pass++) clear_meets_core_reset(kind, scenario, pass);
+      end
       check_counters("clears meeting errors");
     endtask
 
@@ -3330,180 +3351,498 @@ module gpm_array_tb;
       clear_err_status();
     endtask
 
-    // Build a job that sets one error bit, bit 0 for kind 0 (a beat of type 11 where a header is expected) and bit 1
-    // for kind 1 (a header with no candidates)
-    function gpm_cu error_job(input int kind, input string title);
+    // Build a job that sets one error bit: a beat of type 11 where a header is expected (kind 0), a header with no
+    // candidates (kind 1), a group with cand_a equal to cand_b (kind 2), a row of a candidate not below N (kind 3),
+    // or a last mark after a repeated row (kind 4). timed_beat and timed_row give the index of the beat or row that
+    // sets the bit, and the length of the other port's list.
+    function gpm_cu error_job(input int kind, input string title, output int timed_beat, output int timed_row);
       gpm_cu cu;
+      gpm_content content;
+      int row;
       cu = new(title);
-      if (kind == 0) begin
-        cu.job_beats.push_back({2'b11, 62'(rng.next())});
-      end else begin
-        add_group(cu, 0, 1, '{rng.range(0, 63)});
-        set_header(cu, 8, 8, 0, 0, 100);
-        add_rows(cu, make_content(CONTENT_RANDOM, 8, 8), 0, ORDER_CANDIDATE);
-      end
+      case (kind)
+        0: cu.job_beats.push_back({2'b11, 62'(rng.next())});
+        1: begin
+          add_group(cu, 0, 1, '{rng.range(0, 63)});
+          set_header(cu, 8, 8, 0, 0, 100);
+          add_rows(cu, make_content(CONTENT_RANDOM, 8, 8), 0, ORDER_CANDIDATE);
+        end
+        2: begin
+          add_group(cu, 1, 1, '{rng.range(0, 63)});
+          set_header(cu, 8, 8, 2, 0, 100);
+          add_rows(cu, make_content(CONTENT_RANDOM, 8, 8), 2, ORDER_CANDIDATE);
+        end
+        default: begin
+          add_group(cu, 0, 1, '{rng.range(0, 63)});
+          set_header(cu, 8, 8, 2, 0, 100);
+          content = make_content(CONTENT_RANDOM, 8, 8);
+          add_rows(cu, content, 2, ORDER_CANDIDATE);
+          row = rng.range(0, 6);
+          cu.pred_words.insert(15, pred_word(content.pred_row(1, row), (kind == 3) ? rng.range(2, 7) : 1, row, 0));
+        end
+      endcase
+      timed_beat = (kind < 2) ? 0 : (kind == 2) ? 1 : cu.job_beats.size();
+      timed_row = (kind < 3) ? cu.pred_words.size() : (kind == 3) ? 15 : 16;
       return cu;
     endfunction
 
-    // A write to ERR_STATUS at AXI edge W and a new error whose beat is taken at W + offset, for offsets
-    // offset_first to offset_last, with one error of prime_kind set before the write. The error is set a fixed
-    // number of core edges after its beat is taken, which the interface leaves open, so the sweep finds the offset
-    // whose error sets its bit at W+1 as the last one that a read at W+2 sees while the write leaves the bit alone.
-    // Each offset runs twice, with STATUS and then ERR_STATUS read at W+2.
+    // Queue a job's beats and rows in the given ranges, and its source rows when sources is set
+    function void push_part(gpm_cu cu, int beat_first, int beat_stop, int row_first, int row_stop, bit sources);
+      for (int k = beat_first; k < beat_stop; k++) begin
+        job_q.push_back(cu.job_beats[k]);
+        job_owner_q.push_back(cu);
+        job_index_q.push_back(cu.junk ? -1 : k);
+      end
+      for (int k = row_first; k < row_stop; k++) begin
+        pred_q.push_back(cu.pred_words[k]);
+        pred_owner_q.push_back(cu);
+      end
+      if (sources) begin
+        foreach (cu.src_words[k]) begin
+          src_q.push_back(cu.src_words[k]);
+          src_owner_q.push_back(cu);
+        end
+      end
+    endfunction
+
+    // Score an error job, then send its beats and rows ahead of the timed one and wait until they are taken
+    task offer_ahead(gpm_cu cu, int timed_beat, int timed_row);
+      prepare(cu);
+      push_part(cu, 0, timed_beat, 0, timed_row, 1);
+      while ((job_q.size() > 0 || pred_q.size() > 0) && cycle < watchdog_limit) tick();
+    endtask
+
+    // Offer the timed beat or row after the current edge, with the rest of the job behind it, and return the edge
+    // that takes it
+    task offer_timed(gpm_cu cu, int timed_beat, int timed_row, output longint taken_edge);
+      bit by_job;
+      int left;
+      by_job = timed_beat < cu.job_beats.size();
+      push_part(cu, timed_beat, cu.job_beats.size(), timed_row, cu.pred_words.size(), 0);
+      left = by_job ? job_q.size() : pred_q.size();
+      while ((by_job ? job_q.size() : pred_q.size()) == left && cycle < watchdog_limit) tick();
+      taken_edge = cycle;
+    endtask
+
+    // ERR_STATUS as a read accepted at W + read_at returns it, after a write of mask taken at W, with the prime bits
+    // set long before and a new error of bit new_kind that sets it at core edge W + error_at. The write clears at
+    // W+1 alone, and a new error there wins over it.
+    function int expected_errors(int prime, int mask, int new_kind, int error_at, int read_at);
+      int value;
+      value = prime;
+      for (int at = (error_at < 0) ? error_at : 0; at < read_at; at++) begin
+        if (at == 1) value &= ~mask;
+        if (at == error_at) value |= 1 << new_kind;
+      end
+      return value & 32'h1F;
+    endfunction
+
+    function string edge_text(int at);
+      return (at < 0) ? $sformatf("W-%0d", -at) : $sformatf("W+%0d", at);
+    endfunction
+
+    // Write ERR_STATUS by hand at AXI edge write_edge, read first_addr at the same edge when first_on, and read
+    // second_addr at W+2 or W+4 (second_at). A read taken at W keeps the read channel busy at W+2.
+    task clear_with_reads(input logic [31:0] mask, input longint write_edge, input bit first_on,
+                          input logic [11:0] first_addr, input logic [11:0] second_addr, input int second_at,
+                          input string where, output logic [31:0] first_value, output logic [31:0] second_value);
+      first_value = 'x;
+      second_value = 'x;
+      while (cycle < write_edge - 2) tick();
+      #(drive_ns);
+      s_axi_awaddr = REG_ERR_STATUS;
+      s_axi_wdata = mask;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      s_axi_bready = 1;
+      s_axi_araddr = first_addr;
+      s_axi_arvalid = first_on;
+      s_axi_rready = 1;
+      axi_tick();
+      check(cycle == write_edge && smp_awready === 1'b1 && smp_wready === 1'b1 && (!first_on || smp_arready === 1'b1),
+            $sformatf("%s: ERR_STATUS write or read not taken at edge %0d (edge %0d, awready %b wready %b arready %b)",
+                      where, write_edge, cycle, smp_awready, smp_wready, smp_arready));
+
+      // Take the response and the first read's data at W+2
+      #(drive_ns);
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_araddr = second_addr;
+      s_axi_arvalid = (second_at == 2);
+      axi_tick();
+      check(smp_bvalid === 1'b1 && smp_bresp === RESP_OKAY,
+            $sformatf("%s: at W+2 bvalid %b bresp %b", where, smp_bvalid, smp_bresp));
+      if (first_on) begin
+        check(smp_rvalid === 1'b1 && smp_rresp === RESP_OKAY,
+              $sformatf("%s: read of %03h at W gives rvalid %b rresp %b", where, first_addr, smp_rvalid, smp_rresp));
+        first_value = smp_rdata;
+      end
+      if (second_at == 2)
+        check(smp_arready === 1'b1, $sformatf("%s: read of %03h not taken at W+2", where, second_addr));
+
+      // Read at W+4, or take the data of the read at W+2
+      #(drive_ns);
+      s_axi_bready = 0;
+      s_axi_arvalid = (second_at == 4);
+      axi_tick();
+      if (second_at == 4) begin
+        check(smp_arready === 1'b1, $sformatf("%s: read of %03h not taken at W+4", where, second_addr));
+        #(drive_ns);
+        s_axi_arvalid = 0;
+        axi_tick();
+      end
+      check(smp_rvalid === 1'b1 && smp_rresp === RESP_OKAY,
+            $sformatf("%s: read of %03h at W+%0d gives rvalid %b rresp %b", where, second_addr, second_at, smp_rvalid,
+                      smp_rresp));
+      second_value = smp_rdata;
+      #(drive_ns);
+      s_axi_arvalid = 0;
+      s_axi_rready = 0;
+    endtask
+
+    // A write to ERR_STATUS at AXI edge W meets a new error of bit new_kind whose beat or row is taken at W + offset,
+    // for offsets offset_first to offset_last, with one error of prime_kind set before the write. The error sets its
+    // bit a fixed number of core edges after its beat or row is taken, which the interface leaves open, so a sweep
+    // whose write leaves the bit alone finds the offset whose error sets the bit at W+1 as the last one that a read
+    // at W+2 sees. Each offset runs four times, because a read taken at W keeps the read channel busy at W+2:
+    // STATUS at W and ERR_STATUS at W+4, ERR_STATUS at W and STATUS at W+4, STATUS at W+2, and ERR_STATUS at W+2.
     task clear_meets_error(input string where, input int prime_kind, input int new_kind, input logic [31:0] mask,
                            input int offset_first, input int offset_last);
       gpm_cu cu;
-      logic [31:0] next_value;
+      logic [31:0] first_value;
+      logic [31:0] second_value;
       logic [31:0] late_status;
       logic [31:0] late_errors;
-      logic [11:0] next_addr;
-      string next_name;
+      logic [4:0] errors_read[SWEEP_MAX][3];
+      logic [1:0] status_read[SWEEP_MAX][3];
+      logic [4:0] late_errors_read[SWEEP_MAX][4];
+      logic [1:0] late_status_read[SWEEP_MAX][4];
       longint write_edge;
-      longint taken;
       longint taken_edge;
+      int timed_beat;
+      int timed_row;
+      int count;
+      int offset;
+      int visible;
+      int error_at;
+      int expected;
       string title;
-      string pendings;
-      string nexts;
-      string lates;
-      bit next_pending[$];
-      bit next_seen[$];
-      bit late_seen[$];
-      bit late_first;
-      int seen_at;
-      int seen_count;
-      int care;
-      int kept;
-      kept = (1 << prime_kind) | (1 << new_kind);
-      for (int offset = offset_first; offset <= offset_last; offset++) begin
-        for (int pass = 0; pass < 2; pass++) begin
-          next_addr = (pass == 0) ? REG_STATUS : REG_ERR_STATUS;
-          next_name = (pass == 0) ? "STATUS" : "ERR_STATUS";
-          title = $sformatf("%s at %0d, %s at W+2", where, offset, next_name);
-          cu = error_job(prime_kind, {title, " prime"});
+      string lines[4];
+      count = offset_last - offset_first + 1;
+      if (count < 5 || count > SWEEP_MAX || (mask[new_kind] && visible_last[new_kind] == OFFSET_UNKNOWN)) begin
+        fail($sformatf("%s: cannot sweep offsets %0d to %0d (offset of an error at W+1 %0d)", where, offset_first,
+                       offset_last, visible_last[new_kind]));
+        return;
+      end
+      for (int index = 0; index < count; index++) begin
+        offset = offset_first + index;
+        for (int pass = 0; pass < 4; pass++) begin
+          title = $sformatf("%s at %s, pass %0d", where, edge_text(offset), pass);
+          cu = error_job(prime_kind, {title, " prime"}, timed_beat, timed_row);
           submit(cu);
           wait_quiet(2000, cu.title);
           check_err_status({title, ", primed"});
-          cu = error_job(new_kind, title);
+          cu = error_job(new_kind, title, timed_beat, timed_row);
+          offer_ahead(cu, timed_beat, timed_row);
 
-          // Take the AXI port, then offer the new error's beat at one edge and the write at another
+          // Take the AXI port, then offer the new error's beat or row at one edge and the write at another
           direct_begin();
           write_edge = cycle + 12;
           fork
             begin
               while (cycle < write_edge + offset - 1) tick();
-              submit(cu);
-              while (job_q.size() == cu.job_beats.size() && cycle < watchdog_limit) tick();
-              taken_edge = cycle;
+              offer_timed(cu, timed_beat, timed_row, taken_edge);
             end
-            clear_by_hand(mask, write_edge, next_addr, cu.title, next_value);
+            clear_with_reads(mask, write_edge, pass < 2, (pass == 0) ? REG_STATUS : REG_ERR_STATUS,
+                             (pass == 1 || pass == 2) ? REG_STATUS : REG_ERR_STATUS, (pass < 2) ? 4 : 2, title,
+                             first_value, second_value);
           join
           direct_end();
           wait_quiet(2000, cu.title);
-          taken = taken_edge - write_edge;
-          check(taken == offset, $sformatf("%s: beat taken at W%s%0d, offered for W%s%0d", cu.title,
-                                           taken < 0 ? "-" : "+", taken < 0 ? -taken : taken,
-                                           offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
+          check(taken_edge - write_edge == offset,
+                $sformatf("%s: error taken at %s, offered for %s", title, edge_text(int'(taken_edge - write_edge)),
+                          edge_text(offset)));
 
-          // Read STATUS and ERR_STATUS long after, against the bits that the write leaves
+          // Read STATUS and ERR_STATUS long after
           read_reg(REG_STATUS, late_status);
           read_reg(REG_ERR_STATUS, late_errors);
-          care = 32'h1F & ~model.err_dontcare;
-          check((late_status[4] === 1'b1) == (late_errors[4:0] != 5'b0),
-                $sformatf("%s: STATUS %05b with ERR_STATUS %02h", cu.title, late_status[4:0], late_errors[4:0]));
-          check((late_errors & care & ~kept) == 0,
-                $sformatf("%s: ERR_STATUS %02h later, bits other than %0d and %0d", cu.title, late_errors[4:0],
-                          prime_kind, new_kind));
-          if (!mask[new_kind])
-            check(late_errors[new_kind] === 1'b1,
-                  $sformatf("%s: ERR_STATUS %02h lost bit %0d, which the write left alone", cu.title,
-                            late_errors[4:0], new_kind));
-          if (mask[prime_kind] && prime_kind != new_kind)
-            check(late_errors[prime_kind] === 1'b0,
-                  $sformatf("%s: ERR_STATUS %02h kept bit %0d", cu.title, late_errors[4:0], prime_kind));
-          if (pass == 0) begin
-            next_pending.push_back(next_value[4]);
-            late_first = late_errors[new_kind];
-          end else begin
-            // Expect every bit that the write names clear at W+2, except a new error of the first core edge
-            check((next_value & care & mask & ~(1 << new_kind)) == 0,
-                  $sformatf("%s: ERR_STATUS %02h at W+2 with a write of %02h", cu.title, next_value[4:0], mask[4:0]));
-            check((next_value & care & ~kept) == 0,
-                  $sformatf("%s: ERR_STATUS %02h at W+2, bits other than %0d and %0d", cu.title, next_value[4:0],
-                            prime_kind, new_kind));
-            check(next_pending[next_pending.size() - 1] == (next_value[4:0] != 5'b0),
-                  $sformatf("%s: STATUS bit 4 %0d at W+2 in the first run, ERR_STATUS %02h at W+2 in the second",
-                            cu.title, next_pending[next_pending.size() - 1], next_value[4:0]));
-            check(late_errors[new_kind] === late_first,
-                  $sformatf("%s: bit %0d later %0d in the first run and %b in the second", cu.title, new_kind,
-                            late_first, late_errors[new_kind]));
-            next_seen.push_back(next_value[new_kind]);
-            late_seen.push_back(late_errors[new_kind]);
-          end
-          $display("CLEAR %s: beat taken at W%s%0d, %s %05b at W+2, STATUS %05b and ERR_STATUS %02h later", cu.title,
-                   taken < 0 ? "-" : "+", taken < 0 ? -taken : taken, next_name, next_value[4:0], late_status[4:0],
-                   late_errors[4:0]);
+          case (pass)
+            0: begin
+              status_read[index][0] = first_value[4:3];
+              errors_read[index][2] = second_value[4:0];
+            end
+            1: begin
+              errors_read[index][0] = first_value[4:0];
+              status_read[index][2] = second_value[4:3];
+            end
+            2: status_read[index][1] = second_value[4:3];
+            default: errors_read[index][1] = second_value[4:0];
+          endcase
+          late_errors_read[index][pass] = late_errors[4:0];
+          late_status_read[index][pass] = late_status[4:3];
+          $display("CLEAR %s: reads %08h and %08h, STATUS %05b and ERR_STATUS %02h later", title, first_value,
+                   second_value, late_status[4:0], late_errors[4:0]);
           write_reg(REG_ERR_STATUS, 32'h1F);
           model.err_status = 0;
           model.err_dontcare = 0;
         end
       end
 
-      // Show the sweep, one character an offset
-      pendings = "";
-      nexts = "";
-      lates = "";
-      seen_at = -1;
-      seen_count = 0;
-      foreach (late_seen[k]) begin
-        pendings = {pendings, next_pending[k] ? "1" : "0"};
-        nexts = {nexts, next_seen[k] ? "1" : "0"};
-        lates = {lates, late_seen[k] ? "1" : "0"};
-        if (next_seen[k]) begin
-          seen_count++;
-          seen_at = k;
-        end
+      // Show the sweep, ERR_STATUS and STATUS bits 4:3 for each offset
+      foreach (lines[k]) lines[k] = "";
+      for (int index = 0; index < count; index++) begin
+        for (int at = 0; at < 3; at++)
+          lines[at] = {lines[at], $sformatf(" %02h/%0d", errors_read[index][at], status_read[index][at][1])};
+        lines[3] = {lines[3], $sformatf(" %02h/%0d", late_errors_read[index][0], late_status_read[index][0][1])};
       end
-      $display("CLEAR %s: offsets %0d to %0d, STATUS bit 4 at W+2 %s, bit %0d at W+2 %s, bit %0d later %s", where,
-               offset_first, offset_last, pendings, new_kind, nexts, new_kind, lates);
-      check(late_seen.size() == offset_last - offset_first + 1,
-            $sformatf("%s: %0d of %0d offsets judged", where, late_seen.size(), offset_last - offset_first + 1));
+      $display("CLEAR %s: offsets %0d to %0d, ERR_STATUS/STATUS bit 4 read at W:%s", where, offset_first, offset_last,
+               lines[0]);
+      $display("CLEAR %s: at W+2:%s", where, lines[1]);
+      $display("CLEAR %s: at W+4:%s", where, lines[2]);
+      $display("CLEAR %s: later:%s", where, lines[3]);
 
-      // Judge a write that leaves the new error's bit alone. The bit always stays, and a read at W+2 sees the errors
-      // up to the offset whose error sets the bit at W+1.
+      // Find the offset whose error sets the bit at W+1 from a write that leaves the bit alone. The sweep must reach
+      // errors at W-1 and at W+3.
       if (!mask[new_kind]) begin
-        foreach (late_seen[k]) begin
-          check(late_seen[k] && next_pending[k] == next_seen[k],
-                $sformatf("%s: offset %0d, STATUS bit 4 at W+2 %s, bit %0d at W+2 %s and later %s, %s", where,
-                          offset_first + k, pendings, new_kind, nexts, lates, "expected bit 4 with the bit and kept"));
-          if (k > 0)
-            check(!next_seen[k] || next_seen[k - 1],
-                  $sformatf("%s: bit %0d at W+2 %s, set again after an offset at which it was clear", where,
-                            new_kind, nexts));
-        end
-        check(seen_count > 0 && seen_count < next_seen.size(),
-              $sformatf("%s: bit %0d at W+2 %s, expected set at the first offsets and clear at the last", where,
-                        new_kind, nexts));
-        if (seen_count > 0 && seen_count < next_seen.size()) visible_last[new_kind] = offset_first + seen_at;
-        $display("CLEAR %s: an error of bit %0d whose beat is taken at W%s%0d sets its bit at W+1", where, new_kind,
-                 visible_last[new_kind] < 0 ? "-" : "+", visible_last[new_kind] < 0 ? -visible_last[new_kind] :
-                 visible_last[new_kind]);
-
-      // Judge a write that clears the bit. Errors that set it up to W are lost unseen, the one at W+1 is seen at W+2
-      // and then lost, and those from W+2 on stay set.
-      end else begin
-        check(visible_last[new_kind] != OFFSET_UNKNOWN,
-              $sformatf("%s: no earlier sweep found the offset of an error of bit %0d at W+1", where, new_kind));
-        check(seen_count == 1 && seen_at > 0 && seen_at < next_seen.size() - 1,
-              $sformatf("%s: bit %0d at W+2 %s, expected one offset seen inside the sweep", where, new_kind, nexts));
-        check(offset_first + seen_at == visible_last[new_kind],
-              $sformatf("%s: bit %0d seen at W+2 from offset %0d, expected %0d, whose error sets the bit at W+1",
-                        where, new_kind, offset_first + seen_at, visible_last[new_kind]));
-        foreach (late_seen[k])
-          check(late_seen[k] == (k > seen_at) && next_pending[k] == (k == seen_at),
-                $sformatf("%s: offset %0d, STATUS bit 4 at W+2 %s, bit %0d at W+2 %s and later %s, %s", where,
-                          offset_first + k, pendings, new_kind, nexts, lates,
-                          "expected the error at W+1 seen at W+2 and lost, and errors from W+2 on kept"));
+        visible = OFFSET_UNKNOWN;
+        for (int index = 0; index < count; index++)
+          if (errors_read[index][1][new_kind]) visible = offset_first + index;
+        check(visible != OFFSET_UNKNOWN && visible - offset_first >= 2 && offset_last - visible >= 2,
+              $sformatf("%s: bit %0d read at W+2 from offset %0d, expected an offset at least two inside %0d to %0d",
+                        where, new_kind, visible, offset_first, offset_last));
+        if (visible == OFFSET_UNKNOWN) return;
+        visible_last[new_kind] = visible;
+        $display("CLEAR %s: an error of bit %0d whose beat or row is taken at %s sets its bit at W+1", where,
+                 new_kind, edge_text(visible));
       end
+
+      // Judge every read against the bits that the write and the error leave
+      for (int index = 0; index < count; index++) begin
+        error_at = offset_first + index - visible_last[new_kind] + 1;
+        for (int at = 0; at < 3; at++) begin
+          expected = expected_errors(1 << prime_kind, int'(mask[4:0]), new_kind, error_at, 2 * at);
+          check(int'(errors_read[index][at]) == expected,
+                $sformatf("%s: error at %s, ERR_STATUS %02h read at %s, expected %02h", where, edge_text(error_at),
+                          errors_read[index][at], edge_text(2 * at), expected));
+          check(status_read[index][at] == {expected != 0, 1'b0},
+                $sformatf("%s: error at %s, STATUS bits 4:3 %02b read at %s, expected %0d0", where,
+                          edge_text(error_at), status_read[index][at], edge_text(2 * at), expected != 0));
+        end
+        expected = expected_errors(1 << prime_kind, int'(mask[4:0]), new_kind, error_at, LATE_READ);
+        for (int pass = 0; pass < 4; pass++)
+          check(int'(late_errors_read[index][pass]) == expected
+                && late_status_read[index][pass] == {expected != 0, 1'b0},
+                $sformatf("%s: error at %s, pass %0d, ERR_STATUS %02h and STATUS bits 4:3 %02b later, expected %02h",
+                          where, edge_text(error_at), pass, late_errors_read[index][pass],
+                          late_status_read[index][pass], expected));
+      end
+    endtask
+
+    // An AXI reset that takes effect at W + reset_at around a write that clears bit kind, offered for AXI edge W,
+    // with the bit set before it and a new error of the bit at W + error_at. A write taken at or before the reset's
+    // edge still clears at W+1. One offered after that edge is not taken and clears nothing.
+    task clear_meets_axi_reset(input int kind, input int reset_at, input int error_at);
+      gpm_cu cu;
+      string where;
+      logic [31:0] late_status;
+      logic [31:0] late_errors;
+      longint write_edge;
+      longint taken_edge;
+      longint reset_edge;
+      int timed_beat;
+      int timed_row;
+      int offset;
+      int leaves;
+      int expected;
+      bit new_error;
+      bit write_taken;
+      new_error = error_at != NO_ERROR;
+      where = $sformatf("AXI reset at %s, clear of bit %0d%s", edge_text(reset_at), kind,
+                        new_error ? {", new error at ", edge_text(error_at)} : "");
+      if (visible_last[kind] == OFFSET_UNKNOWN) begin
+        fail($sformatf("%s: no sweep found the offset of an error at W+1", where));
+        return;
+      end
+      cu = error_job(kind, {where, " prime"}, timed_beat, timed_row);
+      submit(cu);
+      wait_quiet(2000, cu.title);
+      check_err_status({where, ", primed"});
+      if (new_error) begin
+        cu = error_job(kind, where, timed_beat, timed_row);
+        offer_ahead(cu, timed_beat, timed_row);
+      end
+      offset = visible_last[kind] - 1 + error_at;
+
+      // Take the AXI port, assert the reset so that its second AXI edge is W + reset_at, and offer the write for W
+      direct_begin();
+      write_edge = cycle + 12;
+      leaves = axi_leaves;
+      taken_edge = write_edge + offset;
+      reset_edge = -1;
+      write_taken = 0;
+      fork
+        begin
+          if (new_error) begin
+            while (cycle < write_edge + offset - 1) tick();
+            offer_timed(cu, timed_beat, timed_row, taken_edge);
+          end
+        end
+        begin
+          while (cycle < write_edge + reset_at - 4) tick();
+          #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0));
+          s_axi_aresetn = 0;
+          while (!axi_abort) tick();
+          reset_edge = cycle;
+          tick(rng.range(6, 12));
+          #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0));
+          s_axi_aresetn = 1;
+        end
+        begin
+          while (cycle < write_edge - 2) tick();
+          #(drive_ns);
+          s_axi_awaddr = REG_ERR_STATUS;
+          s_axi_wdata = 32'(1 << kind);
+          s_axi_awvalid = 1;
+          s_axi_wvalid = 1;
+          s_axi_bready = 1;
+          axi_tick();
+          write_taken = smp_awready === 1'b1 && smp_wready === 1'b1;
+          #(drive_ns);
+          s_axi_awvalid = 0;
+          s_axi_wvalid = 0;
+          s_axi_bready = 0;
+        end
+      join
+      while (axi_leaves == leaves) tick();
+      direct_end();
+      wait_quiet(2000, where);
+      check(reset_edge == write_edge + reset_at,
+            $sformatf("%s: AXI reset took effect at %s", where, edge_text(int'(reset_edge - write_edge))));
+      check(write_taken == (reset_at == 0), $sformatf("%s: write taken %0d at W", where, write_taken));
+      check(taken_edge - write_edge == offset,
+            $sformatf("%s: error taken at %s, offered for %s", where, edge_text(int'(taken_edge - write_edge)),
+                      edge_text(offset)));
+
+      // Expect the bit cleared unless the write came too late or the error came after the clear
+      read_reg(REG_STATUS, late_status);
+      read_reg(REG_ERR_STATUS, late_errors);
+      expected = expected_errors(1 << kind, (reset_at == 0) ? 1 << kind : 0, kind, error_at, LATE_READ);
+      $display("CLEAR %s: reset at edge %0d, write at %0d taken %0d, STATUS %05b and ERR_STATUS %02h later", where,
+               reset_edge, write_edge, write_taken, late_status[4:0], late_errors[4:0]);
+      check(int'(late_errors[4:0]) == expected && late_status[4:3] == {expected != 0, 1'b0},
+            $sformatf("%s: ERR_STATUS %02h and STATUS bits 4:3 %02b after the reset, expected %02h", where,
+                      late_errors[4:0], late_status[4:3], expected));
+      write_reg(REG_ERR_STATUS, 32'h1F);
+      model.err_status = 0;
+      model.err_dontcare = 0;
+    endtask
+
+    // A core reset around a write that clears bit kind at AXI edge W, with the bit set before it. In scenario 0 the
+    // reset takes effect at W+1, where a new error of the bit wins over the clear, and the reset then clears every
+    // bit. In scenario 1 the domain leaves the reset at W+1, so the clear acts in the reset and is lost. A new error
+    // offered in the first cycle after the reset is the earliest that the ports allow, and it stays set. Pass 0
+    // reads STATUS at W and ERR_STATUS at W+4, pass 1 STATUS at W+2.
+    task clear_meets_core_reset(input int kind, input int scenario, input int pass);
+      gpm_cu cu;
+      string where;
+      logic [31:0] first_value;
+      logic [31:0] second_value;
+      logic [31:0] late_status;
+      logic [31:0] late_errors;
+      longint write_edge;
+      longint taken_edge;
+      longint reset_edge;
+      int timed_beat;
+      int timed_row;
+      int offset;
+      int leaves;
+      int error_at;
+      int expected;
+      int prime;
+      if (scenario == 0) where = $sformatf("core reset taking effect at W+1, clear of bit %0d, pass %0d", kind, pass);
+      else where = $sformatf("core reset left at W+1, clear of bit %0d, pass %0d", kind, pass);
+      if (visible_last[kind] == OFFSET_UNKNOWN) begin
+        fail($sformatf("%s: no sweep found the offset of an error at W+1", where));
+        return;
+      end
+      cu = error_job(kind, {where, " prime"}, timed_beat, timed_row);
+      submit(cu);
+      wait_quiet(2000, cu.title);
+      check_err_status({where, ", primed"});
+      cu = error_job(kind, where, timed_beat, timed_row);
+      if (scenario == 0) offer_ahead(cu, timed_beat, timed_row);
+      offset = visible_last[kind];
+
+      // Take the AXI port, then move the reset and the new error around the write at W
+      direct_begin();
+      write_edge = cycle + 12;
+      leaves = core_leaves;
+      taken_edge = -1;
+      fork
+        begin
+          if (scenario == 0) begin
+            while (cycle < write_edge + offset - 1) tick();
+            offer_timed(cu, timed_beat, timed_row, taken_edge);
+          end else begin
+            while (core_leaves == leaves) tick();
+            offer_ahead(cu, timed_beat, timed_row);
+            offer_timed(cu, timed_beat, timed_row, taken_edge);
+          end
+        end
+        begin
+          if (scenario == 0) begin
+            while (cycle < write_edge - 1) tick();
+            #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0));
+            rst_n = 0;
+            tick(rng.range(6, 12));
+          end else begin
+            while (cycle < write_edge - 10) tick();
+            #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0));
+            rst_n = 0;
+            while (cycle < write_edge - 1) tick();
+          end
+          #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0));
+          rst_n = 1;
+        end
+        clear_with_reads(32'(1 << kind), write_edge, pass == 0, REG_STATUS, (pass == 0) ? REG_ERR_STATUS : REG_STATUS,
+                         (pass == 0) ? 4 : 2, where, first_value, second_value);
+      join
+      direct_end();
+      while (core_leaves == leaves) tick();
+      wait_quiet(3000, where);
+      reset_edge = (scenario == 0) ? core_edge_e : core_edge_l;
+      check(reset_edge == write_edge + 1,
+            $sformatf("%s: reset edge at %s", where, edge_text(int'(reset_edge - write_edge))));
+      error_at = int'(taken_edge - write_edge) - visible_last[kind] + 1;
+      if (scenario == 0)
+        check(error_at == 1, $sformatf("%s: error at %s, offered for W+1", where, edge_text(error_at)));
+
+      // Reads up to W see the bit, reads in the reset see bit 3 alone, and the reset clears the bit. A new error
+      // after the reset is kept.
+      prime = (scenario == 0) ? 1 << kind : 0;
+      if (pass == 0) begin
+        check(first_value[4:3] === ((scenario == 0) ? 2'b10 : 2'b01),
+              $sformatf("%s: STATUS %05b read at W", where, first_value[4:0]));
+        expected = (scenario == 0) ? 0 : expected_errors(0, 1 << kind, kind, error_at, 4);
+        check(second_value[4:0] === 5'(expected),
+              $sformatf("%s: error at %s, ERR_STATUS %02h read at W+4, expected %02h", where, edge_text(error_at),
+                        second_value[4:0], expected));
+      end else begin
+        check(second_value[4:3] === ((scenario == 0) ? 2'b01 : 2'b00),
+              $sformatf("%s: STATUS %05b read at W+2", where, second_value[4:0]));
+      end
+      read_reg(REG_STATUS, late_status);
+      read_reg(REG_ERR_STATUS, late_errors);
+      expected = (scenario == 0) ? 0 : 1 << kind;
+      $display("CLEAR %s: reset edge %0d, write at %0d, error at %s, reads %08h and %08h, %s %05b and %s %02h later",
+               where, reset_edge, write_edge, edge_text(error_at), first_value, second_value, "STATUS",
+               late_status[4:0], "ERR_STATUS", late_errors[4:0]);
+      check(int'(late_errors[4:0]) == expected && late_status[4:3] == {expected != 0, 1'b0},
+            $sformatf("%s: error at %s, ERR_STATUS %02h and STATUS bits 4:3 %02b later, expected %02h", where,
+                      edge_text(error_at), late_errors[4:0], late_status[4:3], expected));
+      write_reg(REG_ERR_STATUS, 32'h1F);
+      model.err_status = 0;
+      model.err_dontcare = 0;
     endtask
 
     task test_cases();

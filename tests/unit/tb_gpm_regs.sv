@@ -111,13 +111,13 @@ module tb_gpm_regs;
   int          event_percent = 30;
   bit          errors_directed = 1'b0;
 
-  // A clear written at AXI edge A acts at the two core edges after A
-  function automatic bit in_clear_window(realtime written);
-    return ($realtime > written) && ($realtime <= written + 4.0);
+  // A counter clear written at AXI edge A acts at the two core edges after A, and an error clear at the first alone
+  function automatic bit in_clear_window(realtime written, realtime length);
+    return ($realtime > written) && ($realtime <= written + length);
   endfunction
 
   always @(posedge clk) begin
-    if (rst || in_clear_window(clear_time)) begin
+    if (rst || in_clear_window(clear_time, 4.0)) begin
       for (int i = 0; i < 7; i++) begin
         model_cnt[i] <= '0;
       end
@@ -132,7 +132,7 @@ module tb_gpm_regs;
     end
     if (rst) begin
       model_err <= '0;
-    end else if (in_clear_window(err_clear_time)) begin
+    end else if (in_clear_window(err_clear_time, 2.0)) begin
       model_err <= (model_err & ~err_clear_mask) | err_set;
     end else begin
       model_err <= model_err | err_set;
@@ -166,7 +166,7 @@ module tb_gpm_regs;
     logic [1:0]  resp;
     resp = 2'b00;
     case (addr)
-      12'h000: value = 32'h47504D03;
+      12'h000: value = 32'h47504D04;
       12'h004: value = 32'(LANES);
       12'h008: value = '0;
       12'h00C: value = {27'h0, ~rst & (|model_err), rst, rst ? 3'b000 : {st_result_waiting, st_evaluating, st_loading}};
@@ -542,17 +542,82 @@ module tb_gpm_regs;
     expect_status(5'h00, 5'h10, "after the clear of the last set bit");
 
     // Clears meeting new errors of the same bit, of another bit with a mask of bit 0, and with a mask of all bits.
-    // An error of a cleared bit at W + 1 is read at W + 2 and then lost, and one at W + 2 or later stays.
+    // An error of a cleared bit up to W is cleared at W + 1, and one from W + 1 on stays set.
     for (int offset = -1; offset <= 3; offset++) begin
       foreach (next_addrs[k]) begin
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+          clear_meets_error(5'(1 << bit_index), 5'(1 << bit_index), 5'(1 << bit_index), offset, next_addrs[k],
+                            (offset == 1) ? 5'(1 << bit_index) : 5'b0, (offset >= 1) ? 5'(1 << bit_index) : 5'b0);
+        end
         clear_meets_error(5'b00001, 5'h1F, 5'b00001, offset, next_addrs[k], (offset == 1) ? 5'b00001 : 5'b0,
-                          (offset >= 2) ? 5'b00001 : 5'b0);
+                          (offset >= 1) ? 5'b00001 : 5'b0);
         clear_meets_error(5'b00001, 5'h01, 5'b00010, offset, next_addrs[k], (offset <= 1) ? 5'b00010 : 5'b0,
                           5'b00010);
         clear_meets_error(5'b00001, 5'h1F, 5'b00010, offset, next_addrs[k], (offset == 1) ? 5'b00010 : 5'b0,
-                          (offset >= 2) ? 5'b00010 : 5'b0);
+                          (offset >= 1) ? 5'b00010 : 5'b0);
       end
     end
+
+    // A core reset that ends between the two core edges of a clear's AXI cycle: the clear acts in the reset and is
+    // lost, and an error at the second edge stays set
+    pulse_errors(5'b00100);
+    @(posedge axi_clk);
+    #0.1;
+    rst     = 1'b1;
+    awaddr  = 12'h010;
+    wdata   = 32'h1F;
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    bready  = 1'b1;
+    @(posedge axi_clk);
+    if (!(awready && wready)) begin
+      $error("ERR_STATUS write not taken in the core reset");
+      errors++;
+    end
+    #0.1;
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    @(posedge clk);
+    #0.1;
+    rst     = 1'b0;
+    err_set = 5'b00010;
+    @(posedge clk);
+    #0.1;
+    err_set = 5'b0;
+    bready  = 1'b0;
+    expect_err_status(5'b00010, "error at the second core edge of a clear that the core reset ended in");
+    expect_status(5'h10, 5'h18, "error at the second core edge of a clear that the core reset ended in");
+    axi_write(12'h010, 32'h1F, 0);
+
+    // An AXI reset right after a clear is accepted: the clear still acts at the first core edge, and the errors of
+    // that edge stay set
+    pulse_errors(5'b01000);
+    @(posedge axi_clk);
+    #0.1;
+    awaddr  = 12'h010;
+    wdata   = 32'h08;
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    bready  = 1'b1;
+    @(posedge axi_clk);
+    if (!(awready && wready)) begin
+      $error("ERR_STATUS write not taken before the AXI reset");
+      errors++;
+    end
+    #0.1;
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    bready  = 1'b0;
+    axi_rst = 1'b1;
+    err_set = 5'b01001;
+    @(posedge clk);
+    #0.1;
+    err_set = 5'b0;
+    repeat (3) @(posedge axi_clk);
+    #0.1;
+    axi_rst = 1'b0;
+    expect_err_status(5'b01001, "errors at the first core edge of a clear with an AXI reset");
+    axi_write(12'h010, 32'h1F, 0);
 
     // A core reset hides pending errors from its first cycle, before it clears them
     pulse_errors(5'b00100);
