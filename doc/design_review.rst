@@ -316,8 +316,8 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
    * - H6
      - A new error of an ``ERR_STATUS`` bit that is being cleared is lost when it sets the bit at the first of the two core edges at which the clear acts, while the interface document said such an error stays set. The RTL has behaved so since release 1.0. The bench written from the document for release 2.1 found it.
      - medium
-     - The interface document now gives the hardware's rule, with the way software can tell (``CNT_JOB_ERRORS``), and the model and the bench check it. The RTL stays as released, since the metal-only release changes only ``STATUS`` and ``ID``. A clear that acts at one core edge is left for the next RTL change.
-     - The bench's ``errors`` and ``axi`` runs, ``tests/test_model.py`` and the unit bench of ``gpm_regs``. Open in the RTL.
+     - Release 2.1's interface document gave the hardware's rule, and its model and bench checked it. Release 3.1 fixes the RTL: the clear acts at the first core edge of its AXI cycle only, marked by a new flip-flop, ``err_clear_seen_q``, so a new error at either core edge stays set, as a metal-only ECO on release 3.0's spares ("Metal ECO 02"). The interface document gives the new rule and its outcomes with reads and resets.
+     - The bench's ``errors`` run, directed for each of the five bits at W-1 to W+3 and around an AXI reset and a core reset, fails on a copy of the RTL with the old rule. ``tests/test_model.py`` and the unit bench of ``gpm_regs`` check the rule too. Sign-off's ``equiv`` and ``rtl`` on the ECO'd layout ("Release 3.1"). Closed.
 
 A reading of release 2.1, rebuilt from a clean checkout of commit ``001a661`` with an empty build folder and an empty ``HOME``, raised the cases below. The rebuild gave the routed DEFs of releases 1.1 to 2.1 byte for byte and ``SIGNOFF PASS``. Release 3.0 handles them, together with H2 and H4 above.
 
