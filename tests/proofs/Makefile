@@ -5,8 +5,8 @@ PROOF_DIR ?= $(ROOT)/build/proofs
 SBY ?= sby
 PYTHON ?= python3
 
-PROOFS   := load-started row-control
-CONTROLS := load-started-control
+PROOFS   := load-started row-control lane-gate
+CONTROLS := load-started-control lane-gate-control lane-gate-test-mode
 
 .PHONY: all proofs controls $(PROOFS) $(CONTROLS)
 
@@ -17,7 +17,7 @@ proofs: $(PROOFS)
 controls: $(CONTROLS)
 
 # Stage a proof in its own folder: $(1) folder, $(2) files from rtl/, $(3) files from here, $(4) the mutant
-# variant, or nothing
+# and its variant, or nothing
 define stage
 	@rm -rf $(PROOF_DIR)/$(1)
 	@mkdir -p $(PROOF_DIR)/$(1)
@@ -25,7 +25,7 @@ define stage
 	$(if $(4),@$(PYTHON) $(ROOT)/tests/proofs/mutants.py $(4) $(ROOT)/rtl $(PROOF_DIR)/$(1))
 endef
 
-# Run a proof that must pass: $(1) folder, $(2) SBY file
+# Run a proof that must pass: $(1) folder, $(2) SBY file, with its task where it has tasks
 define expect_pass
 	@echo "$(1): running $(2) in $(PROOF_DIR)/$(1)"
 	@cd $(PROOF_DIR)/$(1) && $(SBY) -f $(2) > sby.log 2>&1; status=$$?; \
@@ -34,7 +34,7 @@ define expect_pass
 	  else echo "$(1): FAIL ($(PROOF_DIR)/$(1)/sby.log)"; exit 1; fi
 endef
 
-# Run a control that must fail with a counterexample: $(1) folder, $(2) SBY file
+# Run a control that must fail with a counterexample: $(1) folder, $(2) SBY file, with its task where it has tasks
 define expect_fail
 	@echo "$(1): running $(2) in $(PROOF_DIR)/$(1), which must find a counterexample"
 	@cd $(PROOF_DIR)/$(1) && $(SBY) -f $(2) > sby.log 2>&1; status=$$?; \
@@ -46,14 +46,31 @@ endef
 
 # The survivor in the sequencer's load-started flags
 load-started:
-	$(call stage,$@,gpm_sequencer.sv,load_started.sby load_started_miter.sv,survivor)
+	$(call stage,$@,gpm_sequencer.sv,load_started.sby load_started_miter.sv,load-started survivor)
 	$(call expect_pass,$@,load_started.sby)
 
 load-started-control:
-	$(call stage,$@,gpm_sequencer.sv,load_started.sby load_started_miter.sv,control)
+	$(call stage,$@,gpm_sequencer.sv,load_started.sby load_started_miter.sv,load-started control)
 	$(call expect_fail,$@,load_started.sby)
 
 # The sequencer's row control, which the lane relies on
 row-control:
 	$(call stage,$@,gpm_sequencer.sv,row_control.sby row_control.sv,)
 	$(call expect_pass,$@,row_control.sby)
+
+# The survivor in the lane clock gate's enable, with the row control rules as assumptions
+LANE_RTL   := gpm_clock_gate.sv gpm_lane.sv
+LANE_FILES := lane_gate.sby lane_gate_miter.sv kit_cells.v
+
+lane-gate:
+	$(call stage,$@,$(LANE_RTL),$(LANE_FILES),lane-gate survivor)
+	$(call expect_pass,$@,lane_gate.sby prove)
+
+lane-gate-control:
+	$(call stage,$@,$(LANE_RTL),$(LANE_FILES),lane-gate control)
+	$(call expect_fail,$@,lane_gate.sby bmc)
+
+# The survivor again with test_mode free, which must be found: the proof rests on test_mode held low
+lane-gate-test-mode:
+	$(call stage,$@,$(LANE_RTL),$(LANE_FILES),lane-gate survivor)
+	$(call expect_fail,$@,lane_gate.sby test_mode_free)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Proof copy of the sequencer with its surviving mutant applied
+# Proof copies of modules with a surviving mutant applied
 
 import argparse
 import sys
@@ -45,14 +45,38 @@ def sequencer(rtl, out, variant):
     (out / "gpm_sequencer_mutant.sv").write_text(text)
 
 
+# Survivor: the term 'row_valid & active' of the lane clock gate's enable stuck at 1, so the gate stays
+# open. The control variant holds the term at 0, which drops the first row of a pass into an empty lane.
+def lane(rtl, out, variant):
+    where = "gpm_lane.sv"
+    text = (rtl / where).read_text()
+    text = replace_once(text, "module gpm_lane (", "module gpm_lane_mutant (", where)
+    if variant == "survivor":
+        term = "1'b1"
+    else:
+        term = "1'b0"
+    text = replace_once(text,
+                        "    .enable      ((row_valid & active) | pipe_busy | rst),\n",
+                        f"    .enable      ({term} | pipe_busy | rst),\n", where)
+    (out / "gpm_lane_mutant.sv").write_text(text)
+
+
+MUTANTS = {
+    "load-started": ("sequencer", sequencer),
+    "lane-gate": ("lane", lane),
+}
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the sequencer's mutant copy for a proof")
+    parser = argparse.ArgumentParser(description="Write a module's mutant copy for a proof")
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("variant", choices=["survivor", "control"])
     parser.add_argument("rtl", type=Path)
     parser.add_argument("out", type=Path)
     args = parser.parse_args()
-    sequencer(args.rtl, args.out, args.variant)
-    print(f"mutants: {args.variant} copy of the sequencer written to {args.out}")
+    name, write = MUTANTS[args.mutant]
+    write(args.rtl, args.out, args.variant)
+    print(f"mutants: {args.variant} copy of the {name} written to {args.out}")
 
 
 if __name__ == "__main__":
