@@ -478,6 +478,7 @@ def main():
                  if pair[0] != "PIN" and spare_check.pin_direction(design, masters, *pair) == "OUTPUT"]
         return place(pairs[0][0].replace("\\", "")) if pairs else None
 
+    new_registers = []
     for label, register in sorted(spare_outputs.items()):
         points = []
         reads = cone(label_bits(label), False)
@@ -499,6 +500,7 @@ def main():
         outputs[label] = spare
         def_names[spare] = spare
         drive_points[label] = (spare, "D")
+        new_registers.append((spare, register))
         for name, state in new_states.items():
             if state == register:
                 bound[name] = design["pin_net"][(spare, "QN")]
@@ -770,6 +772,10 @@ def main():
         out.write("# Spares used and reclaimed by the metal ECO, written by flow/metal_eco_map.py\n")
         out.write("# state cell master group pin net\n")
         out.write("\n".join(spare_map) + "\n")
+    with open(os.path.join(arguments.out, "new_registers.txt"), "w") as out:
+        out.write("# Spare flip-flops that hold the changed RTL's new registers, written by flow/metal_eco_map.py\n")
+        out.write("# spare register\n")
+        out.write("".join(f"{spare} {register}\n" for spare, register in new_registers))
     with open(os.path.join(arguments.out, "summary.txt"), "w") as out:
         out.write("\n".join(summary) + "\n")
     kinds = Counter(patch.cells[name]["type"] for name in patch.cells)
