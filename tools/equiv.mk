@@ -24,6 +24,9 @@ EQUIV_SYNTH_REFERENCE = $(SYNTH_DIR)/gpm_array.ref.v
 EQUIV_STAGES          = $(SYNTH_DIR)/stages
 EQUIV_LAYOUT_STAGES   = $(SYNTH_3_1_DIR)/stages
 
+# Spare flip-flops of the final layout's metal ECO and the registers that they hold
+EQUIV_NEW_REGISTERS = $(METAL_ECO_3_1_WORK)/map/new_registers.txt
+
 # Last database of the layout flow and the target that makes it
 EQUIV_LAYOUT_DB   = $(PNR_FINAL_RESULTS)/6_final.odb
 EQUIV_LAYOUT_STEP = final
@@ -117,6 +120,17 @@ equiv: $(SYNTH_3_1_DIR)/gpm_array.v $(EQUIV_LAYOUT_STEP) $(VIEWS)
 	  $(EQUIV_LAYOUT_WORK)/layout.v > $(EQUIV_LAYOUT_WORK)/inputs/gpm_array.v
 	! grep -qw scan_out $(EQUIV_LAYOUT_WORK)/inputs/gpm_array.v || \
 	  { echo "equiv: scan_out is still named in the netlist copy"; exit 1; }
+
+# Give each spare flip-flop that holds a new register of the metal ECO that
+# register's name in the copy. eqcheck pairs registers through the stages'
+# names, and err_clear_seen_q has no reset, so on a spare's own name it is
+# left unpaired and the proof has no answer.
+	awk 'NR == FNR { if ($$0 !~ /^#/ && NF == 2) name[$$1] = $$2; next } \
+	  $$2 in name { spare = $$2; sub(" " spare " ", " \\" name[spare] " "); found[spare] = 1 } { print } \
+	  END { for (spare in name) if (!(spare in found)) { print "equiv: no cell " spare > "/dev/stderr"; exit 1 } }' \
+	  $(EQUIV_NEW_REGISTERS) $(EQUIV_LAYOUT_WORK)/inputs/gpm_array.v > $(EQUIV_LAYOUT_WORK)/inputs/renamed.v
+	mv $(EQUIV_LAYOUT_WORK)/inputs/renamed.v $(EQUIV_LAYOUT_WORK)/inputs/gpm_array.v
+	@echo "equiv: $$(grep -vc '^#' $(EQUIV_NEW_REGISTERS)) spare flip-flops named after their registers"
 
 # Write the reference without the scan outputs
 	$(GATESYN) ref --top gpm_array --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
