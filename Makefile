@@ -117,7 +117,8 @@ metal-eco-compare-2-1: release-2-1 release-2-0
 
 # The squares of the metal ECO's new wiring that the DRC windows of a sign-off
 # run of release 3.1 left out, and the flow's deck on each of them in release
-# 3.0's and 3.1's GDS, which fails on a marker that only release 3.1's has
+# 3.0's and 3.1's GDS, which fails on a marker that only release 3.1's has,
+# unless its rule is one that the same sign-off run counted as stock
 METAL_ECO_DRC := $(BUILD)/pnr/metal_eco_3_1/window_drc
 SIGNOFF_DRC   ?= $(BUILD)/signoff/gpm_array/drc
 
@@ -127,7 +128,7 @@ metal-eco-drc: gds release-3-0-gds
 	$(PYTHON_EXE) flow/drc_coverage.py $(BUILD)/pnr/release_3_0.def $(BUILD)/pnr/final.def \
 	  $(BUILD)/pnr/metal_eco_3_1/map/changed_nets.txt $(SIGNOFF_DRC) --left $(METAL_ECO_DRC)/windows.txt
 	$(PYTHON_EXE) flow/window_drc.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --top gpm_array \
-	  --windows $(METAL_ECO_DRC)/windows.txt --jobs 4 --out $(METAL_ECO_DRC) \
+	  --windows $(METAL_ECO_DRC)/windows.txt --jobs 4 --out $(METAL_ECO_DRC) --stock $(SIGNOFF_DRC) \
 	  $(BUILD)/pnr/results/asap7/gpm_array/release_3_0/6_final.gds $(BUILD)/pnr/final.gds
 
 # The checks of every landing

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -70,6 +71,8 @@ def main():
     parser.add_argument("--margin", type=float, default=1.0, help="um added around each box")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stock", help="a sign-off run's drc folder: new markers of the rules that its run found "
+                                        "only as stock markers do not fail")
     parser.add_argument("base_gds")
     parser.add_argument("final_gds")
     arguments = parser.parse_args()
@@ -90,6 +93,22 @@ def main():
         windows.append((x0 - arguments.margin, y0 - arguments.margin, x1 + arguments.margin, y1 + arguments.margin))
     if not windows:
         fail(f"no window in {arguments.windows}")
+
+    # Rules that sign-off counts as stock, from a run that judged no violation
+    stock = set()
+    if arguments.stock:
+        report = os.path.join(os.path.dirname(os.path.abspath(arguments.stock.rstrip("/"))), "report.json")
+        listed = os.path.join(arguments.stock, "violations.txt")
+        try:
+            checks = json.load(open(report))["checks"]
+            drc = [check for check in checks if check.get("name") == "drc"] if isinstance(checks, list) else [checks["drc"]]
+            judged = drc[0]["figures"]["drc_violations"]["value"]
+            stock = {line.split()[0] for line in open(listed) if line.strip()}
+        except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+            fail(f"cannot read the stock rules from {report} and {listed}: {error}")
+        if judged != 0:
+            fail(f"the sign-off run in {arguments.stock} judged {judged} violations, so its markers are not all stock")
+        print(f"window_drc: {len(stock)} rules that sign-off's run counted as stock: {', '.join(sorted(stock))}")
 
     # The deck is kept in an XML macro. Each small window runs flat, on one core.
     text = ElementTree.parse(arguments.deck).findtext("text")
@@ -120,11 +139,17 @@ def main():
         rules = Counter(rule for rule, _ in found[label].elements())
         print(f"window_drc: {label}: {sum(rules.values())} markers"
               + (": " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())) if rules else ""))
+    judged = Counter()
     for (rule, values), count in sorted(new.items()):
-        print(f"  new marker {rule}: {' '.join(values)[:160]}")
-    if new:
-        fail(f"{sum(new.values())} markers in the final layout's windows that the base's lack")
-    print(f"Window DRC: PASS, {len(windows)} windows, no marker in the final layout that the base lacks")
+        kind = "stock, not judged" if rule in stock else "judged"
+        print(f"  new marker {rule} ({kind}): {' '.join(values)[:160]}")
+        if rule not in stock:
+            judged[(rule, values)] = count
+    if judged:
+        fail(f"{sum(judged.values())} markers of judged rules in the final layout's windows that the base's lack")
+    left = f", {sum(new.values())} new markers of stock rules" if new else ""
+    print(f"Window DRC: PASS, {len(windows)} windows, no marker of a judged rule in the final layout that the base "
+          f"lacks{left}")
     return 0
 
 
