@@ -163,7 +163,6 @@ signoff: gds clock-report routed-check port-timing equiv
 	$(MAKE) spare-check spare-check-bad-inputs spare-reach metal-eco-compare metal-eco-paths
 	$(MAKE) own-checks
 	$(MAKE) proofs
-	$(MAKE) views
 	$(MAKE) compare-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
