@@ -21,7 +21,7 @@ Layout
 Views
 ~~~~~
 
-``flow/views/compare_views.py`` compared the views of release 3.1 with release 3.0's, both written in the same run, release 3.0's from its rebuilt database (``make compare-views``). The abstract, its pins and their order are identical. The timing models changed at the ports below by more than 0.5 ps, largest change of each kind (ps, new less old, working build of commit ``5b8167e``):
+``flow/views/compare_views.py`` compared the views of release 3.1 with release 3.0's, both written in the same run, release 3.0's from its rebuilt database (``make compare-views``). The abstract, its pins and their order are identical. The timing models changed at the ports below by more than 0.5 ps, largest change of each kind (ps, new less old, in the release run of release 3.1, which gave the working build's figures):
 
 ====================  ==============================  ======  ======  ======
 Port                  Arc                             SS      TT      FF
@@ -808,7 +808,7 @@ The busy window of the power virus runs from 737.7 ns to 12,358.9 ns of the run,
 Not signed off or not checked
 -----------------------------
 
-Sign-off passed on the layout of release 3.0 in all three modes (run record "Release 3.0"), and the port timing against the neighbours and the flat timing of the views passed in the same run. The points below were not checked, rest on estimates, or are open.
+Sign-off passed on the layout of release 3.1 in all three modes (run record "Release 3.1"), and the port timing against the neighbours and the flat timing of the views passed in the same run. The points below were not checked, rest on estimates, or are open.
 
 * The IR figures count the 20 pads that reach over the die's edge and take the block's origin on a ``VSS`` bump site. Without those pads the drop of release 1.1's layout was 2.27% on ``VDD`` and 1.78% on ``VSS``, and that of release 3.0 is given under IR drop above. The chip's bump map has to meet the requirements of Bump grid above.
 * The drop of the chip's bumps, package and any layer above M9 is not in the IR figures, and a pad narrower than 12.7 um was not analysed.
@@ -817,6 +817,6 @@ Sign-off passed on the layout of release 3.0 in all three modes (run record "Rel
 * The DRC deck runs on 134 of the die's 667 windows a draw. Four draws (the default and seeds 11 to 13) found no violation, and cover at most 536 windows (run record "DRC 01"). The kit has no antenna rules, so sign-off did not check antennas.
 * The ports were not timed against the neighbours in shift mode. The neighbours' latency at the typical and fast corners is taken to scale like this block's tree and was not measured on a neighbour.
 * Only the scan shift was simulated. Capture is timed at every corner, but no capture cycle was simulated, no test patterns were generated and no fault coverage was measured.
-* Three mutants of the design survive the bench, within the sign-off bars. One, in the sequencer's load-started flags, is proved to change no output. The other two, a mask write during reset and a lane clock-gate enable held on, are believed unobservable at the ports for the reasons that the design review gives, but are not proved so.
-* In sign-off's comparison of the netlist with the RTL, 78 of the 43,902 compare points rest on 20,000 random cycles rather than a proof.
+* Three mutants of the design survive the bench, within the sign-off bars. Two are proved to change no output: one in the sequencer's load-started flags, and a lane clock-gate enable held on, while ``test_mode`` is low as these notes and the interface document ask. The third, a mask write during reset, is believed unobservable at the ports for the reasons that the design review gives (C3) but not proved.
+* In sign-off's comparison of the netlist with the RTL, 39 of the 44,129 compare points rest on 20,000 random cycles rather than a proof.
 * The sustained workload's standard-cell power is 58.84 mW, 1.6% under release 2.1's, against a target of 5%. The records "Power 02" to "Power 04" give the three attempts; the power at the virus, which sets the IR figures, is 133.6 mW.

@@ -58,12 +58,16 @@ power_03_scan_order_and_leaves.rst, t7         ECO and GDS     +30.4  0         
 power_04_clock_gates.rst, t8                   ECO and GDS     +7.4   0         +7.1  0                        0    13,460 (logic)  working tree, before e2d9980
 power_04_clock_gates.rst, t10                  ECO and GDS     +5.3   0         +6.9  0                        0    13,762 (logic)  working tree, before 70e3568
 release_3_0.rst                                full sign-off   +23.1  0         +6.9  0                        0    13,823 (cells)  5040d5d
+flat_timing_03.rst                             flat timing     +18.0  0         +6.0  n/a                      n/a  n/a             7c984a4
+power_05_flip_flops_and_result_hold.rst        power trace     n/a    n/a       n/a   n/a                      n/a  n/a             7c984a4
+metal_eco_02.rst                               metal ECO       +17.9  0         +6.9  n/a                      0    13,823 (cells)  5b8167e
+release_3_1.rst                                full sign-off   +23.1  0         +6.9  0                        0    13,823 (cells)  a62a7f1
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
 
 Flow changes after a release
 ----------------------------
 
-A change to a script, setting or constraint that a released layout is built from lands after that release's run. Each such change is listed here with the run that showed the released routed DEFs unchanged: release 1.1's start DEF (``eco/start_def.sha256``), release 1.2's (``eco/release_1_2_def.sha256``) release 2.0's (``eco/release_2_0_def.sha256``) and release 2.1's (``eco/release_2_1_def.sha256``), which the build checks byte for byte.
+A change to a script, setting or constraint that a released layout is built from lands after that release's run. Each such change is listed here with the run that showed the released routed DEFs unchanged: release 1.1's start DEF (``eco/start_def.sha256``), release 1.2's (``eco/release_1_2_def.sha256``), release 2.0's (``eco/release_2_0_def.sha256``), release 2.1's (``eco/release_2_1_def.sha256``) and release 3.0's (``eco/release_3_0_def.sha256``), which the build checks byte for byte.
 
 =======  ============================================================  ==============================================================================
 Commit   Change                                                        Run that showed the released DEFs unchanged

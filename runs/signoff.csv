@@ -11,8 +11,8 @@ gpm_array,exceptions,11
 gpm_array,hold_slack_ns,0.006933
 gpm_array,max_delays_ns,0.709
 gpm_array,period_ns,0.709
-gpm_array,power_mw,133.597
+gpm_array,power_mw,133.602
 gpm_array,setup_slack_ns,0.023113
-gpm_array,synth_cells,81470
-gpm_array,timed_endpoints,90319
-gpm_array,wire_length_um,747492
+gpm_array,synth_cells,81539
+gpm_array,timed_endpoints,90322
+gpm_array,wire_length_um,747911
