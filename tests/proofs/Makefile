@@ -6,7 +6,9 @@ SBY ?= sby
 PYTHON ?= python3
 
 PROOFS   := load-started row-control lane-gate
+PROOFS   += weight-gen weight-gen-cover
 CONTROLS := load-started-control lane-gate-control lane-gate-test-mode
+CONTROLS += weight-gen-control weight-gen-unguarded weight-gen-free-read
 
 .PHONY: all proofs controls $(PROOFS) $(CONTROLS)
 
@@ -74,3 +76,34 @@ lane-gate-control:
 lane-gate-test-mode:
 	$(call stage,$@,$(LANE_RTL),$(LANE_FILES),lane-gate survivor)
 	$(call expect_fail,$@,lane_gate.sby test_mode_free)
+
+# The survivor in the weight slice's reset value of write_valid, under the sequencer, with one watched word in
+# each mask macro
+WEIGHT_RTL   := gpm_sram_256x64.sv gpm_clock_gate.sv gpm_sequencer.sv gpm_weight_gen.sv
+WEIGHT_FILES := weight_gen.sby weight_gen_miter.sv weight_gen_sram.sv kit_cells.v
+
+weight-gen:
+	$(call stage,$@,$(WEIGHT_RTL),$(WEIGHT_FILES),weight-gen survivor)
+	$(call expect_pass,$@,weight_gen.sby prove)
+
+# Rows of the watched word after a mutant's reset write on it, after a reset during a build and after a
+# reset during a pass, which the proof covers and which must all be reached
+weight-gen-cover:
+	$(call stage,$@,$(WEIGHT_RTL),$(WEIGHT_FILES),weight-gen survivor)
+	$(call expect_pass,$@,weight_gen.sby cover)
+
+weight-gen-control:
+	$(call stage,$@,$(WEIGHT_RTL),$(WEIGHT_FILES),weight-gen control)
+	$(call expect_fail,$@,weight_gen.sby bmc)
+
+# The survivor again with the complete flag compared in every cycle, which must be found: the mutant's flag
+# rises after a reset, and only the sequencer's build start clears it before it is read
+weight-gen-unguarded:
+	$(call stage,$@,$(WEIGHT_RTL),$(WEIGHT_FILES),weight-gen survivor)
+	$(call expect_fail,$@,weight_gen.sby unguarded)
+
+# The survivor again with the reads and swaps cut from the sequencer, which must be found: a row can then
+# come from the word that the mutant wrote in the cycle after a reset
+weight-gen-free-read:
+	$(call stage,$@,$(WEIGHT_RTL),$(WEIGHT_FILES),weight-gen survivor)
+	$(call expect_fail,$@,weight_gen.sby free_read)

@@ -61,9 +61,32 @@ def lane(rtl, out, variant):
     (out / "gpm_lane_mutant.sv").write_text(text)
 
 
+# Survivor: the value that reset gives write_valid stuck at 1, so the slice writes one word of its next mask in
+# reset and in the cycle after. The control variant feeds write_valid from run instead of step_valid, which
+# writes a cycle early with the address and last flag of the stage behind, and must be found by the proof.
+def weight_gen(rtl, out, variant):
+    where = "gpm_weight_gen.sv"
+    text = (rtl / where).read_text()
+    text = replace_once(text, "module gpm_weight_gen (", "module gpm_weight_gen_mutant (", where)
+    if variant == "survivor":
+        text = replace_once(text,
+                            "      step_valid   <= 1'b0;\n"
+                            "      write_valid  <= 1'b0;\n"
+                            "    end else if (build_start) begin\n",
+                            "      step_valid   <= 1'b0;\n"
+                            "      write_valid  <= 1'b1;\n"
+                            "    end else if (build_start) begin\n", where)
+    else:
+        text = replace_once(text,
+                            "      write_valid <= step_valid;\n",
+                            "      write_valid <= run;\n", where)
+    (out / "gpm_weight_gen_mutant.sv").write_text(text)
+
+
 MUTANTS = {
     "load-started": ("sequencer", sequencer),
     "lane-gate": ("lane", lane),
+    "weight-gen": ("weight slice", weight_gen),
 }
 
 
