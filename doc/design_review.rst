@@ -141,8 +141,8 @@ A reading of the first signed-off layout (commit ``bfea2d5``, sign-off run 05) r
    * - C3
      - Three mutants survive: bit 1 of an ``or`` in the logic of ``u_sequencer.cu_load_started_q``, ``write_valid`` stuck at 1 under reset in the weight generator, and a lane's clock-gate enable ``row_valid & active`` stuck at 1.
      - medium
-     - None to the design, the sign-off configuration or the draw. The load-started survivor is proved to change no output: the inverted bit is slot 1's flag at a load start, and the next load start of slot 0, which is also when slot 1 becomes the next slot to load, sets it back before the sequencer reads it. The lane survivor is proved to change no output of the lane while ``test_mode`` is low, which the interface document asks in functional operation, under the row control that the sequencer is proved to give: a lane with its gate held open clocks its pipeline while idle, but ``lane_active`` changes only with ``row_first``, so no row is taken. With ``test_mode`` free the proof finds the mutant observable, when test mode rises in the middle of a pass and opens the original's gate, so no bench that keeps to the interface can kill it. The weight-generator survivor is argued but not proved: the slice writes one word of its next mask during reset, every build request clears the complete flag before the sequencer reads it, and a lane reads only words that the build for its pass has just written. A scratch proof of the sequencer with one weight slice (SRAM contents left out) showed both halves of that argument in 17.5 minutes, but the two-copy proof that the SRAM pins agree outside the reset edges was not written, and the scratch proof is not in ``tests/proofs``.
-     - ``make proofs`` (``tests/proofs``): ``load-started`` proves the sequencer equal to its mutant at every output with every input free, ``load-started-control`` holds the bit at 0 and must give a counterexample, ``row-control`` proves the row control that the lane argument rests on, ``lane-gate`` proves the lane equal to its mutant by k-induction, ``lane-gate-control`` holds the enable at 0 and must give a counterexample, and ``lane-gate-test-mode`` must give one with ``test_mode`` free. The weight-generator survivor stays in ``signoff/pending``. The mutants check stays within its bars (27 of 30 and 20 of 20 caught).
+     - None to the design, the sign-off configuration or the draw. The load-started survivor is proved to change no output: the inverted bit is slot 1's flag at a load start, and the next load start of slot 0, which is also when slot 1 becomes the next slot to load, sets it back before the sequencer reads it. The lane survivor is proved to change no output of the lane while ``test_mode`` is low, which the interface document asks in functional operation, under the row control that the sequencer is proved to give: a lane with its gate held open clocks its pipeline while idle, but ``lane_active`` changes only with ``row_first``, so no row is taken. With ``test_mode`` free the proof finds the mutant observable, when test mode rises in the middle of a pass and opens the original's gate, so no bench that keeps to the interface can kill it. The weight-generator survivor is proved to change neither the slice's complete flag where the sequencer reads it nor the weights of any row that the sequencer reads: the mutant writes one word of its next mask in reset and in the cycle after, the complete flag that this raises is cleared by the next build start before the sequencer reads it, and the next build rewrites the word before a row of it is read. The proof runs the sequencer with lane 0's slice and its mutant side by side, each mask macro reduced to one watched word at a free address (which covers every address), every other read returning free data, each copy starting from any state in reset, and ``rst`` free after the first cycle, so a reset during a build or a pass is included. Test mode is held low and scan is outside it. That a lane uses its weights only in the rows that it takes rests on the lane's row control and is not part of the proof, and only lane 0's slice, the one that the mutation names, is in it.
+     - ``make proofs`` (``tests/proofs``): ``load-started`` proves the sequencer equal to its mutant at every output with every input free, ``load-started-control`` holds the bit at 0 and must give a counterexample, ``row-control`` proves the row control that the lane argument rests on, ``lane-gate`` proves the lane equal to its mutant by k-induction, ``lane-gate-control`` holds the enable at 0 and must give a counterexample, ``lane-gate-test-mode`` must give one with ``test_mode`` free, ``weight-gen`` proves the two slices equal where they are read by k-induction (46 s), ``weight-gen-cover`` reaches a read of the watched word after a reset write on it, after a reset during a build and after one during a pass, ``weight-gen-control`` (a slice that writes each word a cycle early) must give a counterexample, and so must ``weight-gen-unguarded`` (the complete flag compared in every cycle) and ``weight-gen-free-read`` (reads and swaps free of the sequencer). ``signoff/pending`` keeps what the proofs leave out. The mutants check stays within its bars (27 of 30 and 20 of 20 caught).
    * - C4
      - The second review's case S2 (a core reset after a weight slice has finished its next mask and closed its gate) is reached only by resets that usually land there.
      - medium

@@ -817,6 +817,6 @@ Sign-off passed on the layout of release 3.1 in all three modes (run record "Rel
 * The DRC deck runs on 134 of the die's 667 windows a draw. Four draws (the default and seeds 11 to 13) found no violation, and cover at most 536 windows (run record "DRC 01"). The kit has no antenna rules, so sign-off did not check antennas.
 * The ports were not timed against the neighbours in shift mode. The neighbours' latency at the typical and fast corners is taken to scale like this block's tree and was not measured on a neighbour.
 * Only the scan shift was simulated. Capture is timed at every corner, but no capture cycle was simulated, no test patterns were generated and no fault coverage was measured.
-* Three mutants of the design survive the bench, within the sign-off bars. Two are proved to change no output: one in the sequencer's load-started flags, and a lane clock-gate enable held on, while ``test_mode`` is low as these notes and the interface document ask. The third, a mask write during reset, is believed unobservable at the ports for the reasons that the design review gives (C3) but not proved.
+* Three mutants of the design survive the bench, within the sign-off bars, and each is proved to change no output within a stated scope (``make proofs``). The load-started flags' survivor is proved at every output of the sequencer. The lane clock-gate enable held on is proved while ``test_mode`` is low, as these notes and the interface document ask. The weight generator's mask write during reset is proved to change neither the complete flag where the sequencer reads it nor the weights of any row that the sequencer reads, and that a lane uses its weights only in the rows that it takes is argued from the row control, not proved (design review, C3).
 * In sign-off's comparison of the netlist with the RTL, 39 of the 44,129 compare points rest on 20,000 random cycles rather than a proof.
 * The sustained workload's standard-cell power is 58.84 mW, 1.6% under release 2.1's, against a target of 5%. The records "Power 02" to "Power 04" give the three attempts; the power at the virus, which sets the IR figures, is 133.6 mW.
