@@ -222,7 +222,7 @@ Open and not checked
 --------------------
 
 * The workload target of 5% stays missed: 58.84 mW against 56.79 mW, as in release 3.0 ("Power 02" to "Power 04"; design review, K2). A metal-only change cannot move it.
-* The weight-generator mutant survivor was not proved in this run. Its proof (``weight-gen`` in ``make proofs``, with a cover run and three searches that must each find a counterexample) was added after it and passed in the working build on the files of commit ``274d2f7`` (46 s for the proof, 194 s for the cover run). The next run of ``make signoff`` runs it with the other proofs (design review, C3). The lane clock-gate survivor is proved with ``test_mode`` held low.
+* The weight-generator mutant survivor was not proved in this run. Its proof (``weight-gen`` in ``make proofs``, with a cover run and three searches that must each find a counterexample) was added after it and passed in the working build on the files of commit ``274d2f7`` (46 s for the proof, 194 s for the cover run), and ``make proofs`` on a clean clone of ``6819812`` passed every proof and control in 26 minutes. The next run of ``make signoff`` runs it with the other proofs (design review, C3). The lane clock-gate survivor is proved with ``test_mode`` held low.
 * Mutant draws with other seeds, run in the working build on the bench of this release: seeds 1, 2, 4, 5 and 6 passed (seed 6 put a mutant in ``err_status_q``'s new update, which the ``errors`` run caught), and seed 3 caught 25 of 30, under the bar of 26, with five survivors in the buffers' row count, the weight generator and the clock gates, none in ``gpm_regs``. Sign-off draws its default seed, which passed. Those survivors have no better test yet.
 * The other rows of ``signoff/pending`` stand with this run's figures.
 * The DRC deck ran on its default draw of 134 of the 667 windows, and the flow's deck on the two squares of new wiring that the draw left out.
