@@ -316,10 +316,13 @@ module weight_gen_miter (
   // register that the next write of a build depends on. The mutant's write_valid alone differs, in reset and
   // the cycle after it.
   logic settled = 1'b0;
+  logic building;
 
   always_ff @(posedge clk) begin
     settled <= started;
   end
+
+  assign building = u_gold.config_valid || u_gold.setup_valid || u_gold.run || u_gold.step_valid || u_gold.write_valid;
 
   always_comb begin
     if (started) begin
@@ -342,7 +345,7 @@ module weight_gen_miter (
       end
 
       // Compare the datapath by stage
-      if (u_gold.config_valid || u_gold.setup_valid || u_gold.run || u_gold.step_valid || u_gold.write_valid) begin
+      if (building) begin
         assert (u_gold.mode_q == u_mutant.mode_q);
         assert (u_gold.log2w_q == u_mutant.log2w_q && u_gold.log2h_q == u_mutant.log2h_q);
       end
@@ -420,11 +423,9 @@ module weight_gen_miter (
   // Then for the sequencer and the gold slice. A build writes its words in order from 0 to its last, the
   // complete flag stands for a finished build of the next mask, and a pass reads no further than the build
   // for it.
-  logic       building;
   logic [7:0] last_word;
   logic [5:0] last_block_expected;
 
-  assign building            = u_gold.config_valid || u_gold.setup_valid || u_gold.run || u_gold.step_valid || u_gold.write_valid;
   assign last_word           = {u_gold.last_block, 2'b11};
   assign last_block_expected = (6'd1 << (3'(u_gold.log2w_q) + 3'(u_gold.log2h_q))) - 6'd1;
 
