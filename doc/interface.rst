@@ -50,7 +50,7 @@ Port                   Dir    Width  Description
 ``scan_out``           out    16     Scan chain outputs
 =====================  =====  =====  ==========================================================
 
-``pred_``, ``src_``, ``job_`` and ``res_`` are timed on ``clk``. ``s_axi_`` is timed on ``s_axi_aclk``, whose rising edges coincide with every other rising edge of ``clk``. ``test_mode`` must be held low in functional operation.
+``pred_``, ``src_``, ``job_`` and ``res_`` are timed on ``clk``. ``s_axi_`` is timed on ``s_axi_aclk``, whose rising edges coincide with every other rising edge of ``clk``. ``test_mode`` must be held low in functional operation, and ``scan_en`` must be held low while ``test_mode`` is low.
 
 Rows and samples
 ----------------
@@ -75,6 +75,8 @@ Job beats
 ---------
 
 A job is one header beat followed by its group beats. Bits ``[63:62]`` give the beat type: ``01`` for a header and ``10`` for a group. Reserved bits are ignored.
+
+The job port feeds a queue of four beats, from which the sequencer takes a job's header and then each group beat once the group before it has been split into passes. The later group beats of a job are therefore taken while its earlier passes run. At rest, or while the previous CU's result beats are held, the block takes a job's header and five group beats and then waits for the passes. Result beats must be taken without waiting for ``job_ready``: while they are held the next CU's evaluation does not start, so a controller that holds ``res_ready`` low until its next job has been taken deadlocks on a job of more than five groups.
 
 Header
 ~~~~~~
@@ -156,7 +158,9 @@ After the last pass of a CU has drained, its best three hypotheses are moved int
 Throughput
 ~~~~~~~~~~
 
-A 64x64 CU whose 64 hypotheses are grouped ``LANES`` modes to a pair takes ``ceil(64 / LANES)`` passes of 512 cycles. With four lanes this is 8,192 cycles of evaluation, plus at most about 100 cycles from the last row read until the third result beat can be taken. Because the candidate banks hold exactly one CU, the next CU's 3,072 prediction rows (six candidates) enter only after the last row read, so back-to-back 64x64 CUs follow each other at about 11,300 cycles.
+A 64x64 CU whose 64 hypotheses are grouped ``LANES`` modes to a pair takes ``ceil(64 / LANES)`` passes of 512 cycles, 8,192 cycles with four lanes. Its ``cu64_cycles`` count from the edge at which the CU's last row is taken to the edge at which its third result beat is taken, with every port at full rate, and are at most ``ceil(64 / LANES) * 512 + 108``, which is 8,300 with four lanes. Because the candidate banks hold exactly one CU, the next CU's 3,072 prediction rows (six candidates) enter only after the last row read, so back-to-back 64x64 CUs follow each other at about 11,300 cycles.
+
+A full pass of ``R`` rows takes ``R`` cycles when ``R`` is 16 or more. Full passes of an 8x8 CU start 11 cycles apart.
 
 Errors
 ------
@@ -181,8 +185,11 @@ this CU
 A prediction row whose row is not below      The row is accepted and discarded. It does not count toward ``R``,      bit 3
 ``R``                                        but its ``last`` mark still ends its candidate's load.
 A last-marked row after which its            The candidate's load ends as usual. Rows that were not sent hold        bit 4
-candidate has not sent exactly ``R`` rows    stale data.
+candidate has not sent exactly ``R`` rows    what the bank last held at that candidate and row: data of an
+                                             earlier CU, or any value after power-up.
 ===========================================  ======================================================================  ============
+
+Each error sets its bit at the second core edge after its row is taken, or after the sequencer takes its job beat from the job port's queue, which can be long after the beat's transfer (see "Job beats").
 
 A job's beats are counted by its header: the block always takes ``groups + 1`` group beats after an accepted header, whatever their type. The groups of a job whose header is invalid are taken without being checked. A discarded beat where a header is expected belongs to no job, so it sets only ``ERR_STATUS`` bit 0 and no result beat's error bit.
 
@@ -205,11 +212,13 @@ Offset     Name                  Access  Description
 ``0x028``  ``CNT_HYP_STOPPED``   RO      Hypotheses stopped by early termination
 ``0x02C``  ``CNT_RES_BEATS``     RO      Result beats taken on ``res_``
 ``0x030``  ``CNT_BUSY``          RO      Core cycles in which a pass read a row
-``0x034``  ``CNT_JOB_ERRORS``    RO      Jobs with at least one error
+``0x034``  ``CNT_JOB_ERRORS``    RO      Jobs with at least one error, counted as their result beats enter the result buffer, with ``CNT_CU``
 ``0x038``  ``CNT_RES_STALL``     RO      Core cycles in which ``res_valid`` is high and ``res_ready`` is low
 =========  ====================  ======  ===========================================================================
 
-The counters count core-clock events, wrap at 2^32 and are cleared by their domain's reset.
+Bits that the table does not name read 0. ``SCRATCH`` resets to 0. The counters count core-clock events, wrap at 2^32 and are cleared by their domain's reset.
+
+``STATUS`` bit 0 (loading) is 1 from the start of a CU's load, when its header has been taken and the banks are free, until its load is complete. Bit 1 (evaluating) is 1 from the start of the CU's first pass until its results enter the result buffer. Bit 2 (result beats waiting) is 1 while ``res_valid`` is high.
 
 ``STATUS`` bit 4 (errors pending) is 1 while any bit of ``ERR_STATUS`` is 1, so that software can poll one register for both state and errors. Like ``ERR_STATUS``, it reads 0 while the core domain is in reset. Like the other bits, it is sampled at the AXI edge at which the read is accepted.
 
@@ -230,14 +239,14 @@ Requests that meet
 Resets
 ------
 
-``rst_n`` resets the core domain: the banks' load state, the sequencer, the lanes, the weight generator, the rank and result buffer, the counters, ``STATUS`` and ``ERR_STATUS``. ``s_axi_aresetn`` resets the AXI domain: the AXI4-Lite port, ``CTRL`` and ``SCRATCH``. Each reset can be asserted alone, at any time, and leaves the other domain running. SRAM contents are not cleared, and nothing reads them before they are written again.
+``rst_n`` resets the core domain: the banks' load state, the sequencer, the lanes, the weight generator, the rank and result buffer, the counters, ``STATUS`` and ``ERR_STATUS``. ``s_axi_aresetn`` resets the AXI domain: the AXI4-Lite port, ``CTRL`` and ``SCRATCH``. Each reset can be asserted alone, at any time, and leaves the other domain running. SRAM contents are not cleared. A CU reads only the rows that its own load wrote, except the rows that a short load left unsent (``ERR_STATUS`` bit 4).
 
 Each reset is asserted asynchronously and synchronized inside, in both directions, by two flip-flops on its own clock. The reset takes effect at the second rising edge of its clock after the reset input falls (edge ``E``):
 
 * Transfers up to and including edge ``E`` complete normally.
 * From just after edge ``E``, every ready and valid output of that domain is low, and it changes only from a clock edge.
 * At edge ``E + 1`` every register of the domain is reset, including those behind clock gates, which the reset holds open.
-* After the reset input rises, the domain leaves reset at the second rising edge of its clock. Ready outputs rise at the earliest one cycle later. A transfer offered in that first cycle is accepted.
+* After the reset input rises, the domain leaves reset at the second rising edge of its clock. ``job_ready`` and the AXI readies rise exactly one cycle later, and ``pred_ready`` and ``src_ready`` once a header has been taken. A transfer offered in that first cycle is accepted.
 
 The minimum reset pulse is three periods of the domain's own clock: 2.127 ns for ``rst_n`` and 4.254 ns for ``s_axi_aresetn``. That covers one edge lost to a pulse that starts within the synchronizer's setup window, two synchronizer edges, and the clearing edge.
 
@@ -250,4 +259,4 @@ A core reset holds ``ERR_STATUS`` at 0, so a clear that acts while the core doma
 Test mode
 ---------
 
-Change ``test_mode`` only while ``clk`` and ``s_axi_aclk`` are both low, so that the AXI domain's clock mux passes no short pulse. With ``test_mode`` high every clock gate is open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, bypassing the synchronizers. ``scan_en`` high shifts the 16 scan chains from ``scan_in`` to ``scan_out`` on ``clk``. Each ``scan_out`` is gated by ``test_mode`` and is low in functional mode. The chains hold every flip-flop except the four reset synchronizer flip-flops. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output.
+Change ``test_mode`` only while ``clk`` and ``s_axi_aclk`` are both low, so that the AXI domain's clock mux passes no short pulse. With ``test_mode`` high every clock gate is open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, bypassing the synchronizers. ``scan_en`` high shifts the 16 scan chains from ``scan_in`` to ``scan_out`` on ``clk``. It does so whatever ``test_mode`` is, because it drives the scan enable of every flip-flop, so a high ``scan_en`` in functional operation corrupts the block's state. Each ``scan_out`` is gated by ``test_mode`` and is low in functional mode. The chains hold every flip-flop except the four reset synchronizer flip-flops. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output.

@@ -171,7 +171,7 @@ Clocks and resets
 
 The core clock ``clk`` is 709 ps. The AXI clock ``s_axi_aclk`` (SDC clock ``axi_clk``) is 1418 ps, divided by two from the core clock at the chip top, with each of its rising edges aligned with every other ``clk`` rising edge. The two clocks are synchronous, so paths between them are timed as ordinary paths and carry no synchronizers. A core-domain path into the AXI domain has one core period, and an AXI-domain path into the core domain has one core period.
 
-The chip's divider and the two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. Every path between the clocks meets setup and hold at every corner for any offset of the rising edge of ``s_axi_aclk`` at its pin from 30 ps before to 25 ps after the ``clk`` edge that it is aligned with. The chip must hold the offset inside that window, which is published with the block's timing views. Hold at the fast corner bounds it on both sides, on scan paths between the two domains, while setup leaves at least 66 ps at the slow corner. On the routed layout the paths allow 30.2 ps of lead and 27.3 ps of lag, the least of the two ways the clock pins are modelled (driven like every input, or ideal edges as in the timing views). In test mode the AXI domain is clocked from ``clk``, so the offset does not apply in shift or capture.
+The chip's divider and the two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. Every path between the clocks meets setup and hold at every corner for any offset of the rising edge of ``s_axi_aclk`` at its pin from 30 ps before to 25 ps after the ``clk`` edge that it is aligned with. The chip must hold the offset inside that window, which is published with the block's timing views. Hold at the fast corner bounds it on both sides, on scan paths between the two domains. The integration notes give what the delivered layout allows (Window of s_axi_aclk). In test mode the AXI domain is clocked from ``clk``, so the offset does not apply in shift or capture.
 
 Event counters and error bits run in the core domain, because a one-cycle core event can fall between two AXI edges. ``gpm_regs`` reads them over the synchronous paths. The AXI-domain ``CTRL`` clear and ``ERR_STATUS`` clear are held for one AXI cycle, so the core domain sees each in two consecutive core cycles.
 
@@ -330,7 +330,7 @@ The first grid had M8 and M9 straps every 10 um a net, fed each bump on the one 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b1fe3ab``, the last change to ``rtl/``, with ``LANES`` = 4 and 22 SRAMs. The throughput goal for the frozen count is ``ceil(64 / LANES) * 512 + 108`` = 8,300 cycles of ``cu64_cycles`` (review finding R7), the goal set for four lanes, and the outline above is frozen with the RTL. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/`` with that reason.
+The RTL is frozen at commit ``b1fe3ab``, the last change to ``rtl/``, with ``LANES`` = 4 and 22 SRAMs. The throughput goal for the frozen count is the bound on ``cu64_cycles`` that the GPM search array interface document gives (Throughput), 8,300 cycles with four lanes (review finding R7), and the outline above is frozen with the RTL. Any later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/`` with that reason.
 
 A first change was made in release 1.2, as a functional ECO on the routed layout of release 1.1. Chip performance analysis needs to know how long the mode-decision controller holds off the result beats, and software needs to tell the revision from the last, so the register map gained ``CNT_RES_STALL`` at ``0x038`` and ``ID`` reads ``0x47504D02`` (the GPM search array interface document, Registers). Only ``gpm_regs`` and its port list in ``gpm_array`` changed. The register counts the cycles with a result beat offered (``res_valid`` high) and is read less ``CNT_RES_BEATS``, the beats taken, so ``res_ready`` gains no load and no register, and the count follows the clear and reset rules of the other counters exactly. The layout of release 1.1 is rebuilt from the RTL as frozen at ``b1fe3ab``, which the build makes by reversing ``eco/rtl_1_2.patch`` on a copy of ``rtl/``, and the ECO adds the change's cells to it without moving a cell (run record "ECO 01"). The outline and the pins are unchanged.
 
