@@ -30,15 +30,16 @@ set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
 # Test mode clocks the AXI domain from clk, opens every clock gate and lets
-# the reset inputs drive the resets past the synchronizers
+# the reset inputs drive the resets past the synchronizers. test_mode is
+# static, changed only while both clocks are low, so no mode times it.
 set_case_analysis 1 [get_ports test_mode]
-
-# Capture holds the scan enable low, so every flop takes its functional input
-set_case_analysis 0 [get_ports scan_en]
 
 # Every port has 3 ns of the 10 ns period outside. The tester drives the
 # reset inputs as data on the scan clock, so they are timed like any other
-# input, through the bypass to the registers that they reset.
+# input, through the bypass to the registers that they reset. The scan
+# enable is left free and timed as data too: it falls after the last shift
+# edge and must reach every SE pin before the capture edge, and it rises
+# after that edge and must not reach an SE pin inside its hold window.
 source /opt/signoff/sdc.tcl
 set capture_clock [at_mean_arrival scan_clk]
 set capture_inputs [all_inputs -no_clocks]

@@ -36,10 +36,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
-# Test mode is held low in functional operation, which selects s_axi_aclk at the clock mux and the reset synchronizers
+# Test mode is held low in functional operation, which selects s_axi_aclk at the clock mux and the reset synchronizers.
+# test_mode is static, changed only while both clocks are low, so no mode times it.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan shift is a mode of its own, timed by the shift constraints, so the scan enable is held low here
+# The scan enable must be low in functional operation. Capture times it against scan_clk.
 set_case_analysis 0 [get_ports scan_en]
 
 # The timer's clock network ignores case analysis, so cut clk's arc through the AXI clock mux, which test_mode closes
@@ -97,7 +98,7 @@ set_input_delay {*}$axi_clock -min 0 $axi_inputs
 set_output_delay {*}$axi_clock -max 710 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
-# South: test ports
+# South: test ports. Held by the case analysis above, test_mode and scan_en launch no path here.
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -max 355 $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs

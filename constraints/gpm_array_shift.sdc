@@ -27,10 +27,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
-# Test mode clocks the AXI domain from clk and bypasses the reset synchronizers
+# Test mode clocks the AXI domain from clk and bypasses the reset synchronizers.
+# test_mode is static, changed only while both clocks are low, so no mode times it.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode holds the scan enable high, so every flop takes its scan input
+# Shift mode holds the scan enable high, so every flop takes its scan input.
+# Capture times the scan enable's changes.
 set_case_analysis 1 [get_ports scan_en]
 
 # Every port has 3 ns of the 10 ns period outside

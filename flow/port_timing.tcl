@@ -1,16 +1,118 @@
 # Port timing against the neighbours' latency
 
-# One corner a session, on the final design and its extracted parasitics,
-# with the inputs driven as the constraints drive them or from ideal pins
+# One corner and mode a session, on the final design and its extracted
+# parasitics, with the inputs driven as the constraints drive them or from
+# ideal pins
 set corner $::env(PORT_TIMING_CORNER)
 set drive $::env(PORT_TIMING_DRIVE)
+set mode $::env(PORT_TIMING_MODE)
 set kit_corner [dict get {slow WC typical TC fast BC} $corner]
 foreach library [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
-puts "Port timing: corner $corner, $drive"
+puts "Port timing: corner $corner, mode $mode, $drive"
+
+# Worst slack (ps) of the paths that a selection gives, or "" with none
+proc worst_path {delay selection} {
+  set paths [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
+  set worst ""
+  foreach path $paths {
+    set slack [expr {[get_property $path slack]}]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# Write the worst setup and hold slack of every port, or none where it has
+# no timed path, for the summary over the modes
+proc write_port_table {file_name} {
+  set file [open $file_name w]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      puts $file "clock [get_full_name $source]"
+    }
+  }
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set selection [list -to $port]
+    if {[get_property $port direction] eq "input"} {
+      set selection [list -from $port]
+    }
+    set line "port [get_full_name $port]"
+    foreach delay {max min} {
+      set worst [worst_path $delay $selection]
+      set slack none
+      if {$worst ne ""} {
+        set slack [format %.1f [lindex $worst 0]]
+      }
+      append line " [dict get {max setup min hold} $delay] $slack"
+    }
+    puts $file $line
+  }
+  close $file
+}
+set port_table [file join $::env(PORT_TIMING_DIR) ports_${mode}_${corner}_$drive.txt]
+
+# The test modes' constraints as sign-off reads them, each port and the
+# scan enable at the SE pins
+if {$mode ne "func"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PORT_TIMING_SDC)
+  write_port_table $port_table
+
+  # Every SE pin of a scan flip-flop, and the earliest and latest arrival
+  # of the scan enable there, counted from the port
+  set enable_pins {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
+    lappend enable_pins [get_full_name $cell]/SE
+  }
+  set file [open [file join $::env(PORT_TIMING_DIR) scan_enable_${mode}_$corner.txt] w]
+  foreach delay {max min} {
+    set check [dict get {max setup min hold} $delay]
+    set path_ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+      -group_path_count [expr {2 * [llength $enable_pins] + 100}] -endpoint_path_count 1]
+    set reached {}
+    set worst ""
+    set earliest ""
+    set latest ""
+    foreach path_end $path_ends {
+      set pin [get_full_name [$path_end pin]]
+      dict set reached $pin 1
+      set slack [expr {[$path_end slack] * 1e12}]
+      set delay_ps [expr {([$path_end data_arrival_time] - [[lindex [$path_end points] 0] arrival]) * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$earliest eq "" || $delay_ps < $earliest} {
+        set earliest $delay_ps
+      }
+      if {$latest eq "" || $delay_ps > $latest} {
+        set latest $delay_ps
+      }
+    }
+    set missing 0
+    foreach pin $enable_pins {
+      if {![dict exists $reached $pin]} {
+        incr missing
+      }
+    }
+    if {$worst eq ""} {
+      puts "Port timing: NONE $corner $mode, scan_en $check, no timed path to any of [llength $enable_pins] SE pins"
+      puts $file "scan_en $check none pins [llength $enable_pins] missing $missing"
+      continue
+    }
+    puts [format "Port timing: %s %s, scan_en %s slack %.1f ps, %d ends of which %d of %d SE pins, arrival %.1f to %.1f ps after the port" \
+      $corner $mode $check $worst [dict size $reached] [expr {[llength $enable_pins] - $missing}] [llength $enable_pins] $earliest $latest]
+    puts $file [format "scan_en %s %.1f pins %d missing %d earliest %.1f latest %.1f" \
+      $check $worst [llength $enable_pins] $missing $earliest $latest]
+  }
+  close $file
+  puts "Port timing: $corner $mode tables written"
+  exit 0
+}
 
 # Read each tree's mean arrival in func from the clock report
 proc tree_means {file_name} {
@@ -76,19 +178,6 @@ set no_paths {
   "test outputs hold" "test_mode gates every scan output low"
 }
 
-# Worst slack (ps) of the paths that a selection gives, or "" with none
-proc worst_path {delay selection} {
-  set paths [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
-  set worst ""
-  foreach path $paths {
-    set slack [expr {[get_property $path slack]}]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    }
-  }
-  return $worst
-}
-
 # Time every group at the nominal offset and at both ends of the window,
 # and any extra offset asked for
 set offsets [list 0 [expr {-$lead}] $lag {*}$::env(PORT_TIMING_EXTRA_OFFSETS)]
@@ -99,6 +188,9 @@ foreach offset $offsets {
   set_clock_latency -source $offset [get_clocks axi_clk]
   set_clock_latency -source -early [expr {$early + $offset}] [get_clocks axi_clk_neighbour]
   set_clock_latency -source -late [expr {$late + $offset}] [get_clocks axi_clk_neighbour]
+  if {$offset == 0} {
+    write_port_table $port_table
+  }
 
   # Port paths, from each input and to each output
   set groups {}
