@@ -727,7 +727,9 @@ trial-timing: final-report
 # published window, at each corner. Each corner runs with the inputs driven
 # as the functional constraints drive them, and from ideal pins as the
 # hand-off views see them. PORT_TIMING_LATENCY_SHIFT moves the neighbours,
-# and PORT_TIMING_EXTRA_OFFSETS adds offsets to time.
+# and PORT_TIMING_EXTRA_OFFSETS adds offsets to time. The test modes'
+# constraints are then read at each corner, and every port must have a setup
+# and a hold path in some signed mode, and the scan enable one to every SE pin.
 PNR_PORT_TIMING := $(PNR_WORK)/port_timing
 PORT_TIMING_LATENCY_SHIFT ?= 0
 PORT_TIMING_EXTRA_OFFSETS ?=
@@ -744,14 +746,23 @@ port-timing: clock-report
 	    if [ $$drive = ideal-pins ]; then sdc=$(PORT_TIMING_SDC_ideal-pins); fi; \
 	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/port_timing.tcl \
 	      RUN_LOG_NAME_STEM=port_timing_$${corner}_$$drive \
-	      PORT_TIMING_CORNER=$$corner PORT_TIMING_DRIVE=$$drive PORT_TIMING_DIR=$(PNR_PORT_TIMING) \
+	      PORT_TIMING_CORNER=$$corner PORT_TIMING_DRIVE=$$drive PORT_TIMING_MODE=func PORT_TIMING_DIR=$(PNR_PORT_TIMING) \
 	      PORT_TIMING_SDC=$$sdc PORT_TIMING_OFFSETS=$(PNR_PROJECT)/flow/clock_offset.tcl \
 	      PORT_TIMING_CLOCK_REPORT=$(PNR_CLOCK_REPORT) \
 	      PORT_TIMING_LATENCY_SHIFT='$(PORT_TIMING_LATENCY_SHIFT)' \
 	      PORT_TIMING_EXTRA_OFFSETS='$(PORT_TIMING_EXTRA_OFFSETS)' > $(PNR_PORT_TIMING)/$${corner}_$$drive.log 2>&1 || status=1; \
 	    grep '^Port timing:' $(PNR_PORT_TIMING)/$${corner}_$$drive.log || status=1; \
 	  done; \
+	  for mode in shift capture; do \
+	    $(PNR_ROUTE_RUN) RUN_SCRIPT=$(PNR_PROJECT)/flow/port_timing.tcl \
+	      RUN_LOG_NAME_STEM=port_timing_$${corner}_$$mode \
+	      PORT_TIMING_CORNER=$$corner PORT_TIMING_DRIVE=drivers PORT_TIMING_MODE=$$mode PORT_TIMING_DIR=$(PNR_PORT_TIMING) \
+	      PORT_TIMING_SDC=$(PNR_PROJECT)/constraints/gpm_array_$$mode.sdc \
+	      > $(PNR_PORT_TIMING)/$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep '^Port timing:' $(PNR_PORT_TIMING)/$${corner}_$$mode.log || status=1; \
+	  done; \
 	done; \
+	python3 $(PNR_PROJECT)/flow/port_modes.py $(PNR_PORT_TIMING) --config $(PNR_PROJECT)/signoff/gpm_array.toml || status=1; \
 	if [ $$status -ne 0 ]; then echo "port-timing: FAIL"; else echo "port-timing: PASS"; fi; \
 	exit $$status
 
