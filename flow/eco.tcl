@@ -195,7 +195,9 @@ if {[info exists ::env(ECO_SETUP_GUARD)]} {
 # hold under the shift constraints and then under the capture constraints,
 # which time the functional paths between the domains on that one clock.
 # read_sdc -mode leaves the commands on the mode that they had, so each mode
-# is made the timed one with set_mode.
+# is made the timed one with set_mode. The capture mode gets no scene here,
+# so its step prints the figure of shift's first scene and repairs nothing
+# in capture. Sign-off times capture in a session of its own.
 set ::clock_tree_built 1
 foreach {mode constraints} [list shift $::env(SHIFT_CONSTRAINTS) capture $::env(CAPTURE_CONSTRAINTS)] {
   read_sdc -mode $mode $constraints
