@@ -62,6 +62,7 @@ flat_timing_03.rst                             flat timing     +18.0  0         
 power_05_flip_flops_and_result_hold.rst        power trace     n/a    n/a       n/a   n/a                      n/a  n/a             7c984a4
 metal_eco_02.rst                               metal ECO       +17.9  0         +6.9  n/a                      0    13,823 (cells)  5b8167e
 release_3_1.rst                                full sign-off   +23.1  0         +6.9  0                        0    13,823 (cells)  a62a7f1
+scan_enable_01.rst                             full sign-off   +23.1  0         +6.9  0                        0    13,823 (cells)  2b3db37
 =============================================  ==============  =====  ========  ====  =======================  ===  ==============  ============================
 
 Flow changes after a release
@@ -101,6 +102,9 @@ cd84f98  ``tools/pnr.mk`` and ``tools/synth.mk``: the metal ECO's      ``make re
          for the stitch and the scan order; ``flow/spares.tcl``: one   of ``7c984a4`` with these scripts (1.1, 1.2, 2.0, 2.1, 3.0), and the
          clearance test; ``flow/eco.tcl``: a timing report in place    release run of release 3.1
          of the second extraction
+df98854  ``constraints/gpm_array_capture.sdc``: ``scan_en`` left       ``make releases`` on a clean clone of ``2b3db37`` (1.1, 1.2, 2.0, 2.1, 3.0),
+         free; the other modes' and the flow's constraints: comments   and the sign-off run of ``2b3db37`` (3.0, and 3.1's sha256)
+         only
 =======  ============================================================  ==============================================================================
 
 The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads. The commits after release 2.1's run change no script that its layout reads but the one listed.
