@@ -181,7 +181,7 @@ A reading of the release 1.0 hand-off from the chip's side (commit ``9880dd5``, 
    * - D1
      - Scan capture (``test_mode`` high, ``scan_en`` low) was timed by no mode. In capture the paths between the core and AXI domains run on one clock whose AXI branch passes the clock mux, and the reset inputs drive the resets past the synchronizers, so a hold miss there would fail a stuck-at pattern set on the tester.
      - high
-     - The mode ``capture`` (``constraints/gpm_array_capture.sdc``: ``scan_clk`` on ``clk``, ``test_mode`` 1, ``scan_en`` 0, the margins and derates of the other modes, 3 ns on every port, the resets as tester-driven inputs, no exception between the domains) is timed by sign-off at SS, TT and FF, repaired by the ECO after shift, reported by the clock report and the path classes, and written as hand-off constraints at each corner. Hold was met without a repair, so the layout did not change: 29.4 ps into the AXI domain and 50.9 ps out of it at FF, 8.4 ps from the reset ports and 81.6 ps through the bypass, with the AXI branch 9.2 ps after the core tree's mean.
+     - The mode ``capture`` (``constraints/gpm_array_capture.sdc``: ``scan_clk`` on ``clk``, ``test_mode`` 1, ``scan_en`` timed as data, the margins and derates of the other modes, 3 ns on every port, the resets as tester-driven inputs, no exception between the domains) is timed by sign-off at SS, TT and FF, reported by the clock report and the path classes, and written as hand-off constraints at each corner. Hold was met without a repair, so the layout did not change: 29.4 ps into the AXI domain and 50.9 ps out of it at FF, 8.4 ps from the reset ports and 81.6 ps through the bypass, with the AXI branch 9.2 ps after the core tree's mean.
      - Sign-off's ``slack`` in capture at every corner, the routed check in CI, ``make path-classes``, and "Capture 01" in the run records.
    * - D2
      - The delivered netlist, SPEF and constraints had never been timed together. The SPEF, written with ``*DIVIDER /``, kept a bare ``/`` inside flat names, OpenROAD could not annotate it on the DEF, and OpenSTA reported 1,449 drivers without parasitics that nothing listed or checked.
@@ -291,7 +291,7 @@ A reading of release 2.0, rebuilt from a clean checkout of commit ``48b57ad`` wi
    * - H1
      - ``flow/eco.tcl`` reads the capture constraints as a second ``read_sdc -mode`` in one session, and the layout tool then keeps timing the first mode, so the capture step of the post-route optimization's hold repair timed shift in releases 1.1, 1.2 and 2.0, while its comment said each mode takes the place of the one before.
      - medium
-     - ``set_mode`` makes each test mode the timed one before its figure is printed and its hold repaired, and the steps after the repair time shift as before. The two modes' constraints differ only in the case value of ``scan_en``, and the kit's scan flip-flop has, beside its checks conditioned on the scan enable, a setup and hold check on D and on SI that holds in either case, so both modes time the same paths in this block and no path is timed in capture alone. The capture step prints the figures that it printed before: 6.9 ps on release 1.1's layout and 7.1 ps on release 2.0's, with no end under zero, so capture needed no repair. The routed DEFs of releases 1.1, 1.2 and 2.0 keep their sha256.
+     - ``set_mode`` makes each test mode the timed one before its figure is printed and its hold repaired, and the steps after the repair time shift as before. Shift holds ``scan_en`` at 1 and capture leaves it free, and the kit's scan flip-flop has, beside its checks conditioned on the scan enable, a setup and hold check on D and on SI that holds in either case, so capture times the paths of shift and, beyond them, only those from ``scan_en``. The capture step prints the figures that it printed before: 6.9 ps on release 1.1's layout and 7.1 ps on release 2.0's, with no end under zero. The routed DEFs of releases 1.1, 1.2 and 2.0 keep their sha256. The layout tool gives the capture mode no scene in that session, so the figure that the capture step prints is still shift's, and the step repairs nothing in capture (run record "Scan enable 01"). Sign-off times capture at every corner in a session of its own and finds its hold met on every released layout, so none needed a capture repair.
      - ``make release-1-2`` and ``make release-2-0``, "Metal ECO 01" and "Release 2.1" in the run records.
    * - H2
      - With 1.5% more power on the same grid and bumps, the drop went from 1.32% ``VDD`` and 1.57% ``VSS`` on release 1.1's layout to 1.13% and 1.09% on release 2.0's, and ``VSS`` without the shared edge pads no longer moved (1.09%, against 1.78%).

@@ -3,7 +3,7 @@ GPM search array integration notes
 
 The GPM search array (``gpm_array``) is a flat hard block of the VVC encoder core. For one coding unit at a time it scores geometric-partition hypotheses and returns the three cheapest. The GPM search array specification describes its function, and the GPM search array interface document its ports, beats and registers. The block is built on ASAP7 for a 709 ps core clock at the slow corner (SS), with four evaluation lanes, 22 SRAM macros and 91,762 placed cells, 2,120 of them spare cells. Its die is 282.852 x 226.260 um (63,998 um2, 1.25:1).
 
-This is release 3.1, a metal-only change on the spare cells of release 3.0's layout. A write to ``ERR_STATUS`` now clears its bits at one core edge, so a new error is no longer lost when it meets a clear, and ``ID`` reads ``0x47504D04``. The base layers, the placement, the clock trees, the pins and every layer from M5 up are those of release 3.0. Its sign-off run is described in the run record "Release 3.1", and the change in "Metal ECO 02". The next section lists what changed for a chip that has integrated release 3.0, and the ones after it what releases 3.0, 2.1, 2.0 and 1.2 changed. Figures elsewhere in these notes that name no run are those of earlier releases and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what is not signed off or not checked.
+This is release 3.1, a metal-only change on the spare cells of release 3.0's layout. A write to ``ERR_STATUS`` now clears its bits at one core edge, so a new error is no longer lost when it meets a clear, and ``ID`` reads ``0x47504D04``. The base layers, the placement, the clock trees, the pins and every layer from M5 up are those of release 3.0. Its release run is described in the run record "Release 3.1", and the change in "Metal ECO 02". The capture constraints now time ``scan_en``, and the sign-off run of that change, on the same layout, is described in "Scan enable 01". The next section lists what changed for a chip that has integrated release 3.0, and the ones after it what releases 3.0, 2.1, 2.0 and 1.2 changed. Figures elsewhere in these notes that name no run are those of earlier releases and still describe the block's outline, pins, supplies and interfaces, which did not change. The last section lists what is not signed off or not checked.
 
 Changes in release 3.1
 ----------------------
@@ -38,7 +38,12 @@ Port                  Arc                             SS      TT      FF
 ``rst_n``             setup to ``clk``                +1.17   +0.70
 ====================  ==============================  ======  ======  ======
 
-A blank cell changed by less than 0.5 ps. The new loads on the read-address decode and on the core reset hang behind spare buffers, so the setup of ``s_axi_araddr`` improved where the read-data registers lost their hold buffers, and no port moved by more than 6 ps. The chip may keep its timing of the block within those figures or read the three models again. With the clock ports driven as the constraints drive them, the paths between the clocks allow 62.9 ps of lead and 56.9 ps of lag of ``s_axi_aclk`` (63.0 and 55.9 in release 3.0), and from ideal pins 68.2 and 54.6 ps (68.3 and 53.6), against the published 30 and 25 ps.
+A blank cell changed by less than 0.5 ps. The new loads on the read-address decode and on the core reset hang behind spare buffers, so the setup of ``s_axi_araddr`` improved where the read-data registers lost their hold buffers, and no port moved by more than 6 ps. The chip may keep its timing of the block within those figures or read the three models again. The allowance of the paths between the clocks for the offset of ``s_axi_aclk`` moved by at most 1.0 ps from release 3.0's, and the published window holds (Window of s_axi_aclk).
+
+Test-mode timing
+~~~~~~~~~~~~~~~~
+
+The capture constraints no longer hold ``scan_en`` low, so that capture times it as data at every SE pin (Port budgets), and the hand-off constraints of ``capture`` at each corner leave it free too. The layout, the netlists, the timing models and the other hand-off constraints did not change. Read again: the constraints of ``capture`` at SS, TT and FF.
 
 Changes in release 3.0
 ----------------------
@@ -96,7 +101,7 @@ Views
    Liberty tt: 70 differences over 0.01 fF or 0.5 ps
    Liberty ff: 49 differences over 0.01 fF or 0.5 ps
 
-The abstract is unchanged. The timing models moved on the AXI read port: the setup of ``s_axi_arvalid`` grew by up to 31.7 ps at SS, because the read-accept net that it drives now also feeds a spare gate 75 um away, the clock-to-output of ``s_axi_rdata[2]`` to ``[15]`` moved by -1.1 to +1.3 ps and their output capacitance by up to 0.06 fF, from new wires beside their nets, and a few ``s_axi_araddr`` and ``s_axi_wdata`` arcs by under 1.4 ps. Of the hand-off constraints only those of ``func`` at SS changed: they publish the AXI registers' clock arrival at 349.2 ps instead of 349.1 ps. Every port still meets the neighbours' budgets in the release run's port timing, and the published window of ``s_axi_aclk`` holds with the same allowance as release 2.0 (64.8 ps lead, 47.7 ps lag). Read again: the netlists, the routed DEF and database, the GDS (changed on M2 to M4 and the vias V1 to V3 only), the SPEF, the timing models of every corner, the constraints of ``func`` at SS, the spare list and the power-virus vectors. The abstract LEF and the other hand-off constraints are unchanged.
+The abstract is unchanged. The timing models moved on the AXI read port: the setup of ``s_axi_arvalid`` grew by up to 31.7 ps at SS, because the read-accept net that it drives now also feeds a spare gate 75 um away, the clock-to-output of ``s_axi_rdata[2]`` to ``[15]`` moved by -1.1 to +1.3 ps and their output capacitance by up to 0.06 fF, from new wires beside their nets, and a few ``s_axi_araddr`` and ``s_axi_wdata`` arcs by under 1.4 ps. Of the hand-off constraints only those of ``func`` at SS changed: they publish the AXI registers' clock arrival at 349.2 ps instead of 349.1 ps. Every port still meets the neighbours' budgets in the release run's port timing, and the published window of ``s_axi_aclk`` holds with the same allowance as in release 2.0. Read again: the netlists, the routed DEF and database, the GDS (changed on M2 to M4 and the vias V1 to V3 only), the SPEF, the timing models of every corner, the constraints of ``func`` at SS, the spare list and the power-virus vectors. The abstract LEF and the other hand-off constraints are unchanged.
 
 Changes in release 2.0
 ----------------------
@@ -553,7 +558,7 @@ Each signal pin is a shape 0.024 um wide that reaches 0.084 um in from the die's
      - south
      - M5
      - x = 140.460
-     - ``clk`` (``scan_clk`` in shift)
+     - ``clk`` (``scan_clk`` in capture, held in ``func`` and shift)
    * - ``test_mode``
      - in
      - 1
@@ -632,25 +637,29 @@ The budgets assume that the chip delivers ``clk`` to this block's port and to th
 Window of s_axi_aclk
 ~~~~~~~~~~~~~~~~~~~~
 
-The chip's divider and its two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. The rising edge of ``s_axi_aclk`` at its pin must fall between 30 ps before and 25 ps after the ``clk`` edge that it is aligned with, at all three corners (the specification, Clocks and resets). Hold at the fast corner bounds the window on both sides, on scan connections between the two domains. The routed layout of release 2.0 allows 64.8 ps of lead and 47.7 ps of lag, the lesser over the corners of two models of the clock pins: driven by a ``BUFx4_ASAP7_75t_R`` as the constraints drive every input, and ideal edges at the pins as the timing models see them. Setup leaves at least 62 ps at the slow corner inside the window (port timing of the release run). Its flow repairs the paths between the clocks against the window, which release 1.1's layout, with 30.2 ps and 27.3 ps, did not (run record "Route 08"). The hand-off constraints carry the window as uncertainty on the paths between the two clocks. The offset does not apply in shift or capture, where ``clk`` clocks both domains.
+The chip's divider and its two trees up to the block's ports set the offset of ``s_axi_aclk`` against ``clk``. The rising edge of ``s_axi_aclk`` at its pin must fall between 30 ps before and 25 ps after the ``clk`` edge that it is aligned with, at all three corners (the specification, Clocks and resets). Hold at the fast corner bounds the window on both sides, on scan connections between the two domains. The delivered layout allows 62.9 ps of lead and 56.9 ps of lag with the clock pins driven by a ``BUFx4_ASAP7_75t_R``, as the constraints drive every input, and 68.2 ps and 54.6 ps with ideal edges at the pins, as the timing models see them, both at the fast corner. Setup leaves at least 43.4 ps at the slow corner inside the window (port timing of the sign-off run in run record "Scan enable 01"). The hand-off constraints carry the window as uncertainty on the paths between the two clocks. The offset does not apply in shift or capture, where ``clk`` clocks both domains.
 
 Port budgets
 ------------
 
 A budget is the time outside the block, each way, from the neighbour's register to the port for an input, and from the port to the neighbour's register for an output. It counts from the mean port-register arrival above. Sign-off times the paths inside with 21 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. The minimum delay outside is 0 ps on all ports in every mode. Sign-off takes each input as driven by the kit's ``BUFx4_ASAP7_75t_R`` and each port as loaded with 10 fF, so a weaker driver or a larger load is not covered.
 
-=====================  =========================================================  ==============  ====================  ==================
+=====================  =========================================================  ==============  ====================  ==========================
 Interface              Ports                                                      Clock           Budget in ``func``    In shift, capture
-=====================  =========================================================  ==============  ====================  ==================
+=====================  =========================================================  ==============  ====================  ==========================
 West                   ``pred_``, ``src_``                                        ``clk``         320 ps                3 ns
 Jobs                   ``job_``                                                   ``clk``         285 ps                3 ns
 Results                ``res_``                                                   ``clk``         355 ps                3 ns
 AXI4-Lite              ``s_axi_`` channels                                        ``axi_clk``     710 ps                3 ns
-Test                   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``      ``clk``         355 ps                3 ns
+Scan data              ``scan_in``, ``scan_out``                                  ``clk``         355 ps                3 ns
+Scan enable            ``scan_en``                                                ``clk``         held low, not timed   3 ns, timed in capture
+Test mode              ``test_mode``                                              none            static, not timed     static, not timed
 Resets                 ``rst_n``, ``s_axi_aresetn``                               see below       355 ps                3 ns
-=====================  =========================================================  ==============  ====================  ==================
+=====================  =========================================================  ==============  ====================  ==========================
 
 The budgets are those of the specification, Port timing, and of the constraints of each mode. In shift and capture each port has 3 ns of the 10 ns ``scan_clk`` period, and the reset inputs are timed as data that the tester drives. The AXI4-Lite ports connect only to registers of the AXI domain, because a path to a ``clk`` register would have 709 ps against 710 ps outside. In ``func`` the reset inputs are asynchronous. Each has a bound of one core period (709 ps) to the first flip-flop of its synchronizer and no hold check.
+
+``scan_en`` is held low in ``func`` and high in shift, and capture times it as data. After the last shift cycle it may fall up to 3 ns after a ``clk`` edge and must reach every SE pin before the capture edge, and after the capture edge it may rise at once but must not reach an SE pin inside its hold window. Its buffer tree reaches the 13,989 SE pins from 142.4 ps (FF) to 857.5 ps (SS) after the port, which leaves 5,955.6 ps of setup at SS and 107.4 ps of hold at FF (port timing of the sign-off run in run record "Scan enable 01"). ``test_mode`` is static: it changes only while both clocks are low (Test mode), so every mode holds it by case analysis and none times it.
 
 The port timing times all port paths of ``func`` with the neighbours' clocks at their latency, with 5% on-chip variation on it. Its worst slacks, with the constraints' drivers, leave this much for differences in clock arrival at the chip top (port timing of the release run of release 3.0):
 
@@ -665,11 +674,11 @@ Result inputs   30.2 ps          48.5 ps
 Result outputs  63.9 ps          26.9 ps
 AXI inputs      100.3 ps         37.1 ps
 AXI outputs     198.1 ps         41.3 ps
-Test inputs     33.9 ps          32.0 ps
+Scan inputs     33.9 ps          32.0 ps
 Reset inputs    124.6 ps         not timed
 ==============  ===============  ==============
 
-From ideal pins the worst setup is 27.2 ps (``job_valid`` at SS) and the worst hold 12.3 ps (the result outputs at FF, ``res_data[14]``), against 34.7 ps and 21.3 ps in releases 2.0 and 2.1. The layout is repaired against the neighbours' latency ("Route 08"), with the budgets read again on the routed tree ("Power 02"). The scan outputs have no path in ``func``, because ``test_mode`` holds them low.
+From ideal pins the worst setup is 27.2 ps (``job_valid`` at SS) and the worst hold 12.3 ps (the result outputs at FF, ``res_data[14]``), against 34.7 ps and 21.3 ps in releases 2.0 and 2.1. The layout is repaired against the neighbours' latency ("Route 08"), with the budgets read again on the routed tree ("Power 02"). The scan inputs are ``scan_in`` alone, because ``func`` holds ``test_mode`` and ``scan_en``. The scan outputs have no path in ``func``, because ``test_mode`` holds them low.
 
 Resets
 ------
@@ -683,9 +692,9 @@ Reset               Domain       Clock             Minimum length
 ``s_axi_aresetn``   AXI          ``s_axi_aclk``    4.254 ns, three ``s_axi_aclk`` periods
 ==================  ===========  ================  ====================================
 
-The minimum length counts one edge lost to a pulse that starts in the synchronizer's setup window, two synchronizer edges and the clearing edge, so the domain's clock must run while its reset is low. The reset takes effect at the second rising edge of its clock after the input falls (edge E). Transfers up to and including edge E complete normally. From just after edge E the ready and valid outputs of the domain are low, and at edge E + 1 all registers of the domain are reset, including those behind clock gates, which the reset holds open. After the input rises, the domain leaves reset at the second rising edge of its clock, and its ready outputs rise one cycle later at the earliest. A transfer offered in that first cycle is accepted.
+The minimum length counts one edge lost to a pulse that starts in the synchronizer's setup window, two synchronizer edges and the clearing edge, so the domain's clock must run while its reset is low. The reset takes effect at the second rising edge of its clock after the input falls (edge E). Transfers up to and including edge E complete normally. From just after edge E the ready and valid outputs of the domain are low, and at edge E + 1 all registers of the domain are reset, including those behind clock gates, which the reset holds open. After the input rises, the domain leaves reset at the second rising edge of its clock. ``job_ready`` and the AXI readies rise exactly one cycle later, and ``pred_ready`` and ``src_ready`` once a header has been taken. A transfer offered in that first cycle is accepted.
 
-Each reset can be asserted alone at any time, and the other domain keeps running. SRAM contents are not cleared, and nothing reads them before they are written again.
+Each reset can be asserted alone at any time, and the other domain keeps running. SRAM contents are not cleared. A CU reads only the rows that its own load wrote, except the rows that a short load left unsent (``ERR_STATUS`` bit 4).
 
 * ``rst_n`` alone resets the banks' load state, the sequencer, the lanes, the weight generator, the rank and result buffer, the counters, ``STATUS`` and ``ERR_STATUS``. It discards the jobs, rows and results that the block holds, including those transferred at or before edge E. Motion compensation and the mode-decision controller must restart their traffic for the CU in progress. While the core domain is in reset, a read of ``STATUS`` returns bit 3 set, and the counters and ``ERR_STATUS`` read 0.
 * ``s_axi_aresetn`` alone resets the AXI4-Lite port, ``CTRL`` and ``SCRATCH``, and abandons any AXI transaction in progress. The AXI manager must be reset with the port. A counter clear that was already accepted still acts.
@@ -693,9 +702,9 @@ Each reset can be asserted alone at any time, and the other domain keeps running
 Test mode
 ---------
 
-``test_mode`` must be held low in functional operation. Change it only while ``clk`` and ``s_axi_aclk`` are both low, so that the clock mux of the AXI domain passes no short pulse. With ``test_mode`` high the clock gates are open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, past its synchronizer. With ``scan_en`` also high the 16 chains shift from ``scan_in`` to ``scan_out`` on ``clk`` at the 10 ns ``scan_clk`` period. Each ``scan_out`` is gated by ``test_mode`` and is low in functional operation (the interface document, Test mode).
+``test_mode`` must be held low in functional operation, and ``scan_en`` must be held low while ``test_mode`` is low, because it drives the scan enable of every flip-flop. Change ``test_mode`` only while ``clk`` and ``s_axi_aclk`` are both low, so that the clock mux of the AXI domain passes no short pulse. With ``test_mode`` high the clock gates are open, the AXI domain is clocked from ``clk``, and each reset input drives its domain's reset directly, past its synchronizer. With ``scan_en`` also high the 16 chains shift from ``scan_in`` to ``scan_out`` on ``clk`` at the 10 ns ``scan_clk`` period. Each ``scan_out`` is gated by ``test_mode`` and is low in functional operation (the interface document, Test mode).
 
-Two test modes are timed, each with its own constraints at every corner. In shift (``scan_en`` high) the chains move one bit a cycle. In capture (``scan_en`` low) every flip-flop takes its functional input for one ``clk`` pulse at the ``scan_clk`` period, with the clock gates open, the AXI domain on ``clk`` through its mux, and the reset inputs applied directly as data. Capture therefore times the functional paths inside each domain, the paths between the domains on one clock, and the reset inputs through their bypass. In capture the AXI tree is clocked 9.2 ps after the mean of the core tree at the fast corner, and the worst hold between the domains is 29.4 ps into the AXI domain and 50.9 ps out of it, with no hold buffer added for capture (run record "Capture 01").
+Two test modes are timed, each with its own constraints at every corner. In shift (``scan_en`` high) the chains move one bit a cycle. In capture (``scan_en`` low) every flip-flop takes its functional input for one ``clk`` pulse at the ``scan_clk`` period, with the clock gates open, the AXI domain on ``clk`` through its mux, and the reset inputs applied directly as data. Capture therefore times the functional paths inside each domain, the paths between the domains on one clock, and the reset inputs through their bypass. It also leaves ``scan_en`` free, so that its fall before the capture edge and its rise after it are timed at every SE pin (Port budgets). In capture the AXI tree is clocked 9.2 ps after the mean of the core tree at the fast corner, and the worst hold between the domains is 29.4 ps into the AXI domain and 50.9 ps out of it, with no hold buffer added for capture (run record "Capture 01").
 
 The chains hold all flip-flops except the four reset synchronizer flip-flops, two per domain, which must not change while a reset is being captured. Scan data passes through each flip-flop inverted, because the kit's scan flip-flop has only an inverted output, so a chain of odd length delivers the complement of what entered it.
 

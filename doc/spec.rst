@@ -179,7 +179,7 @@ Each domain has a reset synchronizer of two flip-flops (``gpm_reset_sync``). Bot
 
 In test mode ``gpm_clock_mux`` clocks the AXI domain from ``clk``, so that shift has one clock and the chains need no lockup latches, and the synchronizers are bypassed. The reset synchronizer flip-flops are the only flip-flops left out of the scan chains, because they must not change while a reset is being captured.
 
-Test mode has two timed modes, both on ``scan_clk``, a 10 ns clock on ``clk``. In shift (``scan_en`` high) every flip-flop takes its scan input, and the chains move one bit a cycle. In capture (``scan_en`` low) every flip-flop takes its functional input, every clock gate is open, and the reset inputs drive the resets directly, so that the tester controls them as data. Capture times the functional paths of both domains on that one clock, including those between the domains, whose AXI end is clocked through the mux. Their hold at the fast corner depends on the skew between the core tree and the mux branch, and it is met without a hold buffer. Each port has 3 ns of the period outside in both test modes.
+Test mode has two timed modes, both on ``scan_clk``, a 10 ns clock on ``clk``. In shift (``scan_en`` high) every flip-flop takes its scan input, and the chains move one bit a cycle. In capture (``scan_en`` low) every flip-flop takes its functional input, every clock gate is open, and the reset inputs drive the resets directly, so that the tester controls them as data. Capture times the functional paths of both domains on that one clock, including those between the domains, whose AXI end is clocked through the mux. Their hold at the fast corner depends on the skew between the core tree and the mux branch, and it is met without a hold buffer. Capture leaves ``scan_en`` free and times it as data at every SE pin, because it falls after the last shift cycle and rises after the capture edge. Each port has 3 ns of the period outside in both test modes. ``test_mode`` is static and timed in no mode.
 
 Clock gates (the kit's ``ICGx`` cells behind ``gpm_clock_gate``, test enable on ``test_mode``) stop idle lanes and idle weight-generator slices.
 
