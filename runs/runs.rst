@@ -105,6 +105,8 @@ cd84f98  ``tools/pnr.mk`` and ``tools/synth.mk``: the metal ECO's      ``make re
 df98854  ``constraints/gpm_array_capture.sdc``: ``scan_en`` left       ``make releases`` on a clean clone of ``2b3db37`` (1.1, 1.2, 2.0, 2.1, 3.0),
          free; the other modes' and the flow's constraints: comments   and the sign-off run of ``2b3db37`` (3.0, and 3.1's sha256)
          only
+9443ab9  ``flow/eco.tcl``: the comment on the test-mode hold step      ``make releases`` and ``make final`` on a clean clone of ``9443ab9`` (1.1,
+                                                                       1.2, 2.0, 2.1, 3.0, and 3.1's sha256)
 =======  ============================================================  ==============================================================================
 
 The other flow commits after release 2.0's run add the metal ECO's own scripts and targets, which no released layout reads. The commits after release 2.1's run change no script that its layout reads but the one listed.

@@ -88,5 +88,5 @@ Everything else is as in the release run of release 3.1: setup +23.1 ps in ``fun
 Not checked, and noticed
 ------------------------
 
-* The flow's post-route repair reads the capture constraints into a mode of their own, but the timer reports that this mode has no scene and is not timed, and the hold figure that the step prints for capture is that of shift's first scene. The capture step of that repair has therefore never timed capture in any release, and its figure (6.9 ps) is shift's. Sign-off times capture in its own session at each corner and finds the same worst hold (6.9 ps at FF), so no released layout misses hold in capture. The repair step was left as it is, because the released layouts are built with it.
+* The flow's post-route repair reads the capture constraints into a mode of their own, but the timer reports that this mode has no scene and is not timed, and the hold figure that the step prints for capture is that of shift's first scene. The capture step of that repair has therefore never timed capture in any release, and its figure (6.9 ps) is shift's. Sign-off times capture in its own session at each corner and finds the same worst hold (6.9 ps at FF), so no released layout misses hold in capture. The repair step was left as it is, because the released layouts are built with it, and its comment now says what it does. ``make releases`` and ``make final`` on a clean clone of ``9443ab9``, which changes that comment, rebuilt every released DEF byte for byte and release 3.1's with its sha256.
 * No test patterns were generated, so the scan enable's timing is not exercised on patterns.
