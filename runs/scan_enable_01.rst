@@ -13,7 +13,7 @@ Change
 The check on the earlier constraints
 ------------------------------------
 
-The new port timing and summary ran on release 3.1's routed layout, built from a clone of ``89dd339`` with the earlier constraints, and failed:
+The new port timing and summary, with their make rule, were copied into a clone of ``89dd339`` and ran there on release 3.1's routed layout with the earlier constraints, and failed:
 
 .. code-block:: text
 
@@ -27,12 +27,12 @@ The new port timing and summary ran on release 3.1's routed layout, built from a
    Port modes: FAIL, 3 checks missed
    port-timing: FAIL
 
-Every other port had a setup and a hold path in some mode at every corner. The same layout with the new constraints then passed, and sign-off's timing groups (``--only timing``) passed on it.
+Every other port had a setup and a hold path in some mode at every corner. With the new constraints copied in as well, the layout was built again (the same DEF) and the summary passed, and sign-off's timing groups (``--only timing``) passed on it.
 
 Layout
 ------
 
-The layout's post-route repair reads the shift and capture constraints, so every release's stage from there on ran again. Capture needed no repair, and every released routed DEF came out unchanged: ``make releases`` on a clean clone of ``2b3db37`` with an empty ``HOME`` rebuilt releases 1.1, 1.2, 2.0, 2.1 and 3.0 byte for byte, with release 2.1's spare check, net comparison and paths and release 3.0's spare check (21.7 minutes). Release 3.1's routed DEF keeps its sha256 (``b28bc734...905d``). No ECO was needed.
+The layout's post-route repair reads the shift and capture constraints, so every release's stage from there on ran again. The repair printed the figures that it printed before, and every released routed DEF came out unchanged: ``make releases`` on a clean clone of ``2b3db37`` with an empty ``HOME`` rebuilt releases 1.1, 1.2, 2.0, 2.1 and 3.0 byte for byte, with release 2.1's spare check, net comparison and paths and release 3.0's spare check (21.7 minutes). Release 3.1's routed DEF keeps its sha256 (``b28bc734...905d``). No ECO was needed.
 
 Hand-off views
 --------------
