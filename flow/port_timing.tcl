@@ -28,7 +28,8 @@ proc worst_path {delay selection} {
 }
 
 # Write the worst setup and hold slack of every port, or none where it has
-# no timed path, for the summary over the modes
+# no timed path, for the summary over the modes, which reads the sessions
+# with the constraints' drivers
 proc write_port_table {file_name} {
   set file [open $file_name w]
   foreach clock [all_clocks] {
@@ -188,7 +189,7 @@ foreach offset $offsets {
   set_clock_latency -source $offset [get_clocks axi_clk]
   set_clock_latency -source -early [expr {$early + $offset}] [get_clocks axi_clk_neighbour]
   set_clock_latency -source -late [expr {$late + $offset}] [get_clocks axi_clk_neighbour]
-  if {$offset == 0} {
+  if {$offset == 0 && $drive eq "drivers"} {
     write_port_table $port_table
   }
 
