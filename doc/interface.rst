@@ -76,7 +76,7 @@ Job beats
 
 A job is one header beat followed by its group beats. Bits ``[63:62]`` give the beat type: ``01`` for a header and ``10`` for a group. Reserved bits are ignored.
 
-The job port feeds a queue of four beats, from which the sequencer takes a job's header and then each group beat once the group before it has been split into passes. The later group beats of a job are therefore taken while its earlier passes run. At rest, or while the previous CU's result beats are held, the block takes a job's header and five group beats and then waits for the passes. Result beats must be taken without waiting for ``job_ready``: while they are held the next CU's evaluation does not start, so a controller that holds ``res_ready`` low until its next job has been taken deadlocks on a job of more than five groups.
+The job port feeds a queue of four beats. Behind it the sequencer holds the group that it is splitting into passes and the next pass. It takes a job's header from the queue, and then each group beat once the group before it has been split into passes. A group that is not evaluated (one that sets ``ERR_STATUS`` bit 2, or any group of a job whose header is invalid) is not split: the sequencer drops it at the core edge after taking it. The later group beats of a job are therefore taken while its earlier passes run. At rest, or while the previous CU's result beats are held, the block takes a job's header and five group beats, or six when the first group has at most ``LANES`` modes, not counting dropped groups, and then waits for the passes. A job whose header is invalid is therefore taken whole. Result beats must be taken without waiting for ``job_ready``: while they are held the next CU's evaluation does not start, so a controller that holds ``res_ready`` low until its next job has been taken can deadlock on a job of more than five groups.
 
 Header
 ~~~~~~
@@ -189,7 +189,7 @@ candidate has not sent exactly ``R`` rows    what the bank last held at that can
                                              earlier CU, or any value after power-up.
 ===========================================  ======================================================================  ============
 
-Each error sets its bit at the second core edge after its row is taken, or after the sequencer takes its job beat from the job port's queue, which can be long after the beat's transfer (see "Job beats").
+A row's error sets its bit at the second core edge after the row is taken. A job beat's error sets its bit at the core edge after the sequencer takes the beat from the job port's queue. At rest that is the second core edge after the beat's transfer, and it can be much later when beats wait ahead of it (see "Job beats").
 
 A job's beats are counted by its header: the block always takes ``groups + 1`` group beats after an accepted header, whatever their type. The groups of a job whose header is invalid are taken without being checked. A discarded beat where a header is expected belongs to no job, so it sets only ``ERR_STATUS`` bit 0 and no result beat's error bit.
 
